@@ -1,0 +1,756 @@
+Interface
+=========
+
+This is the behaviour of the cluster and the tile at their ports and registers, cycle by cycle. The
+testbench and the reference model are written from it. ``C`` stands for the parameter ``CONTEXTS``
+(6 to 12). ``P = ceil(C/2)`` is the number of context pairs.
+
+Cycles are fab_clk cycles unless stated. An input is sampled at the rising edge that ends cycle ``t``.
+A register that loads at the end of cycle ``t`` shows its new value in cycle ``t+1``.
+
+Tile
+----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``fab_clk``
+     - in
+     - 1
+     - Clock, gated per tile in the cluster.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low.
+   * - ``trk_n_in``, ``trk_e_in``, ``trk_s_in``, ``trk_w_in``
+     - in
+     - 64
+     - Incoming tracks, eight of 8 bits on each side. Track ``k`` is bits ``8k+7:8k``.
+   * - ``trk_n_out``, ``trk_e_out``, ``trk_s_out``, ``trk_w_out``
+     - out
+     - 64
+     - Outgoing tracks. Track ``j`` of side ``X`` is the track register of multiplexer ``(X, j)``.
+   * - ``seq_ptr``
+     - in
+     - 4
+     - Context pointer. A value of ``C`` or more means no context.
+   * - ``seq_run``
+     - in
+     - 1
+     - Run enable that travels with the pointer.
+   * - ``cfg_we``
+     - in
+     - 1
+     - Write enable of the configuration write port.
+   * - ``cfg_side``, ``cfg_track``
+     - in
+     - 2, 3
+     - Multiplexer addressed by the write (sides N=0, E=1, S=2, W=3).
+   * - ``cfg_pair``
+     - in
+     - 3
+     - Context pair ``p``: contexts ``2p`` and ``2p+1``.
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - Context word of ``2p`` in bits 7:0, of ``2p+1`` in bits 15:8.
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1
+     - Scan shift enable and chain input. ``scan_en`` also drives the test enable of every clock gate.
+   * - ``scan_out``
+     - out
+     - 1
+     - Chain output. Tied low in the RTL; the chain is stitched by the flow.
+
+Multiplexer
+~~~~~~~~~~~
+
+Each tile holds 32 multiplexers, one for each outgoing track ``(X, j)``. A multiplexer contains a
+track register (8 bits), four slots (8 bits each), a context store, a keep store and a configuration
+register. A context word is 8 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - select
+   * - 5:4
+     - slot index
+   * - 6
+     - slot write
+   * - 7
+     - keep
+
+The context store holds select, slot index and slot write (7 bits) for each of the ``C`` contexts.
+The keep store holds the keep bit of each context. The configuration register holds the 7 bits of
+the context in use.
+
+Sources of outgoing track ``j`` on side ``X``, track indices modulo 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Source
+   * - 0, 1, 2, 3
+     - incoming tracks ``j``, ``j+1``, ``j+2``, ``j+3`` of side ``X+2``
+   * - 4, 5
+     - incoming tracks ``j``, ``j+4`` of side ``X+1``
+   * - 6, 7
+     - incoming tracks ``j``, ``j+4`` of side ``X+3``
+   * - 8, 9, 10, 11
+     - slots 0, 1, 2, 3 of this multiplexer
+   * - 12 to 15
+     - the constant 0
+
+Pipeline
+~~~~~~~~
+
+A pointer ``c`` and run bit presented on ``seq_ptr`` and ``seq_run`` in cycle ``t`` are used as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - ``t+1``
+     - P0
+     - The pointer and run bit are in the tile's P0 registers. The keep bit of context ``c`` is read.
+       With no context (``c >= C``) the keep bit reads as 1.
+   * - ``t+2``
+     - P1
+     - Unless the keep bit was 1, the configuration register loads the 7 bits of context ``c`` at the
+       end of the cycle. With keep, it holds.
+   * - ``t+3``
+     - D
+     - The selected source is computed from the configuration register and the incoming tracks of
+       this cycle. If the run bit is 1, the track register loads it at the end of the cycle and, when
+       slot write is 1, the slot named by the slot index loads it too. If the run bit is 0, track
+       register and slots hold.
+   * - ``t+4``
+     -
+     - ``trk_X_out`` shows the new value.
+
+A slot read in the D stage gives the slot's value before the write at the end of that cycle.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A write presented with ``cfg_we`` in cycle ``w`` updates the keep bits of contexts ``2p`` and
+``2p+1`` of multiplexer ``(cfg_side, cfg_track)`` at the end of cycle ``w+1``, and their context store
+entries at the end of cycle ``w+2``. Pairs ``p >= P`` are ignored. When ``C`` is odd, bits 15:8 of pair
+``P-1`` are ignored.
+
+A read of context ``c`` whose P0 stage falls in cycle ``x`` therefore sees the new keep bit and the new
+fields if ``x >= w+2``, and the old keep bit and the old fields otherwise. It never sees one half new
+and the other old. In terms of the ports, a pointer presented in cycle ``w+1`` or later sees the
+write.
+
+Reset
+~~~~~
+
+``rst_n`` is registered in the tile. If ``rst_n`` is low in cycle ``t``, every register of the tile
+loads its reset value at the end of cycle ``t+1``, and at every edge after that while ``rst_n`` stays
+low. A reset lasting at least two cycles leaves the whole tile at its reset values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+   * - track registers, slots
+     - 0
+   * - keep store
+     - 0
+   * - context store, configuration register
+     - select 12, slot index 0, slot write 0
+   * - P0, P1 and D stage registers
+     - no context, run bit 0
+   * - write port registers
+     - no write
+
+Cluster
+-------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - Fabric clock, 1.1 GHz.
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - fab_clk domain reset, active low, asserted asynchronously, released through a synchronizer.
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 250 MHz, asynchronous to fab_clk.
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - apb_clk domain reset, active low, asserted asynchronously, released through a synchronizer.
+   * - ``trk_n_in``, ``trk_s_in``
+     - in
+     - 256
+     - fab_clk
+     - Incoming tracks on the north and south edges.
+   * - ``trk_n_out``, ``trk_s_out``
+     - out
+     - 256
+     - fab_clk
+     - Outgoing tracks on the north and south edges.
+   * - ``trk_e_in``, ``trk_w_in``
+     - in
+     - 128
+     - fab_clk
+     - Incoming tracks on the east and west edges.
+   * - ``trk_e_out``, ``trk_w_out``
+     - out
+     - 128
+     - fab_clk
+     - Outgoing tracks on the east and west edges.
+   * - ``cfg_valid``, ``cfg_data``
+     - in
+     - 1, 32
+     - fab_clk
+     - Configuration stream.
+   * - ``cfg_ready``
+     - out
+     - 1
+     - fab_clk
+     - Configuration stream ready.
+   * - ``cfg_sync``
+     - in
+     - 1
+     - fab_clk
+     - One-cycle pulse at context 0 of every user cycle, from the chip.
+   * - ``cfg_reload``
+     - out
+     - 1
+     - fab_clk
+     - Request to the chip's configuration source to reload this cluster.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb_clk
+     - APB control.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb_clk
+     - Byte address.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb_clk
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb_clk
+     - Read data.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - apb_clk
+     - Ready and error.
+   * - ``pwr_fab_req``
+     - out
+     - 1
+     - async
+     - Request to the regulator to turn VDD_FAB on.
+   * - ``pwr_fab_ack``
+     - in
+     - 1
+     - async
+     - Regulator acknowledge: VDD_FAB is good.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - Scan shift enable and test mode.
+   * - ``scan_in``
+     - in
+     - 4
+     -
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 4
+     -
+     - Chain outputs, tied low in the RTL.
+
+In functional operation ``scan_en`` and ``test_mode`` are low.
+
+Tiles and tracks
+~~~~~~~~~~~~~~~~
+
+Tile ``(r, c)`` sits in row ``r`` (0 north, 1 south) and column ``c`` (0 west to 3 east). Row 1 is
+mirrored, so its N side faces the cluster's south edge and its S side faces the spine. The tiles
+connect as follows, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+   * - ``tile(r,c).trk_e_out``
+     - ``tile(r,c+1).trk_w_in``
+   * - ``tile(r,c+1).trk_w_out``
+     - ``tile(r,c).trk_e_in``
+   * - ``tile(0,c).trk_s_out``
+     - ``tile(1,c).trk_s_in``
+   * - ``tile(1,c).trk_s_out``
+     - ``tile(0,c).trk_s_in``
+
+Boundary tracks map to the cluster ports as follows, for tile bit ``i`` (0 to 63).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster port bit
+     - Tile port bit
+   * - ``trk_n_in[64c+i]``, ``trk_n_out[64c+i]``
+     - ``tile(0,c).trk_n_in[i]``, ``tile(0,c).trk_n_out[i]``
+   * - ``trk_s_in[64c+i]``, ``trk_s_out[64c+i]``
+     - ``tile(1,c).trk_n_in[i]``, ``tile(1,c).trk_n_out[i]``
+   * - ``trk_w_in[64r+i]``, ``trk_w_out[64r+i]``
+     - ``tile(r,0).trk_w_in[i]``, ``tile(r,0).trk_w_out[i]``
+   * - ``trk_e_in[64r+i]``, ``trk_e_out[64r+i]``
+     - ``tile(r,3).trk_e_in[i]``, ``tile(r,3).trk_e_out[i]``
+
+Every boundary bit passes one boundary register in the top. An incoming bit goes port, boundary
+register, tile. An outgoing bit goes tile, clamp, boundary register, port. The clamp forces the bit to 0
+while the clamp enable is asserted. A crossing between two clusters therefore takes three
+microcycles: the sending tile's track register, its cluster's outgoing boundary register and the
+receiving cluster's incoming boundary register.
+
+Every boundary register loads on exactly the edges on which the tiles' track registers load, that is
+at the end of every D stage of a running user cycle, and only while the power state is on. In every
+cycle in which the tile reset is asserted, the boundary registers load 0. Otherwise they hold. Because
+the whole chain of registers stops and restarts on the same edges, a stop and run between clusters
+that stop together loses and repeats no value.
+
+Configuration stream
+~~~~~~~~~~~~~~~~~~~~
+
+A word is accepted at the end of every cycle in which ``cfg_valid`` and ``cfg_ready`` are both high.
+``cfg_ready`` is high exactly when the power state is on and the fab_clk domain is out of reset. It
+falls at once, without a clock edge, when ``fab_rst_n`` is asserted. The loader never stalls a word
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Context write (op 0)
+     - Control (op 1)
+   * - 31:30
+     - op
+     - op
+   * - 29:28
+     - row mask (bit ``r`` selects row ``r``)
+     - ignored
+   * - 27:24
+     - column mask (bit ``c`` selects column ``c``)
+     - ignored
+   * - 23:22
+     - side of the multiplexer
+     - ignored
+   * - 21:19
+     - track of the multiplexer
+     - ignored
+   * - 18:16
+     - context pair ``p``
+     - ignored
+   * - 15:8
+     - context word of ``2p+1``
+     - ignored
+   * - 7:0
+     - context word of ``2p``
+     - command: 0x01 run, 0x02 stop
+
+A word accepted at the end of cycle ``t`` is handled as follows.
+
+* A context write with ``p < P`` is sent to every tile whose row bit and column bit are both set. Each
+  such tile sees ``cfg_we`` in cycle ``t+2``. The new pair is therefore used by every D stage in
+  cycle ``t+6`` or later, and every D stage before cycle ``t+6`` uses the old pair. A word with an
+  empty row or column mask writes nothing and is no error.
+* A context write with ``p >= P``, a word with op 2 or 3, and a control word whose command is not 0x01
+  or 0x02 are dropped, and the load error counter counts one (at the end of cycle ``t+1``, saturating
+  at 65535). When ``C`` is odd, bits 15:8 of pair ``P-1`` are ignored and counted as no error.
+* A run or stop command sets or clears the run request at the end of cycle ``t+1``. A run command also
+  lowers ``cfg_reload`` at the end of cycle ``t+1``. A run while running and a stop while stopped have
+  no further effect. A run command is dropped, with no error, if the power state leaves on at the end
+  of cycle ``t``, because the run request must stay clear through standby.
+* Every accepted word counts one in the word counter (16 bits, wrapping).
+
+Two words accepted in successive cycles are handled in order. When two writes reach the same pair of
+the same multiplexer, the later one wins. A word accepted during the priming user cycle or while
+running is handled as at any other time.
+
+A full reload without multicast writes every pair of every multiplexer of every tile, which is
+``8 x 32 x P`` words in as many cycles.
+
+Microcycle sequencer
+~~~~~~~~~~~~~~~~~~~~
+
+User cycles. A ``cfg_sync`` pulse in cycle ``s`` marks the cycles ``s + mC`` (for every whole ``m``) as
+the D stages of context 0. The D stage of context ``c`` of a user cycle that starts at ``u`` is cycle
+``u + c``. The sequencer is locked from cycle ``s+2`` after the first ``cfg_sync`` pulse since the
+fab_clk reset. Until then every user cycle is idle.
+
+Decision. The kind of the user cycle that starts at D-stage cycle ``u`` is decided at the end of cycle
+``u-5`` from the state in cycle ``u-5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Locked
+     - Run request
+     - Previous user cycle
+     - This user cycle
+   * - no
+     - any
+     - any
+     - idle
+   * - yes
+     - 0
+     - any
+     - idle
+   * - yes
+     - 1
+     - idle
+     - priming
+   * - yes
+     - 1
+     - priming or running
+     - running
+
+A run or stop word accepted at the end of cycle ``t`` thus governs every user cycle with ``u >= t+7``.
+A run command is followed by one priming user cycle and then by running user cycles. A stop command
+takes effect at the end of the user cycle in progress at D-stage cycle ``t+6`` (or earlier, if the next
+user cycle starts at ``t+7`` or later), and the track registers then hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - User cycle
+     - Pointer sent to the tiles
+     - Run bit
+     - Effect
+   * - idle
+     - no context (15)
+     - 0
+     - Configuration registers, track registers, slots and boundary registers hold.
+   * - priming
+     - 0 to ``C-1``
+     - 0
+     - Every context is read as usual (keep included) and loads the configuration registers. Track
+       registers, slots and boundary registers hold.
+   * - running
+     - 0 to ``C-1``
+     - 1
+     - Every D stage loads the track registers, the slots that its context names, and the boundary
+       registers.
+
+The pointer for a D stage in cycle ``y`` leaves the sequencer's register in cycle ``y-4`` and passes
+one pointer register in the spine, so every tile sees it on ``seq_ptr`` in cycle ``y-3`` and all
+256 multiplexers use the same context in the same cycle.
+
+Sync pulses while locked. A pulse in a cycle ``s'`` that is not one of the marked context-0 cycles is
+off the wrap. If the user cycle decided last, counting a decision made at the end of cycle ``s'+1``,
+is priming or running, the pulse sets the sync error flag
+(at the end of cycle ``s'+1``) and is otherwise ignored. If it is idle, the pulse relocks the sequencer
+to ``s'`` from cycle ``s'+2``, with no error. A pulse on the wrap changes nothing.
+
+Power-state control
+~~~~~~~~~~~~~~~~~~~
+
+The power controller sits in the always-on logic on fab_clk. ``pwr_fab_ack`` passes a two-stage
+synchronizer. Its filtered value follows the synchronizer's output at the eighth successive rising edge
+at which the two differ. A change of ``pwr_fab_ack`` that is sampled at the end of cycle ``e``
+therefore reaches the filtered value at the end of cycle ``e+9``. In test mode the synchronizer's input
+is held high.
+
+The controller's outputs come from flip-flops with asynchronous reset, which take the values of the
+row "after a fab_clk reset" while ``fab_rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Status code
+     - ``pwr_fab_req``
+     - Clamp
+     - Tile reset
+     - Tile clock
+     - Leaves when
+   * - after a fab_clk reset
+     - 1
+     - 0
+     - on
+     - on
+     - off
+     - the filtered ack has been 0 in 1024 successive cycles of this state; then wake request
+   * - off
+     - 0
+     - 0
+     - on
+     - on
+     - off
+     - a wake command is applied; then wake request
+   * - wake request
+     - 1
+     - 1
+     - on
+     - on
+     - off
+     - the filtered ack is 1; then wake reset
+   * - wake reset
+     - 1
+     - 1
+     - on
+     - on
+     - on
+     - after 16 cycles; then wake clamp
+   * - wake clamp
+     - 1
+     - 1
+     - on
+     - off
+     - on
+     - after 1 cycle; then on, and ``cfg_reload`` rises
+   * - on
+     - 2
+     - 1
+     - off
+     - off
+     - on
+     - a standby command is applied; then standby clamp
+   * - standby clamp
+     - 3
+     - 1
+     - on
+     - off
+     - on
+     - after 1 cycle; then standby reset
+   * - standby reset
+     - 3
+     - 1
+     - on
+     - on
+     - on
+     - after 4 cycles; then standby clock
+   * - standby clock
+     - 3
+     - 1
+     - on
+     - on
+     - off
+     - after 1 cycle; then standby release
+   * - standby release
+     - 3
+     - 0
+     - on
+     - on
+     - off
+     - the filtered ack is 0; then off
+
+The count of 1024 starts with the first cycle out of reset, and restarts whenever the filtered ack
+is 1. If ``fab_rst_n`` is first sampled high at the end of cycle ``t0`` and the filtered ack stays 0,
+``pwr_fab_req`` is therefore high from cycle ``t0+1026``. The 1024 cycles after a fab_clk reset cover the regulator's longest response (1000 cycles, about
+0.9 us), so a late acknowledge to a request that the reset cut short is seen and waited out before a
+new request is made.
+
+Faults. In wake reset, wake clamp and on, a filtered ack of 0 is a regulator fault. At the end of that
+cycle the controller goes straight to standby release: ``pwr_fab_req`` falls, the clamps close, the tile
+reset is asserted and the tile clocks stop, all on the same edge. The ack error flag is set. The
+controller then passes to off once the filtered ack is 0, which it already is.
+
+Leaving on, by a standby command or a fault, clears the run request and lowers ``cfg_reload`` on the
+same edge. The power state is then no longer on, so the boundary registers stop and ``cfg_ready`` falls.
+``cfg_reload`` is high from the end of wake clamp until a run command is accepted or the power state
+leaves on. The configuration source must drop any word it holds when ``cfg_reload`` falls, and start
+again from the first word when it rises.
+
+Commands. A power command is applied only in the states on and off. In on, standby starts the standby
+sequence and wake does nothing. In off, standby does nothing, and wake is applied once the filtered ack
+is 0 (it waits while the ack is 1). A command that arrives in any other state waits, and is applied
+when the sequence in progress ends in on or off. The command is acknowledged to the APB side on the
+edge at which it is applied.
+
+Test mode. While ``test_mode`` is high, ``pwr_fab_req`` is high, the clamps are open, the tile clock
+enables are on and the tile reset is released, whatever the controller's flip-flops hold. These
+overrides are applied after those flip-flops.
+
+Clock gates. Each tile's fab_clk passes its own clock gate in the spine. The gate's enable is the tile
+clock of the table; its test enable is ``scan_en``.
+
+APB slave
+~~~~~~~~~
+
+The slave has no wait states. ``apb_pready`` is high except while the apb_clk domain is in reset, when
+it is low. It falls at once, without a clock edge, when ``apb_rst_n`` is asserted. A transfer completes
+at the end of an access cycle (``apb_psel``, ``apb_penable`` and ``apb_pready`` high). The address, the
+direction and the write data's validity are decoded at the end of the setup cycle (``apb_psel`` high,
+``apb_penable`` low), so a transfer must follow the protocol's setup and access order. In the access
+cycle of a read without error, ``apb_prdata`` carries the register's value in that cycle. It is 0 in
+every other cycle. Whether a ``CMD`` write fails because a command is pending or because the fab_clk
+domain is in reset is decided in the access cycle.
+``apb_pslverr`` is high in the access cycle of a transfer that fails, and low otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``ID``
+     - read
+     - 31:16 0x5254, 15:8 version 0x01, 7:0 ``C``
+   * - 0x004
+     - ``CMD``
+     - write (reads 0)
+     - 1:0 command: 1 wake, 2 standby
+   * - 0x008
+     - ``STATUS``
+     - read
+     - 2:0 power state code, 3 command pending, 4 fab_clk domain in reset, 6:5 sequencer (0 idle,
+       1 armed, 2 priming, 3 running), 7 ``cfg_reload``, 8 sync error, 9 ack error
+   * - 0x00C
+     - ``LOAD_ERRORS``
+     - read
+     - 15:0 load error counter
+   * - 0x010
+     - ``LOAD_WORDS``
+     - read
+     - 15:0 word counter
+
+A transfer fails, and has no effect, when it writes a read-only register, reads or writes an address
+that is not listed or not a multiple of 4, or writes ``CMD`` with a 32-bit value other than 1 or 2, while a command is pending, or
+while the fab_clk domain is in reset. Reads of ``CMD`` return 0 without error.
+
+Command crossing. A write to ``CMD`` that does not fail stores the command and raises a request at the
+end of its access cycle. The request stays high, with the command held, until the fab_clk side's
+acknowledge has passed the apb_clk side's two-stage synchronizer. The request then falls, the fab_clk
+side drops its acknowledge once the fallen request has passed its own two-stage synchronizer, and the
+command stops being pending once the fallen acknowledge has passed back. ``STATUS`` bit 3 is high from
+the end of the write until then. The fab_clk side applies the command on the edge on which it raises
+the acknowledge, as the power-state section says.
+
+Status crossing. ``STATUS`` bits other than 3 and 4, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
+copy in the apb_clk domain. The copy is refreshed over and over by a four-phase handshake: the apb_clk
+side raises a snapshot request. After the request passes the fab_clk side's two-stage synchronizer,
+the fab_clk side takes a snapshot of all these fields on one edge and raises its acknowledge. After the
+acknowledge passes the apb_clk side's two-stage synchronizer, the apb_clk side copies the snapshot
+into its copy and lowers the request. The fab_clk side lowers the acknowledge once the fallen request
+arrives, and the apb_clk side raises the next request once the fallen acknowledge arrives. All fields
+of one read come from one snapshot, so a read is never torn. The sequencer field reads armed when the
+run request is 1 and the last decided user cycle is idle.
+
+The sync error and ack error flags, the load error counter and the word counter are cleared only by a
+fab_clk reset.
+
+Resets
+~~~~~~
+
+Each domain's reset acts on its own domain alone. Neither resets the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - While ``fab_rst_n`` is low
+     - While ``apb_rst_n`` is low
+   * - ``cfg_ready``
+     - 0 at once
+     - unaffected
+   * - ``cfg_reload``
+     - 0 from the first edge
+     - unaffected
+   * - ``trk_*_out``
+     - 0 from the first edge
+     - unaffected
+   * - ``pwr_fab_req``
+     - 0 at once
+     - unaffected
+   * - ``apb_pready``
+     - unaffected
+     - 0 at once
+   * - ``apb_prdata``, ``apb_pslverr``
+     - unaffected (``STATUS`` bit 4 reads 1)
+     - 0
+   * - ``scan_out``
+     - 0 (clamped or reset)
+     - unaffected
+
+After ``fab_rst_n`` rises, the fab_clk domain leaves reset on the second edge (two-stage
+synchronizer). The controller is then in the state "after a fab_clk reset". The sequencer is unlocked,
+the run request is 0, the counters and flags are 0 and every boundary register is 0. The tiles are held
+in reset until the wake sequence.
+
+While the fab_clk domain is in reset, as seen by the apb_clk side through a synchronizer that asserts
+at once, ``STATUS`` bit 4 reads 1 and a write to ``CMD`` fails. A command pending when the fab_clk reset
+is asserted is dropped: the apb_clk side lowers its request on its next edge, and the fab_clk side, after
+its reset, ignores the request until it has seen it low. The status copy keeps its last value until the
+handshake resumes.
+
+After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
+then reads 0 until the first snapshot arrives, and no command is pending. An apb_clk reset during a
+pending command lowers the request at once. If the fab_clk side has already seen the request, the
+command is applied exactly once; if not, it is dropped. Which of the two happens depends on the phase
+of the two clocks and is free. A command is never applied that no write made.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Clock
+   * - 0
+     - row 0 tiles, west to east, out through a clamp
+     - fab_clk
+   * - 1
+     - row 1 tiles, west to east, out through a clamp
+     - fab_clk
+   * - 2
+     - always-on logic on fab_clk
+     - fab_clk
+   * - 3
+     - always-on logic on apb_clk
+     - apb_clk
+
+Reset synchronizers and the power controller's output flip-flops are not scanned. In test mode the
+clamps are open, so the tile chains reach ``scan_out``.
