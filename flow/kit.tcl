@@ -1,0 +1,36 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# slow corner, rvt first so that registers and clock buffers are rvt
+set kit_corner SS
+set kit_flavours {R L SL}
+set kit_liberty {}
+foreach flavour {RVT LVT SLVT} {
+  lappend kit_liberty \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${kit_corner}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz
+}
+
+set kit_tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set kit_cell_lef {}
+foreach flavour $kit_flavours {
+  lappend kit_cell_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+# cells kept out of the netlist
+# DFFHQx4 and DFFLQx4 have no scan twin, and the flow swaps only DFFHQN for SDFH. DFFASRHQNx1
+# stays for the asynchronous resets of the top, which are not scanned.
+# Registers stay rvt. Scan flops and latches come only from the scan swap or the RTL.
+# The fractional drive strengths are barred for pin access, as the platform does.
+set kit_dont_use {
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_SL
+  DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+  SDF* DHL* DLL*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+set kit_site asap7sc7p5t
+set kit_tap_cell TAPCELL_ASAP7_75t_R
+set kit_row_height 0.27

@@ -1,0 +1,6 @@
+set_dont_use $kit_dont_use
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# until the tree is built, register clock pins see about the slew of a tree at the slow corner
+set_clock_transition 40 [all_clocks]

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# runs each named make target, keeps going after a failure, and ends with a count
+set -u
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+for target in "$@"; do
+  start=$(date +%s)
+  if make --no-print-directory "$target" >"build/ci/$target.log" 2>&1; then
+    passed=$((passed + 1))
+    verdict=PASS
+  else
+    failed=$((failed + 1))
+    failures+=("$target")
+    verdict=FAIL
+  fi
+  echo "$verdict $target ($(( $(date +%s) - start )) s)"
+  if [ "$verdict" = FAIL ]; then
+    tail -n 40 "build/ci/$target.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
