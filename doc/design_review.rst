@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding was
+shown by working a concrete case through the plan. A second review covered the plan after its fixes. The
+tables give each failing case, its severity, the fix or the reason for none, and the test or run that
+covers it. Test runs are those of the testbench unless a sign-off check or flow step is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The stream word has no cluster field, so one stream for all clusters gives them all the same
+       routing. With one stream per cluster, a cluster woken while its neighbours run cannot learn their
+       user-cycle phase, and every crossing then reads another net.
+     - high
+     - One stream per cluster and the chip-wide ``cfg_sync`` pulse. A run arms the sequencer, which
+       starts on a sync pulse, and a pulse off the wrap while running sets the sync error flag.
+     - Reload and run at every phase of ``cfg_sync``. Standby and wake while the neighbour model keeps
+       running.
+   * - DR-2
+     - After a standby the regulator still holds the acknowledge high when a fab_clk reset restarts
+       the wake, so the clamps open on a falling rail. A 3 ns glitch on the acknowledge during power-up
+       does the same, and nothing recovers once on.
+     - high
+     - The acknowledge is filtered over 8 cycles. After a fab_clk reset the request waits for the
+       acknowledge low. An acknowledge falling while on clamps and resets the tiles and sets the ack
+       error flag. A command during a sequence waits for its end. The rail, clamp, reset and clock
+       controls come from asynchronously reset flip-flops. R2-3 and R2-5 refine this.
+     - Regulator model slow, fast, glitching and silent. A fab_clk reset and a wake command while the
+       controller waits for the acknowledge low. Four-state run with tile outputs unknown while the
+       rail is off.
+   * - DR-3
+     - The request flip-flop sits in a scan chain, so shifting toggles ``pwr_fab_req``, the regulator
+       drops VDD_FAB and unknown tile state leaves through the open clamps. A reset synchronizer stage
+       cannot be an ASAP7 scan flip-flop, which has no asynchronous reset.
+     - high
+     - In test mode the request is held high and the acknowledge is ignored. Reset synchronizers and
+       the power controller's output flip-flops are not scanned.
+     - Scan shift simulation through every chain with the regulator model attached.
+   * - DR-4
+     - A toggle handshake replays a power command after a fab_clk reset, depending on how many commands
+       came before. An APB reset alone makes a command that no write made. Two writes during a fab_clk
+       reset cancel. A ``cfg_ready`` from a synchronously reset flip-flop accepts one word after
+       ``fab_rst_n`` falls.
+     - medium-high
+     - Four-phase command crossing with the value held until acknowledged. An error response to a
+       command while one is pending or while the fab_clk domain is in reset. ``cfg_ready`` and
+       ``apb_pready`` gated by their domain's asynchronously asserted reset.
+     - Each reset alone in mid-traffic after an odd and an even number of commands. An access to each
+       port in the first cycle after each reset. Commands during the other domain's reset.
+   * - DR-5
+     - With keep set on context 0, the first user cycle after a run uses whatever the configuration
+       register held from the previous program or from reset. A pair write that lands between the keep
+       read and the store read runs a context with the old keep bit and the new fields.
+     - medium
+     - One priming user cycle before running. Configuration registers reset to select 12. The keep
+       store is written one cycle before the context store.
+     - A program with keep on context 0 loaded after a different one, with and without a reset, compared
+       in user cycle 0. A pair write during run at every pointer phase.
+   * - DR-6
+     - At a stop the track registers hold while free-running boundary registers fill with the last
+       value, so after the run two nets per crossing track are lost and one is repeated.
+     - medium
+     - Boundary registers advance on the run enable delayed by their stage. R2-1 replaces this.
+     - Stop and restart in mid-traffic with nets crossing the boundary in the last three contexts.
+   * - DR-7
+     - At 7 contexts, a rule of a valid pair below ``CONTEXTS/2`` either never writes context 6 or counts
+       256 errors on a clean reload.
+     - medium
+     - A pair is valid below ``ceil(CONTEXTS/2)``. At an odd count the upper word of the last pair is
+       ignored without an error.
+     - A full reload leaves the error counter at 0, and one word at pair ``ceil(CONTEXTS/2)`` counts
+       exactly one error. The model and the testbench also run at 7 contexts.
+   * - DR-8
+     - A 50 um array shared by three rails gives each VDD_FAB bump about 4,500 um2 of tile, against
+       2,500 um2 with a bump of each rail every 50 um. With every tile flip-flop clocked (about 7 mW a
+       tile) the estimate for the top is 2.3% at 1.25 times the power with pads modelled, over a share
+       of 1.8% (2.25% at 1.25 times).
+     - high
+     - Stores clock-gated per word. Each bump modelled as a pad of about 16 um on the M9 straps.
+       VDD_AON bumps by the spine, VDD_FAB and VSS alternating over the tiles. The split is 0.4% in the
+       tile and 2.0% in the top.
+     - IR drop check of the cluster with the bump map as sources, on the floorplan with estimated tile
+       power and then on every routed cluster.
+   * - DR-9
+     - A 75 um tile gives a cluster of 310 x 190 um, which is off the 50 um grid, so abutted clusters
+       break the bump array at every seam and the VDD_AON bumps cannot sit by the spine in every copy.
+     - medium
+     - The outline is a multiple of 50 um in both directions. Bands and spine take up the difference.
+     - Floorplan check of the die size and of every bump of the map against the 50 um grid.
+   * - DR-10
+     - The path from tile register through the clamp to the band register is 82 to 111 ps at FF, so the
+       band register may lag by only about 55 to 85 ps, while gated and free branches of a clock tree in
+       this PDK can differ by 84 to 133 ps.
+     - low
+     - Band registers are clocked no later than the tile registers that feed them and at most 50 ps
+       earlier at FF and 100 ps at SS.
+     - Flat timing of the routed cluster at FF and SS with the netlist and parasitics of every tile.
+   * - DR-11
+     - With in and out pins apart, row 0 ``trk_s_out[k]`` and row 1 ``trk_s_out[k]`` face each other, so
+       each of the 512 spine nets jogs, by tens of micrometres beside the keep-out.
+     - low
+     - ``trk_X_in[k]`` sits one pitch from ``trk_X_out[k]``, and M4 and M6 in the spine are kept for the
+       jogs.
+     - Floorplan check of every in and out pair against one pitch. Global route of the cluster with no
+       overflow beside the keep-out.
+   * - minor
+     - Error counters that cross by per-bit synchronizers can be read torn.
+     - low
+     - Multi-bit status crosses by a snapshot handshake.
+     - Counters read while they count.
+   * - minor
+     - The plan had the top flag the need to reload after power-up but not ask for it.
+     - low
+     - ``cfg_reload`` asks the chip's configuration source for the reload.
+     - Standby, wake, reload on ``cfg_reload`` and run.
+   * - minor
+     - The hop at SS in RVT takes about 0.55 ns with uncertainty and OCV, not the 0.36 ns in the plan's
+       budget.
+     - low
+     - The budget table was corrected.
+     - Setup timing of the tile at SS.
+   * - not adopted
+     - Setting ``CONTEXTS`` from the cell count was taken to be a change of function to reach a size.
+     - none
+     - The requirements accept 6 to 12 contexts and estimate 22,000 cells a tile, so the value is chosen
+       within that range. The point on order was adopted, and the value is fixed before pins and outline.
+     - The cell count at each value tried, in runs/.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With the run enable delayed by stage, each boundary register stops and starts a cycle later than
+       the register that feeds it. At every stop and run between clusters that stop together, two values
+       per crossing track are lost.
+     - high
+     - Every boundary register loads on exactly the edges on which the tiles' track registers load.
+     - Stop and restart in mid-traffic with a neighbour cluster that stops together, nets crossing in
+       both directions.
+   * - R2-2
+     - A standby in the middle of a reload left ``cfg_reload`` high, so after the wake the source went on
+       from the word where it had stopped, and the tiles, reset by the wake, lacked the first part.
+     - high
+     - ``cfg_reload`` falls whenever the power state leaves on and rises after each wake. The source drops
+       a waiting word when it falls and restarts from the first word when it rises.
+     - Standby during a reload, then wake and a full reload, compared with the model.
+   * - R2-3
+     - An acknowledge that fell while on left the request high, and the request could change only when
+       the filtered acknowledge equalled it, so power control deadlocked.
+     - high
+     - On that fault the request drops at once, and the next wake waits for the filtered acknowledge low.
+     - Regulator model dropping the acknowledge while on, followed by a wake command.
+   * - R2-4
+     - In scan capture the tile clock enables and the tile reset came from unscanned flip-flops of the
+       power controller, and the tiles captured with uncontrolled clocks and reset.
+     - medium
+     - In test mode the tile clock enables are forced on and the tile reset off, after the unscanned
+       flip-flops.
+     - Scan shift and capture simulation through every chain, from unknown controller state.
+   * - R2-5
+     - A fab_clk reset during a wake cut the request short, and the regulator's late acknowledge to it
+       arrived after the controller had seen the acknowledge low, so the tiles started on a rail that
+       was being switched off.
+     - high
+     - After a fab_clk reset the request stays low until the filtered acknowledge has been low for 1024
+       cycles, longer than the regulator's specified maximum response of 1000 cycles.
+     - Regulator model at its slowest, with a fab_clk reset while the controller waits for the
+       acknowledge in a wake.
+   * - R2-6
+     - In clusters abutted east to west, the control ports on the west edge face the east edge of the
+       west neighbour and cannot be reached.
+     - high
+     - A routing channel between east-west neighbours, a multiple of 50 um wide, carries the control
+       nets. The east-west tracks cross it as straight wires whose delay is part of the 360 ps budget
+       (Integration notes, Abutment).
+     - Port budget check of the cluster timing on ``trk_e_*`` and ``trk_w_*``. Floorplan check of the
+       pin sides.

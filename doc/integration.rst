@@ -1,0 +1,197 @@
+Integration notes
+=================
+
+The chip places 48 copies of the cluster in an array. Clusters abut directly in the north-south
+direction and are separated by a routing channel in the east-west direction. Tracks pass from one
+cluster to the next in both directions, and every cluster has its own configuration stream, APB port and
+regulator handshake, all on its west edge. The ports, registers and cycle behaviour are given in the
+Interface document, and the port budgets in the Specification, section Port budgets.
+
+Abutment
+--------
+
+The track ports of a cluster line up with their partners on the opposite edge. ``trk_n_out[k]`` sits at
+the same x as ``trk_s_in[k]`` and ``trk_n_in[k]`` at the same x as ``trk_s_out[k]``, and the east and
+west ports pair up in the same way in y. The outline is a multiple of 50 um in both directions and the
+bump array is on a 50 um pitch, which lets the array continue across every seam.
+
+Clusters abut north to south with no gap, and their north and south tracks meet at the seam without
+further wiring.
+
+The control ports (APB, configuration stream, ``cfg_sync``, ``cfg_reload``, the regulator handshake,
+clocks, resets and scan) enter on the west edge at the spine. In clusters abutted east to west this edge
+would face the east edge of the west neighbour and could not be reached. The chip therefore leaves a
+routing channel between east-west neighbours, a multiple of 50 um wide, which carries the control nets
+of the cluster to its east. The east-west tracks cross the channel as straight wires between partnering
+pins. Their delay is part of the 360 ps that each cluster leaves outside its track ports, so the wire,
+together with the neighbour's own path between its port and its boundary register, must fit in 360 ps.
+The skew of fab_clk between the clock ports of neighbouring clusters counts against the same budget.
+
+Track inputs on an edge of the array with no neighbour are tied to a constant.
+
+Crossing between clusters
+-------------------------
+
+A track between clusters passes three registers that load on the same edges: the sending tile's track
+register, the sending cluster's outgoing boundary register and the receiving cluster's incoming boundary
+register. A value loaded into a boundary tile's track register in context ``c`` is therefore seen by the
+receiving tile in context ``c+3``, two contexts later than a hop inside a cluster. Contexts are counted
+modulo ``CONTEXTS`` and run on into the next user cycle. The configuration software accounts for these
+two contexts on every route that crosses a cluster boundary.
+
+All clusters on the chip share one context phase through ``cfg_sync``. Clusters that stop together lose
+and repeat no value on the tracks between them. From the cycle after its tile reset is asserted until it
+is running again, and while ``fab_rst_n`` is low, a cluster drives 0 on every outgoing track. A route
+must not rely on a cluster that is in standby.
+
+Sync distribution
+-----------------
+
+``cfg_sync`` is a one-cycle pulse at context 0 of every user cycle, that is every ``CONTEXTS`` fab_clk
+cycles. It reaches every cluster in the same fab_clk cycle, through paths of equal latency, and meets
+the 455 ps input budget at each. It runs whenever any cluster may run. A pulse that arrives off the wrap
+while a cluster runs is ignored by it and sets its sync error flag.
+
+Configuration source
+--------------------
+
+Each cluster has its own stream (``cfg_valid``, ``cfg_data``, ``cfg_ready``) and its own ``cfg_reload``
+request, on fab_clk. The source holds a word with ``cfg_valid`` until ``cfg_ready`` is high, and a word
+is taken on every cycle in which both are high. ``cfg_ready`` is high only while the cluster is on and
+out of reset, and it falls without a clock edge when ``fab_rst_n`` is asserted.
+
+The source has two obligations towards ``cfg_reload``:
+
+* When ``cfg_reload`` falls, the source drops any word that it holds and stops the reload.
+* When ``cfg_reload`` rises, the source starts the cluster's program again from its first word.
+
+``cfg_reload`` rises after every wake, falls when a run command is accepted, and falls when the cluster
+leaves the on state by a standby command or a regulator fault. A reload normally ends with the run
+command. A full reload without multicast takes ``8 x 32 x ceil(CONTEXTS/2)`` words and fits in 2,100
+cycles at every permitted value of ``CONTEXTS``.
+
+Regulator
+---------
+
+VDD_FAB is switched by the package regulator through ``pwr_fab_req`` and ``pwr_fab_ack``. Both are
+asynchronous. The regulator has these obligations:
+
+* It answers every change of ``pwr_fab_req`` within 1000 fab_clk cycles (0.91 us).
+* It drives ``pwr_fab_ack`` high only while VDD_FAB is good, and low once VDD_FAB is switched off.
+* It lowers ``pwr_fab_ack`` while ``pwr_fab_req`` is high only on a real failure of the rail. The
+  cluster treats this as a fault: it clamps and resets the tiles at once, drops the request and sets
+  its ack error flag.
+
+The cluster synchronizes ``pwr_fab_ack`` and filters it. A pulse shorter than 7 fab_clk cycles (6.3 ns)
+is always ignored, and a level held for 8 cycles (7.3 ns) or longer is always taken. ``pwr_fab_req``
+comes from a flip-flop, so it has no glitches. It is low while ``fab_rst_n`` is low and high while
+``test_mode`` is high.
+
+Reset and power-up
+------------------
+
+``fab_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through synchronizers, and each
+clock must be running when its reset is released. Each reset acts on its own domain alone, so the two
+can be released in either order. After power-up the sequence is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+     - Duration
+   * - 1
+     - VDD_AON is up, both clocks run, ``fab_rst_n`` and ``apb_rst_n`` are low.
+     -
+   * - 2
+     - Both resets are released. Each domain leaves reset on the second edge of its clock.
+     - 2 cycles of each clock
+   * - 3
+     - The controller waits until the filtered acknowledge has been low for 1024 cycles.
+     - at least 1024 cycles
+   * - 4
+     - The controller raises ``pwr_fab_req`` and the regulator raises VDD_FAB and ``pwr_fab_ack``.
+     - up to 1000 cycles, plus 9 for the filter
+   * - 5
+     - The tile clocks run with the tile reset held, then the reset and the clamps are released.
+     - 17 cycles
+   * - 6
+     - The cluster is on. ``cfg_reload`` rises and the source loads the program, ending with a run word.
+     - one cycle a word
+   * - 7
+     - The next ``cfg_sync`` starts one priming user cycle, and running user cycles follow.
+     - priming starts at most ``CONTEXTS + 6`` cycles after the run word and lasts ``CONTEXTS`` cycles
+
+Standby and wake are requested by writing ``CMD`` on the APB port (1 wake, 2 standby), and ``STATUS``
+shows the power state. A wake repeats steps 4 to 7.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - shift enable, and test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - holds the request high, opens the clamps, runs the tile clocks and releases the tile reset
+   * - ``scan_in``, ``scan_out``
+     - 4
+     - chain 0 (row 0 tiles) and chain 1 (row 1 tiles) on fab_clk, chain 2 (always-on logic) on
+       fab_clk, chain 3 (always-on logic) on apb_clk
+
+In functional operation ``scan_en`` and ``test_mode`` are low. For shift both are high, and fab_clk and
+apb_clk run at 100 MHz. The regulator must keep VDD_FAB on while the request is held high in test mode,
+because the tile chains need the rail.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from a clean checkout and writes them under
+``build/handoff/``, in one folder per level (``tile`` and ``cluster``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Files
+   * - GDS
+     - tile, cluster
+     - ``LEVEL.gds``
+   * - LEF
+     - tile, cluster
+     - ``LEVEL.lef``
+   * - Liberty, one per corner
+     - tile, cluster
+     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
+   * - netlist
+     - tile, cluster
+     - ``LEVEL.v``
+   * - SPEF, one per corner
+     - tile, cluster
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+   * - SDC, one per mode
+     - tile, cluster
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, and ``cluster_standby.sdc``
+   * - UPF
+     - cluster
+     - ``cluster.upf``
+   * - bump map
+     - cluster
+     - ``cluster_bumps.csv``
+
+The cluster's GDS and netlist contain the tiles. The tile's own views are handed off as well, for flat
+timing of the cluster within the chip. The UPF puts the tiles on VDD_FAB and the rest of the cluster on
+VDD_AON, and it has no isolation cells and no switch, because the clamps are logic of the cluster and
+the regulator switches the rail off chip.
+
+The tile's Liberty views are written in a separate session of the timing tool for each corner. With
+several corners loaded, every view takes the slow corner's clock to output, which hides hold at the top.
+The views are also written from an SDC without a driving cell on the clock port, because that cell's
+delay would otherwise be counted into every arc. The cluster's views are written in the same way.

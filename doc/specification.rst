@@ -1,0 +1,510 @@
+Specification
+=============
+
+Palencia-RTC is the time-multiplexed routing cluster of a reconfigurable compute and emulation chip,
+built in ASAP7 for a fabric clock of 1.1 GHz. The chip carries 48 clusters. A cluster contains eight
+copies of one routing tile in two rows of four, and a top level with the configuration loader, the
+microcycle sequencer, an APB slave, the boundary registers with their clamps and the power-state
+control. The tile (module ``tile``) is hardened once and placed eight times, and the top (module
+``cluster``) is hardened around the eight copies. No memory macros are used, and all stores are built
+from flip-flops. The behaviour at the ports and registers of both levels is given cycle by cycle in the
+Interface document, and the chip's side of the boundary in the Integration notes.
+
+Design
+------
+
+Tile
+~~~~
+
+A tile drives 32 outgoing tracks of 8 bits, eight on each of its sides N, E, S and W, and receives as
+many. Every outgoing track has its own multiplexer, which picks one of 12 sources and registers the
+result in the track register of that track. The sources are four incoming tracks of the opposite side,
+two of each adjacent side and the four slots of the multiplexer. A value therefore moves one tile per
+microcycle, and a tile moves 256 bits in every cycle. Each incoming track feeds eight multiplexers, so
+the load on the tracks is even.
+
+A user cycle is ``C`` microcycles long, where ``C`` is the parameter ``CONTEXTS`` (6 to 12). In each
+microcycle each multiplexer uses the configuration of one context. A wire thus carries ``C`` user nets
+per user cycle, and the user clock is fab_clk divided by ``C`` (137.5 MHz at 8 contexts). The four slots
+hold values from one context to a later one. A context can write the selected value into a slot as well
+as into the track register, and a later context selects the slot and sends the value on. This lets a net
+wait for a free wire.
+
+Each multiplexer has a context store with the select, slot index and slot write fields of every context,
+and a keep store with one bit per context. All 256 multiplexers of a cluster read their own stores with
+one shared context pointer, which the sequencer advances every microcycle. A context store in every
+unit, read with one common pointer, is the scheme of *Implementation of Dynamically Reconfigurable
+Processor MuCCRA-3 and Methods for Reconfiguration Overhead Reduction*, section 2.3, and of *Leakage
+Power Reduction of a Dynamically Reconfigurable Processor using the dual Vth technique*, section 2.3.
+The pointer passes the same number of registers on its way to each tile, and all multiplexers use the
+same context in the same cycle. It enters each tile through several P0 registers (at least one per side
+group) to keep their fanout low.
+
+The keep bit of a context tells the multiplexer to keep the configuration of the previous context. The
+keep store is read one stage ahead of the context store. When the bit is set, the context store is not
+read and the clock gate of the configuration register stays off. This is the fine-grained partial
+reconfiguration of the MuCCRA-3 paper, section 3.2, applied to every multiplexer. It saves the store
+read and the register load in each context in which a track keeps its route. Because the select sits in
+the configuration register a cycle before the data uses it, the hop path contains only data.
+
+The context, keep and slot stores are clock-gated per word, and a word is clocked only when it is
+written. Only the track, configuration and pointer registers are clocked in every microcycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration arrives as a stream of 32-bit words with valid and ready, one word a cycle and one stream
+per cluster. A context write carries the words of one context pair of one multiplexer, with a row mask
+and a column mask. Every tile whose row bit and column bit are both set takes the write, as in the
+RoMultiC multicast of the MuCCRA-3 paper, section 2.3. A pattern that repeats over tiles then loads in
+fewer words. The loader writes each tile through a registered write port in the spine. A write reaches
+the keep store one cycle before the context store, to avoid a read of one context that sees one half old
+and the other new.
+
+Sequencer
+~~~~~~~~~
+
+The chip gives the phase of the user cycle on ``cfg_sync``, a one-cycle pulse at context 0 of every user
+cycle, delivered to all clusters with equal latency. A run command arms the sequencer. It starts with
+one priming user cycle, in which every context is read as usual and the configuration registers settle
+while the track registers, slots and boundary registers hold, and continues with running user cycles.
+Because the start is tied to ``cfg_sync``, a cluster that is woken or reset rejoins its running
+neighbours in phase. A stop takes effect at the end of the user cycle in progress.
+
+Boundary
+~~~~~~~~
+
+Every track that crosses the cluster boundary passes one boundary register in the band along that edge.
+An outgoing track passes its clamp and then its boundary register, and an incoming track passes its
+boundary register before it reaches the tile. A crossing between two clusters therefore takes three
+microcycles. The boundary registers load on the same edges as the track registers, and a stop and run of
+clusters that stop together loses no value in flight. Tracks between the two rows of tiles cross the
+spine as plain wires, because both ends are on VDD_FAB.
+
+APB slave and power control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on apb_clk with its own reset. It holds the identity, the power command, the status
+and the two counters. A power command crosses to fab_clk by a four-phase handshake with its value held
+until acknowledged. Status crosses back by a snapshot handshake, which keeps a read from being torn. The
+power controller is a state machine on fab_clk in the always-on logic, described under Power below.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Cells of every threshold voltage in the PDK may be used, with SLVT cells limited to 28% of the cells of
+the tile and of the top. Fast and leaky cells are kept to the paths that set the clock, as in section
+3.1 of the dual Vth paper.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Drives
+   * - ``fab_clk``
+     - 0.909 ns (1.1 GHz)
+     - west edge, at the spine
+     - tiles, loader, sequencer, boundary registers, power control
+   * - ``apb_clk``
+     - 4.0 ns (250 MHz), asynchronous to fab_clk
+     - west edge, at the spine
+     - APB slave
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Levels
+     - Conditions
+   * - ``func``
+     - tile, cluster
+     - ``scan_en`` and ``test_mode`` low
+   * - ``standby``
+     - cluster
+     - clamps on, tile clocks stopped, VDD_FAB off
+   * - ``shift``
+     - tile, cluster
+     - ``scan_en`` and ``test_mode`` high, both clocks at 10 ns (100 MHz)
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty. Hold is timed at SS and FF
+with 10 ps. The two clock domains meet only in the command and status handshakes and in the fab_clk
+reset state that the APB side reads, and every crossing bit passes a two-stage synchronizer.
+``pwr_fab_ack`` enters through a two-stage synchronizer, and each reset is released through a reset
+synchronizer of its own domain. Synchronizers and clock gates are instantiated through wrapper modules.
+
+Each tile receives fab_clk through its own clock gate in the spine. The gate is enabled by the power
+controller's tile clock output, and ``scan_en`` drives its test enable. Inside the tile, the store words
+and the configuration registers are gated as described above.
+
+The fab_clk tree enters on the west edge at the spine and runs as a balanced trunk eastward along the
+spine. It passes the keep-out above and below and feeds the eight tile gates, the spine logic and the
+four bands. The insertion delay of each tile, from its timing view, is part of the balance, because the
+boundary registers must be clocked against the tile registers that feed them. The apb_clk tree stays in
+the west part of the spine, where the APB slave is placed.
+
+Boundary skew
+~~~~~~~~~~~~~
+
+The 768 outgoing boundary paths (tile track register, tile pin, clamp, boundary register) are the
+shortest between the two levels, estimated at 82 to 111 ps at FF. With hold uncertainty, OCV and hold
+time taken off, the shortest of them allows the boundary register to lag the tile register by about 55
+ps (design review, DR-10). The gated tile branches and the free spine branches of the tree can differ by
+more than that. The boundary registers are therefore clocked no later than the tile registers. A
+boundary register that is early eats in turn into the hold margin of the incoming paths, which run from
+the boundary register through the tile pin and the 12:1 select into a track register. These are at least
+as long as the outgoing paths, because the select takes the place of the clamp, and the same 55 ps holds
+for them. Keeping 5 ps back for the difference between flat timing and the timing of the tile alone
+gives 50 ps at FF. The Liberty tables of the PDK give cell delays at SS about twice those at FF (for a
+flip-flop's clock to output and for a buffer, at moderate slew and load), and both the paths and the
+tree scale with them, which gives 100 ps at SS. Setup is no limit here, since the outgoing path takes
+about 230 ps of the 909 ps period at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Boundary register clock against the clock of the tile register that feeds it
+   * - FF
+     - no later, and at most 50 ps earlier
+   * - SS
+     - no later, and at most 100 ps earlier
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Input and output delay
+   * - tracks
+     - ``trk_*``
+     - own edge
+     - 360 ps, fab_clk
+   * - configuration stream
+     - ``cfg_valid``, ``cfg_data``, ``cfg_ready``, ``cfg_sync``, ``cfg_reload``
+     - west
+     - 455 ps, fab_clk
+   * - APB
+     - ``apb_p*``
+     - west
+     - 1.8 ns, apb_clk
+   * - regulator
+     - ``pwr_fab_req``, ``pwr_fab_ack``
+     - west
+     - asynchronous
+   * - clocks, resets, scan
+     - ``fab_clk``, ``apb_clk``, ``fab_rst_n``, ``apb_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - west
+     - resets asynchronous, scan in shift mode
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feeds
+     - In standby
+   * - VDD_FAB
+     - the eight tiles
+     - off
+   * - VDD_AON
+     - spine and bands: loader, sequencer, APB slave, power control, tile clock gates, pointer and
+       write-port registers, boundary registers, clamps
+     - on
+   * - VSS
+     - all cells
+     - on
+
+Both supplies run at the same voltage and need no level shifters. Since the library has no isolation
+cells, each tile output that enters the top is clamped by an AND gate in the always-on logic. These are
+the 768 outgoing boundary track bits and the scan outputs of the two tile chains. The clamps are
+ordinary gates in the RTL, and the UPF asks for no isolation cells. VDD_FAB is switched off chip by the
+package regulator, and the UPF has two supply ports and no switch. Signals from the top into the tiles
+need no clamp.
+
+The power controller owns VDD_FAB through the handshake ``pwr_fab_req`` and ``pwr_fab_ack``. The
+regulator is specified to answer every change of ``pwr_fab_req`` within 1000 fab_clk cycles. The
+acknowledge is synchronized and then filtered, and it counts only after it has been stable for eight
+cycles. For standby the controller clamps the tile outputs, asserts the tile reset, stops the tile
+clocks and drops the request, and it reaches off once the acknowledge is low. For wake it raises the
+request, waits for the acknowledge, runs the tile clocks with the tile reset held for 16 cycles,
+releases the reset and then the clamps, and raises ``cfg_reload`` so that the chip reloads the tiles. An
+acknowledge that falls while the fabric is up is a regulator fault, on which the controller clamps and
+resets the tiles at once and drops the request. After a fab_clk reset the controller keeps the request
+low until the filtered acknowledge has been low for 1024 cycles, which is longer than the regulator's
+specified response, and then wakes by itself. The outputs that control the rail, clamps, tile reset and
+tile clocks come from flip-flops with asynchronous reset, which defines them while ``fab_rst_n`` is low.
+The states, cycle counts and faults are given in the Interface document, section Power-state control.
+
+In the standby simulation of the final netlist, every tile output is forced unknown while VDD_FAB is
+off. No unknown may reach the always-on logic or a cluster output, and the testbench must pass after the
+reload that follows the wake.
+
+Floorplan
+---------
+
+The cluster is a rectangle with a horizontal spine between the two rows of tiles. Tile ``(0, c)`` in the
+north row is placed R0. Tile ``(1, c)`` in the south row is placed mirrored (MX). Both rows thus turn
+their S edge, which carries the clock and control pins, to the spine. The spine holds the loader,
+sequencer, APB slave, power controller, the eight tile clock gates and the pointer and write-port
+registers. A band along each edge of the cluster holds the boundary registers and clamps of that edge.
+All standard cells of the top sit in the spine and the bands, on VDD_AON. Tiles abut east to west with
+no channel.
+
+A keep-out of 20 x 20 um, for the chip's thermal sensor and process monitor, is centred in the spine a
+third of the way from the west end. It allows no cells and no routing on M1 to M7. Spine nets pass it
+above and below.
+
+The tile is square at 50% utilization. Inside it, the multiplexers, track registers, slots and stores of
+each side sit near the output pins of that side, and the write port and the pointer enter from the S
+edge. Each tile pin lines up with its partner on the opposite edge, and abutted tiles meet. On the N and
+S edges ``trk_n_out[k]`` and ``trk_s_in[k]`` share an x position, as do ``trk_n_in[k]`` and
+``trk_s_out[k]``. On the E and W edges the same holds in y. On every edge ``trk_X_in[k]`` sits one
+routing pitch from ``trk_X_out[k]``. Across the spine, the nets from row 0 ``trk_s_out[k]`` to row 1
+``trk_s_in[k]`` and the reverse each jog by one pitch and cross each other, and M4 and M6 in the spine
+are kept for these jogs. The N and S track pins keep clear of the x range over which the keep-out falls
+in column 1, and the tracks between the rows pass it without a detour. Since all tiles are the same
+macro, the same range is free of these pins in every tile.
+
+The cluster ports line up with their partners on the opposite edge in the same way, for abutted clusters
+to meet. Tracks leave on all four edges. APB, the configuration stream, the regulator handshake, clocks,
+resets and scan enter on the west edge at the spine. Where clusters abut east to west, these ports are
+reached through a channel that the chip leaves between neighbours (Integration notes, Abutment).
+
+The outline is a multiple of 50 um in both directions, which lets the bump array run on across abutted
+clusters. The width is four tile sides and the two east and west bands. The height is two tile sides,
+the spine (about 30 um at least) and the two north and south bands (about 5 um each). Both are rounded
+up to the next multiple of 50 um, and the spine and the bands take up the difference. No plain channel
+is wider than 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+   * - tile
+     - M1 to M6
+     - M1, M2, M5, M6, supply pins on M6
+   * - cluster
+     - M1 to M7
+     - M8 and M9 for VDD_FAB, VDD_AON and VSS
+
+Supply enters from a 50 um bump array over the whole cluster, with each bump centred in a 50 um square
+of the outline. At least four bumps are VDD_AON, and they take the places nearest the spine. VDD_FAB and
+VSS alternate over the tiles. The bump map in the repository assigns every bump, and sign-off feeds each
+net at its bumps, each modelled as a pad of about 16 um on the M9 straps.
+
+Sizes and margins
+-----------------
+
+Choice of CONTEXTS
+~~~~~~~~~~~~~~~~~~
+
+``CONTEXTS`` is set once, right after the first synthesis of the tile and before its pins and the
+cluster outline are fixed. The tile is synthesized and placed at enough values from 6 to 12 to bracket
+22,000 placed cells, and the value whose count comes nearest 22,000 a tile is taken. The counts at every
+value tried are recorded in runs/. The placed tile grows by about 460 cells a context and stays well
+below 22,000 even at 12 contexts (11,857 placed cells in the trial placement), so ``CONTEXTS`` is 12,
+the value nearest the estimate. The user clock is then 91.7 MHz. The value in use is the default in the
+package ``rtc_pkg``, which ``ID`` bits 7:0 read back. Sizes below are given as functions of ``C`` and
+evaluated at 8, the value the plan was written for, and at 12 where it matters.
+
+Tile flip-flops
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - C = 6
+     - C = 8
+     - C = 12
+   * - track registers
+     - 32 x 8
+     - 256
+     - 256
+     - 256
+   * - slots
+     - 32 x 4 x 8
+     - 1,024
+     - 1,024
+     - 1,024
+   * - context store
+     - 32 x 7 x C
+     - 1,344
+     - 1,792
+     - 2,688
+   * - keep store
+     - 32 x C
+     - 192
+     - 256
+     - 384
+   * - configuration registers
+     - 32 x 7
+     - 224
+     - 224
+     - 224
+   * - pointer and write port
+     - about 100
+     - 100
+     - 100
+     - 100
+   * - total
+     - 1,604 + 256 x C
+     - 3,140
+     - 3,652
+     - 4,676
+
+The tile side is the square root of twice the placed cell area. The planned range of 65 to 80 um
+corresponds to 2,100 to 3,200 um2 of cells. At a tile side up to 72.5 um the outline is 300 x 200 um,
+and from there up to 80 um it is 350 x 200 um.
+
+Tile pins are 512 track pins and 35 control pins: ``fab_clk``, ``rst_n``, ``seq_ptr`` (4), ``seq_run``,
+the write port (25) and the three scan pins.
+
+Full reload
+~~~~~~~~~~~
+
+A full reload without multicast writes every pair of every multiplexer of every tile. That is
+``8 x 32 x ceil(C/2)`` words in as many cycles, against the limit of 2,100 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Pairs
+     - Words
+     - Cycles to spare
+   * - 6
+     - 3
+     - 768
+     - 1,332
+   * - 7, 8
+     - 4
+     - 1,024
+     - 1,076
+   * - 9, 10
+     - 5
+     - 1,280
+     - 820
+   * - 11, 12
+     - 6
+     - 1,536
+     - 564
+
+Hop at SS
+~~~~~~~~~
+
+A hop is fixed at one microcycle: track register, the wire across an abutment or the spine, the 12:1
+select, and the next track register. The same cycle carries a boundary track from its tile register
+through the clamp to the boundary register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - data path: clock to output, wire, select, setup
+     - about 470
+   * - setup uncertainty
+     - 27
+   * - OCV (5% of clock and data paths)
+     - about 53
+   * - total
+     - about 550
+   * - period
+     - 909
+   * - margin
+     - about 360
+
+Power-up
+~~~~~~~~
+
+A wake takes at most 1000 cycles of regulator response, 9 cycles of synchronizer and filter, 16 cycles
+of tile reset and one cycle of clamp. The fabric is on about 1,030 cycles (0.94 us) after the command.
+The reload and one priming user cycle follow.
+
+After a fab_clk reset that cuts a request short, the regulator's last answer comes within 1000 cycles
+of the reset, and the filtered acknowledge shows it from cycle 1010 at the latest. The fab_clk domain
+leaves reset on the second edge after the reset is released and then counts 1024 cycles, so a new
+request cannot rise before cycle 1026. That leaves a margin of 16 cycles for the shortest reset.
+
+IR drop
+~~~~~~~
+
+The static IR drop is at most 3% on each rail at 1.25 times the power of the peak run (random data on
+every track, a new context every microcycle, all slots in use). The drops of the two levels add, and the
+limit is shared between them at the peak run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At the peak run's power
+     - At 1.25 times
+   * - tile
+     - 0.4%
+     - 0.5%
+   * - cluster top
+     - 2.0%
+     - 2.5%
+   * - together
+     - 2.4%
+     - 3.0%
+
+Bump area per rail
+~~~~~~~~~~~~~~~~~~
+
+At a tile side of 72 um and an outline of 300 x 200 um, the array has 24 bumps. Each bump's share of
+area is the area of the rail's load divided by the rail's bumps. The VSS bumps carry the current of both
+supplies. With every tile flip-flop clocked a tile takes about 7 mW, which puts at most 5.6 mW on each
+VDD_FAB bump, and the gated stores bring this down by far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Load area (um2)
+     - Area per bump (um2)
+   * - VDD_FAB
+     - 10
+     - 41,472 (eight tiles)
+     - 4,150
+   * - VDD_AON
+     - 4
+     - 18,528 (spine and bands)
+     - 4,630
+   * - VSS
+     - 10
+     - 60,000 (whole cluster)
+     - 6,000
+
+Test
+----
+
+Scan replaces every functional flip-flop except the reset synchronizers and the output flip-flops of the
+power controller, which have asynchronous resets, since the scan flip-flops of ASAP7 have none. All
+other flip-flops use synchronous resets. The four chains are listed in the Interface document, section
+Scan. Each stays inside one clock domain and one power domain. The tile chain is stitched by the flow
+inside the tile, and the tiles of a row are joined west to east. The row chains hold about 14,600
+flip-flops each at 8 contexts and take about 146 us to load at 100 MHz. The row chains leave the cluster
+through clamps, which test mode holds open.
+
+While ``test_mode`` is high, ``pwr_fab_req`` is held high, the acknowledge synchronizer sees a constant
+high, the clamps are open, the tile clock enables are on and the tile reset is released. These overrides
+act after the controller's flip-flops, so shifting cannot drop the rail or leave the tiles unclocked or
+in reset. ``scan_en`` drives the test enable of every clock gate.
