@@ -1,4 +1,4 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "bumps/cluster_sources.toml"]
 design = "designs/cluster.json"
 patience = 3
 
@@ -30,3 +30,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the always-on chains after placement"
+
+# clocks and the ports that the specification gives no budget
+[[timing.port]]
+name = ["fab_clk", "apb_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "standby"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2

@@ -1,0 +1,96 @@
+source /opt/signoff/sdc.tcl
+
+# fab_clk
+create_clock -name fab_clk -period 909 [get_ports fab_clk]
+set_clock_uncertainty -setup 27 [get_clocks fab_clk]
+set_clock_uncertainty -hold 10 [get_clocks fab_clk]
+
+# apb_clk
+create_clock -name apb_clk -period 4000 [get_ports apb_clk]
+set_clock_uncertainty -setup 27 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+# mode
+# scan shift is off in standby
+set_case_analysis 0 [get_ports scan_en]
+# test mode is off in standby
+set_case_analysis 0 [get_ports test_mode]
+# in standby the power controller holds every clamp on, and its flops keep clamp_on in true
+# polarity, so QN is low
+set_case_analysis 0 [get_pins {u_power.clamp_on[*]*/QN}]
+# and every tile clock enable off (QN high), which holds the eight tile clock gates shut
+set_case_analysis 1 [get_pins {u_power.clock_on[*]*/QN}]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {fab_clk apb_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 2.0 [all_outputs]
+
+set fab_outside [at_mean_arrival fab_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# tracks
+set track_inputs [get_ports {trk_n_in[*] trk_e_in[*] trk_s_in[*] trk_w_in[*]}]
+set track_outputs [get_ports {trk_n_out[*] trk_e_out[*] trk_s_out[*] trk_w_out[*]}]
+set_input_delay {*}$fab_outside -max 360 $track_inputs
+set_input_delay {*}$fab_outside -min 0 $track_inputs
+set_output_delay {*}$fab_outside -max 360 $track_outputs
+set_output_delay {*}$fab_outside -min 0 $track_outputs
+
+# configuration stream
+set stream_inputs [get_ports {cfg_valid cfg_data[*] cfg_sync}]
+set stream_outputs [get_ports {cfg_ready cfg_reload}]
+set_input_delay {*}$fab_outside -max 455 $stream_inputs
+set_input_delay {*}$fab_outside -min 0 $stream_inputs
+set_output_delay {*}$fab_outside -max 455 $stream_outputs
+set_output_delay {*}$fab_outside -min 0 $stream_outputs
+
+# apb
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 1800 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 1800 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan chains
+set fab_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set fab_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$fab_outside -max 300 $fab_scan_inputs
+set_input_delay {*}$fab_outside -min 0 $fab_scan_inputs
+set_output_delay {*}$fab_outside -max 300 $fab_scan_outputs
+set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
+set_input_delay {*}$apb_outside -max 1200 [get_ports {scan_in[3]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$apb_outside -max 1200 [get_ports {scan_out[3]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[3]}]
+
+# regulator and resets
+set async_inputs [get_ports {pwr_fab_ack fab_rst_n apb_rst_n}]
+# the acknowledge and both reset assertions arrive at any time and enter through two-stage
+# synchronizers or asynchronous clears, so the wire is only kept within one fab_clk period
+set_max_delay -ignore_clock_latency -from $async_inputs 909
+# no hold check on these asynchronous inputs, for the same reason
+set_false_path -hold -from $async_inputs
+# the regulator takes pwr_fab_req asynchronously, so its flop only has to reach the port
+# within one fab_clk period
+set_max_delay -ignore_clock_latency -to [get_ports pwr_fab_req] 909
+# no hold check on the asynchronous request
+set_false_path -hold -to [get_ports pwr_fab_req]
+
+# clock crossings
+# fab_clk and apb_clk meet only at two-stage synchronizers, and the words beside them are
+# held by the four-phase handshakes, so each direction is bounded to one fab_clk period
+set_max_delay -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks apb_clk] 909
+# no hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks apb_clk]
+# the command and its request cross back the same way
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks fab_clk] 909
+# no hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks fab_clk]
