@@ -3,16 +3,16 @@
 # abutted east to west. Both outline sides are multiples of 50 so that the bump array runs on
 # across abutted clusters.
 
-# tile, square, from the synthesized cell area at 50% utilization; a multiple of 2.16, which is
-# the row height 0.27 and the M3, M4 and M5 track pitches together
-set tile_side 58.32
+# tile, square, at 50% utilization of the cells placed at the floorplan (scan flops swapped in); a
+# multiple of 2.16, which is the row height 0.27 and the M3, M4 and M5 track pitches together
+set tile_side 71.28
 
-set cluster_width 250.0
-set cluster_height 150.0
+set cluster_width 300.0
+set cluster_height 200.0
 
 # bands along the cluster edges for boundary registers and clamps
 set band_ew [expr {($cluster_width - 4 * $tile_side) / 2}]
-set band_ns 5.0
+set band_ns 10.0
 
 # spine between the rows
 set spine_height [expr {$cluster_height - 2 * $tile_side - 2 * $band_ns}]

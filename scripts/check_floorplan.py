@@ -173,7 +173,7 @@ def tile_check(report, args, plan):
     report.check(near(x1 - x0, y1 - y0), f"tile die is square ({x1 - x0:.3f} x {y1 - y0:.3f} um)")
     report.check(near(x1 - x0, side), f"tile die matches the plan's side of {side} um")
 
-    # utilization of the synthesized logic, as the floorplan was sized
+    # utilization of the cells placed at the floorplan, scan flops included, as the floorplan was sized
     sizes = lef_sizes(args.lef)
     floorplan = Def(args.floorplan)
     core = [row for row in floorplan.rows]

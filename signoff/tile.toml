@@ -19,3 +19,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chain after placement"
+
+# port budgets as the constraints give them: a hop's 882 ps split 200 to the sender and 682 to the
+# receiver, 300 ps from the spine's registers, 582 ps for the chain into the next tile
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.582]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "trk_*_out*"
+output_ns = [0.0, 0.682]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.3]

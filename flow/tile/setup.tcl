@@ -5,6 +5,13 @@ set_thread_count 4
 set build build/tile
 set sdc constraints/tile/func.sdc
 
-foreach file $kit_liberty {
-  read_liberty $file
+# the slow corner alone up to placement; a script sets corners before this for more
+if {![info exists corners]} {
+  set corners slow
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [kit_libraries [dict get $kit_corners $corner]] {
+    read_liberty -corner $corner $file
+  }
 }

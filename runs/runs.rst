@@ -1,0 +1,70 @@
+Runs
+====
+
+Slacks are in ps, setup at SS and hold at FF (placement: SS with ideal clocks). Overflow is that of
+the final global route in tracks, DRC the count of violations left by the router or found by the
+sign-off deck, and area the cell area without taps and fill in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+     - Commit, notes
+   * - tile-synthesis
+     - tile
+     - placement
+     - +35.4
+     - 0
+     - +18.2
+     -
+     -
+     - 2,074.7
+     - 716677a, 8 contexts, 58.32 um side
+   * - tile-first-pass
+     - tile
+     - placement
+     - +42.9
+     - 0
+     - +20.2
+     -
+     -
+     - 2,568.7
+     - 24a44d5 and the tile's flow past placement, 12 contexts, 71.28 um side
+   * - tile-first-pass
+     - tile
+     - global route
+     - +10.4
+     - 0
+     - +10.5
+     - 2
+     -
+     - 2,766.3
+     - after the tree, repair and 1,356 hold buffers
+   * - tile-first-pass
+     - tile
+     - GDS
+     - +13.1
+     - 0
+     - +10.8
+     - 2
+     - 0
+     - 2,766.3
+     - routed and extracted, by the flow's own timing
+   * - tile-first-pass
+     - tile
+     - sign-off
+     - +32.7
+     - 0
+     - +9.8
+     - 2
+     - 0
+     - 2,766.3
+     - SIGNOFF FAIL: bench, coverage, mutants, gatesim, power, ir, goals and record, all from the bench's build
