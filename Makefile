@@ -16,6 +16,7 @@ FORCE:
 include tools/tools.mk
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
+include tests/sim/sim.mk
 
 SIGNOFF = signoff run
 
