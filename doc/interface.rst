@@ -726,9 +726,11 @@ handshake resumes.
 
 After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
 then reads 0 until the first snapshot arrives, and no command is pending. An apb_clk reset during a
-pending command lowers the request at once. If the fab_clk side has already seen the request, the
-command is applied exactly once; if not, it is dropped. Which of the two happens depends on the phase
-of the two clocks and is free. A command is never applied that no write made.
+pending command lowers the request at once. A command that the fab_clk side has already applied stays
+applied. A command that has not been applied yet, because its request is still in the synchronizer or
+because it waits for a power sequence to end, is dropped. Which of the two happens when the reset
+meets a command in flight depends on the phase of the two clocks and is free. A command is never
+applied twice, and never applied that no write made.
 
 Scan
 ~~~~

@@ -68,3 +68,43 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 2,766.3
      - SIGNOFF FAIL: bench, coverage, mutants, gatesim, power, ir, goals and record, all from the bench's build
+   * - cluster-first-pass
+     - cluster
+     - placement
+     - +128.6
+     - 0
+     - +8.2
+     -
+     -
+     - 1,300.8
+     - 6a8416c with the apb slave's later edit and the cluster's flow past placement, scan stitched
+   * - cluster-first-pass
+     - cluster
+     - global route
+     - +99.2
+     - 0
+     - -2.0
+     - 0
+     -
+     - 1,558.4
+     - after the trees, the tile delay chains, repair and 2,657 hold buffers
+   * - cluster-first-pass
+     - cluster
+     - GDS
+     - +99.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 1,628.8
+     - routed and extracted, 832 more hold buffers, by the flow's own timing
+   * - cluster-first-pass
+     - cluster
+     - sign-off
+     - +110.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,628.8
+     - SIGNOFF FAIL: bench, coverage, mutants and gatesim (three tests, on the RTL), levels and record

@@ -4,16 +4,28 @@ CLUSTER_RTL = rtl/common/rtc_pkg.sv \
   $(sort $(wildcard rtl/cluster/*.sv))
 CLUSTER_SDC = constraints/cluster/func.sdc
 CLUSTER_SETUP = flow/kit.tcl flow/plan.tcl flow/cluster/setup.tcl flow/cluster/timing.tcl $(CLUSTER_SDC)
-CLUSTER_TILE_VIEWS = build/tile/views/tile.lef build/tile/views/tile_slow.lib
+CLUSTER_CORNERS = slow typical fast
+# the tile's views and GDS count by content, since the tile's own rules make them
+CLUSTER_TILE_VIEWS = build/tile/views/tile.lef $(foreach corner,$(CLUSTER_CORNERS),build/tile/views/tile_$(corner).lib)
 CLUSTER_BUMPS = bumps/cluster.csv bumps/cluster_sources.toml
 
-.PHONY: cluster-synth cluster-bumps cluster-floorplan cluster-place cluster-drop
+CLUSTER_VIEWS = $(CLUSTER_BUILD)/views
+
+.PHONY: cluster-synth cluster-bumps cluster-floorplan cluster-place cluster-drop cluster-cts \
+  cluster-global-route cluster-route cluster-final cluster-gds cluster-views
 
 cluster-synth: $(CLUSTER_BUILD)/synth.v
 cluster-bumps: $(CLUSTER_BUMPS)
 cluster-floorplan: $(CLUSTER_BUILD)/1_floorplan.odb
-cluster-place: $(CLUSTER_BUILD)/2_2_detail.odb
+cluster-place: $(CLUSTER_BUILD)/2_3_place.odb
 cluster-drop: $(CLUSTER_BUILD)/drop.log
+cluster-cts: $(CLUSTER_BUILD)/3_2_repair.odb
+cluster-global-route: $(CLUSTER_BUILD)/4_1_global_route.odb
+cluster-route: $(CLUSTER_BUILD)/5_1_route.odb
+cluster-final: $(CLUSTER_BUILD)/final.odb
+cluster-gds: $(CLUSTER_BUILD)/final.gds
+cluster-views: $(CLUSTER_VIEWS)/cluster.lef $(CLUSTER_VIEWS)/cluster.v $(CLUSTER_VIEWS)/cluster.sdc \
+  $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/cluster_$(corner).lib $(CLUSTER_VIEWS)/cluster_$(corner).spef)
 
 # synthesis with the tile as a black box, its ports from its own RTL, and the inner stages
 # that guide the equivalence check
@@ -27,16 +39,64 @@ $(CLUSTER_BUILD)/synth.v: $(call stamps,$(CLUSTER_RTL) rtl/tile/tile.sv $(CLUSTE
 $(CLUSTER_BUMPS) &: $(call stamps,flow/cluster/bumps.tcl flow/kit.tcl flow/plan.tcl flow/cluster/mesh.tcl)
 	tclsh flow/cluster/bumps.tcl
 
-$(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_TILE_VIEWS) $(CLUSTER_BUMPS) \
-    $(call stamps,$(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
-    flow/cluster/mesh.tcl)
+$(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) \
+    $(call stamps,$(CLUSTER_TILE_VIEWS) $(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
+    flow/cluster/mesh.tcl flow/cluster/scan_swap.tcl)
 	$(PNR) flow/cluster/floorplan.tcl > $(CLUSTER_BUILD)/1_floorplan.log 2>&1
 
 $(CLUSTER_BUILD)/2_1_global.odb: $(CLUSTER_BUILD)/1_floorplan.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/global.tcl)
 	$(PNR) flow/cluster/global.tcl > $(CLUSTER_BUILD)/2_1_global.log 2>&1
 
-$(CLUSTER_BUILD)/2_2_detail.odb: $(CLUSTER_BUILD)/2_1_global.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/detail.tcl)
-	$(PNR) flow/cluster/detail.tcl > $(CLUSTER_BUILD)/2_2_detail.log 2>&1
+$(CLUSTER_BUILD)/2_2_scan.odb: $(CLUSTER_BUILD)/2_1_global.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/scan.tcl \
+    flow/cluster/scan_stitch.tcl)
+	$(PNR) flow/cluster/scan.tcl > $(CLUSTER_BUILD)/2_2_scan.log 2>&1
+
+$(CLUSTER_BUILD)/2_3_place.odb: $(CLUSTER_BUILD)/2_2_scan.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/place.tcl \
+    flow/cluster/report.tcl)
+	$(PNR) flow/cluster/place.tcl > $(CLUSTER_BUILD)/2_3_place.log 2>&1
+
+# clock trees with the tiles' delay chains, then repair with port budgets that follow them
+$(CLUSTER_BUILD)/3_1_cts.odb: $(CLUSTER_BUILD)/2_3_place.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/cts.tcl \
+    flow/cluster/clock_delay.tcl)
+	$(PNR) flow/cluster/cts.tcl > $(CLUSTER_BUILD)/3_1_cts.log 2>&1
+
+$(CLUSTER_BUILD)/3_2_repair.odb: $(CLUSTER_BUILD)/3_1_cts.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/repair.tcl \
+    flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
+	$(PNR) flow/cluster/repair.tcl > $(CLUSTER_BUILD)/3_2_repair.log 2>&1
+
+$(CLUSTER_BUILD)/4_1_global_route.odb: $(CLUSTER_BUILD)/3_2_repair.odb $(call stamps,$(CLUSTER_SETUP) \
+    flow/cluster/global_route.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
+	$(PNR) flow/cluster/global_route.tcl > $(CLUSTER_BUILD)/4_1_global_route.log 2>&1
+
+$(CLUSTER_BUILD)/5_1_route.odb: $(CLUSTER_BUILD)/4_1_global_route.odb $(call stamps,$(CLUSTER_SETUP) \
+    flow/cluster/route.tcl)
+	$(PNR_ROUTE) flow/cluster/route.tcl > $(CLUSTER_BUILD)/5_1_route.log 2>&1
+
+# the tiles' delay chains sized again on the routed wires
+$(CLUSTER_BUILD)/5_2_tune.tcl: $(CLUSTER_BUILD)/5_1_route.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/tune.tcl \
+    flow/cluster/clock_delay.tcl)
+	$(PNR) flow/cluster/tune.tcl > $(CLUSTER_BUILD)/5_2_tune.log 2>&1
+
+$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def &: $(CLUSTER_BUILD)/5_2_tune.tcl $(call stamps,$(CLUSTER_SETUP) \
+    flow/cluster/final.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
+	$(PNR) flow/cluster/final.tcl > $(CLUSTER_BUILD)/final.log 2>&1
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def \
+    $(call stamps,build/tile/final.gds $(CLUSTER_TILE_VIEWS) flow/kit.tcl flow/cluster/stream.py)
+	$(GDS_MERGE) flow/cluster/stream.py -rd design=$(CLUSTER_BUILD)/final.def -rd tile_lef=build/tile/views/tile.lef \
+	  -rd tile_gds=build/tile/final.gds -rd output=$@ > $(CLUSTER_BUILD)/final.gds.log 2>&1
+
+# hand-off views: abstract, netlist and constraints, then timing and parasitics of each corner
+# in a session of its own
+$(CLUSTER_VIEWS)/cluster.lef $(CLUSTER_VIEWS)/cluster.v $(CLUSTER_VIEWS)/cluster.sdc &: $(CLUSTER_BUILD)/final.odb \
+    $(call stamps,$(CLUSTER_SETUP) flow/cluster/views.tcl)
+	mkdir -p $(CLUSTER_VIEWS)
+	$(PNR) flow/cluster/views.tcl > $(CLUSTER_VIEWS)/views.log 2>&1
+
+$(CLUSTER_VIEWS)/cluster_%.lib $(CLUSTER_VIEWS)/cluster_%.spef &: $(CLUSTER_BUILD)/final.odb \
+    $(call stamps,$(CLUSTER_SETUP) flow/cluster/view_corner.tcl constraints/cluster/views.sdc)
+	mkdir -p $(CLUSTER_VIEWS)
+	CLUSTER_CORNER=$* $(PNR) flow/cluster/view_corner.tcl > $(CLUSTER_VIEWS)/cluster_$*.log 2>&1
 
 # static drop on the floorplan, with each tile at its planned power
 $(CLUSTER_BUILD)/drop.log: $(CLUSTER_BUILD)/1_floorplan.odb $(CLUSTER_BUMPS) \

@@ -94,6 +94,7 @@ tapcell -distance 20 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell 
 
 source flow/cluster/pins.tcl
 source flow/cluster/grid.tcl
+source flow/cluster/scan_swap.tcl
 
 report_design_area
 write_db $build/1_floorplan.odb

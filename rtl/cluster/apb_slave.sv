@@ -67,15 +67,10 @@ module apb_slave
   // Address and data are decoded in the setup cycle, because the port budgets leave no
   // time for a path from the inputs to the outputs. The pending command and the fab_clk
   // reset are taken in the access cycle itself, from registers.
+  // The decode has no reset and holds through the access phase, so a setup cycle that
+  // falls in the last cycle of an apb reset still completes in the first cycle after it.
   always_ff @(posedge apb_clk) begin
-    if (!rst_n) begin
-      read_id <= 1'b0;
-      read_status <= 1'b0;
-      read_load_errors <= 1'b0;
-      read_load_words <= 1'b0;
-      command_select <= 1'b0;
-      request_error <= 1'b0;
-    end else begin
+    if (setup) begin
       read_id <= read_setup & to_id;
       read_status <= read_setup & to_status;
       read_load_errors <= read_setup & to_load_errors;
@@ -85,7 +80,7 @@ module apb_slave
     end
   end
 
-  assign command_refused = command_select & (command_pending | fab_in_reset);
+  assign command_refused = access & command_select & (command_pending | fab_in_reset);
   assign command_write = command_select & !command_refused & access;
   assign command_standby = apb_pwdata[1];
 
@@ -93,17 +88,17 @@ module apb_slave
   assign status = {22'd0, ack_error, sync_error, cfg_reload, sequencer_state, fab_in_reset, command_pending, 1'b0, power_code};
 
   assign apb_pready = rst_n;
-  assign apb_pslverr = rst_n & (request_error | command_refused);
+  assign apb_pslverr = rst_n & ((access & request_error) | command_refused);
 
   always_comb begin
     apb_prdata = '0;
-    if (rst_n && read_id)
+    if (rst_n && access && read_id)
       apb_prdata = ID;
-    if (rst_n && read_status)
+    if (rst_n && access && read_status)
       apb_prdata = status;
-    if (rst_n && read_load_errors)
+    if (rst_n && access && read_load_errors)
       apb_prdata = {16'd0, load_errors};
-    if (rst_n && read_load_words)
+    if (rst_n && access && read_load_words)
       apb_prdata = {16'd0, load_words};
   end
 

@@ -1,0 +1,9 @@
+source flow/cluster/setup.tcl
+read_db $build/2_1_global.odb
+read_sdc $sdc
+source flow/cluster/timing.tcl
+
+source flow/cluster/scan_stitch.tcl
+
+write_db $build/2_2_scan.odb
+write_def $build/2_2_scan.def
