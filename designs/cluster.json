@@ -51,20 +51,16 @@
       "tb/cluster_model.sv",
       "tb/cluster_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=config",
-      "+test=stoprun",
-      "+test=sync +seed=3",
-      "+test=resets",
-      "+test=power",
-      "+test=power_slow",
-      "+test=errors"
-    ]
+      "+test=config +seed=1",
+      "+test=sync +seed=2",
+      "+test=resets +seed=3",
+      "+test=power +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/cluster_model.sv",

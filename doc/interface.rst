@@ -304,7 +304,7 @@ Ports
      - out
      - 4
      -
-     - Chain outputs, tied low in the RTL.
+     - Chain outputs, 0 while ``test_mode`` is low.
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
 
@@ -409,7 +409,7 @@ A word accepted at the end of cycle ``t`` is handled as follows.
   lowers ``cfg_reload`` at the end of cycle ``t+1``. A run while running and a stop while stopped have
   no further effect. A run command is dropped, with no error, if the power state leaves on at the end
   of cycle ``t``, because the run request must stay clear through standby.
-* Every accepted word counts one in the word counter (16 bits, wrapping).
+* Every accepted word counts one in the word counter (16 bits, wrapping) at the end of cycle ``t+1``.
 
 Two words accepted in successive cycles are handled in order. When two writes reach the same pair of
 the same multiplexer, the later one wins. A word accepted during the priming user cycle or while
@@ -710,8 +710,8 @@ Each domain's reset acts on its own domain alone. Neither resets the other.
      - unaffected (``STATUS`` bit 4 reads 1)
      - 0
    * - ``scan_out``
-     - 0 (clamped or reset)
-     - unaffected
+     - 0 while ``test_mode`` is low
+     - 0 while ``test_mode`` is low
 
 After ``fab_rst_n`` rises, the fab_clk domain leaves reset on the second edge (two-stage
 synchronizer). The controller is then in the state "after a fab_clk reset". The sequencer is unlocked,
@@ -755,4 +755,5 @@ Scan
      - apb_clk
 
 Reset synchronizers and the power controller's output flip-flops are not scanned. In test mode the
-clamps are open, so the tile chains reach ``scan_out``.
+clamps are open, so the tile chains reach ``scan_out``. While ``test_mode`` is low every ``scan_out``
+bit is 0.

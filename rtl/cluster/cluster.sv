@@ -384,9 +384,11 @@ module cluster (
     end
 
     // row chain, west to east, out through the west clamp of the row
+    // Outside test mode the port stays low, like the always-on chains' ports, so functional
+    // data on the stitched chain never reaches it.
     assign tile_scan_in[r][0] = scan_in[r];
     assign tile_scan_in[r][3:1] = tile_scan_out[r][2:0];
-    assign scan_out[r] = tile_scan_out[r][3] & !clamp[SEGMENT_WEST + r];
+    assign scan_out[r] = tile_scan_out[r][3] & !clamp[SEGMENT_WEST + r] & test_mode;
   end
 
   // always-on chains are stitched in layout
