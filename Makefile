@@ -20,8 +20,8 @@ include tests/sim/sim.mk
 
 SIGNOFF = signoff run
 
-.PHONY: all bench lock early-tile early-cluster check-floorplan-tile check-floorplan-cluster \
-  check-floorplan-faults ci
+.PHONY: all lock bench-tile bench-cluster mutants-tile mutants-cluster early-tile early-cluster \
+  check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures
 
 all: tile-place cluster-place
 
@@ -45,17 +45,33 @@ mutants-cluster:
 early-tile: build/tile/2_3_place.def
 	$(SIGNOFF) signoff/tile.toml --early build/tile/2_3_place.def
 
-early-cluster: build/cluster/synth.v
-	$(SIGNOFF) signoff/cluster.toml --early build/cluster/synth.v
+early-cluster: build/cluster/2_3_place.def
+	$(SIGNOFF) signoff/cluster.toml --early build/cluster/2_3_place.def
 
 # floorplan and scan targets
+KIT_CELL_LEF = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
 check-floorplan-tile: build/tile/2_3_place.def
 	python3 scripts/check_floorplan.py tile --placed build/tile/2_3_place.def \
 	  --floorplan build/tile/1_floorplan.def --settings $(wildcard flow/tile/*.tcl)
 
-check-floorplan-faults: build/tile/2_3_place.def
+check-floorplan-cluster: build/cluster/2_3_place.def build/tile/views/tile.lef
+	python3 scripts/check_floorplan.py cluster --placed build/cluster/2_3_place.def --bumps bumps/cluster.csv \
+	  --lef $(KIT_CELL_LEF) build/tile/views/tile.lef --settings $(wildcard flow/cluster/*.tcl)
+
+check-floorplan-faults: build/tile/2_3_place.def build/cluster/2_3_place.def
 	python3 tests/floorplan_faults.py
 
+# what every landing runs
 ci:
-	scripts/run_steps.sh lock bench-tile bench-cluster tile-place check-floorplan-tile \
-	  check-floorplan-faults early-tile early-cluster
+	scripts/run_steps.sh lock bench-tile bench-cluster tile-place tile-equiv-place early-tile \
+	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults
+
+# layout pictures for the documents, drawn from the final DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+pictures: build/tile/final.def build/cluster/final.def build/tile/views/tile.lef flow/picture.tcl
+	mkdir -p doc/images
+	DEF=build/tile/final.def PICTURE=$(CURDIR)/doc/images/tile.png RESOLUTION=0.12 LEFS= $(PICTURE) > build/tile/picture.log 2>&1
+	DEF=build/cluster/final.def PICTURE=$(CURDIR)/doc/images/cluster.png RESOLUTION=0.5 LEFS=build/tile/views/tile.lef \
+	  $(PICTURE) > build/cluster/picture.log 2>&1

@@ -1,4 +1,5 @@
-# layout picture of a level from its DEF: picture.tcl reads DEF, PICTURE and LEFS from the environment
+# layout picture of a level from its DEF, with DEF, PICTURE, RESOLUTION (um a pixel) and LEFS
+# from the environment
 source flow/kit.tcl
 
 read_lef $kit_tech_lef
@@ -12,7 +13,12 @@ foreach file [split $::env(LEFS)] {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.1 $::env(PICTURE)
+# the supply mesh would hide everything below it
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -resolution $::env(RESOLUTION) $::env(PICTURE)

@@ -69,7 +69,9 @@ def edge_of(pin, die):
     return None
 
 
-def check_pins(report, layout, bits, ns_layer, ew_layer, control_edge, keepout=None, control_pattern=CONTROL_PORTS):
+def check_pins(report, layout, bits, ns_layer, ew_layer, control_edge, keepout=None, control_pattern=CONTROL_PORTS,
+               ew_bits=None):
+    ew_bits = bits if ew_bits is None else ew_bits
     pins = layout.pins
     signal = {name: pin for name, pin in pins.items() if pin["use"] == "SIGNAL"}
     unplaced = [name for name, pin in signal.items() if not pin["placed"]]
@@ -100,13 +102,17 @@ def check_pins(report, layout, bits, ns_layer, ew_layer, control_edge, keepout=N
     # partners across the level and in/out pairs one pitch apart
     misaligned = []
     pitches = {"ns": set(), "ew": set()}
-    for k in range(bits):
+    for k in range(max(bits, ew_bits)):
         for first, second, axis in (("n_out", "s_in", "x"), ("n_in", "s_out", "x"),
                                     ("e_out", "w_in", "y"), ("e_in", "w_out", "y")):
+            if k >= (bits if axis == "x" else ew_bits):
+                continue
             a, b = pins[f"trk_{first}[{k}]"], pins[f"trk_{second}[{k}]"]
             if not near(a[axis], b[axis]):
                 misaligned.append(f"trk_{first}[{k}] {a[axis]:.3f} against trk_{second}[{k}] {b[axis]:.3f}")
         for side in SIDES:
+            if k >= (bits if side in "ns" else ew_bits):
+                continue
             axis = "x" if side in "ns" else "y"
             gap = abs(pins[f"trk_{side}_in[{k}]"][axis] - pins[f"trk_{side}_out[{k}]"][axis])
             pitches["ns" if side in "ns" else "ew"].add(round(gap, 4))
@@ -141,7 +147,7 @@ def check_chain(report, layout, scan_in, scan_out, label, cells):
                 elif pin == "SI":
                     flops.add(inst)
                 elif pin == "A" and inst in cells and inst not in passed and \
-                        re.match(r"^(BUF|INV|HB)", cells[inst]["master"]):
+                        re.match(r"^(BUF|INV|HB|AND2)", cells[inst]["master"]):
                     passed.add(inst)
                     if (inst, "Y") in by_pin:
                         queue.append(by_pin[(inst, "Y")])
@@ -247,10 +253,14 @@ def cluster_check(report, args, plan):
             want_x = plan["band_ew"] + column * side
             want_y = (plan["band_ns"] + side + plan["spine_height"]) if row == 0 else plan["band_ns"]
             want_orient = "N" if row == 0 else "FS"
+            # the plan's place, snapped to the placement grid
             if not entry or not entry["placed"]:
                 wrong.append(f"{name} missing")
-            elif not (near(entry["x"], want_x) and near(entry["y"], want_y) and entry["orient"] == want_orient):
+            elif not (near(entry["x"], want_x, 0.06) and near(entry["y"], want_y, 0.06) and entry["orient"] == want_orient):
                 wrong.append(f"{name} at {entry['x']:.3f} {entry['y']:.3f} {entry['orient']}")
+            elif column and f"u_tile_{row}_{column - 1}" in tiles and \
+                    not near(entry["x"] - tiles[f"u_tile_{row}_{column - 1}"]["x"], side):
+                wrong.append(f"{name} does not abut its west neighbour")
     report.check(not wrong, "tiles abut east to west, row 0 R0 north of the spine, row 1 MX south of it",
                  "; ".join(wrong[:4]))
 
@@ -294,7 +304,7 @@ def cluster_check(report, args, plan):
         covered = sum(1 for r in row_boxes if r[0] <= low + TOLERANCE and r[2] >= high - TOLERANCE)
         report.check((high - low) <= 10.0 or covered > 0, f"{label} of {high - low:.2f} um holds rows or is at most 10 um")
 
-    check_pins(report, layout, 256, "M5", "M4", "w", None, WEST_PORTS)
+    check_pins(report, layout, 256, "M3", "M4", "w", None, WEST_PORTS, ew_bits=128)
 
     # bumps
     with open(args.bumps) as handle:
@@ -311,6 +321,19 @@ def cluster_check(report, args, plan):
     report.check(len(aon) >= 4, f"{len(aon)} VDD_AON bumps over the spine (at least four)")
     nets = {b["net"] for b in bumps}
     report.check({"VDD_FAB", "VDD_AON", "VSS"} <= nets, f"bumps on VDD_FAB, VDD_AON and VSS ({', '.join(sorted(nets))})")
+
+    # always-on chains: every flip-flop without an asynchronous reset on chain 2 or 3
+    flops = {name for name, e in layout.components.items() if re.match(r"^(SDF|DFF)", e["master"])}
+    kept = {name for name in flops if layout.components[name]["master"].startswith("DFFASR")}
+    plain = sorted(name for name in flops - kept if not layout.components[name]["master"].startswith("SDF"))
+    report.check(not plain, f"every always-on flip-flop but the {len(kept)} with asynchronous reset is a scan flip-flop",
+                 ", ".join(plain[:4]))
+    chained = set()
+    for chain in (2, 3):
+        chained |= check_chain(report, layout, f"scan_in[{chain}]", f"scan_out[{chain}]", str(chain), layout.components)
+    left = sorted(flops - kept - chained)
+    report.check(not left, f"every scan flip-flop of the top is on chain 2 or 3 ({len(chained)} of {len(flops - kept)})",
+                 ", ".join(left[:4]))
 
     check_layers(report, args.settings, "M7")
 

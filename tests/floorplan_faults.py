@@ -8,10 +8,19 @@ import re
 import subprocess
 import sys
 
-PLACED = {"tile": "build/tile/2_3_place.def", "cluster": "build/cluster/2_2_detail.def"}
+PLACED = {"tile": "build/tile/2_3_place.def", "cluster": "build/cluster/2_3_place.def"}
+BUMPS = "bumps/cluster.csv"
+KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+
+
+def settings(folder):
+    return sorted(os.path.join(folder, name) for name in os.listdir(folder) if name.endswith(".tcl"))
+
+
 ARGUMENTS = {
-    "tile": ["--floorplan", "build/tile/1_floorplan.def", "--settings"] +
-            sorted(os.path.join("flow/tile", name) for name in os.listdir("flow/tile") if name.endswith(".tcl")),
+    "tile": ["--floorplan", "build/tile/1_floorplan.def", "--settings"] + settings("flow/tile"),
+    "cluster": ["--lef"] + [os.path.join(KIT_LEF, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")] +
+               ["build/tile/views/tile.lef", "--settings"] + settings("flow/cluster"),
 }
 
 
@@ -41,13 +50,20 @@ def main():
             print(f"FAIL {case['name']}: {source} is missing")
             failed += 1
             continue
-        with open(source) as handle:
+        placed, bumps = source, BUMPS
+        target = case.get("file", "placed")
+        with open(source if target == "placed" else BUMPS) as handle:
             planted = plant(handle.read(), case)
-        path = f"build/floorplan_faults/{case['name']}.def"
+        path = f"build/floorplan_faults/{case['name']}.{'def' if target == 'placed' else 'csv'}"
         with open(path, "w") as handle:
             handle.write(planted)
-        result = subprocess.run([sys.executable, "scripts/check_floorplan.py", level, "--placed", path] +
-                                ARGUMENTS.get(level, []), capture_output=True, text=True)
+        if target == "placed":
+            placed = path
+        else:
+            bumps = path
+        extra = ["--bumps", bumps] if level == "cluster" else []
+        result = subprocess.run([sys.executable, "scripts/check_floorplan.py", level, "--placed", placed] +
+                                extra + ARGUMENTS.get(level, []), capture_output=True, text=True)
         caught = result.returncode == 1 and any(line.startswith("FAIL") and case["expect"] in line
                                                for line in result.stdout.splitlines())
         print(f"{'pass' if caught else 'FAIL'} {case['name']}: the check {'fails' if caught else 'does not fail'} "
