@@ -6,7 +6,8 @@ SHELL := /bin/bash
 STAMP_DIR = build/stamps
 stamps = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
 
-$(STAMP_DIR)/%.md5: FORCE
+# a stamp is rewritten only when its file's content changes; a built file is made first
+$(STAMP_DIR)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
@@ -18,10 +19,15 @@ include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include tests/sim/sim.mk
 
+# every stage writes its DEF beside its database
+build/tile/%.def: build/tile/%.odb ;
+build/cluster/%.def: build/cluster/%.odb ;
+
 SIGNOFF = signoff run
 
 .PHONY: all lock bench-tile bench-cluster mutants-tile mutants-cluster early-tile early-cluster \
-  check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures
+  check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
+  flat-timing-fault measure-targets signoff
 
 all: tile-place cluster-place
 
@@ -61,6 +67,27 @@ check-floorplan-cluster: build/cluster/2_3_place.def build/tile/views/tile.lef
 
 check-floorplan-faults: build/tile/2_3_place.def build/cluster/2_3_place.def
 	python3 tests/floorplan_faults.py
+
+# flat timing across both levels, and the same check seen failing on planted constraints
+flat-timing: build/tile/views/tile.v build/cluster/views/cluster.v
+	python3 scripts/flat_timing.py --pnr "$(PNR)"
+
+flat-timing-fault: build/tile/views/tile.v build/cluster/views/cluster.v
+	python3 scripts/flat_timing.py --pnr "$(PNR)" --fault tests/cases/flat_fast_clock.sdc --work build/flat_fault
+
+# targets the sign-off command does not measure
+measure-targets: build/tile/final.def build/cluster/final.def
+	python3 scripts/measure_targets.py --tile-def build/tile/final.def --cluster-def build/cluster/final.def \
+	  --tile-report build/signoff/tile/report.json --cluster-report build/signoff/cluster/report.json
+
+# both levels from a clean checkout to GDS, the sign-off command at each level, then the own checks
+signoff:
+	$(MAKE) tile-gds tile-views
+	$(SIGNOFF) signoff/tile.toml
+	$(MAKE) cluster-gds cluster-views
+	$(SIGNOFF) signoff/cluster.toml
+	scripts/run_steps.sh check-floorplan-tile check-floorplan-cluster check-floorplan-faults flat-timing \
+	  flat-timing-fault sim-gates sim-faults measure-targets
 
 # what every landing runs
 ci:
