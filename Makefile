@@ -6,7 +6,7 @@ SHELL := /bin/bash
 STAMP_DIR = build/stamps
 stamps = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
 
-# a stamp is rewritten only when its file's content changes; a built file is made first
+# a stamp is rewritten only when its source file changes content
 $(STAMP_DIR)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
@@ -27,7 +27,7 @@ SIGNOFF = signoff run
 
 .PHONY: all lock bench-tile bench-cluster mutants-tile mutants-cluster early-tile early-cluster \
   check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
-  flat-timing-fault measure-targets signoff
+  flat-timing-fault measure-targets measure-targets-fault signoff
 
 all: tile-place cluster-place
 
@@ -80,6 +80,11 @@ measure-targets: build/tile/final.def build/cluster/final.def
 	python3 scripts/measure_targets.py --tile-def build/tile/final.def --cluster-def build/cluster/final.def \
 	  --tile-report build/signoff/tile/report.json --cluster-report build/signoff/cluster/report.json
 
+# the same on a planted report whose fabric rail drops too far: it must fail
+measure-targets-fault: build/tile/final.def build/cluster/final.def
+	! python3 scripts/measure_targets.py --tile-def build/tile/final.def --cluster-def build/cluster/final.def \
+	  --tile-report tests/cases/measure_high_drop.json --cluster-report tests/cases/measure_high_drop.json
+
 # both levels from a clean checkout to GDS, the sign-off command at each level, then the own checks
 signoff:
 	$(MAKE) tile-gds tile-views
@@ -87,7 +92,7 @@ signoff:
 	$(MAKE) cluster-gds cluster-views
 	$(SIGNOFF) signoff/cluster.toml
 	scripts/run_steps.sh check-floorplan-tile check-floorplan-cluster check-floorplan-faults flat-timing \
-	  flat-timing-fault sim-gates sim-faults measure-targets
+	  flat-timing-fault sim-gates sim-faults measure-targets measure-targets-fault
 
 # what every landing runs
 ci:

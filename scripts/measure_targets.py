@@ -34,9 +34,9 @@ def drops(path):
         raise ValueError(f"{path}: no ir check in the report")
     per_net = {}
     for item in check.get("items", []):
-        match = re.search(r"([\d.]+)\s*%", item.get("text", ""))
-        if match:
-            per_net[item["name"]] = float(match.group(1))
+        match = re.search(r"^([\d.]+)\s*%", item.get("text", ""))
+        if item.get("name", "").startswith("drop/") and match:
+            per_net[item["name"][len("drop/"):]] = float(match.group(1))
     if not per_net:
         raise ValueError(f"{path}: the ir check gives no drop per net")
     return per_net

@@ -39,8 +39,8 @@ $(CLUSTER_BUILD)/synth.v: $(call stamps,$(CLUSTER_RTL) rtl/tile/tile.sv $(CLUSTE
 $(CLUSTER_BUMPS) &: $(call stamps,flow/cluster/bumps.tcl flow/kit.tcl flow/plan.tcl flow/cluster/mesh.tcl)
 	tclsh flow/cluster/bumps.tcl
 
-$(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) \
-    $(call stamps,$(CLUSTER_TILE_VIEWS) $(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
+$(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) $(CLUSTER_TILE_VIEWS) \
+    $(call stamps,$(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
     flow/cluster/mesh.tcl flow/cluster/scan_swap.tcl)
 	$(PNR) flow/cluster/floorplan.tcl > $(CLUSTER_BUILD)/1_floorplan.log 2>&1
 
@@ -81,8 +81,8 @@ $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def &: $(CLUSTER_BUILD)/5_2_tu
     flow/cluster/final.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
 	$(PNR) flow/cluster/final.tcl > $(CLUSTER_BUILD)/final.log 2>&1
 
-$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def \
-    $(call stamps,build/tile/final.gds $(CLUSTER_TILE_VIEWS) flow/kit.tcl flow/cluster/stream.py)
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def build/tile/final.gds $(CLUSTER_TILE_VIEWS) \
+    $(call stamps,flow/kit.tcl flow/cluster/stream.py)
 	$(GDS_MERGE) flow/cluster/stream.py -rd design=$(CLUSTER_BUILD)/final.def -rd tile_lef=build/tile/views/tile.lef \
 	  -rd tile_gds=build/tile/final.gds -rd output=$@ > $(CLUSTER_BUILD)/final.gds.log 2>&1
 
