@@ -13,9 +13,9 @@ an edge of it that would come within 15 ps of a fab_clk edge is delayed by 30 ps
 the instant before each rising edge of its clock and compared with the model. These are the tracks,
 ``cfg_ready``, ``cfg_reload`` and ``pwr_fab_req`` on fab_clk, and ``apb_pready``, ``apb_prdata`` and
 ``apb_pslverr`` on apb_clk. ``scan_out`` is
-compared on the tile chains while the clamps are closed and on chain 2 while the fab_clk domain is in reset,
-because a stitched netlist drives the chains at other times. Inputs change on the falling edge of their
-clock, and the resets away from the edges of both clocks.
+compared on fab_clk in every cycle, and must be 0 on all four chains because ``test_mode`` stays low in
+every run. Inputs change on the falling edge of their clock, and the resets away from the edges of both
+clocks.
 
 Each run also makes directed checks whose expected values are worked out from the interface by hand, for
 example the cycle of the wake request after a fab_clk reset, the cycle at which ``cfg_ready`` rises after the
@@ -54,36 +54,150 @@ Runs
      - Wake after the fab_clk reset, full reload without multicast, then the peak traffic: random data on
        every input track in every cycle, a new context in every cycle with no keep, every slot written and
        read, for 1,000 microcycles. Register reads at the end.
-     -
+     - reload request
    * - ``+test=config +seed=1``
      - Multicast by row and column masks and empty masks. A pair write accepted at every phase of the user
        cycle, with the first D stage that uses it checked. Keep on context 0 after another program, once
        without a reset and once after a reset of the tiles. Stream errors of each kind counted exactly, the
        upper word of the last pair at an odd count, counters read while they count, failed transfers.
-     - DR-5, DR-7
+       Twice a program with every context kept and a last word to tile (0,0) alone, then a standby, a wake
+       and a reload of every other pair, so that the pairs left out must read as reset, and the first
+       running D stage must send the track registers' reset values. A program in which every context after
+       the fourth reads the slot that the one before it names, and one in which the first half of the
+       contexts reads the slots that the second half wrote, across a stop and a run.
+     - DR-5, DR-7, torn counters
    * - ``+test=sync +seed=2``
      - Outputs looped back to the inputs as a neighbouring cluster would take them, through six stops and
        runs (three stopping in the last three contexts), checked value by value against a model that never
        stops. A run at every phase of ``cfg_sync``. A sync pulse off the wrap while idle (relock) and while
        running (sync error). Standby and wake while the neighbours' data and ``cfg_sync`` go on.
-     - DR-1, DR-6
+     - DR-1, DR-6, R2-1
    * - ``+test=resets +seed=3``
      - ``fab_rst_n`` alone and ``apb_rst_n`` alone in mid-traffic, after an even and an odd number of
        commands, with an access in the first cycle after each reset. Commands during the fab_clk reset and
-       while one is pending. An apb_clk reset while the fab_clk side holds a command, and one before it has
-       seen the request.
+       while one is pending. Three apb_clk resets during a pending command: one while a standby waits for
+       the wake sequence after a fab_clk reset (dropped, and the cluster stays on), one after the fab_clk
+       side has applied a standby (applied once), and one before the fab_clk side has seen the request
+       (dropped).
      - DR-4
    * - ``+test=power +seed=4``
      - Regulator glitching through the quiet wait, a standby and a wake. A wake waiting for the acknowledge
-       to fall. A reload cut short by standby. The acknowledge dropped while on, then a wake. A silent
-       regulator with a standby waiting behind the wake, dropped by a fab_clk reset shorter than an apb_clk
-       cycle. Then a slow regulator (850 to 950 cycles): a fab_clk reset while waiting for the acknowledge
-       to fall, another during the wake that follows, whose late acknowledge must be waited out, and a slow
-       wake.
-     - DR-2, DR-4
+       to fall. A reload cut short by standby, then a wake and a full reload. The acknowledge dropped while
+       on, then a standby in off, which does nothing, and the acknowledge dropped in wake reset and in wake
+       clamp. A silent regulator with a standby waiting behind the wake, dropped by a fab_clk reset shorter
+       than an apb_clk cycle. Then a slow regulator (850 to 950 cycles): a fab_clk reset while waiting for
+       the acknowledge to fall, another during the wake that follows, whose late acknowledge must be
+       waited out, and a slow wake.
+     - DR-2, DR-4, R2-2, R2-3, R2-5
 
 Every run reloads the tiles on ``cfg_reload`` after each wake, and the counters are read while they count
-in ``config``.
+in ``config``. The five runs took 11.4 s together in Verilator in the sign-off command's bench check, most of it
+in the 1,024-cycle quiet waits after each fab_clk reset and in the tiles' clock gates.
+
+Findings
+--------
+
+The design review's findings are checked as follows. DR-6 was replaced by R2-1, so the loop-back run
+checks the behaviour of R2-1: every boundary register loads on the edges of the tiles' track registers, and
+after every stop and run the outputs carry the same values, in the same order, as those of a cluster that
+never stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - What the testbench checks
+   * - DR-1
+     - Runs at every phase of ``cfg_sync``, relock while idle, the sync error while running, and a wake while
+       the neighbours run on (``sync``).
+   * - DR-2
+     - Glitches filtered through the quiet wait, standby and wake. The request held low after a fab_clk
+       reset until the acknowledge has been low for 1,024 cycles, a wake waiting for the acknowledge low,
+       and faults in wake reset, wake clamp and on (``power``).
+   * - DR-4
+     - Each reset alone after an even and an odd number of commands, with an access in the first cycle
+       after it. Commands refused during the fab_clk reset and while pending. A pending command dropped by a
+       fab_clk reset and by an apb_clk reset, and one applied before an apb_clk reset kept, applied once
+       (``resets``, ``power``).
+   * - DR-5
+     - Keep on context 0 after another program, with and without a reset of the tiles, and a pair write at
+       every phase of the user cycle (``config``).
+   * - DR-7
+     - Pairs at and above ``ceil(C/2)`` counted as one error each, and the upper word of the last pair
+       ignored without an error at an odd count (``config``, and every run at 7 contexts).
+   * - R2-1
+     - Loop-back stop and run against the cluster that never stops, east and west in both directions and
+       north into south (``sync``).
+   * - R2-2
+     - A reload cut by standby, then the wake's reload from the first word (``power``).
+   * - R2-3
+     - The acknowledge dropped while on: request, clamps and ``cfg_ready`` on the fault's edge, the ack
+       error flag, and a wake afterwards that reaches on again, so no deadlock (``power``).
+   * - R2-5
+     - A fab_clk reset during a wake with the slow regulator, whose late acknowledge is seen and waited out
+       for 1,024 cycles before the next request (``power``).
+   * - torn counters
+     - ``LOAD_WORDS`` and ``LOAD_ERRORS`` read while they count never step back or past the final count
+       (``config``).
+   * - reload request
+     - ``cfg_reload`` after every wake, and the source's reload from the first word (every run).
+
+DR-3 and R2-4 concern test mode and scan, DR-8 to DR-11 and R2-6 the floorplan, power grid and timing, and
+the lesser finding on the hop's budget the tile's timing. None of these is checked by this testbench.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures both at each level with the five runs. The tile is measured where it
+stands, as instance ``u_tile_0_0`` of the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+   * - cluster
+     - 354 of 356 (99.4%)
+     - 165 of 166 (99.4%)
+     - 27 of 30
+     - 19 of 20
+   * - tile
+     - 78 of 78 (100%)
+     - 18 of 18 (100%)
+     - 28 of 30 (one more proved equivalent)
+     - 19 of 20
+
+The lines and branches not reached are the ``default`` item of the power controller's state decoder, which
+no input reaches because the state register only takes the ten listed codes. The figures come from the
+sign-off command's coverage and mutants runs of the testbench before the stale-store and slot sections
+of ``config`` were added. Those sections answer five of the seven survivors: the tile's write-port enable
+stuck at 1, a slot write bit stuck at 1 in context 10, a keep store that keeps its value through the tile
+reset, a track register that keeps its value through the tile reset, and a slot that loads outside running
+user cycles. Each of them, made by hand in a copy of the RTL in every multiplexer rather than in one,
+fails the ``config`` run, but the mutants check has not been repeated on the new sections.
+
+The other survivor, at both levels, is the reset term of the tile's select decoder held inactive. That
+term changes only the value that the track registers and slots take at the first edge of a tile
+reset, which the next edge overwrites with 0. The power controller holds the tile reset for at least three
+clocked edges and keeps the clamps closed throughout, so no test at the cluster's ports can see it.
+
+Not covered
+-----------
+
+* ``test_mode`` and ``scan_en`` stay low in every run, so the test-mode overrides of the power controller,
+  the clock gates' test enables and the scan chains are left to the scan simulations, and ``scan_out`` is
+  only compared at 0.
+* The load error counter's saturation at 65535 and the word counter's wrap are not reached.
+* An apb_clk reset that meets a command within a synchronizer stage of the fab_clk side, where the
+  interface leaves the outcome free, is avoided. Each reset is placed at least 100 ps from the edges of
+  both clocks, and each seed gives one phase of apb_clk.
+* The fab_clk side's rule to ignore a request left high across a fab_clk reset cannot be seen at the
+  ports, because no command is applied during the quiet wait that follows every fab_clk reset.
+* A rail that is switched off is not modelled. The tiles keep their state in the RTL, and the four-state
+  standby simulation is left to cover the unknown values.
 
 Figures
 -------
