@@ -2,10 +2,9 @@ SIM_BUILD = build/simcheck
 SIM_CHECK = python3 scripts/simcheck.py
 SIM_CHECKS = sim-scan-tile sim-scan-cluster sim-reset-tile sim-reset-cluster sim-standby
 
-# the tile as routed, the cluster at its latest stage with a netlist
+# both levels as routed
 TILE_SIM_NETLIST ?= $(TILE_BUILD)/final.v
-CLUSTER_SIM_NETLIST ?= $(or $(lastword $(sort $(wildcard $(CLUSTER_BUILD)/[0-9]_*.v $(CLUSTER_BUILD)/final.v))),\
-  $(CLUSTER_BUILD)/synth.v)
+CLUSTER_SIM_NETLIST ?= $(CLUSTER_BUILD)/views/cluster.v
 
 SIM_BENCHES = $(wildcard tests/sim/*.sv tests/sim/*.svh) tb/regulator_model.sv tb/stream_source.sv \
   tb/cluster_model.sv rtl/common/rtc_pkg.sv
