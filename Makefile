@@ -27,7 +27,7 @@ SIGNOFF = signoff run
 
 .PHONY: all lock bench-tile bench-cluster mutants-tile mutants-cluster early-tile early-cluster \
   check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
-  flat-timing-fault measure-targets measure-targets-fault signoff
+  flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7
 
 all: tile-place cluster-place
 
@@ -96,7 +96,7 @@ signoff:
 
 # what every landing runs
 ci:
-	scripts/run_steps.sh lock bench-tile bench-cluster tile-place tile-equiv-place early-tile \
+	scripts/run_steps.sh lock bench-tile bench-cluster bench-contexts-7 tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults
 
 # layout pictures for the documents, drawn from the final DEF
@@ -107,3 +107,14 @@ pictures: build/tile/final.def build/cluster/final.def build/tile/views/tile.lef
 	DEF=build/tile/final.def PICTURE=$(CURDIR)/doc/images/tile.png RESOLUTION=0.12 LEFS= $(PICTURE) > build/tile/picture.log 2>&1
 	DEF=build/cluster/final.def PICTURE=$(CURDIR)/doc/images/cluster.png RESOLUTION=0.5 LEFS=build/tile/views/tile.lef \
 	  $(PICTURE) > build/cluster/picture.log 2>&1
+
+# the testbench and model at an odd context count, in the simulator
+BENCH_RUNS = workload config sync resets power
+
+bench-contexts-7:
+	mkdir -p build/bench7
+	for run in $(BENCH_RUNS); do \
+	  $(SIM) -f tb/cluster_tb.f +define+RTC_CONTEXTS=7 --top cluster_tb --seed 1 +test=$$run +period_ns=0.909 \
+	    > build/bench7/$$run.log 2>&1 || exit 1; \
+	  tail -n 1 build/bench7/$$run.log | grep -qx "BENCH PASS" || exit 1; \
+	done

@@ -25,7 +25,7 @@ First review
      - high
      - One stream per cluster and the chip-wide ``cfg_sync`` pulse. A run arms the sequencer, which
        starts on a sync pulse, and a pulse off the wrap while running sets the sync error flag.
-     - Reload and run at every phase of ``cfg_sync``. Standby and wake while the neighbour model keeps
+     - Bench run ``sync``: reload and run at every phase of ``cfg_sync``. Standby and wake while the neighbour model keeps
        running.
    * - DR-2
      - After a standby the regulator still holds the acknowledge high when a fab_clk reset restarts
@@ -36,7 +36,7 @@ First review
        acknowledge low. An acknowledge falling while on clamps and resets the tiles and sets the ack
        error flag. A command during a sequence waits for its end. The rail, clamp, reset and clock
        controls come from asynchronously reset flip-flops. R2-3 and R2-5 refine this.
-     - Regulator model slow, fast, glitching and silent. A fab_clk reset and a wake command while the
+     - Bench run ``power``, and the standby simulation: regulator model slow, fast, glitching and silent. A fab_clk reset and a wake command while the
        controller waits for the acknowledge low. Four-state run with tile outputs unknown while the
        rail is off.
    * - DR-3
@@ -56,7 +56,7 @@ First review
      - Four-phase command crossing with the value held until acknowledged. An error response to a
        command while one is pending or while the fab_clk domain is in reset. ``cfg_ready`` and
        ``apb_pready`` gated by their domain's asynchronously asserted reset.
-     - Each reset alone in mid-traffic after an odd and an even number of commands. An access to each
+     - Bench run ``resets``: each reset alone in mid-traffic after an odd and an even number of commands. An access to each
        port in the first cycle after each reset. Commands during the other domain's reset.
    * - DR-5
      - With keep set on context 0, the first user cycle after a run uses whatever the configuration
@@ -65,22 +65,22 @@ First review
      - medium
      - One priming user cycle before running. Configuration registers reset to select 12. The keep
        store is written one cycle before the context store.
-     - A program with keep on context 0 loaded after a different one, with and without a reset, compared
+     - Bench run ``config``: a program with keep on context 0 loaded after a different one, with and without a reset, compared
        in user cycle 0. A pair write during run at every pointer phase.
    * - DR-6
      - At a stop the track registers hold while free-running boundary registers fill with the last
        value, so after the run two nets per crossing track are lost and one is repeated.
      - medium
      - Boundary registers advance on the run enable delayed by their stage. R2-1 replaces this.
-     - Stop and restart in mid-traffic with nets crossing the boundary in the last three contexts.
+     - Bench run ``sync``: stop and restart in mid-traffic with nets crossing the boundary in the last three contexts.
    * - DR-7
      - At 7 contexts, a rule of a valid pair below ``CONTEXTS/2`` either never writes context 6 or counts
        256 errors on a clean reload.
      - medium
      - A pair is valid below ``ceil(CONTEXTS/2)``. At an odd count the upper word of the last pair is
        ignored without an error.
-     - A full reload leaves the error counter at 0, and one word at pair ``ceil(CONTEXTS/2)`` counts
-       exactly one error. The model and the testbench also run at 7 contexts.
+     - Bench run ``config``: a full reload leaves the error counter at 0, and one word at pair ``ceil(CONTEXTS/2)`` counts
+       exactly one error. All five runs also pass at 7 contexts (``make bench-contexts-7``).
    * - DR-8
      - A 50 um array shared by three rails gives each VDD_FAB bump about 4,500 um2 of tile, against
        2,500 um2 with a bump of each rail every 50 um. With every tile flip-flop clocked (about 7 mW a
@@ -118,12 +118,12 @@ First review
      - Error counters that cross by per-bit synchronizers can be read torn.
      - low
      - Multi-bit status crosses by a snapshot handshake.
-     - Counters read while they count.
+     - Bench run ``config``: counters read while they count.
    * - minor
      - The plan had the top flag the need to reload after power-up but not ask for it.
      - low
      - ``cfg_reload`` asks the chip's configuration source for the reload.
-     - Standby, wake, reload on ``cfg_reload`` and run.
+     - Bench run ``power``: standby, wake, reload on ``cfg_reload`` and run.
    * - minor
      - The hop at SS in RVT takes about 0.55 ns with uncertainty and OCV, not the 0.36 ns in the plan's
        budget.
@@ -155,7 +155,7 @@ Second review
        per crossing track are lost.
      - high
      - Every boundary register loads on exactly the edges on which the tiles' track registers load.
-     - Stop and restart in mid-traffic with a neighbour cluster that stops together, nets crossing in
+     - Bench run ``sync``, with the outputs looped back to the inputs: stop and restart in mid-traffic with a neighbour cluster that stops together, nets crossing in
        both directions.
    * - R2-2
      - A standby in the middle of a reload left ``cfg_reload`` high, so after the wake the source went on
@@ -163,13 +163,13 @@ Second review
      - high
      - ``cfg_reload`` falls whenever the power state leaves on and rises after each wake. The source drops
        a waiting word when it falls and restarts from the first word when it rises.
-     - Standby during a reload, then wake and a full reload, compared with the model.
+     - Bench run ``power``: standby during a reload, then wake and a full reload, compared with the model.
    * - R2-3
      - An acknowledge that fell while on left the request high, and the request could change only when
        the filtered acknowledge equalled it, so power control deadlocked.
      - high
      - On that fault the request drops at once, and the next wake waits for the filtered acknowledge low.
-     - Regulator model dropping the acknowledge while on, followed by a wake command.
+     - Bench run ``power``: regulator model dropping the acknowledge while on, followed by a wake command.
    * - R2-4
      - In scan capture the tile clock enables and the tile reset came from unscanned flip-flops of the
        power controller, and the tiles captured with uncontrolled clocks and reset.
@@ -184,7 +184,7 @@ Second review
      - high
      - After a fab_clk reset the request stays low until the filtered acknowledge has been low for 1024
        cycles, longer than the regulator's specified maximum response of 1000 cycles.
-     - Regulator model at its slowest, with a fab_clk reset while the controller waits for the
+     - Bench run ``power``: regulator model at its slowest, with a fab_clk reset while the controller waits for the
        acknowledge in a wake.
    * - R2-6
      - In clusters abutted east to west, the control ports on the west edge face the east edge of the
