@@ -25,7 +25,7 @@ build/cluster/%.def: build/cluster/%.odb ;
 
 SIGNOFF = signoff run
 
-.PHONY: all lock bench-tile bench-cluster mutants-tile mutants-cluster early-tile early-cluster \
+.PHONY: all lock bench-tile bench-cluster function-tile function-cluster early-tile early-cluster \
   check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
   flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7
 
@@ -41,11 +41,12 @@ bench-tile:
 bench-cluster:
 	$(SIGNOFF) signoff/cluster.toml --only lock,design,bench --out build/signoff/cluster-bench
 
-mutants-tile:
-	$(SIGNOFF) signoff/tile.toml --only mutants --out build/signoff/tile-mutants
+# the bench, its coverage and mutants, as every landing runs them since the RTL freeze
+function-tile:
+	$(SIGNOFF) signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/tile-function
 
-mutants-cluster:
-	$(SIGNOFF) signoff/cluster.toml --only mutants --out build/signoff/cluster-mutants
+function-cluster:
+	$(SIGNOFF) signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/cluster-function
 
 # constraints and taps before routing
 early-tile: build/tile/2_3_place.def
@@ -96,7 +97,7 @@ signoff:
 
 # what every landing runs
 ci:
-	scripts/run_steps.sh lock bench-tile bench-cluster bench-contexts-7 tile-place tile-equiv-place early-tile \
+	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults
 
 # layout pictures for the documents, drawn from the final DEF

@@ -64,10 +64,14 @@ module reset_cluster_tb;
   );
 
   regulator_model regulator (
-    .clk(fab_clk),
     .req(s_pwr_fab_req),
     .ack(pwr_fab_ack)
   );
+
+  // the request is known from the second cycle on
+  always @(negedge fab_clk)
+    if (cycle > 1)
+      regulator.step();
 
   task automatic fail(string message);
     failures++;

@@ -56,7 +56,6 @@ module scan_cluster_tb;
   );
 
   regulator_model regulator (
-    .clk(fab_clk),
     .req(request_seen),
     .ack(pwr_fab_ack)
   );
@@ -88,6 +87,8 @@ module scan_cluster_tb;
     #5;
     fab_clk = 1'b0;
     apb_clk = 1'b0;
+    if (edges > 1)
+      regulator.step();
     #1;
   endtask
 

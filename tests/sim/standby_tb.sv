@@ -126,18 +126,11 @@ module standby_tb;
     .scan_in        (4'd0),
     .scan_out       (m_scan_out),
     .boundary_load  (m_boundary_load),
-    .running_stage  (),
     .power_state    (m_power_state),
     .clamp          (m_clamp),
     .fab_in_reset   (),
-    .apb_in_reset   (),
-    .sync_locked    (),
-    .sync_phase     (),
-    .sequencer      (),
     .command_pending(),
-    .command_waiting(),
-    .load_errors    (),
-    .load_words     ()
+    .command_waiting()
   );
 
   logic s_cfg_ready = 1'b0;
@@ -145,7 +138,6 @@ module standby_tb;
   logic s_pwr_fab_req = 1'b0;
 
   stream_source source (
-    .clk   (fab_clk),
     .ready (s_cfg_ready),
     .reload(s_cfg_reload),
     .valid (cfg_valid),
@@ -153,10 +145,16 @@ module standby_tb;
   );
 
   regulator_model regulator (
-    .clk(fab_clk),
     .req(s_pwr_fab_req),
     .ack(pwr_fab_ack)
   );
+
+  // the request is known from the second cycle on
+  always @(negedge fab_clk) begin
+    source.step();
+    if (cycle > 1)
+      regulator.step();
+  end
 
   // windows of the run
   localparam int BEFORE = 0;
