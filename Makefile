@@ -105,7 +105,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pict
 
 pictures: build/tile/final.def build/cluster/final.def build/tile/views/tile.lef flow/picture.tcl
 	mkdir -p doc/images
-	DEF=build/tile/final.def PICTURE=$(CURDIR)/doc/images/tile.png RESOLUTION=0.12 LEFS= $(PICTURE) > build/tile/picture.log 2>&1
+	DEF=build/tile/final.def PICTURE=$(CURDIR)/doc/images/tile.png RESOLUTION=0.16 LEFS= $(PICTURE) > build/tile/picture.log 2>&1
 	DEF=build/cluster/final.def PICTURE=$(CURDIR)/doc/images/cluster.png RESOLUTION=0.5 LEFS=build/tile/views/tile.lef \
 	  $(PICTURE) > build/cluster/picture.log 2>&1
 

@@ -1,4 +1,20 @@
 name,figure,value
+cluster,bench_cycles,3714
+cluster,bench_reload_cycles,1536
+cluster,bench_tile_bits_per_cycle,256
+cluster,cell_area_um2,1621.7
+cluster,core_area_um2,59395.4
+cluster,die_area_um2,60000
+cluster,excepted_endpoints,680
+cluster,exceptions,30
+cluster,hold_slack_ns,0.010258
+cluster,max_delays_ns,0.909
+cluster,period_ns,0.909
+cluster,power_mw,32.3496
+cluster,setup_slack_ns,0.119624
+cluster,synth_cells,6413
+cluster,timed_endpoints,18822
+cluster,wire_length_um,76636.3
 tile,bench_cycles,3714
 tile,bench_reload_cycles,1536
 tile,bench_tile_bits_per_cycle,256
