@@ -218,4 +218,50 @@ The workload run prints two figures.
        is scaled by 32/96 to the 32 tracks of a tile and divided by the number of cycles. Every track of
        every tile loading in every cycle gives 256.
 
-The file list is ``tb/cluster_tb.f``. The testbench also passes with ``RTC_CONTEXTS`` defined as 7.
+The file list is ``tb/cluster_tb.f``. ``make bench-contexts-7`` runs all five runs in the simulator with
+``RTC_CONTEXTS`` defined as 7.
+
+Own checks
+----------
+
+The sign-off command runs the bench on the RTL and on both netlists, with coverage and mutants. The
+project's own checks cover what it does not, on the layouts of each level. Each one was seen to fail on
+a planted fault, and the faults stay in the repository as test inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Checks
+     - Planted faults
+   * - ``sim-scan-tile``, ``sim-scan-cluster``
+     - Every chain of the routed netlists traced and shifted end to end with ``scan_en`` and
+       ``test_mode`` high, with the netlist's polarity, and a capture edge that must reach the tile
+       flip-flops with their reset released. The regulator model must see ``pwr_fab_req`` high
+       before every edge (DR-3, R2-4).
+     - a chain link tied low, a scan enable tied low, a reset flop's input tied high, ``pwr_fab_req``,
+       the tile reset and the tile clock enable without their test-mode overrides, a chain cut between
+       tiles
+   * - ``sim-reset-tile``, ``sim-reset-cluster``
+     - Four-state simulation from an unknown start: after reset no control output and no track is
+       unknown.
+     - a track register and the ``cfg_reload`` flip-flop left unreset
+   * - ``sim-standby``
+     - Wake, full reload, traffic, standby with every tile output forced unknown while the rail is off,
+       wake and reload. No unknown may reach an always-on flip-flop or a port, and the outputs must match
+       the reference model before, during and after (DR-2).
+     - a boundary clamp and a scan-out clamp replaced by buffers
+   * - ``check-floorplan-tile``, ``check-floorplan-cluster``
+     - The placed levels against the floorplan and scan targets: outline, utilization, pin sides, pin
+       partners and pairs, keep-out, tile orientation, plain channels, bumps, chains and routing layers
+       (DR-9, DR-11).
+     - nine, in ``tests/cases/floorplan_faults.json``
+   * - ``flat-timing``
+     - Both levels' routed netlists and parasitics, register to register, every mode at SS and FF (DR-10).
+     - a 600 ps clock
+   * - ``measure-targets``
+     - SLVT share of each level and the static drop of each rail at 1.25 times the peak run's power,
+       with the two levels' drops added (DR-8).
+     - a report with a 2.5% drop on VDD_FAB
+
+The scan simulations are zero-delay with both clocks in phase, and no ATPG is run.

@@ -108,3 +108,23 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 1,628.8
      - SIGNOFF FAIL: bench, coverage, mutants and gatesim (three tests, on the RTL), levels and record
+   * - signoff-pass
+     - tile
+     - sign-off
+     - +32.7
+     - 0
+     - +9.8
+     - 2
+     - 0
+     - 2,766.3
+     - 3d71066, SIGNOFF PASS, 27 checks
+   * - signoff-pass
+     - cluster
+     - sign-off
+     - +119.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 1,621.7
+     - 3d71066, SIGNOFF PASS, 29 checks, levels on the tile's PASS

@@ -1,0 +1,77 @@
+Sign-off pass
+=============
+
+Both levels were judged again by whole sign-off runs on the tree of commit 3d71066, the tile first and
+then the cluster, each with ``--record``. The layouts are those of the first passes, with the cluster
+rebuilt after the row chains' scan outputs were gated with ``test_mode``. Both runs end in SIGNOFF PASS.
+
+What changed since the first passes
+-----------------------------------
+
+The first passes failed only in the checks that run the testbench. Three causes were found and fixed.
+
+The bench's model still applied a power command after an apb_clk reset once the fab_clk side had seen
+its request, while the RTL drops every command it has not yet applied. The interface was settled on
+the RTL's rule, which leaves the fab_clk side with no hidden copy of a command, and the model followed.
+
+Gate simulation from random starts failed the quiet-wait check in two of four starts:
+
+.. code-block:: text
+
+    fail synth/test=workload: fails from seed2, seed3, ones: BENCH FAIL, after: 952.268 ns cycle 1047:
+    FAIL pwr_fab_req at the end of the quiet wait is 0, expected 1
+
+Before the first clock edge, a random start can leave the request flip-flop high, since the
+synchronized reset shows no falling edge when it starts low. The regulator model took that as a
+request, acknowledged 20 cycles later and so restarted the controller's 1,024-cycle quiet wait. The
+bench now drives both resets with a falling edge at 100 ps and steps the regulator from the second cycle
+on. The RTL was not changed: in silicon the asynchronous reset acts on the level.
+
+The first whole tile run could not build the bench (an earlier version compiled to one very large
+function). The present bench builds in about a minute and runs its five runs in 11.4 s.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Cluster
+   * - verdict
+     - PASS, 27 checks
+     - PASS, 29 checks
+   * - setup, func, SS (ps)
+     - +32.7
+     - +119.6
+   * - hold, func, FF (ps)
+     - +9.8
+     - +10.3
+   * - clock skew, latency at SS (ps)
+     - 14, 207
+     - 22, 425
+   * - power, workload at TT (mW)
+     - 3.26
+     - 32.3 (26.1 of it in the tiles)
+   * - worst static drop at 1 x (%)
+     - 0.21 (VSS)
+     - 0.40 (VSS)
+   * - coverage, lines and branches (%)
+     - 100, 100
+     - 99.4, 99.4
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+   * - placed cells, cell area (um2)
+     - 13,296, 2,766.3
+     - 12,288, 1,621.7
+   * - sign-off run time
+     - 9 min
+     - 12 min
+
+The cluster's two uncovered lines are the default item of the power controller's state decode, which
+no input reaches. The project's own checks pass on the same layouts: ``make flat-timing`` (register to
+register setup +127.6 ps at SS, hold +10.2 ps at FF), ``make sim-gates``, ``make sim-faults`` (11 of 11
+planted faults caught), ``make measure-targets`` (VDD_FAB 0.73%, VDD_AON 0.36%, VSS 0.77% at 1.25
+times the peak run's power, levels added) and both floorplan checks.

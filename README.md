@@ -15,11 +15,53 @@ and the bands along the edges.
 
 ## Targets and results
 
-FIGURES
+Measured by the whole sign-off runs of both levels and the project's own checks on the tree of commit
+3d71066 (runs `signoff-pass` in runs/runs.rst). Setup is at SS (0.63 V, 100 C) with 5% OCV and 27 ps
+uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
+
+| Target | Limit | Tile | Cluster |
+|---|---|---|---|
+| fab_clk | 1.1 GHz (0.909 ns) | met, setup +32.7 ps, hold +9.8 ps | met, setup +119.6 ps, hold +10.3 ps |
+| apb_clk | 250 MHz | | met |
+| scan shift | 100 MHz | met, setup +9.12 ns, hold +11.2 ps | met, setup +315.6 ps, hold +10.3 ps |
+| port budgets | tracks 360 ps, stream 455 ps, APB 1.8 ns | hop split 200 / 682 ps | met in func and standby |
+| flat timing, both levels | register to register, every mode | | setup +127.6 ps, hold +10.2 ps (FF) |
+| throughput | 256 bits a tile a cycle | 256 | 256 |
+| full reload without multicast | at most 2,100 cycles | | 1,536 cycles (12 contexts) |
+| SLVT share | at most 28% | 1.4% | 0.7% |
+| static IR drop at 1.25 x peak power | at most 3% a rail, levels added | VDD 0.20%, VSS 0.21% at 1 x | VDD_FAB 0.73%, VDD_AON 0.36%, VSS 0.77% |
+| peak power (workload run, TT) | | 3.26 mW | 32.3 mW with the eight tiles |
+| placed cells | estimate: tile 22,000, top 13,000 | 13,296 | 12,288 top cells, 118,656 in all |
+| utilization and outline | tile square at 50% | 71.28 um, 49.8% at the floorplan | 300 x 200 um |
+| coverage (lines, branches) | at least 90% | 100%, 100% | 99.4%, 99.4% |
+| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| standby simulation on the routed netlists | no unknown at always-on logic or ports | | passes |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS |
 
 ## Status
 
-STATUS
+Both levels are signed off: one whole run of the sign-off command at each level gives SIGNOFF PASS, and
+the project's own checks pass on the same layouts (floorplan and scan targets, flat timing, scan shift
+through every chain, the four-state reset simulation, the standby simulation, the measured targets).
+The RTL is frozen as it stands since commit 2cb1dd8, declared once coverage was met (commit 811f523).
+From then on an RTL change needs a reason from a report, a review or
+a failing test.
+
+Still open, or weaker than it looks:
+
+- The design is smaller than the estimates. At 12 contexts, the most the architecture accepts, the tile
+  places 13,296 cells against about 22,000, and the cluster 118,656 against about 189,000.
+- About a quarter of the top's cells are hold buffers on the incoming track paths, because the
+  specification's minimum input delay on `trk_*` is 0 ps.
+- Flat timing reads the port paths against the tiles' registers' mean clock arrival, and then shows
+  -3.2 ps (SS) and -18.2 ps (FF) of output hold on `trk_*_out`. Each level's own sign-off, which times
+  ports against that level's registers, passes them.
+- The bench cannot reach `command_crossing.armed` from the ports (no command is applied in the
+  1,024-cycle quiet wait after a fab_clk reset), nor the unused state code of the power controller.
+- The scan simulations are zero-delay, with both scan clocks in phase. No ATPG was run.
+- The east-west channel between abutted clusters (integration notes) is a chip-level requirement that
+  no cluster check can show.
 
 ## Documents
 
