@@ -27,7 +27,7 @@ SIGNOFF = signoff run
 
 .PHONY: all lock bench-tile bench-cluster function-tile function-cluster early-tile early-cluster \
   check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
-  flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7
+  flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7 handoff
 
 all: tile-place cluster-place
 
@@ -119,3 +119,22 @@ bench-contexts-7:
 	    > build/bench7/$$run.log 2>&1 || exit 1; \
 	  tail -n 1 build/bench7/$$run.log | grep -qx "BENCH PASS" || exit 1; \
 	done
+
+# hand-off views of both levels, named for chip integration
+HANDOFF = build/handoff
+
+handoff: tile-gds tile-views cluster-gds cluster-views
+	mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
+	for level in tile cluster; do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.v $(HANDOFF)/$$level/; \
+	  cp build/$$level/views/$${level}_slow.lib $(HANDOFF)/$$level/$${level}_ss.lib; \
+	  cp build/$$level/views/$${level}_fast.lib $(HANDOFF)/$$level/$${level}_ff.lib; \
+	  cp build/$$level/views/$${level}_slow.spef $(HANDOFF)/$$level/$${level}_ss.spef; \
+	  cp build/$$level/views/$${level}_fast.spef $(HANDOFF)/$$level/$${level}_ff.spef; \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level/$${level}_func.sdc; \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level/$${level}_shift.sdc; \
+	done
+	cp constraints/cluster/standby.sdc $(HANDOFF)/cluster/cluster_standby.sdc
+	cp upf/cluster.upf $(HANDOFF)/cluster/cluster.upf
+	cp bumps/cluster.csv $(HANDOFF)/cluster/cluster_bumps.csv

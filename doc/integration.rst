@@ -186,8 +186,8 @@ Hand-off views
      - cluster
      - ``cluster_bumps.csv``
 
-The cluster's GDS and netlist contain the tiles. The tile's own views are handed off as well, for flat
-timing of the cluster within the chip. The UPF puts the tiles on VDD_FAB and the rest of the cluster on
+The cluster's GDS contains the tiles, and its netlist instantiates ``tile``, whose netlist is the
+tile's own. The tile's views are handed off as well, for flat timing of the cluster within the chip. The UPF puts the tiles on VDD_FAB and the rest of the cluster on
 VDD_AON, and it has no isolation cells and no switch, because the clamps are logic of the cluster and
 the regulator switches the rail off chip.
 
