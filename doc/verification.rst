@@ -1,7 +1,7 @@
 Verification
 ============
 
-The cluster is verified by one testbench, ``cluster_tb``, which drives ``cluster`` and a reference model,
+The cluster is checked by one testbench, ``cluster_tb``, which drives ``cluster`` and a reference model,
 ``cluster_model``, with the same inputs and compares every output of the two. The model is written from the
 interface alone. It keeps the stores of every multiplexer in arrays and follows the tile pipeline, the loader,
 the sequencer, the boundary registers and clamps, the power controller and the APB slave cycle by cycle,
@@ -23,8 +23,8 @@ acknowledge, or the value that a known program puts on a track in a given D stag
 ``BENCH PASS`` only when no output differed from the model and no directed check failed. A watchdog ends
 every run.
 
-Helpers
--------
+Bench models
+------------
 
 .. list-table::
    :header-rows: 1

@@ -75,3 +75,24 @@ no input reaches. The project's own checks pass on the same layouts: ``make flat
 register setup +127.6 ps at SS, hold +10.2 ps at FF), ``make sim-gates``, ``make sim-faults`` (11 of 11
 planted faults caught), ``make measure-targets`` (VDD_FAB 0.73%, VDD_AON 0.36%, VSS 0.77% at 1.25
 times the peak run's power, levels added) and both floorplan checks.
+
+RTL changes after the first synthesis
+-------------------------------------
+
+Each change below was asked for by a report or a failing run, and each is in the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Asked for by
+   * - The APB decode loads on every setup cycle and has no reset, so a transfer whose setup cycle
+       falls in the last cycle of an apb_clk reset completes after it.
+     - Bench run ``resets``: "a CMD write that completes in the first apb_clk cycle after apb_rst_n is
+       released gets pslverr 0 but is never applied".
+   * - The row chains' ``scan_out`` bits are gated with ``test_mode``, as the always-on chains' are.
+     - The cluster's first pass: the stitched chains drove ``scan_out`` ports that the RTL ties low,
+       which failed gatesim, power and ir.
+   * - A run word accepted on the edge at which the power state leaves on is dropped.
+     - The RTL's own review of the interface: the run request would otherwise be set again after
+       standby had cleared it.
