@@ -24,7 +24,7 @@ uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
 | fab_clk | 1.1 GHz (0.909 ns) | met, setup +32.7 ps, hold +9.8 ps | met, setup +119.6 ps, hold +10.3 ps |
 | apb_clk | 250 MHz | | met |
 | scan shift | 100 MHz | met, setup +9.12 ns, hold +11.2 ps | met, setup +315.6 ps, hold +10.3 ps |
-| port budgets | tracks 360 ps, stream 455 ps, APB 1.8 ns | hop split 200 / 682 ps | met in func and standby |
+| port budgets | tracks 360 ps, stream 455 ps, APB 1.8 ns | met, the hop split 200 / 682 ps | met in func and standby |
 | flat timing, both levels | register to register, every mode | | setup +127.6 ps, hold +10.2 ps (FF) |
 | throughput | 256 bits a tile a cycle | 256 | 256 |
 | full reload without multicast | at most 2,100 cycles | | 1,536 cycles (12 contexts) |
@@ -45,8 +45,7 @@ Both levels are signed off: one whole run of the sign-off command at each level 
 the project's own checks pass on the same layouts (floorplan and scan targets, flat timing, scan shift
 through every chain, the four-state reset simulation, the standby simulation, the measured targets).
 The RTL is frozen as it stands since commit 2cb1dd8, declared once coverage was met (commit 811f523).
-From then on an RTL change needs a reason from a report, a review or
-a failing test.
+From then on an RTL change needs a reason from a report, a review or a failing test.
 
 Still open, or weaker than it looks:
 
@@ -77,8 +76,8 @@ Still open, or weaker than it looks:
 
 ## Building
 
-The project needs the ASAP7 platform of the OpenROAD flow scripts at `$FLOW_HOME`, the open tools
-(OpenROAD, KLayout, Verilator, Yosys) and the tools named in tools/README.rst, and the sign-off command
+The project needs the ASAP7 platform of the OpenROAD flow scripts at `$FLOW_HOME`, the tools named in
+tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, and the sign-off command
 `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs a level off.
 
 | Command | Result |
@@ -86,6 +85,7 @@ The project needs the ASAP7 platform of the OpenROAD flow scripts at `$FLOW_HOME
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 | `make tile-views tile-gds` | the tile from RTL to GDS, LEF, Liberty per corner, netlist, SPEF and SDC under build/tile |
 | `make cluster-views cluster-gds` | the cluster likewise, under build/cluster |
+| `make handoff` | the hand-off views of both levels, with the UPF and the bump map, under build/handoff |
 | `make signoff` | both levels rebuilt and signed off, then the project's own checks |
 | `make sim-gates sim-faults` | scan shift, four-state reset and standby simulations, and their planted faults |
 
