@@ -371,7 +371,7 @@ Tile flip-flops
 The tile side is the square root of twice the placed cell area. The planned range of 65 to 80 um
 corresponds to 2,100 to 3,200 um2 of cells. At a tile side up to 72.5 um the outline is 300 x 200 um,
 and from there up to 80 um it is 350 x 200 um. At 12 contexts the tile is 71.28 um square (33 times the
-2.16 um that fits the row height and the M3 to M5 track pitches), with the scan flip-flops' cells at
+2.16 um that fits the row height and the M3 to M5 track pitches), with its cells, scan flip-flops included, at
 49.8% of its core, and the outline is 300 x 200 um with 7.44 um east and west bands, 10 um north and
 south bands and a 37.44 um spine.
 
