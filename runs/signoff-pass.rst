@@ -96,3 +96,11 @@ Each change below was asked for by a report or a failing run, and each is in the
    * - A run word accepted on the edge at which the power state leaves on is dropped.
      - The RTL's own review of the interface: the run request would otherwise be set again after
        standby had cleared it.
+
+Repeat from a clean checkout
+----------------------------
+
+``make signoff`` was run in a fresh clone of commit 97b4f38 with an empty build folder. It rebuilt both
+levels from the RTL to GDS and views, gave SIGNOFF PASS at both levels with the ``record`` check
+holding every figure within 2% of runs/signoff.csv, and passed all nine of the project's own checks,
+in 25 minutes on this machine. The same clone ran ``make ci`` in 11 minutes, 12 steps passed.
