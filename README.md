@@ -42,9 +42,9 @@ uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
 ## Status
 
 Both levels are signed off: one whole run of the sign-off command at each level gives SIGNOFF PASS, also
-when `make signoff` rebuilds everything from a clean checkout, and
-the project's own checks pass on the same layouts (floorplan and scan targets, flat timing, scan shift
-through every chain, the four-state reset simulation, the standby simulation, the measured targets).
+when `make signoff` rebuilds everything from a clean checkout, and the project's own checks pass on the
+same layouts (floorplan and scan targets, flat timing, scan shift through every chain, the four-state
+reset simulation, the standby simulation, the measured targets).
 The RTL is frozen as it stands since commit 2cb1dd8, declared once coverage was met (commit 811f523).
 From then on an RTL change needs a reason from a report, a review or a failing test.
 
