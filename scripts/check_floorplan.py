@@ -16,6 +16,8 @@ from defread import Def, lef_sizes  # noqa: E402
 TOLERANCE = 0.002
 SIDES = ("n", "e", "s", "w")
 CONTROL_PORTS = re.compile(r"^(fab_clk|rst_n|seq_|cfg_|scan_)")
+SHIFT_PERIOD_NS = 10.0
+LONGEST_LOAD_US = 50.0
 WEST_PORTS = re.compile(r"^(fab_clk|apb_|fab_rst_n|cfg_|pwr_fab_|scan_|test_mode)")
 
 
@@ -172,6 +174,47 @@ def check_chain(report, layout, scan_in, scan_out, label, cells):
     return set(visited) if ok else set()
 
 
+def check_tile_chain(report, layout, chain, tile):
+    # scan_in[n] through buffers into one tile, and the tile's scan_out through its clamp to scan_out[n]
+    by_pin = {}
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            by_pin[(inst, pin)] = net
+    cells = layout.components
+
+    def sinks(net):
+        found, queue, passed = [], [net], set()
+        while queue:
+            current = queue.pop()
+            for inst, pin in layout.nets.get(current, []):
+                if inst != "PIN" and inst in cells and inst not in passed and pin == "A" and \
+                        re.match(r"^(BUF|HB)", cells[inst]["master"]):
+                    passed.add(inst)
+                    if (inst, "Y") in by_pin:
+                        queue.append(by_pin[(inst, "Y")])
+                elif (inst, pin) != by_pin_driver.get(current):
+                    found.append((inst, pin))
+        return found
+
+    by_pin_driver = {}
+    for net, connections in layout.nets.items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin in ("Y", "QN", "Q", "scan_out") or (inst == "PIN" and pin.startswith("scan_in")):
+                by_pin_driver[net] = (inst, pin)
+
+    entry = sinks(by_pin.get(("PIN", f"scan_in[{chain}]")))
+    report.check(entry == [(tile, "scan_in")],
+                 f"chain {chain} enters {tile} alone", ", ".join(f"{i}/{p}" for i, p in entry[:4]))
+    exit_sinks = sinks(by_pin.get((tile, "scan_out")))
+    gates = [inst for inst, pin in exit_sinks if inst in cells and cells[inst]["master"].startswith("AND")]
+    ends = []
+    for gate in gates:
+        ends += [f"{i}/{p}" for i, p in sinks(by_pin.get((gate, "Y")))]
+    report.check(len(exit_sinks) == 1 and len(gates) == 1 and ends == [f"PIN/scan_out[{chain}]"],
+                 f"chain {chain} leaves {tile} through one clamp gate to scan_out[{chain}]",
+                 ", ".join(f"{i}/{p}" for i, p in exit_sinks[:4]) + " then " + ", ".join(ends[:4]))
+
+
 def tile_check(report, args, plan):
     layout = Def(args.placed)
     x0, y0, x1, y1 = layout.die
@@ -215,6 +258,9 @@ def tile_check(report, args, plan):
     plain = sorted(name for name in flops if not layout.components[name]["master"].startswith("SDF"))
     report.check(not plain, "every flip-flop is a scan flip-flop", ", ".join(plain[:4]))
     chained = check_chain(report, layout, "scan_in", "scan_out", "tile", layout.components)
+    load_us = len(chained) * SHIFT_PERIOD_NS / 1000
+    report.check(0 < load_us <= LONGEST_LOAD_US,
+                 f"the tile chain loads in {load_us:.1f} us at 100 MHz (at most {LONGEST_LOAD_US} us)")
     left = sorted(flops - chained)
     report.check(not left, f"every flip-flop is on the chain ({len(chained)} of {len(flops)})", ", ".join(left[:4]))
 
@@ -322,17 +368,22 @@ def cluster_check(report, args, plan):
     nets = {b["net"] for b in bumps}
     report.check({"VDD_FAB", "VDD_AON", "VSS"} <= nets, f"bumps on VDD_FAB, VDD_AON and VSS ({', '.join(sorted(nets))})")
 
-    # always-on chains: every flip-flop without an asynchronous reset on chain 2 or 3
+    # tile chains: chain 4r+c through tile r, c alone
+    for row in range(2):
+        for column in range(4):
+            check_tile_chain(report, layout, 4 * row + column, f"u_tile_{row}_{column}")
+
+    # always-on chains: every flip-flop without an asynchronous reset on chain 8 or 9
     flops = {name for name, e in layout.components.items() if re.match(r"^(SDF|DFF)", e["master"])}
     kept = {name for name in flops if layout.components[name]["master"].startswith("DFFASR")}
     plain = sorted(name for name in flops - kept if not layout.components[name]["master"].startswith("SDF"))
     report.check(not plain, f"every always-on flip-flop but the {len(kept)} with asynchronous reset is a scan flip-flop",
                  ", ".join(plain[:4]))
     chained = set()
-    for chain in (2, 3):
+    for chain in (8, 9):
         chained |= check_chain(report, layout, f"scan_in[{chain}]", f"scan_out[{chain}]", str(chain), layout.components)
     left = sorted(flops - kept - chained)
-    report.check(not left, f"every scan flip-flop of the top is on chain 2 or 3 ({len(chained)} of {len(flops - kept)})",
+    report.check(not left, f"every scan flip-flop of the top is on chain 8 or 9 ({len(chained)} of {len(flops - kept)})",
                  ", ".join(left[:4]))
 
     check_layers(report, args.settings, "M7")

@@ -55,16 +55,16 @@ set_output_delay {*}$apb_outside -max 1800 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # scan chains
-set fab_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set fab_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set fab_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set fab_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$fab_outside -max 300 $fab_scan_inputs
 set_input_delay {*}$fab_outside -min 0 $fab_scan_inputs
 set_output_delay {*}$fab_outside -max 300 $fab_scan_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
-set_input_delay {*}$apb_outside -max 1200 [get_ports {scan_in[3]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$apb_outside -max 1200 [get_ports {scan_out[3]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$apb_outside -max 1200 [get_ports {scan_in[9]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$apb_outside -max 1200 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[9]}]
 
 # regulator and resets
 set async_inputs [get_ports {pwr_fab_ack fab_rst_n apb_rst_n}]

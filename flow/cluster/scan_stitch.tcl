@@ -1,4 +1,4 @@
-# chains 2 (fab_clk) and 3 (apb_clk) of the always-on scan flops, by place
+# chains 8 (fab_clk) and 9 (apb_clk) of the always-on scan flops, by place
 # Each chain follows a tour from its scan_in port back to its scan_out port on the west edge,
 # and every flop takes its turn where it lies nearest the tour. Every SDFH inverts, which the
 # chains allow.
@@ -51,9 +51,9 @@ proc tour_position {tour x y} {
 }
 
 # tours
-# Chain 2 runs east along the north half of the spine, round the north half of the bands and down
+# Chain 8 runs east along the north half of the spine, round the north half of the bands and down
 # the west band, then round the south half and back west along the south half of the spine.
-# Chain 3 runs out and back through the spine, where the apb logic lies.
+# Chain 9 runs out and back through the spine, where the apb logic lies.
 set spine_middle [expr {$band_ns + $tile_side + $spine_height / 2}]
 set north_lane [expr {$spine_middle + $spine_height / 4}]
 set south_lane [expr {$spine_middle - $spine_height / 4}]
@@ -62,9 +62,9 @@ set east [expr {$cluster_width - $band_ew / 2}]
 set north [expr {$cluster_height - $band_ns / 2}]
 set south [expr {$band_ns / 2}]
 set chains [dict create \
-  2 [list fab_clk [list 0 $north_lane $east $north_lane $east $north $west $north $west $south \
+  8 [list fab_clk [list 0 $north_lane $east $north_lane $east $north $west $north $west $south \
     $east $south $east $south_lane 0 $south_lane]] \
-  3 [list apb_clk [list 0 $north_lane $cluster_width $north_lane $cluster_width $south_lane 0 $south_lane]]]
+  9 [list apb_clk [list 0 $north_lane $cluster_width $north_lane $cluster_width $south_lane 0 $south_lane]]]
 
 # flops of each chain in tour order
 foreach chain [dict keys $chains] {

@@ -28,8 +28,8 @@ module cluster (
   input  logic         pwr_fab_ack,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out
 );
 
   // order of the band control copies
@@ -382,17 +382,20 @@ module cluster (
       assign tile_w_in[r][c + 1] = tile_e_out[r][c];
       assign tile_e_in[r][c] = tile_w_out[r][c + 1];
     end
+  end
 
-    // row chain, west to east, out through the west clamp of the row
-    // Outside test mode the port stays low, like the always-on chains' ports, so functional
-    // data on the stitched chain never reaches it.
-    assign tile_scan_in[r][0] = scan_in[r];
-    assign tile_scan_in[r][3:1] = tile_scan_out[r][2:0];
-    assign scan_out[r] = tile_scan_out[r][3] & !clamp[SEGMENT_WEST + r] & test_mode;
+  // one chain a tile, out through the west clamp of its row
+  // Outside test mode the port stays low, like the always-on chains' ports, so functional
+  // data on the stitched chain never reaches it.
+  for (genvar r = 0; r < 2; r++) begin : g_tile_chain_row
+    for (genvar c = 0; c < 4; c++) begin : g_tile_chain
+      assign tile_scan_in[r][c] = scan_in[4 * r + c];
+      assign scan_out[4 * r + c] = tile_scan_out[r][c] & !clamp[SEGMENT_WEST + r] & test_mode;
+    end
   end
 
   // always-on chains are stitched in layout
-  assign scan_out[3:2] = 2'b00;
+  assign scan_out[9:8] = 2'b00;
 
   // tiles
   tile u_tile_0_0 (
