@@ -21,17 +21,19 @@ stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chain after placement"
 
 # port budgets as the constraints give them: a hop's 882 ps split 200 to the sender and 682 to the
-# receiver, 300 ps from the spine's registers, 582 ps for the chain into the next tile
+# receiver, 300 ps from the spine's registers, 582 ps for the chain out to the cluster's scan port
+# The hop's minimum is split like its maximum. A track output changes no earlier than 25 ps after
+# the sender's mean clock arrival at the fast corner, and the receiving tile counts on those 25 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.2]
+input_ns = [0.025, 0.2]
 output_ns = [0.0, 0.582]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8
 
 [[timing.port]]
 name = "trk_*_out*"
-output_ns = [0.0, 0.682]
+output_ns = [-0.025, 0.682]
 
 [[timing.port]]
 name = "rst_n"

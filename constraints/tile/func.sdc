@@ -33,10 +33,13 @@ set outside [at_mean_arrival fab_clk]
 # tile's input pin, the 12:1 select and a track register, in 909 - 27 = 882 ps. The sending tile
 # keeps 200 ps of it and the receiving tile the other 682, so each side's outside part is the
 # inside part of the other.
+# The minimum is split the same way. A track output changes no earlier than 25 ps after the mean
+# clock arrival at the fast corner (the track register and the output buffer), so the receiving
+# tile may count on those 25 ps for its hold.
 set_input_delay {*}$outside -max 200 $tracks_in
-set_input_delay {*}$outside -min 0 $tracks_in
+set_input_delay {*}$outside -min 25 $tracks_in
 set_output_delay {*}$outside -max 682 $tracks_out
-set_output_delay {*}$outside -min 0 $tracks_out
+set_output_delay {*}$outside -min -25 $tracks_out
 
 # pointer, run bit, write port and reset from spine registers
 set_input_delay {*}$outside -max 300 $control
@@ -44,7 +47,7 @@ set_input_delay {*}$outside -min 0 $control
 
 # scan
 # scan_en stays free here so that placement and repair also see the shift paths.
-# The chain continues in the next tile, which keeps 909 - 27 - 300 = 582 ps for it.
+# The chain leaves through the clamp at the west edge, which keeps 909 - 27 - 300 = 582 ps for it.
 set_input_delay {*}$outside -max 300 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 582 $scan_outputs

@@ -34,13 +34,13 @@ set outside [at_mean_arrival fab_clk]
 
 # tracks and control keep their functional budgets
 set_input_delay {*}$outside -max 200 $tracks_in
-set_input_delay {*}$outside -min 0 $tracks_in
+set_input_delay {*}$outside -min 25 $tracks_in
 set_output_delay {*}$outside -max 682 $tracks_out
-set_output_delay {*}$outside -min 0 $tracks_out
+set_output_delay {*}$outside -min -25 $tracks_out
 set_input_delay {*}$outside -max 300 $control
 set_input_delay {*}$outside -min 0 $control
 
-# scan chain, continued in the next tile of the row
+# scan chain, from and to the cluster's scan ports
 set_input_delay {*}$outside -max 300 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 582 $scan_outputs

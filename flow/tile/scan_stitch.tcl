@@ -1,10 +1,18 @@
 # one chain from scan_in to scan_out by place: up the west half and down the east half, in bands
 # of five rows, turning at the end of each band; every SDFH inverts, which the chain allows
+# The flops behind one clock gate follow each other at the place of their gate's centre, since
+# a chain that hops between gated branches needs hold delay at nearly every hop.
 set block [ord::get_db_block]
 set band [expr {5 * $kit_row_height}]
 set middle [expr {$tile_side / 2}]
-set west {}
-set east {}
+
+proc tour_key {x y} {
+  set row [expr {int($y / $::band)}]
+  expr {$row * 1000.0 + ($row % 2 ? -$x : $x)}
+}
+
+set flops {}
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -15,17 +23,53 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set row [expr {int($y / $band)}]
-  set key [expr {$row * 1000.0 + ($row % 2 ? -$x : $x)}]
+  set clock [[$inst findITerm CLK] getNet]
+  set gate [$clock getFirstOutput]
+  set group ""
+  if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    set group [$clock getName]
+    dict lappend groups $group [list $x $y]
+  }
+  lappend flops [list $inst $x $y $group]
+}
+
+# gated flops take their group's centre, then their own place within it
+set west {}
+set east {}
+foreach flop $flops {
+  lassign $flop inst x y group
+  set own [tour_key $x $y]
+  if {$group ne ""} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set members [dict get $groups $group]
+    foreach point $members {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+  }
+  set key [list [tour_key $x $y] $own]
   if {$x < $middle} {
     lappend west [list $key $inst]
   } else {
     lappend east [list $key $inst]
   }
 }
+proc key_compare {a b} {
+  foreach first [lindex $a 0] second [lindex $b 0] {
+    if {$first < $second} {
+      return -1
+    } elseif {$first > $second} {
+      return 1
+    }
+  }
+  return 0
+}
 set order [concat \
-  [lsort -real -increasing -index 0 $west] \
-  [lsort -real -decreasing -index 0 $east]]
+  [lsort -command key_compare -increasing $west] \
+  [lsort -command key_compare -decreasing $east]]
 
 set previous [[$block findBTerm scan_in] getNet]
 if {$previous eq "NULL"} {
@@ -86,4 +130,4 @@ if {$walked != $count} {
   error "scan_stitch: $walked flops on the chain, not $count"
 }
 
-puts "scan_stitch: $count flops, [llength $west] in the west half"
+puts "scan_stitch: $count flops, [llength $west] in the west half, [dict size $groups] clock gate groups"
