@@ -48,12 +48,22 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Track outputs are loaded by edge (Specification, Boundary loads): east and west through the 50 um
+# channel to the neighbour's port buffer, north and south straight to it across the abutment.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
+load_ff = 1.1
+
+[[timing.port]]
+name = ["cfg_*", "apb_p*", "pwr_*", "scan_*"]
 load_ff = 2
+
+[[timing.port]]
+name = ["trk_e_out*", "trk_w_out*"]
+load_ff = 10.5
 
 # read data bits that no register drives: ID is 0x5254 in bits 31:16, and the other registers
 # are at most 16 bits wide

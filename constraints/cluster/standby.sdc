@@ -32,6 +32,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {fab_clk apb_clk}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 2.0 [all_outputs]
 
+# track loads by edge (Specification, Boundary loads)
+# East and west tracks cross the 50 um channel to the neighbour's port buffer, north and south
+# tracks meet it across the abutment. The channel's capacitance also loads the neighbour's
+# driver of each east and west input.
+set east_west_outputs [get_ports {trk_e_out[*] trk_w_out[*]}]
+set north_south_outputs [get_ports {trk_n_out[*] trk_s_out[*]}]
+set_load -max 10.5 $east_west_outputs
+set_load -min 9.5 $east_west_outputs
+set_load -max 1.1 $north_south_outputs
+set_load -min 0.4 $north_south_outputs
+set_load 9.5 [get_ports {trk_e_in[*] trk_w_in[*]}]
+
 set fab_outside [at_mean_arrival fab_clk]
 set apb_outside [at_mean_arrival apb_clk]
 

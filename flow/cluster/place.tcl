@@ -38,6 +38,47 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# track and stream inputs
+# Their budgets count from the port registers' mean clock arrival with a minimum of 0, and the
+# registers sit at the end of a tree as deep as the tiles', so each input needs about 20 ps more
+# than a plain port buffer gives at the fast corner. The port buffer itself becomes the delay
+# cell, one cell for the input's whole fan-out instead of a chain of hold buffers.
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set delayed 0
+foreach port [get_ports {trk_*_in[*] cfg_valid cfg_data[*] cfg_sync}] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {[$net getITermCount] != 1} {
+    error "place: [get_full_name $port] has no port buffer of its own"
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "place: [get_full_name $port] is buffered by [[$buffer getMaster] getName]"
+  }
+  $buffer setDoNotTouch 0
+  $buffer swapMaster $delay_cell
+  $buffer setDoNotTouch 1
+  incr delayed
+}
+puts "place: $delayed input port buffers are delay cells"
+
+# north and south track outputs
+# These meet the neighbour's port buffer across the abutment with no wire between, so they
+# change too early for a minimum output delay of 0 at the fast corner. Their port buffers
+# become delay cells too, which the neighbour's inputs see as their driver.
+set delayed 0
+foreach port [get_ports {trk_n_out[*] trk_s_out[*]}] {
+  set driver [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getFirstOutput]
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "place: [get_full_name $port] is driven by [[$buffer getMaster] getName]"
+  }
+  $buffer setDoNotTouch 0
+  $buffer swapMaster $delay_cell
+  $buffer setDoNotTouch 1
+  incr delayed
+}
+puts "place: $delayed output port buffers are delay cells"
+
 detailed_placement
 improve_placement
 check_placement -verbose
