@@ -27,7 +27,7 @@ SIGNOFF = signoff run
 
 .PHONY: all lock bench-tile bench-cluster function-tile function-cluster early-tile early-cluster \
   check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
-  flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7 handoff
+  flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7 handoff bench-apb-held
 
 all: tile-place cluster-place
 
@@ -76,6 +76,19 @@ flat-timing: build/tile/views/tile.v build/cluster/views/cluster.v
 flat-timing-fault: build/tile/views/tile.v build/cluster/views/cluster.v
 	python3 scripts/flat_timing.py --pnr "$(PNR)" --fault tests/cases/flat_fast_clock.sdc --work build/flat_fault
 
+# track timing between neighbouring clusters from the cluster's views, and the same check seen
+# failing on a planted skew
+.PHONY: boundary-check boundary-check-fault
+BOUNDARY_VIEWS = build/cluster/views/cluster.lef build/cluster/views/cluster.v \
+  $(foreach corner,slow fast,build/cluster/views/cluster_$(corner).lib build/cluster/views/cluster_$(corner).spef)
+
+boundary-check: $(BOUNDARY_VIEWS)
+	python3 scripts/boundary_check.py --pnr "$(PNR)"
+
+boundary-check-fault: $(BOUNDARY_VIEWS)
+	python3 scripts/boundary_check.py --pnr "$(PNR)" --skew tests/cases/boundary_skew_high.tcl --expect-fail \
+	  --work build/boundary_fault
+
 # targets the sign-off command does not measure
 measure-targets: build/tile/final.def build/cluster/final.def
 	python3 scripts/measure_targets.py --tile-def build/tile/final.def --cluster-def build/cluster/final.def \
@@ -119,6 +132,15 @@ bench-contexts-7:
 	    > build/bench7/$$run.log 2>&1 || exit 1; \
 	  tail -n 1 build/bench7/$$run.log | grep -qx "BENCH PASS" || exit 1; \
 	done
+
+# A standby command pending when fab_rst_n falls, with apb_clk stopped from the write until after
+# the wake, is applied after the wake where the specification drops it. This run shows that miss
+# and fails; it is not part of the sign-off bench (Verification, Known misses).
+bench-apb-held:
+	mkdir -p build/bench-apb-held
+	$(SIM) -f tb/cluster_tb.f --top cluster_tb --seed 1 +test=apb_held +period_ns=0.909 \
+	  > build/bench-apb-held/apb_held.log 2>&1; status=$$?; tail -n 3 build/bench-apb-held/apb_held.log; \
+	  tail -n 1 build/bench-apb-held/apb_held.log | grep -qx "BENCH PASS" && test $$status -eq 0
 
 # hand-off views of both levels, named for chip integration
 HANDOFF = build/handoff

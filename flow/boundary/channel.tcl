@@ -1,0 +1,2 @@
+# routing channel between east-west neighbours, in um
+set channel_width 50

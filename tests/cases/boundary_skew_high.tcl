@@ -1,0 +1,2 @@
+# planted fault for the boundary check: a skew between neighbours far above what the track paths allow
+set boundary_skew {slow 600 fast 300}
