@@ -39,7 +39,13 @@ set_load -max 1.1 $north_south_outputs
 set_load -min 0.4 $north_south_outputs
 set_load 9.5 [get_ports {trk_e_in[*] trk_w_in[*]}]
 
-set fab_outside [at_mean_arrival fab_clk]
+# flat timing sets port_reference to the top register nearest the top's own mean arrival, because
+# the tiles' registers would move that mean there, and the budgets count from the cluster's registers
+if {[info exists port_reference]} {
+  set fab_outside [list -clock fab_clk -reference_pin $port_reference]
+} else {
+  set fab_outside [at_mean_arrival fab_clk]
+}
 set apb_outside [at_mean_arrival apb_clk]
 
 # tracks
