@@ -74,7 +74,10 @@ flat-timing: build/tile/views/tile.v build/cluster/views/cluster.v
 	python3 scripts/flat_timing.py --pnr "$(PNR)"
 
 flat-timing-fault: build/tile/views/tile.v build/cluster/views/cluster.v
-	python3 scripts/flat_timing.py --pnr "$(PNR)" --fault tests/cases/flat_fast_clock.sdc --work build/flat_fault
+	python3 scripts/flat_timing.py --pnr "$(PNR)" --fault tests/cases/flat_fast_clock.sdc --expect register_setup \
+	  --work build/flat_fault/fast_clock
+	python3 scripts/flat_timing.py --pnr "$(PNR)" --fault tests/cases/flat_spine_hold.sdc --expect spine_hold \
+	  --work build/flat_fault/spine_hold
 
 # track timing between neighbouring clusters from the cluster's views, and the same check seen
 # failing on a planted skew

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Flat timing of the cluster with all eight tiles, in every mode at the slow and fast corners.
-With --fault SDC it runs one case on a planted constraint and expects it to fail."""
+With --fault SDC it runs one case on a planted constraint and expects the figure named by --expect
+to fail."""
 
 import argparse
 import os
@@ -10,6 +11,11 @@ import sys
 
 MODES = ("func", "standby", "shift")
 CORNERS = ("slow", "fast")
+CLASSES = ("register", "abutment", "spine", "band_to_tile", "tile_to_band", "inputs", "outputs")
+KEYS = tuple(f"{name}_{kind}" for name in CLASSES for kind in ("setup", "hold"))
+
+# the tile clock gates are held shut in standby, so no timed path starts or ends in a tile
+STOPPED = {"standby": ("abutment", "spine", "band_to_tile", "tile_to_band")}
 
 
 def run(pnr, mode, corner, work, sdc=None):
@@ -27,13 +33,41 @@ def run(pnr, mode, corner, work, sdc=None):
         raise RuntimeError(f"{mode} {corner}: the timing run failed, see {log}")
     with open(report) as handle:
         text = handle.read()
+
+    match = re.search(r"^reference (\S+) arrival (-?[\d.]+) mean (-?[\d.]+)", text, re.M)
+    if not match:
+        raise RuntimeError(f"{mode} {corner}: no port reference in {report}")
+    reference = f"{match.group(1)} at {float(match.group(2)):.1f} ps (top mean {float(match.group(3)):.1f})"
+
     figures = {}
-    for key in ("setup", "hold", "ports_setup", "ports_hold"):
-        match = re.search(rf"(?:^|\s){key} (-?[\d.]+)", text)
+    for key in KEYS:
+        match = re.search(rf"^{key} (-?[\d.]+|none)$", text, re.M)
         if not match:
             raise RuntimeError(f"{mode} {corner}: no {key} figure in {report}")
-        figures[key] = float(match.group(1))
-    return figures
+        if match.group(1) == "none":
+            if key.rsplit("_", 1)[0] not in STOPPED.get(mode, ()):
+                raise RuntimeError(f"{mode} {corner}: no timed path for {key} in {report}")
+            figures[key] = None
+        else:
+            figures[key] = float(match.group(1))
+    return figures, reference
+
+
+def failures(figures):
+    bad = []
+    for key, value in figures.items():
+        if value is None:
+            continue
+        if (key.endswith("_hold") and value <= 0) or (key.endswith("_setup") and value < 0):
+            bad.append(key)
+    return bad
+
+
+def show(figures, name):
+    values = [figures[f"{name}_{kind}"] for kind in ("setup", "hold")]
+    if values == [None, None]:
+        return f"{name.replace('_', ' ')} stopped"
+    return f"{name.replace('_', ' ')} " + "/".join("none" if value is None else f"{value:+.1f}" for value in values)
 
 
 def main():
@@ -41,7 +75,10 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--work", default="build/flat")
     parser.add_argument("--fault", help="planted constraints; the check must fail on them")
+    parser.add_argument("--expect", choices=KEYS, help="with --fault, the figure that must fail")
     args = parser.parse_args()
+    if args.fault and not args.expect:
+        parser.error("--fault needs --expect")
     os.makedirs(args.work, exist_ok=True)
     for path in ("build/tile/views/tile.v", "build/cluster/views/cluster.v"):
         if not os.path.exists(path):
@@ -53,17 +90,21 @@ def main():
     cases = [("func", "slow")] if args.fault else [(m, c) for m in MODES for c in CORNERS]
     for mode, corner in cases:
         try:
-            figures = run(args.pnr, mode, corner, args.work, args.fault)
+            figures, reference = run(args.pnr, mode, corner, args.work, args.fault)
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"FAIL {error}")
             failed += 1
             continue
-        ok = figures["setup"] >= 0 and figures["hold"] >= 0
+        bad = failures(figures)
+        ok = args.expect in bad if args.fault else not bad
+        line = f"{'pass' if ok else 'FAIL'} {mode} {corner}, setup/hold in ps: "
+        line += ", ".join(show(figures, name) for name in CLASSES)
+        line += f"; ports from {reference}"
+        if bad:
+            line += f"; failing {' '.join(bad)}"
         if args.fault:
-            ok = not ok
-        print(f"{'pass' if ok else 'FAIL'} {mode} {corner}: register to register setup {figures['setup']:+.1f} ps, "
-              f"hold {figures['hold']:+.1f} ps (ports, judged per level: setup {figures['ports_setup']:+.1f}, "
-              f"hold {figures['ports_hold']:+.1f})" + (" on the planted constraints, which must fail" if args.fault else ""))
+            line += f" on the planted constraints, where {args.expect} must fail"
+        print(line)
         passed += ok
         failed += not ok
     print(f"{passed} passed, {failed} failed")

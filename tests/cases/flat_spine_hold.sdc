@@ -1,0 +1,4 @@
+# planted fault for the flat timing check: the func constraints with a 600 ps minimum delay on the
+# hop from the upper tiles across the spine, which turns the spine's hold figure negative
+source constraints/cluster/func.sdc
+set_min_delay 600 -through [get_pins {u_tile_0_*/trk_s_out[*]}]
