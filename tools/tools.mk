@@ -23,3 +23,6 @@ GDS_MERGE = klayout -zz -r
 
 # gate-level simulation: model timing off, 4 threads
 SIM_GATE_OPTIONS = -nospecify --threads 4
+
+# gate-level simulation from a random start state of every flip-flop
+SIM_RANDOM_START = -initreg random:1
