@@ -9,6 +9,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 PASSING = re.compile(r"^(AND|OR)\d")
 INVERTING = re.compile(r"^(NAND|NOR)\d")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 class Chain:
@@ -121,6 +122,28 @@ class Tracer:
         except NetlistError as error:
             chain.error = str(error)
         return chain
+
+    def clock_root(self, module, instance):
+        """The port that clocks a flop, through buffers, inverters and clock gates."""
+        drivers = self.design.drivers(module)
+        bit = instance.pins["CLK"][0]
+        for _ in range(256):
+            driver = drivers.get(bit)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return bit
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            cell = driver[0].cell
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                bit = driver[0].pins["A"][0]
+            elif CLOCK_GATE.match(cell):
+                bit = driver[0].pins["CLK"][0]
+            else:
+                return None
+        return None
 
     def flops(self, module_name):
         module = self.design.modules[module_name]

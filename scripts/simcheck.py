@@ -18,6 +18,9 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "sim"
 RESET_PROBE = re.compile(r"u_control\.(reset\[\d\]|port_reset)\$")
 TILES = [f"u_tile_{r}_{c}" for r in range(2) for c in range(4)]
+CLUSTER_CHAINS = TILES + ["fab_clk", "apb_clk"]
+FAB_CHAIN = 8
+APB_CHAIN = 9
 BENCH_LINE = re.compile(r"^(PASS|FAIL|NOTE) (.+)$")
 END_LINE = re.compile(r"^END (\d+) failures$")
 
@@ -77,7 +80,7 @@ class Check:
             self.verdicts.record(False, f"netlist not read: {error}")
             return None
 
-    def simulate(self, top, bench_files, plusargs=()):
+    def simulate(self, top, bench_files, plusargs=(), options=()):
         cell_file = self.work / "cells.v"
         try:
             sim_cells.write_wrappers(self.cells, self.netlists, cell_file)
@@ -89,8 +92,9 @@ class Check:
         file_list = self.work / "files.f"
         file_list.write_text("".join(f"+incdir+{d}\n" for d in (self.work, BENCH, ROOT / "tb"))
                              + "".join(f"{f}\n" for f in files))
-        command = shlex.split(self.args.sim) + ["-f", str(file_list), "--top", top, "--seed", "1",
-                                               f"+chains={self.work}"] + list(plusargs)
+        command = shlex.split(self.args.sim) + list(options) + ["-f", str(file_list), "--top", top, "--seed", "1",
+                                                                f"+chains={self.work}"]
+        command += list(plusargs) + list(self.args.plusarg)
         log = self.work / ("sim.log" if not plusargs else "sim" + "".join(plusargs).replace("+", "_") + ".log")
         start = time.time()
         try:
@@ -185,28 +189,61 @@ class ScanCheck(Check):
     def run_cluster(self):
         if not self.need(self.args.cluster, self.args.tile):
             return
+        if not self.args.random_start:
+            self.verdicts.record(False, "no simulator options for a random start state (--random-start)")
+            return
         design = self.design([self.args.cluster, self.args.tile])
         if design is None:
             return
-        chains = [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(4)]
+        module = design.modules["cluster"]
+        widths = [len(module.bits(port)) for port in ("scan_in", "scan_out")]
+        if widths != [len(CLUSTER_CHAINS)] * 2:
+            self.verdicts.record(False, f"the cluster has {widths[0]} scan inputs and {widths[1]} scan outputs, "
+                                 f"not {len(CLUSTER_CHAINS)}")
+            return
+        chains = [(f"scan_in[{i}]", f"scan_out[{i}]") for i in range(len(CLUSTER_CHAINS))]
         tracer, traced = self.trace(design, "cluster", chains)
 
-        # every tile once on its row's chain, every scannable flop of the top on chain 2 or 3
-        for row in range(2):
-            seen = sorted({path.split(".")[0] for path, _ in traced[row].flops if path.startswith("u_tile_")})
-            wanted = [f"u_tile_{row}_{c}" for c in range(4)]
-            if not traced[row].error:
-                self.verdicts.record(seen == wanted, f"chain {row} passes {', '.join(seen) or 'no tile'}")
+        # chain 4r+c runs through tile (r, c) alone and holds every flop of it
+        tile_flops = len(tracer.flops("tile"))
+        for index, tile in enumerate(TILES):
+            chain = traced[index]
+            if chain.error:
+                continue
+            seen = sorted({path.split(".")[0] for path, _ in chain.flops})
+            ok = seen == [tile] and len(chain.flops) == tile_flops
+            self.verdicts.record(ok, f"chain {index} passes {', '.join(seen) or 'no flop'} with "
+                                 f"{len(chain.flops)} flops, {tile} has {tile_flops}")
+
+        # every scannable flop of the top on chain 8 or 9, each chain in its own clock domain
+        instances = {plain(name): instance for name, instance in module.instances.items()}
+        for index in (FAB_CHAIN, APB_CHAIN):
+            chain = traced[index]
+            if chain.error:
+                continue
+            clock = CLUSTER_CHAINS[index]
+            outside = [path for path, _ in chain.flops if path.split(".")[0] in TILES or path not in instances]
+            other = [path for path, _ in chain.flops if path in instances
+                     and tracer.clock_root(module, instances[path]) != clock]
+            self.verdicts.record(not outside and not other,
+                                 f"chain {index}: {len(chain.flops)} flops of the top, all on {clock}"
+                                 + (f", in a tile: {', '.join(outside[:3])}" if outside else "")
+                                 + (f", on another clock: {', '.join(other[:3])}" if other else ""))
         top_flops = tracer.flops("cluster")
-        on_chain = {path for chain in traced[2:] for path, _ in chain.flops}
+        on_chain = {path for chain in traced[FAB_CHAIN:] for path, _ in chain.flops}
         scannable = [name for name, cell in top_flops if not ASYNC_FLOP.match(cell)]
         off = [name for name in scannable if name not in on_chain]
-        self.verdicts.record(not off, f"top flops on chains 2 and 3: {len(scannable) - len(off)} of "
-                             f"{len(scannable)} without asynchronous reset"
+        self.verdicts.record(not off, f"top flops on chains {FAB_CHAIN} and {APB_CHAIN}: "
+                             f"{len(scannable) - len(off)} of {len(scannable)} without asynchronous reset"
                              + (f", off them: {', '.join(off[:3])} and more" if off else ""))
-        self.write_chains(traced, [f"chain {i}" for i in range(4)])
+
+        self.write_chains(traced, [f"chain {i} ({name})" for i, name in enumerate(CLUSTER_CHAINS)])
+        # The run from standby starts every flip-flop at a random value, as after power-up, so that
+        # an unknown at a chain output can come only from the rail or the clamps.
+        files = ["tb/regulator_model.sv", "tests/sim/scan_cluster_tb.sv"]
+        self.simulate("scan_cluster_tb", files, ("+from_standby",), shlex.split(self.args.random_start))
         for plusargs in ((), ("+held_in_reset",)):
-            self.simulate("scan_cluster_tb", ["tb/regulator_model.sv", "tests/sim/scan_cluster_tb.sv"], plusargs)
+            self.simulate("scan_cluster_tb", files, plusargs)
 
 
 class ResetCheck(Check):
@@ -257,6 +294,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", required=True, help="simulator command and its options")
     parser.add_argument("--timeout", type=int, default=240)
+    parser.add_argument("--random-start", default="", help="simulator options for a random start state")
+    parser.add_argument("--plusarg", action="append", default=[], help="plusarg for every run")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     args = parser.parse_args()
 

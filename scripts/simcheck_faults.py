@@ -79,6 +79,11 @@ def edit(design, module, instance, spec):
     cell = instance.cell
     drivers = design.drivers(module)
     for pin, value in spec.get("connect", {}).items():
+        if pin == "from_tile":
+            choices = [p for p, bits in pins.items() if from_tile(drivers, bits[0])]
+            if len(choices) != 1:
+                raise NetlistError(f"{len(choices)} inputs of {plain(instance.name)} come from a tile")
+            pin = choices[0]
         if pin not in pins:
             raise NetlistError(f"{plain(instance.name)} has no pin {pin}")
         pins[pin] = [pins[value[4:]][0]] if value.startswith("pin:") else [value]
@@ -115,6 +120,8 @@ def edit(design, module, instance, spec):
 
 def plant(fault, netlists, cells, folder):
     """A copy of the netlist with the fault, and the other netlists as they are."""
+    if "netlist" not in fault:
+        return dict(netlists), "the bench"
     path = netlists[fault["netlist"]]
     design = Design([path], cells) if fault["netlist"] == "tile" else Design([path, netlists["tile"]], cells)
     module = design.modules[fault["module"]]
@@ -129,11 +136,14 @@ def plant(fault, netlists, cells, folder):
     return planted, f"{plain(instance.name)} ({instance.cell})"
 
 
-def run_check(args, check, netlists, work):
+def run_check(args, check, netlists, work, plusargs=()):
     command = [sys.executable, str(ROOT / "scripts" / "simcheck.py"), check, "--work", str(work),
-               "--sim", args.sim, "--timeout", str(args.timeout), "--tile", netlists["tile"]]
+               "--sim", args.sim, "--timeout", str(args.timeout), "--tile", netlists["tile"],
+               f"--random-start={args.random_start}"]
     if check not in ("scan-tile", "reset-tile"):
         command += ["--cluster", netlists["cluster"]]
+    command += [f"--plusarg={plusarg}" for plusarg in plusargs]
+    Path(work).mkdir(parents=True, exist_ok=True)
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (Path(work) / "check.log").write_text(result.stdout)
     failures = [line[5:] for line in result.stdout.splitlines() if line.startswith("FAIL ")]
@@ -152,6 +162,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", required=True)
     parser.add_argument("--timeout", type=int, default=240)
+    parser.add_argument("--random-start", default="", help="simulator options for a random start state")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--only", help="the faults of this check alone")
     args = parser.parse_args()
@@ -196,7 +207,7 @@ def main():
         except (NetlistError, KeyError) as error:
             verdict(False, f"fault {fault['name']} not planted: {error}")
             continue
-        code, failures, output = run_check(args, check, planted, work)
+        code, failures, output = run_check(args, check, planted, work, fault.get("plusargs", ()))
         new = [line for line in failures if pattern(line) not in baselines[check]]
         if code != 0 and new:
             verdict(True, f"fault {fault['name']} at {where} caught by {check}: {new[0][:160]}")

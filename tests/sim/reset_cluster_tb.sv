@@ -20,7 +20,7 @@ module reset_cluster_tb;
   wire  [31:0]  apb_prdata;
   wire          apb_pready, apb_pslverr;
   wire          pwr_fab_req, pwr_fab_ack;
-  wire  [3:0]   scan_out;
+  wire  [9:0]   scan_out;
   logic         s_pwr_fab_req = 1'b0;
   bit           fab_watch = 0;
   bit           apb_watch = 0;
@@ -59,7 +59,7 @@ module reset_cluster_tb;
     .pwr_fab_ack(pwr_fab_ack),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (4'd0),
+    .scan_in    (10'd0),
     .scan_out   (scan_out)
   );
 

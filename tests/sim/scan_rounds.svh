@@ -3,6 +3,9 @@
 
 localparam int EXTRA = 64;
 
+// Every flop starts unknown, unless the bench clears this for a start from known values.
+bit          unknown_start = 1;
+
 bit          flop_parity [CHAINS][];
 bit          stream [CHAINS][];
 int          stream_length;
@@ -47,14 +50,16 @@ function automatic bit planned(int i, int k);
   return stream[i][stream_length - k] ^ PARITY[i] ^ flop_parity[i][k];
 endfunction
 
-// the first stream, from the unknown start: each output stays unknown for exactly as many
-// shifts as its chain has flops, and then repeats its input
+// the first stream: each output repeats its input after exactly as many shifts as its chain
+// has flops, and from an unknown start it stays unknown until then
 task automatic shift_pattern();
   int first_known [CHAINS];
+  int unknown [CHAINS];
   int wrong [CHAINS];
   logic out;
   for (int i = 0; i < CHAINS; i++) begin
     first_known[i] = -1;
+    unknown[i] = 0;
     wrong[i] = 0;
   end
   scan_en = 1'b1;
@@ -63,7 +68,9 @@ task automatic shift_pattern();
       if (LENGTH[i] == 0)
         continue;
       out = chain_out[i];
-      if (first_known[i] < 0 && !$isunknown(out))
+      if ($isunknown(out))
+        unknown[i]++;
+      else if (first_known[i] < 0)
         first_known[i] = t;
       if (t >= LENGTH[i] && out !== (stream[i][t - LENGTH[i]] ^ PARITY[i]))
         wrong[i]++;
@@ -74,10 +81,13 @@ task automatic shift_pattern();
   end
   for (int i = 0; i < CHAINS; i++) begin
     if (LENGTH[i] == 0)
-      continue;
-    if (first_known[i] != LENGTH[i])
+      fail($sformatf("%s: not traced, so not shifted", CHAIN_NAME[i]));
+    else if (unknown_start && first_known[i] != LENGTH[i])
       fail($sformatf("%s: the output became known after %0d shifts, the netlist has %0d flops on it",
                      CHAIN_NAME[i], first_known[i], LENGTH[i]));
+    else if (!unknown_start && unknown[i] > 0)
+      fail($sformatf("%s: %0d of %0d outputs unknown in a shift from known values", CHAIN_NAME[i],
+                     unknown[i], stream_length));
     else if (wrong[i] > 0)
       fail($sformatf("%s: %0d of %0d bits came out wrong", CHAIN_NAME[i], wrong[i],
                      stream_length - LENGTH[i]));

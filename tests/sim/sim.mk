@@ -11,6 +11,9 @@ SIM_BENCHES = $(wildcard tests/sim/*.sv tests/sim/*.svh) tb/regulator_model.sv t
 SIM_SCRIPTS = scripts/simcheck.py scripts/netlist.py scripts/scan_chains.py scripts/sim_cells.py
 SIM_RUN = $(if $(SIM_GATE_OPTIONS),,$(error SIM_GATE_OPTIONS is not set in tools/tools.mk)) \
   --sim "$(SIM) $(SIM_GATE_OPTIONS)" --tile $(TILE_SIM_NETLIST)
+# the scan test from standby starts every flip-flop at a random value
+SIM_RANDOM = $(if $(SIM_RANDOM_START),,$(error SIM_RANDOM_START is not set in tools/tools.mk)) \
+  --random-start="$(SIM_RANDOM_START)"
 
 .PHONY: sim-gates sim-faults $(SIM_CHECKS)
 
@@ -21,7 +24,7 @@ sim-scan-tile: $(TILE_SIM_NETLIST) $(SIM_BENCHES) $(SIM_SCRIPTS)
 	$(SIM_CHECK) scan-tile $(SIM_RUN) --work $(SIM_BUILD)/scan-tile
 
 sim-scan-cluster: $(TILE_SIM_NETLIST) $(CLUSTER_SIM_NETLIST) $(SIM_BENCHES) $(SIM_SCRIPTS)
-	$(SIM_CHECK) scan-cluster $(SIM_RUN) --cluster $(CLUSTER_SIM_NETLIST) --work $(SIM_BUILD)/scan-cluster
+	$(SIM_CHECK) scan-cluster $(SIM_RUN) $(SIM_RANDOM) --cluster $(CLUSTER_SIM_NETLIST) --work $(SIM_BUILD)/scan-cluster
 
 sim-reset-tile: $(TILE_SIM_NETLIST) $(SIM_BENCHES) $(SIM_SCRIPTS)
 	$(SIM_CHECK) reset-tile $(SIM_RUN) --work $(SIM_BUILD)/reset-tile
@@ -35,5 +38,5 @@ sim-standby: $(TILE_SIM_NETLIST) $(CLUSTER_SIM_NETLIST) $(SIM_BENCHES) $(SIM_SCR
 # each check fails once on a netlist with a planted fault
 sim-faults: $(TILE_SIM_NETLIST) $(CLUSTER_SIM_NETLIST) tests/cases/sim_faults.json $(SIM_BENCHES) $(SIM_SCRIPTS) \
     scripts/simcheck_faults.py
-	python3 scripts/simcheck_faults.py --cases tests/cases/sim_faults.json $(SIM_RUN) \
+	python3 scripts/simcheck_faults.py --cases tests/cases/sim_faults.json $(SIM_RUN) $(SIM_RANDOM) \
 	  --cluster $(CLUSTER_SIM_NETLIST) --work $(SIM_BUILD)/faults

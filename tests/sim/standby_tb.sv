@@ -46,7 +46,7 @@ module standby_tb;
   wire  [31:0]  apb_prdata;
   wire          apb_pready, apb_pslverr;
   wire          pwr_fab_req, pwr_fab_ack;
-  wire  [3:0]   scan_out;
+  wire  [9:0]   scan_out;
 
   // the model's ports
   wire  [255:0] m_trk_n_out, m_trk_s_out;
@@ -55,7 +55,7 @@ module standby_tb;
   wire  [31:0]  m_apb_prdata;
   wire          m_apb_pready, m_apb_pslverr;
   wire          m_pwr_fab_req;
-  wire  [3:0]   m_scan_out;
+  wire  [9:0]   m_scan_out;
   wire          m_boundary_load, m_clamp;
   wire  [3:0]   m_power_state;
 
@@ -89,7 +89,7 @@ module standby_tb;
     .pwr_fab_ack(pwr_fab_ack),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
-    .scan_in    (4'd0),
+    .scan_in    (10'd0),
     .scan_out   (scan_out)
   );
 
@@ -123,7 +123,7 @@ module standby_tb;
     .pwr_fab_ack    (pwr_fab_ack),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (4'd0),
+    .scan_in        (10'd0),
     .scan_out       (m_scan_out),
     .boundary_load  (m_boundary_load),
     .power_state    (m_power_state),
@@ -214,7 +214,7 @@ module standby_tb;
       compare("cfg_reload", 256'(cfg_reload), 256'(m_cfg_reload));
       compare("pwr_fab_req", 256'(pwr_fab_req), 256'(m_pwr_fab_req));
       if (m_clamp)
-        compare("scan_out[1:0]", 256'(scan_out[1:0]), 256'(m_scan_out[1:0]));
+        compare("scan_out[7:0]", 256'(scan_out[7:0]), 256'(m_scan_out[7:0]));
     end
     if (watching) begin
       watched_cycles++;
