@@ -55,7 +55,7 @@ name = "*"
 input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 1.1
+load_ff = 1.5
 
 [[timing.port]]
 name = ["cfg_*", "apb_p*", "pwr_*", "scan_*"]
@@ -63,7 +63,7 @@ load_ff = 2
 
 [[timing.port]]
 name = ["trk_e_out*", "trk_w_out*"]
-load_ff = 10.5
+load_ff = 11.0
 
 # read data bits that no register drives: ID is 0x5254 in bits 31:16, and the other registers
 # are at most 16 bits wide

@@ -33,9 +33,9 @@ set_load 2.0 [all_outputs]
 # driver of each east and west input.
 set east_west_outputs [get_ports {trk_e_out[*] trk_w_out[*]}]
 set north_south_outputs [get_ports {trk_n_out[*] trk_s_out[*]}]
-set_load -max 10.5 $east_west_outputs
+set_load -max 11.0 $east_west_outputs
 set_load -min 9.5 $east_west_outputs
-set_load -max 1.1 $north_south_outputs
+set_load -max 1.5 $north_south_outputs
 set_load -min 0.4 $north_south_outputs
 set_load 9.5 [get_ports {trk_e_in[*] trk_w_in[*]}]
 
