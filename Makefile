@@ -109,7 +109,7 @@ signoff:
 	$(MAKE) cluster-gds cluster-views
 	$(SIGNOFF) signoff/cluster.toml
 	scripts/run_steps.sh check-floorplan-tile check-floorplan-cluster check-floorplan-faults flat-timing \
-	  flat-timing-fault sim-gates sim-faults measure-targets measure-targets-fault
+	  flat-timing-fault boundary-check boundary-check-fault sim-gates sim-faults measure-targets measure-targets-fault
 
 # what every landing runs
 ci:
