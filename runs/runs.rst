@@ -128,3 +128,53 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 1,621.7
      - 3d71066, SIGNOFF PASS, 29 checks, levels on the tile's PASS
+   * - closure-trial-tile
+     - tile
+     - GDS
+     - +6.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 2,687.5
+     - 70f16df, chain in clock-gate groups, 199 hold buffers (1,356 before), by the flow's own timing
+   * - closure-trial-cluster
+     - cluster
+     - GDS
+     - +193.3
+     - 0
+     - +73.6
+     - 0
+     - 0
+     -
+     - 5d13519 on the earlier tile, delay cells as port buffers, 711 hold buffers (3,546 before)
+   * - closure-first
+     - tile, cluster
+     - sign-off
+     - +36.2, +104.6
+     - 0
+     - +13.4, +12.6
+     - 0
+     - 0
+     - 2,687.5, 1,500.7
+     - b8b96cd, SIGNOFF PASS at both levels; loads below those the boundary check measured, run again
+   * - closure-tile
+     - tile
+     - sign-off
+     - +36.2
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,687.5
+     - b8c1ddb, SIGNOFF PASS, 27 checks with the outline goal, 199 hold buffers (runs/closure.rst)
+   * - closure-cluster
+     - cluster
+     - sign-off
+     - +63.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,514.2
+     - b8c1ddb, SIGNOFF PASS, 29 checks with the outline goal, 1,463 hold buffers (runs/closure.rst)
