@@ -195,3 +195,84 @@ Second review
        (Integration notes, Abutment).
      - Port budget check of the cluster timing on ``trk_e_*`` and ``trk_w_*``. Floorplan check of the
        pin sides.
+
+Third review
+------------
+
+The third review read the signed-off design at RTL freeze, with the outline as a goal and the track
+minimum of 0 ps kept at the cluster boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The tile carried 1,356 hold buffers and the top 3,546, 12% of the cluster's cells. In the tile,
+       1,297 of them sat on scan links, because the chain joined flip-flops by place alone and crossed
+       between clock-gate branches at nearly every link. At the top, 2,800 sat between the track inputs
+       and the band registers and 550 between the band registers and the track outputs, because those
+       budgets count from the port registers' mean clock arrival with a minimum of 0, at the end of a
+       tree as deep as the tiles' (about 270 ps at FF), whose derates open about 27 ps.
+     - high
+     - The tile chain takes the flip-flops of one clock gate in a row. The tile hop's minimum is split
+       like its maximum, at 25 ps. At the top, the port buffer of every track and stream input, and of
+       every north and south track output, is a delay cell (HB4xp67) that serves the input's whole
+       fan-out. The east and west outputs get their delay from the channel's load.
+     - Runs ``closure-tile`` and ``closure-cluster``: hold buffers by path group before and after,
+       sign-off hold at SS and FF. Flat timing of every hop class.
+   * - R3-2
+     - The outputs were loaded with 2 fF and the inputs driven by BUFx2 on every edge, while an east or
+       west output drives 50 um of channel (about 9.5 fF) and the neighbour's port buffer, and a north
+       or south output drives the neighbour's port buffer alone.
+     - medium
+     - Loads and drivers by edge in the SDC of every mode, setup and slew with the largest load, hold
+       with the smallest (Specification, Boundary loads).
+     - Sign-off timing and electrical checks of the cluster. The two-cluster boundary check.
+   * - R3-3
+     - Flat timing read the cluster's ports against the mean clock arrival of all registers, the tiles'
+       included, and showed -3.2 ps (SS) and -18.2 ps (FF) of output hold on ``trk_*_out``, while the
+       cluster's sign-off and its timing view read them against the top's own registers.
+     - medium
+     - Flat timing takes the port reference from the top's registers, as the integration contract
+       does. A two-cluster boundary check times the tracks between two copies of the cluster's timing
+       view, east to west across the channel and north to south abutted, with the skew bound of the
+       Integration notes in both directions.
+     - ``make flat-timing`` and ``make boundary-check``, each seen failing on a planted fault.
+   * - R3-4
+     - Row chains joined four tiles, about 18,800 flip-flops at 12 contexts, so one load took about
+       188 us at 100 MHz.
+     - medium
+     - One chain a tile on its own port pair, ten chains in all, each tile chain leaving through a
+       clamp that test mode holds open.
+     - Floorplan and scan check of the ten chains. Scan shift and capture simulation through every
+       chain.
+   * - R3-5
+     - No bench run applied a power command during the 1,024-cycle quiet wait after a fab_clk reset, so
+       the command crossing's re-arm was never reached.
+     - medium
+     - A directed case in bench run ``power``.
+     - Coverage and mutants of the bench (Verification, Coverage).
+   * - R3-6
+     - The planned sizes (22,000 a tile, 189,000 a cluster) were the statement's estimates, far above
+       what the design places.
+     - low
+     - The Specification derives the count per track and corrects the planned sizes.
+     - Specification, Cell count.
+   * - R3-7
+     - Test mode opens the clamps and raises the rail request without waiting for the acknowledge, so
+       shift entered from standby lets tile scan outputs float into open clamps during the ramp.
+     - low
+     - The test procedure waits for the regulator's maximum response time after ``test_mode`` rises
+       before the first shift (Integration notes, Test).
+     - Scan shift simulation of the cluster, started from standby.
+   * - R3-8
+     - The Specification gave chain figures for 8 contexts, and the Verification document gave mutant
+       figures that differed from the README's.
+     - low
+     - Every figure names the run that gave it.
+     - This review's runs in the runs table.

@@ -21,11 +21,59 @@ further wiring.
 The control ports (APB, configuration stream, ``cfg_sync``, ``cfg_reload``, the regulator handshake,
 clocks, resets and scan) enter on the west edge at the spine. In clusters abutted east to west this edge
 would face the east edge of the west neighbour and could not be reached. The chip therefore leaves a
-routing channel between east-west neighbours, a multiple of 50 um wide, which carries the control nets
-of the cluster to its east. The east-west tracks cross the channel as straight wires between partnering
-pins. Their delay is part of the 360 ps that each cluster leaves outside its track ports, so the wire,
-together with the neighbour's own path between its port and its boundary register, must fit in 360 ps.
-The skew of fab_clk between the clock ports of neighbouring clusters counts against the same budget.
+routing channel of exactly 50 um between east-west neighbours, which carries the control nets of the
+cluster to its east and keeps the bump array on its pitch. The east-west tracks cross the channel as
+straight wires on M4 between partnering pins. Their delay is part of the 360 ps that each cluster leaves
+outside its track ports, so the wire, together with the neighbour's own path between its port and its
+boundary register, must fit in 360 ps.
+
+Track contract
+--------------
+
+Every track port has a budget of 360 ps at most and 0 ps at least on both sides, counted from the mean
+clock arrival at the cluster's own registers (its boundary, spine and loader registers, not the tiles').
+The minimum of 0 ps on both sides means that a cluster may take a new input value from the moment of
+its own clock edge, and that its output may change from the moment of its clock edge. The margin for
+fab_clk skew between neighbouring clusters is therefore the sending cluster's own clock to output
+delay, which no single-cluster check can see. The two-cluster boundary check (``make boundary-check``)
+times the tracks between two copies of the cluster's timing view, east to west across the channel and
+north to south abutted, and gives the bound that the chip's clock tree must keep between the ``fab_clk``
+pins of any two neighbouring clusters, in either direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS (0.63 V, 100 C)
+     - FF
+   * - fab_clk skew between neighbouring clusters, either direction
+     - 200 ps at most
+     - 85 ps at most
+   * - worst boundary hold slack at that skew
+     - +15.1 ps
+     - +11.4 ps
+   * - worst boundary setup slack at that skew
+     - +130.6 ps
+     -
+
+The loads and drivers of the track ports are set by edge, as the Specification derives them in section
+Boundary loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - An output drives
+     - Load (fF), hold and setup
+     - An input is driven by
+   * - east, west
+     - 50 um of M4 channel and the neighbour's port buffer
+     - 9.5 and 11.0
+     - the neighbour's BUFx2 through the channel (9.5 fF on the port)
+   * - north, south
+     - the neighbour's port buffer across the abutment
+     - 0.4 and 1.5
+     - the neighbour's HB4xp67 delay cell (BUFx2 in the cluster's constraints)
 
 Track inputs on an edge of the array with no neighbour are tied to a constant.
 
@@ -92,7 +140,10 @@ Reset and power-up
 
 ``fab_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through synchronizers, and each
 clock must be running when its reset is released. Each reset acts on its own domain alone, so the two
-can be released in either order. After power-up the sequence is as follows.
+can be released in either order. apb_clk must also run while ``fab_rst_n`` is low. A power command
+pending when the fab_clk reset is asserted is dropped only if apb_clk lowers its request during the
+reset; with apb_clk stopped, the command is applied after the wake (Verification, Known misses). After
+power-up the sequence is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +192,44 @@ Scan
      - 1
      - holds the request high, opens the clamps, runs the tile clocks and releases the tile reset
    * - ``scan_in``, ``scan_out``
-     - 4
-     - chain 0 (row 0 tiles) and chain 1 (row 1 tiles) on fab_clk, chain 2 (always-on logic) on
-       fab_clk, chain 3 (always-on logic) on apb_clk
+     - 10
+     - ten chains, listed below
 
-In functional operation ``scan_en`` and ``test_mode`` are low. For shift both are high, and fab_clk and
-apb_clk run at 100 MHz. The regulator must keep VDD_FAB on while the request is held high in test mode,
-because the tile chains need the rail.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Clock
+     - Domain
+     - Flip-flops
+     - Load at 100 MHz
+   * - 0 to 7
+     - tile ``u_tile_r_c`` as chain ``4r + c``, out through a clamp
+     - fab_clk
+     - VDD_FAB
+     - 4,705 each
+     - 47.1 us
+   * - 8
+     - always-on logic
+     - fab_clk
+     - VDD_AON
+     - 1,952
+     - 19.5 us
+   * - 9
+     - always-on logic
+     - apb_clk
+     - VDD_AON
+     - 52
+     - 0.5 us
+
+In functional operation ``scan_en`` and ``test_mode`` are low, and every ``scan_out`` is 0. For shift
+both are high, and fab_clk and apb_clk run at 100 MHz. Test mode opens the clamps and raises
+``pwr_fab_req`` at once, without waiting for the acknowledge. Entered from standby, the rail is still
+ramping, and the tile chains' outputs are unknown until it is up. The test procedure therefore waits for
+the regulator's maximum response time (1000 fab_clk cycles at 1.1 GHz, 0.91 us, that is 91 cycles at
+100 MHz) after ``test_mode`` rises, and applies the first shift clock after it. The regulator must keep
+VDD_FAB on while the request is held high in test mode, because the tile chains need the rail.
 
 Hand-off views
 --------------

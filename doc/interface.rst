@@ -70,6 +70,11 @@ Ports
      - 1
      - Chain output. Tied low in the RTL; the chain is stitched by the flow.
 
+A hop between tiles has 882 ps, 200 ps for the sender's part and 682 ps for the receiver's, both
+counted from each tile's mean clock arrival. The minimum is split in the same way: a track output
+changes no earlier than 25 ps after the tile's mean clock arrival at FF, and a track input may change
+from 25 ps after the receiving tile's mean clock arrival on.
+
 Multiplexer
 ~~~~~~~~~~~
 
@@ -297,16 +302,22 @@ Ports
      - Scan shift enable and test mode.
    * - ``scan_in``
      - in
-     - 4
+     - 10
      -
-     - Chain inputs.
+     - Chain inputs, one a chain.
    * - ``scan_out``
      - out
-     - 4
+     - 10
      -
      - Chain outputs, 0 while ``test_mode`` is low.
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
+
+The track ports have a budget of 360 ps at most and 0 ps at least on both sides, counted from the mean
+clock arrival at the cluster's own registers. An output may change from the cluster's clock edge on,
+and an input may change from the receiving cluster's clock edge on, so the fab_clk skew between two
+neighbouring clusters is covered only by the sending cluster's clock to output delay. That skew must stay
+within 200 ps at SS and 85 ps at FF in either direction (Integration notes, Track contract).
 
 Tiles and tracks
 ~~~~~~~~~~~~~~~~
@@ -721,7 +732,9 @@ in reset until the wake sequence.
 While the fab_clk domain is in reset, as seen by the apb_clk side through a synchronizer that asserts
 at once, ``STATUS`` bit 4 reads 1 and a write to ``CMD`` fails. A command pending when the fab_clk reset
 is asserted is dropped: the apb_clk side lowers its request on its next edge, and the fab_clk side, after
-its reset, ignores the request until it has seen it low. The status copy keeps its last value until the
+its reset, ignores the request until it has seen it low. This needs apb_clk to run while ``fab_rst_n``
+is low. With apb_clk stopped from the write until after the wake, the request is still high when the
+fab_clk side leaves reset, and the command is applied when the wake ends (Verification, Known misses). The status copy keeps its last value until the
 handshake resumes.
 
 After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
@@ -741,16 +754,13 @@ Scan
    * - Chain
      - Contents
      - Clock
-   * - 0
-     - row 0 tiles, west to east, out through a clamp
+   * - 0 to 7
+     - chain ``4r + c`` is tile ``u_tile_r_c`` alone, out through a clamp
      - fab_clk
-   * - 1
-     - row 1 tiles, west to east, out through a clamp
-     - fab_clk
-   * - 2
+   * - 8
      - always-on logic on fab_clk
      - fab_clk
-   * - 3
+   * - 9
      - always-on logic on apb_clk
      - apb_clk
 

@@ -206,6 +206,54 @@ Port budgets
      - west
      - resets asynchronous, scan in shift mode
 
+Every budget counts from the mean clock arrival at the registers of its level, and every minimum is 0 ps
+except at the tile hop. At the cluster boundary the minimum stays 0 ps on both sides, because the
+sending cluster's own clock to output delay is the only margin for the fab_clk skew between neighbouring
+clusters. The Integration notes, section Track contract, bound that skew.
+
+Inside the cluster, a hop runs from a tile's track register through its output pin, the abutment or the
+spine, and the next tile's input pin into a track register. Its 882 ps (909 ps less 27 ps of
+uncertainty) are split 200 ps to the sender and 682 ps to the receiver, and the minimum is split in the
+same way. The sending tile guarantees that a track output changes no earlier than 25 ps after its mean
+clock arrival at FF (its SDC sets a minimum output delay of -25 ps), and the receiving tile takes those
+25 ps as its minimum input delay. A track register's clock to output delay at FF and the output buffer
+give about 43 ps, so the 25 ps leave the sender 8 ps of output hold slack after 10 ps of uncertainty.
+Flat timing of both levels checks every real hop.
+
+Boundary loads
+~~~~~~~~~~~~~~
+
+East-west neighbours are 50 um apart, across the routing channel of the Integration notes, and their
+track pins are on M4. North-south neighbours abut, and their tracks meet at the seam. At the PDK's M4
+figures of 20.3 ohm and 0.189 fF a micrometre, the channel adds 1.0 kohm and 9.5 fF to every east and
+west track. The neighbour's port buffer and the wire to it inside the neighbour take 0.4 to 1.3 fF,
+read from the cluster's timing view and parasitics by the two-cluster boundary check (up to 10.8 fF
+on an east or west output with the channel). Setup, slew and capacitance are timed with the largest
+load of an edge, rounded up, and hold with the smallest, rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Output load, hold
+     - Output load, setup and slew
+     - Input driver
+   * - east, west
+     - 9.5 fF
+     - 11.0 fF
+     - BUFx2, loaded by the channel's 9.5 fF
+   * - north, south
+     - 0.4 fF
+     - 1.5 fF
+     - BUFx2
+
+The cluster's north and south track outputs leave through a delay cell (HB4xp67), because with no wire
+at the seam they would otherwise change too early for a minimum of 0 ps at FF. That cell is the real
+driver of a north or south input. The cluster's constraints drive every input with BUFx2 as the port
+budgets specify, which is stronger and so the more pessimistic for hold, and the two-cluster boundary
+check times the real driver. Track and stream inputs enter through the same delay cell, which serves the
+input's whole fan-out in place of a chain of hold buffers.
+
 Power
 -----
 
@@ -228,7 +276,7 @@ Power
 
 Both supplies run at the same voltage and need no level shifters. Since the library has no isolation
 cells, each tile output that enters the top is clamped by an AND gate in the always-on logic. These are
-the 768 outgoing boundary track bits and the scan outputs of the two tile chains. The clamps are
+the 768 outgoing boundary track bits and the scan outputs of the eight tile chains. The clamps are
 ordinary gates in the RTL, and the UPF asks for no isolation cells. VDD_FAB is switched off chip by the
 package regulator, and the UPF has two supply ports and no switch. Signals from the top into the tiles
 need no clamp.
@@ -352,21 +400,26 @@ Tile flip-flops
      - 192
      - 256
      - 384
-   * - configuration registers
-     - 32 x 7
-     - 224
-     - 224
-     - 224
-   * - pointer and write port
-     - about 100
-     - 100
-     - 100
-     - 100
+   * - configuration registers and keep bits read ahead
+     - 32 x 8
+     - 256
+     - 256
+     - 256
+   * - pointers, run bits and resets of the four side groups
+     - 48
+     - 48
+     - 48
+     - 48
+   * - write port
+     - 49
+     - 49
+     - 49
+     - 49
    * - total
-     - 1,604 + 256 x C
-     - 3,140
-     - 3,652
-     - 4,676
+     - 1,633 + 256 x C
+     - 3,169
+     - 3,681
+     - 4,705
 
 The tile side is the square root of twice the placed cell area. The planned range of 65 to 80 um
 corresponds to 2,100 to 3,200 um2 of cells. At a tile side up to 72.5 um the outline is 300 x 200 um,
@@ -377,6 +430,170 @@ south bands and a 37.44 um spine.
 
 Tile pins are 512 track pins and 35 control pins: ``fab_clk``, ``rst_n``, ``seq_ptr`` (4), ``seq_run``,
 the write port (25) and the three scan pins.
+
+Cell count
+~~~~~~~~~~
+
+A tile is 32 copies of the logic of one outgoing track and a shared part with the pointer replicas and
+the write port. The counts below come from the build of commit b8c1ddb at 12 contexts, from its
+synthesized netlist and from its routed netlist. Each cell is counted for the flip-flops, clock gates or
+track pins at which its fanout cone ends, whose multiplexer is read from the instance names that
+synthesis keeps for every flip-flop and clock gate (such as
+``g_side[1].g_track[5].u_mux.g_context[3].word[2]``) or from the pin name. All 32 tracks have exactly
+the counts of the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - A track
+     - Tile, synthesized
+     - Tile, placed
+   * - track register
+     - 8
+     - 256
+     - 256
+   * - slots (4 x 8)
+     - 32
+     - 1,024
+     - 1,024
+   * - context store (7 x 12)
+     - 84
+     - 2,688
+     - 2,688
+   * - keep store (12)
+     - 12
+     - 384
+     - 384
+   * - configuration register and keep bit read ahead (7 + 1)
+     - 8
+     - 256
+     - 256
+   * - 12:1 select (4-bit code, 16 values)
+     - 80
+     - 2,560
+     - 2,559
+   * - context store read (7 bits, 12 words)
+     - 42
+     - 1,344
+     - 1,344
+   * - keep store read
+     - 6
+     - 192
+     - 192
+   * - clock gates (6 keep, 6 context, configuration, track, 4 slots)
+     - 18
+     - 576
+     - 576
+   * - store write decode
+     - 14
+     - 448
+     - 448
+   * - slot write decode
+     - 7
+     - 224
+     - 224
+   * - configuration register enable
+     - 1
+     - 32
+     - 32
+   * - track output inverters
+     - 8
+     - 256
+     - 256
+   * - all of a track
+     - 320
+     - 10,240
+     - 10,239
+   * - pointer replicas, run bits and resets (48 flip-flops)
+     -
+     - 101
+     - 100
+   * - pointer decode of the store reads
+     -
+     - 233
+     - 233
+   * - write port (49 flip-flops)
+     -
+     - 98
+     - 98
+   * - write decode of multiplexer and pair
+     -
+     - 38
+     - 38
+   * - write data
+     -
+     - 17
+     - 17
+   * - tie and buffer on ``scan_out``
+     -
+     - 2
+     - 0
+   * - port buffers
+     -
+     -
+     - 546
+   * - repair buffers and inverters
+     -
+     -
+     - 595
+   * - clock tree buffers
+     -
+     -
+     - 128
+   * - hold buffers
+     -
+     -
+     - 199
+   * - tile
+     -
+     - 10,729
+     - 12,193
+
+Scan adds no cell. Each of the 4,705 flip-flops (DFFHQN) is swapped for a scan flip-flop (SDFH) of the
+same drive, and the chain links add no gate. The tie cell and buffer that hold ``scan_out`` low in the
+synthesized netlist are removed when the chain is stitched. Placement buffers every pin except
+``fab_clk``, and repair adds 595 buffers and inverters, 262 of them on ``scan_en``. Of the 199 hold
+buffers, 144 sit on chain links and 55 on the write port and pointer inputs. Placement and repair also
+map a few cells anew. Fill, tap (393) and end-cap (520) cells carry no logic and are not counted.
+
+The cluster holds eight tiles and the top, which is 8 x 12,193 = 97,544 tile cells and 11,139 top
+cells, 108,683 in all, counted in the same way in the routed cluster of the same build (commit b8c1ddb).
+The planned sizes are corrected to about 13,300 placed cells a tile and about 119,000 for the cluster,
+the counts of the first full pass at 12 contexts, against the estimates of about 22,000 and 189,000 in
+the statement of work. The present counts are lower because the hold buffers were cut (design review,
+R3-1). The design is neither padded up to the estimates nor cut below its function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Planned
+     - Estimate in the statement of work
+   * - tile
+     - 12,193
+     - about 13,300
+     - about 22,000
+   * - top
+     - 11,139
+     - about 12,300
+     - about 13,000
+   * - cluster, eight tiles and the top
+     - 108,683
+     - about 119,000
+     - about 189,000
+
+Spread over 32 tracks, the estimate of 22,000 allows about 690 cells a track, and a track takes 320.
+Each flip-flop is one cell, with neither a load multiplexer nor a reset gate, because each pair of
+context words, each pair of keep bits and each slot loads through a clock gate of its own and the reset
+values arrive on the data that the flip-flops load anyway. The 144 flip-flops of a track thus cost 144
+cells. The logic between them takes 176 cells, about 1.2 a flip-flop, because the large AND-OR cells of
+ASAP7 (AO332, OA332) take three sources with their enables each. The 12:1 select takes eight cells a bit
+(three AO332, one OA332, an OR4, an AND2 and two inverters) and 16 cells that decode the 4-bit code into
+the enables of the 12 sources once for all eight bits. The 7-bit read of 12 context words takes four
+OA332 cells a bit and 42 cells in all, and the keep read takes six. Placement then adds 14% to the
+synthesized count, mostly port and repair buffers.
 
 Full reload
 ~~~~~~~~~~~
@@ -501,11 +718,45 @@ Test
 
 Scan replaces every functional flip-flop except the reset synchronizers and the output flip-flops of the
 power controller, which have asynchronous resets, since the scan flip-flops of ASAP7 have none. All
-other flip-flops use synchronous resets. The four chains are listed in the Interface document, section
-Scan. Each stays inside one clock domain and one power domain. The tile chain is stitched by the flow
-inside the tile, and the tiles of a row are joined west to east. The row chains hold about 14,600
-flip-flops each at 8 contexts and take about 146 us to load at 100 MHz. The row chains leave the cluster
-through clamps, which test mode holds open.
+other flip-flops use synchronous resets. Ten chains run from ``scan_in[9:0]`` to ``scan_out[9:0]`` on
+the west edge, and each stays inside one clock domain and one power domain. Chains 0 to 7 are one tile
+each, and chain ``4r + c`` is the tile in row ``r`` and column ``c``. The flow stitches each of them
+inside its tile through every flip-flop of the tile, and each leaves the cluster through a clamp, which
+test mode holds open. Chains 8 and 9 hold the scan flip-flops of the always-on logic on fab_clk and on
+apb_clk. The Interface document, section Scan, lists the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Clock
+     - Flip-flops
+     - Load at 100 MHz
+   * - 0 to 7
+     - one tile each
+     - fab_clk
+     - 4,705
+     - 47.05 us
+   * - 8
+     - always-on logic
+     - fab_clk
+     - 1,952
+     - 19.52 us
+   * - 9
+     - always-on logic
+     - apb_clk
+     - 52
+     - 0.52 us
+
+A tile chain holds every flip-flop counted under Tile flip-flops, all of them scan flip-flops (SDFH) in
+the routed tile. A load takes one 10 ns shift cycle a flip-flop, and the tile chains are the longest.
+The floorplan and scan check holds the longest load to 50 us at 100 MHz.
+
+Test mode opens the clamps and raises ``pwr_fab_req`` at once, without waiting for the acknowledge.
+Entered from standby, the rail is still ramping and the tile chains' outputs are unknown until it is
+up, so the test procedure waits for the regulator's maximum response time (1000 fab_clk cycles at
+1.1 GHz, 0.91 us) after ``test_mode`` rises before the first shift.
 
 While ``test_mode`` is high, ``pwr_fab_req`` is held high, the acknowledge synchronizer sees a constant
 high, the clamps are open, the tile clock enables are on and the tile reset is released. These overrides

@@ -13,7 +13,7 @@ an edge of it that would come within 15 ps of a fab_clk edge is delayed by 30 ps
 the instant before each rising edge of its clock and compared with the model. These are the tracks,
 ``cfg_ready``, ``cfg_reload`` and ``pwr_fab_req`` on fab_clk, and ``apb_pready``, ``apb_prdata`` and
 ``apb_pslverr`` on apb_clk. ``scan_out`` is
-compared on fab_clk in every cycle, and must be 0 on all four chains because ``test_mode`` stays low in
+compared on fab_clk in every cycle, and must be 0 on all ten chains because ``test_mode`` stays low in
 every run. Inputs change on the falling edge of their clock, and the resets away from the edges of both
 clocks.
 
@@ -64,7 +64,9 @@ Runs
        and a reload of every other pair, so that the pairs left out must read as reset, and the first
        running D stage must send the track registers' reset values. A program in which every context after
        the fourth reads the slot that the one before it names, and one in which the first half of the
-       contexts reads the slots that the second half wrote, across a stop and a run.
+       contexts reads the slots that the second half wrote, across a stop and a run. A program that
+       alternates select 0 and keep (with select 12 stored) across the contexts and then swaps them, so
+       that every track passes straight through the cluster and a keep bit read as 0 lets a zero through.
      - DR-5, DR-7, torn counters
    * - ``+test=sync +seed=2``
      - Outputs looped back to the inputs as a neighbouring cluster would take them, through six stops and
@@ -78,8 +80,11 @@ Runs
        while one is pending. Three apb_clk resets during a pending command: one while a standby waits for
        the wake sequence after a fab_clk reset (dropped, and the cluster stays on), one after the fab_clk
        side has applied a standby (applied once), and one before the fab_clk side has seen the request
-       (dropped).
-     - DR-4
+       (dropped). Power commands written in the first apb_clk cycles after ``fab_rst_n`` rises, once while
+       the fab_clk reset synchronizer is still releasing: the writes while the apb_clk side sees the
+       reset fail, exactly one is taken, the 1,026-cycle quiet wait is not shortened, and the command is
+       applied when the wake ends.
+     - DR-4, R3-5
    * - ``+test=power +seed=4``
      - Regulator glitching through the quiet wait, a standby and a wake. A wake waiting for the acknowledge
        to fall. A reload cut short by standby, then a wake and a full reload. The acknowledge dropped while
@@ -149,7 +154,8 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures both at each level with the five runs. The tile is measured where it
-stands, as instance ``u_tile_0_0`` of the cluster.
+stands, as instance ``u_tile_0_0`` of the cluster. The figures are those of the whole sign-off runs
+``closure-tile`` and ``closure-cluster`` on the tree of commit b8c1ddb (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -162,27 +168,24 @@ stands, as instance ``u_tile_0_0`` of the cluster.
    * - cluster
      - 354 of 356 (99.4%)
      - 165 of 166 (99.4%)
-     - 27 of 30
-     - 19 of 20
+     - 29 of 30
+     - 20 of 20
    * - tile
      - 78 of 78 (100%)
      - 18 of 18 (100%)
-     - 28 of 30 (one more proved equivalent)
-     - 19 of 20
+     - 29 of 30 (one more proved equivalent)
+     - 20 of 20
 
 The lines and branches not reached are the ``default`` item of the power controller's state decoder, which
-no input reaches because the state register only takes the ten listed codes. The figures come from the
-sign-off command's coverage and mutants runs of the testbench before the stale-store and slot sections
-of ``config`` were added. Those sections answer five of the seven survivors: the tile's write-port enable
-stuck at 1, a slot write bit stuck at 1 in context 10, a keep store that keeps its value through the tile
-reset, a track register that keeps its value through the tile reset, and a slot that loads outside running
-user cycles. Each of them, made by hand in a copy of the RTL in every multiplexer rather than in one,
-fails the ``config`` run, but the mutants check has not been repeated on the new sections.
+no input reaches because the state register only takes the ten listed codes.
 
-The other survivor, at both levels, is the reset term of the tile's select decoder held inactive. That
-term changes only the value that the track registers and slots take at the first edge of a tile
-reset, which the next edge overwrites with 0. The power controller holds the tile reset for at least three
-clocked edges and keeps the clamps closed throughout, so no test at the cluster's ports can see it.
+The survivor at both levels is the reset term of the tile's select decoder held inactive. That term
+changes only the value that the track registers and slots take at the first edge of a tile reset, which
+the next edge overwrites with 0. The power controller holds the tile reset for at least three clocked
+edges and keeps the clamps closed throughout, so no test at the cluster's ports can see it. A bench
+with the tile as its own top could, since the tile's interface gives its outputs in the second cycle of
+a reset, but the sign-off bench drives the cluster alone. The keep section of ``config`` was added for
+the one control survivor of the cluster before it, a keep bit stuck at 0, which it now catches.
 
 Not covered
 -----------
@@ -194,10 +197,26 @@ Not covered
 * An apb_clk reset that meets a command within a synchronizer stage of the fab_clk side, where the
   interface leaves the outcome free, is avoided. Each reset is placed at least 100 ps from the edges of
   both clocks, and each seed gives one phase of apb_clk.
-* The fab_clk side's rule to ignore a request left high across a fab_clk reset cannot be seen at the
-  ports, because no command is applied during the quiet wait that follows every fab_clk reset.
+* The fab_clk side's rule to ignore a request left high across a fab_clk reset cannot be reached with
+  apb_clk running. The command crossing's ``armed`` register is cleared by the fab_clk reset together
+  with the request synchronizer, and on the first edge after the reset the synchronized request is
+  still 0, so ``armed`` rises at once. A request still high across the reset is lowered by the apb_clk
+  side on its next edge, well inside the quiet wait. The run ``resets`` writes commands in that wait,
+  and ``armed`` is seen low on every reset and high after it, but never low with the request high.
+  With apb_clk stopped, the rule fails (Known misses).
 * A rail that is switched off is not modelled. The tiles keep their state in the RTL, and the four-state
-  standby simulation is left to cover the unknown values.
+  standby and scan simulations are left to cover the unknown values.
+
+Known misses
+------------
+
+``make bench-apb-held`` runs ``+test=apb_held``, which stops apb_clk from the access edge of a standby
+write through a fab_clk reset, the quiet wait and the wake. The interface drops a command pending when
+the fab_clk reset is asserted, and the model does so. The RTL applies the standby in the first cycle in
+on, because the request synchronizer leaves reset at 0 and ``armed`` rises before the request, which
+the stopped apb_clk side never lowers, is seen. The run fails (first at cycle 2,315 with seed 1, 99
+directed failures) and is kept out of the sign-off bench. The Integration notes require apb_clk to run
+while ``fab_rst_n`` is low.
 
 Figures
 -------
@@ -237,11 +256,15 @@ a planted fault, and the faults stay in the repository as test inputs.
    * - ``sim-scan-tile``, ``sim-scan-cluster``
      - Every chain of the routed netlists traced and shifted end to end with ``scan_en`` and
        ``test_mode`` high, with the netlist's polarity, and a capture edge that must reach the tile
-       flip-flops with their reset released. The regulator model must see ``pwr_fab_req`` high
-       before every edge (DR-3, R2-4).
+       flip-flops with their reset released. Each tile chain must hold every flip-flop of its own tile
+       and nothing else, chains 8 and 9 only top flip-flops of fab_clk and apb_clk. The regulator model
+       must see ``pwr_fab_req`` high before every edge. One run starts from standby with every
+       flip-flop at a random value and the tile chains' pins unknown while the rail is off, raises
+       ``test_mode``, and waits the regulator's 1000-cycle maximum response before the first shift
+       (DR-3, R2-4, R3-4, R3-7).
      - a chain link tied low, a scan enable tied low, a reset flop's input tied high, ``pwr_fab_req``,
-       the tile reset and the tile clock enable without their test-mode overrides, a chain cut between
-       tiles
+       the tile reset and the tile clock enable without their test-mode overrides, a tile chain's input
+       cut, a tile chain's clamp gate cut from its tile, a shift one cycle before the wait ends
    * - ``sim-reset-tile``, ``sim-reset-cluster``
      - Four-state simulation from an unknown start: after reset no control output and no track is
        unknown.
@@ -255,13 +278,23 @@ a planted fault, and the faults stay in the repository as test inputs.
      - The placed levels against the floorplan and scan targets: outline, utilization, pin sides, pin
        partners and pairs, keep-out, tile orientation, plain channels, bumps, chains and routing layers
        (DR-9, DR-11).
-     - nine, in ``tests/cases/floorplan_faults.json``
+     - ten, in ``tests/cases/floorplan_faults.json``
    * - ``flat-timing``
-     - Both levels' routed netlists and parasitics, register to register, every mode at SS and FF (DR-10).
-     - a 600 ps clock
+     - Both levels' routed netlists and parasitics, every mode at SS and FF: register to register, each
+       hop class (tile to tile across an abutment and across the spine, band to tile, tile to band) and
+       the ports, the last against the top register nearest the top's own mean clock arrival, as in the
+       cluster's sign-off (DR-10, R3-1, R3-3).
+     - a 600 ps clock, a 600 ps minimum delay across the spine
+   * - ``boundary-check``
+     - Two copies of the cluster's timing view, east to west across 50 um of M4 channel and north to
+       south abutted, each on its own fab_clk, setup at SS and hold at SS and FF, with the skew bound of
+       the Integration notes applied both ways (R3-3).
+     - a skew of 600 ps (SS) and 300 ps (FF)
    * - ``measure-targets``
      - SLVT share of each level and the static drop of each rail at 1.25 times the peak run's power,
        with the two levels' drops added (DR-8).
      - a report with a 2.5% drop on VDD_FAB
 
-The scan simulations are zero-delay with both clocks in phase, and no ATPG is run.
+The scan simulations are zero-delay with both clocks in phase, and no ATPG is run. In the run from
+standby only the tile chains' scan pins are forced unknown while the rail is off; forcing every tile
+pin made the simulation 25 to 40 times slower.

@@ -9,59 +9,63 @@ each, four in-flight slots and a keep bit, so one wire carries 12 user nets per 
 
 ![cluster layout](doc/images/cluster.png)
 
-The picture is the routed cluster (300 x 200 um) drawn from its final DEF by `make pictures`, without the
-M7 to M9 supply mesh: the eight tiles, the spine with the keep-out a third of the way from the west end,
-and the bands along the edges.
+The picture is the routed cluster (300 x 200 um) of commit b8c1ddb, drawn from its final DEF by
+`make pictures` without the M7 to M9 supply mesh: the eight tiles, the spine with the keep-out a third of
+the way from the west end, and the bands along the edges.
 
 ## Targets and results
 
-Measured by the whole sign-off runs of both levels and the project's own checks on the tree of commit
-3d71066 (runs `signoff-pass` in runs/runs.rst). Setup is at SS (0.63 V, 100 C) with 5% OCV and 27 ps
-uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
+Measured by the whole sign-off runs of both levels (`closure-tile` and `closure-cluster` in
+runs/runs.rst) and the project's own checks, on the layouts built from the tree of commit b8c1ddb. Setup
+is at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, hold at SS and FF with 10 ps, all with
+extracted parasitics.
 
 | Target | Limit | Tile | Cluster |
 |---|---|---|---|
-| fab_clk | 1.1 GHz (0.909 ns) | met, setup +32.7 ps, hold +9.8 ps | met, setup +119.6 ps, hold +10.3 ps |
+| fab_clk | 1.1 GHz (0.909 ns) | met, setup +36.2 ps, hold +13.4 ps | met, setup +63.4 ps, hold +9.4 ps |
 | apb_clk | 250 MHz | | met |
-| scan shift | 100 MHz | met, setup +9.12 ns, hold +11.2 ps | met, setup +315.6 ps, hold +10.3 ps |
-| port budgets | tracks 360 ps, stream 455 ps, APB 1.8 ns | met, the hop split 200 / 682 ps | met in func and standby |
-| flat timing, both levels | register to register, every mode | | setup +127.6 ps, hold +10.2 ps (FF) |
+| scan shift, ten chains | 100 MHz | met | met, longest chain 4,705 flip-flops (47 us a load) |
+| port budgets | tracks 360 ps, stream 455 ps, APB 1.8 ns | met, the hop split 200 / 682 ps, minimum 25 ps | met in func and standby |
+| flat timing, both levels | every hop class and the ports, every mode | | every hop class and the ports positive; worst hold +11.7 ps register to register, +9.6 ps on the track inputs (FF) |
+| two-cluster boundary | skew bound of the integration notes | | met with 200 ps (SS) and 85 ps (FF) of skew either way; worst hold +15.1 and +11.4 ps |
 | throughput | 256 bits a tile a cycle | 256 | 256 |
 | full reload without multicast | at most 2,100 cycles | | 1,536 cycles (12 contexts) |
-| SLVT share | at most 28% | 1.4% | 0.7% |
-| static IR drop at 1.25 x peak power | at most 3% a rail, levels added | VDD 0.20%, VSS 0.21% at 1 x | VDD_FAB 0.73%, VDD_AON 0.36%, VSS 0.77% |
-| peak power (workload run, TT) | | 3.26 mW | 32.3 mW with the eight tiles |
-| placed cells | estimate: tile 22,000, top 13,000 | 13,296 | 12,288 top cells, 118,656 in all |
-| utilization and outline | tile square at 50% | 71.28 um, 49.8% at the floorplan | 300 x 200 um |
+| outline | tile at most 5,081 um2, cluster at most 60,000 um2 | 71.28 um square, 5,080.8 um2 | 300 x 200 um, 60,000 um2 |
+| SLVT share | at most 28% | 1.1% | 1.1% |
+| static IR drop at 1.25 x peak power | at most 3% a rail, levels added | VDD 0.19%, VSS 0.14% at 1 x | VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76% |
+| peak power (workload run, TT) | | 3.22 mW | 31.0 mW with the eight tiles |
+| placed cells | planned about 13,300 a tile, 119,000 a cluster | 12,193 | 11,139 top cells, 108,683 in all |
+| hold buffers | | 199 (1,356 before) | 1,463 at the top (3,546 before) |
 | coverage (lines, branches) | at least 90% | 100%, 100% | 99.4%, 99.4% |
-| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 |
+| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (one more proved equivalent), 20 of 20 | 29 of 30, 20 of 20 |
 | router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
 | standby simulation on the routed netlists | no unknown at always-on logic or ports | | passes |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
 
 ## Status
 
-Both levels are signed off: one whole run of the sign-off command at each level gives SIGNOFF PASS, also
-when `make signoff` rebuilds everything from a clean checkout, and the project's own checks pass on the
-same layouts (floorplan and scan targets, flat timing, scan shift through every chain, the four-state
-reset simulation, the standby simulation, the measured targets).
-The RTL is frozen as it stands since commit 2cb1dd8, declared once coverage was met (commit 811f523).
-From then on an RTL change needs a reason from a report, a review or a failing test.
+Both levels are signed off on the limits of the RTL freeze, outline goals included: one whole run of the
+sign-off command at each level gives SIGNOFF PASS on the tree of commit b8c1ddb, recorded in
+runs/signoff.csv, and the project's own checks pass on the same layouts (floorplan and scan targets with
+ten chains, flat timing of every hop class, the two-cluster boundary check, scan shift and capture
+through every chain from standby, the four-state reset simulation, the standby simulation, SLVT and IR).
+The RTL is frozen; its one change since the freeze gives each tile chain its own pair of scan ports.
 
 Still open, or weaker than it looks:
 
-- The design is smaller than the estimates. At 12 contexts, the most the architecture accepts, the tile
-  places 13,296 cells against about 22,000, and the cluster 118,656 against about 189,000.
-- About a quarter of the top's cells are hold buffers on the incoming track paths, because the
-  specification's minimum input delay on `trk_*` is 0 ps.
-- Flat timing reads the port paths against the tiles' registers' mean clock arrival, and then shows
-  -3.2 ps (SS) and -18.2 ps (FF) of output hold on `trk_*_out`. Each level's own sign-off, which times
-  ports against that level's registers, passes them.
-- The bench cannot reach `command_crossing.armed` from the ports (no command is applied in the
-  1,024-cycle quiet wait after a fab_clk reset), nor the unused state code of the power controller.
+- The top still carries 1,463 hold buffers, about two on each track input. The port buffers are delay
+  cells now, but the inputs' budget counts from the top registers' mean arrival with a minimum of 0, and
+  the 5% derates over a tree about 250 ps deep at FF open more than the cell gives (runs/closure.rst).
+- A standby command pending when `fab_rst_n` falls is applied after the wake if apb_clk is stopped
+  through the reset, where the interface drops it. `make bench-apb-held` shows it and fails; the
+  integration notes require apb_clk to run while `fab_rst_n` is low. The RTL is unchanged.
+- The reset term of the tile's select decoder survives the mutants at both levels, since no cluster port
+  can see it, and the power controller's unused state code is not reached.
+- The inter-cluster skew bound (200 ps at SS, 85 ps at FF) rests on the cluster's timing views;
+  the chip's clock tree must keep it, and no cluster check can show that it does.
 - The scan simulations are zero-delay, with both scan clocks in phase. No ATPG was run.
-- The east-west channel between abutted clusters (integration notes) is a chip-level requirement that
-  no cluster check can show.
+- The 50 um east-west channel between clusters is a chip-level requirement that no cluster check can
+  show.
 
 ## Documents
 
@@ -89,5 +93,7 @@ tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, a
 | `make handoff` | the hand-off views of both levels, with the UPF and the bump map, under build/handoff |
 | `make signoff` | both levels rebuilt and signed off, then the project's own checks |
 | `make sim-gates sim-faults` | scan shift, four-state reset and standby simulations, and their planted faults |
+| `make flat-timing boundary-check` | flat timing of both levels, and the two-cluster boundary check (with `-fault` targets) |
+| `make bench-apb-held` | the bench run of the listed miss, which fails |
 
 `build/` holds every result and is never committed.
