@@ -77,6 +77,33 @@ Boundary loads.
 
 Track inputs on an edge of the array with no neighbour are tied to a constant.
 
+Clocks
+------
+
+The chip's trees end at the ``fab_clk`` and ``apb_clk`` pins on the west edge. The cluster's own tree
+adds the insertion delays below, from the pin to the mean arrival at the cluster's own registers, which
+is the reference of every port budget. The chip balances its trees so that the mean arrivals of
+neighbouring clusters differ by no more than the skew bound of the track contract. The tiles' registers
+sit 30 to 65 ps (FF) and 60 to 105 ps (SS) later than that mean, by the tiles' own trees and the delay
+chains ahead of the tile clock gates. Both pins are modelled as driven by BUFx4. The figures are those
+of the sign-off run ``closure-cluster``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``fab_clk``
+     - 415 ps
+     - 295 ps
+     - 226 ps
+   * - ``apb_clk``
+     - 94 ps
+     - 65 ps
+     - 49 ps
+
 Crossing between clusters
 -------------------------
 
@@ -231,6 +258,34 @@ the regulator's maximum response time (1000 fab_clk cycles at 1.1 GHz, 0.91 us, 
 100 MHz) after ``test_mode`` rises, and applies the first shift clock after it. The regulator must keep
 VDD_FAB on while the request is held high in test mode, because the tile chains need the rail.
 
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain (UPF)
+     - Contents
+     - Supply
+     - States
+   * - ``PD_FAB``
+     - the eight tiles
+     - VDD_FAB, VSS
+     - on in func and shift, off in standby
+   * - ``PD_AON``
+     - everything else: loader, sequencer, APB slave, power control, bands with clamps, tile clock gates
+     - VDD_AON, VSS
+     - always on
+
+Both rails are 0.7 V. The UPF holds no switch, isolation cell or level shifter: VDD_FAB is switched off
+the die by the package regulator, and the clamps are AND gates of the always-on logic.
+
+The bump map (``cluster_bumps.csv``) holds 30 bumps on a 50 um array offset by 25 um from the outline:
+12 on VDD_FAB and 12 on VSS alternating over the tiles, and 6 on VDD_AON over the spine. Each is a pad of
+16 um on the M9 straps. The same file feeds the IR analysis of the cluster, which reads 0.71% on
+VDD_FAB, 0.39% on VDD_AON and 0.76% on VSS at 1.25 times the peak run's power, with the tile's own drop
+added.
+
 Hand-off views
 --------------
 
@@ -277,3 +332,16 @@ The tile's Liberty views are written in a separate session of the timing tool fo
 several corners loaded, every view takes the slow corner's clock to output, which hides hold at the top.
 The views are also written from an SDC without a driving cell on the clock port, because that cell's
 delay would otherwise be counted into every arc. The cluster's views are written in the same way.
+
+Open items
+----------
+
+* The skew bound between neighbouring clusters (200 ps at SS, 85 ps at FF) is checked on two copies of
+  the cluster's timing view only. The chip's clock tree must keep it, and the chip's own timing must
+  show that it does.
+* The 50 um channel between east-west neighbours, and the chip's routes of the control ports in it, are
+  the chip's to build and check.
+* A power command pending when ``fab_rst_n`` falls is dropped only if apb_clk runs during the reset
+  (section Reset and power-up).
+* No ATPG was run, and the scan simulations are zero-delay. The chip's test program must wait 0.91 us
+  after ``test_mode`` rises before the first shift (section Scan).

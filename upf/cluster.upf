@@ -35,7 +35,7 @@ add_pst_state standby -pst cluster_pst -state {ON OFF GND}
 
 # isolation
 # the library has no isolation cells, so the clamps are AND gates written in the RTL, in the
-# boundary bands and on the row scan outputs, and each forces its tile outputs to 0 while its
+# boundary bands and on the tile chains' scan outputs, and each forces its tile outputs to 0 while its
 # bit of the power controller's clamp enable is high. Tracks between tiles stay on VDD_FAB
 # and pass no clamp.
 proc clamp_strategy {name ports enable} {
