@@ -280,8 +280,10 @@ Supplies and bumps
 Both rails are 0.7 V. The UPF holds no switch, isolation cell or level shifter: VDD_FAB is switched off
 the die by the package regulator, and the clamps are AND gates of the always-on logic.
 
-The bump map (``cluster_bumps.csv``) holds 30 bumps on a 50 um array offset by 25 um from the outline:
-12 on VDD_FAB and 12 on VSS alternating over the tiles, and 6 on VDD_AON over the spine. Each is a pad of
+The bump map (``cluster_bumps.csv``) holds 30 bumps on a 50 um array, in columns 25 um from the west
+and east edges and in rows through the middle of the spine (y = 0 to 200 um, the outer rows on the
+seams with the north and south neighbours): 12 on VDD_FAB and 12 on VSS alternating over the tiles, and
+6 on VDD_AON over the spine. Each is a pad of
 16 um on the M9 straps. The same file feeds the IR analysis of the cluster, which reads 0.71% on
 VDD_FAB, 0.39% on VDD_AON and 0.76% on VSS at 1.25 times the peak run's power, with the tile's own drop
 added.
@@ -306,13 +308,13 @@ Hand-off views
      - ``LEVEL.lef``
    * - Liberty, one per corner
      - tile, cluster
-     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
+     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
    * - netlist
      - tile, cluster
      - ``LEVEL.v``
    * - SPEF, one per corner
      - tile, cluster
-     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``, ``LEVEL_tt.spef``
    * - SDC, one per mode
      - tile, cluster
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, and ``cluster_standby.sdc``

@@ -349,8 +349,9 @@ is wider than 10 um.
      - M1 to M7
      - M8 and M9 for VDD_FAB, VDD_AON and VSS
 
-Supply enters from a 50 um bump array over the whole cluster, with each bump centred in a 50 um square
-of the outline. At least four bumps are VDD_AON, and they take the places nearest the spine. VDD_FAB and
+Supply enters from a 50 um bump array over the whole cluster, in columns 25 um from the west and east
+edges and 50 um apart, and in rows through the middle of the spine and every 50 um from it, so that
+the rows at the north and south edges fall on the seam that abutted clusters share. At least four bumps are VDD_AON, and they take the places nearest the spine. VDD_FAB and
 VSS alternate over the tiles. The bump map in the repository assigns every bump, and sign-off feeds each
 net at its bumps, each modelled as a pad of about 16 um on the M9 straps.
 
