@@ -75,7 +75,8 @@ for port in ports:
     if port not in names:
         sys.exit(f"equiv.sh: {top} has no port {port}")
     names.remove(port)
-    text, count = re.subn(r"\boutput\s+" + re.escape(port) + r"\s*;", f"wire {port};", text, count=1)
+    text, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;", rf"wire \g<1>{port};", text,
+                          count=1)
     if count != 1:
         sys.exit(f"equiv.sh: no output declaration of {port}")
 start, end = header.span(1)
@@ -110,6 +111,8 @@ done
   echo "coarse_cells: true"
   echo "clock: $(quoted "${clocks[@]}")"
   [ -n "$constants" ] && echo "constants: {$constants}"
+  # with several clocks eqcheck asks for its pulse rule to be dropped; the crossings are left to timing
+  [ ${#clocks[@]} -gt 1 ] && echo "control_rule: off"
   echo "hints: ['in/stages']"
   echo "threads: 4"
   echo "budget_wall_s: 1800"
