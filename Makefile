@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include tests/sim/sim.mk
+include flow/handoff/handoff.mk
 
 # every stage writes its DEF beside its database
 build/tile/%.def: build/tile/%.odb ;
@@ -147,19 +148,29 @@ bench-apb-held:
 
 # hand-off views of both levels, named for chip integration
 HANDOFF = build/handoff
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
 handoff: tile-gds tile-views cluster-gds cluster-views
-	mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
-	for level in tile cluster; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.v $(HANDOFF)/$$level/; \
-	  cp build/$$level/views/$${level}_slow.lib $(HANDOFF)/$$level/$${level}_ss.lib; \
-	  cp build/$$level/views/$${level}_fast.lib $(HANDOFF)/$$level/$${level}_ff.lib; \
-	  cp build/$$level/views/$${level}_slow.spef $(HANDOFF)/$$level/$${level}_ss.spef; \
-	  cp build/$$level/views/$${level}_fast.spef $(HANDOFF)/$$level/$${level}_ff.spef; \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level/$${level}_func.sdc; \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level/$${level}_shift.sdc; \
-	done
-	cp constraints/cluster/standby.sdc $(HANDOFF)/cluster/cluster_standby.sdc
-	cp upf/cluster.upf $(HANDOFF)/cluster/cluster.upf
-	cp bumps/cluster.csv $(HANDOFF)/cluster/cluster_bumps.csv
+	python3 scripts/handoff_views.py --build build --out $(HANDOFF)
+
+# own checks of the hand-off as it stands, without building it; each step is a target of its own
+.PHONY: handoff-check handoff-check-faults handoff-check-lef-tile handoff-check-lef-cluster handoff-check-bumps
+HANDOFF_CHECKS += handoff-check-lef-tile handoff-check-lef-cluster handoff-check-bumps
+
+handoff-check:
+	scripts/run_steps.sh $(HANDOFF_CHECKS)
+
+handoff-check-lef-tile:
+	$(HANDOFF_PYTHON) scripts/handoff_lef.py tile --handoff $(HANDOFF)
+
+handoff-check-lef-cluster:
+	$(HANDOFF_PYTHON) scripts/handoff_lef.py cluster --handoff $(HANDOFF)
+
+# the bump map against the feed points that the drop analysis and sign-off read
+handoff-check-bumps:
+	$(HANDOFF_PYTHON) scripts/handoff_bumps.py --handoff $(HANDOFF) --sources bumps/cluster_sources.toml
+
+# the same checks on planted faults: each must fail
+handoff-check-faults:
+	$(HANDOFF_PYTHON) scripts/handoff_faults.py --handoff $(HANDOFF) --sources bumps/cluster_sources.toml \
+	  --work build/handoff_faults
