@@ -11,7 +11,6 @@ import subprocess
 import sys
 import time
 
-VIEWS = "build/cluster/views"
 RC_FILE = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/setRC.tcl")
 CORNERS = ("slow", "fast")
 CASES = ("zero", "a_late", "a_early")
@@ -137,6 +136,15 @@ def run(pnr, script, environment, log, report):
     return read(report), time.time() - start
 
 
+def view_margins(path):
+    # slack that each judged path must keep for the timing views' own optimism, per corner
+    with open(path) as handle:
+        match = re.search(r"^set view_margin \{slow ([\d.]+) fast ([\d.]+)\}", handle.read(), re.M)
+    if not match:
+        raise CheckError(f"{path} sets no view_margin for slow and fast")
+    return {"slow": float(match.group(1)), "fast": float(match.group(2))}
+
+
 def parse_pairs(text, corner, widths):
     """Slacks by (case, direction) and slews by direction, from a report that must be complete."""
     lines = text.splitlines()
@@ -182,19 +190,33 @@ def parse_drivers(text, corner, widths):
     return drivers
 
 
+def view_paths(handoff):
+    """The cluster's views as the flow writes them, or as the hand-off names them."""
+    if handoff:
+        cluster, tile, names = f"{handoff}/cluster", f"{handoff}/tile", {"slow": "ss", "fast": "ff"}
+    else:
+        cluster, tile, names = "build/cluster/views", "build/tile/views", {corner: corner for corner in CORNERS}
+    views = {"lef": f"{cluster}/cluster.lef", "netlist": f"{cluster}/cluster.v"}
+    for corner in CORNERS:
+        views[corner, "lib"] = f"{cluster}/cluster_{names[corner]}.lib"
+        views[corner, "spef"] = f"{cluster}/cluster_{names[corner]}.spef"
+        views[corner, "tile"] = f"{tile}/tile_{names[corner]}.lib"
+    return views
+
+
 def check(args):
     os.makedirs(args.work, exist_ok=True)
-    for path in [f"{VIEWS}/cluster.lef", f"{VIEWS}/cluster.v", args.skew, "flow/boundary/channel.tcl", RC_FILE] + \
-            [f"{VIEWS}/cluster_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")] + \
-            [f"build/tile/views/tile_{corner}.lib" for corner in CORNERS]:
+    views = view_paths(args.handoff)
+    for path in [views["lef"], views["netlist"], args.skew, "flow/boundary/channel.tcl", RC_FILE] + \
+            [views[corner, kind] for corner in CORNERS for kind in ("lib", "spef", "tile")]:
         if not os.path.exists(path):
             raise CheckError(f"{path} is missing")
 
     # channel wire on the layer of the east and west pins
     width = tcl_setting("flow/boundary/channel.tcl", "channel_width")
-    layers = pin_layers(f"{VIEWS}/cluster.lef")
+    layers = pin_layers(views["lef"])
     rc = layer_rc(RC_FILE)
-    pins = {corner: liberty_pins(f"{VIEWS}/cluster_{corner}.lib") for corner in CORNERS}
+    pins = {corner: liberty_pins(views[corner, "lib"]) for corner in CORNERS}
     widths = {direction: bus_width(pins["slow"], ports[2]) for direction, ports in DIRECTIONS.items()}
     for direction, (_net, _driver, out_port, _receiver, in_port) in DIRECTIONS.items():
         for port in (out_port, in_port):
@@ -242,6 +264,7 @@ def check(args):
         report = os.path.join(args.work, f"pairs_{corner}.txt")
         text, times["pairs", corner] = run(args.pnr, "flow/boundary/pairs.tcl",
                                            {"BOUNDARY_CORNER": corner, "BOUNDARY_WORK": args.work,
+                                            "BOUNDARY_LIBERTY": views[corner, "lib"],
                                             "BOUNDARY_SKEW": args.skew, "BOUNDARY_REPORT": report},
                                            os.path.join(args.work, f"pairs_{corner}.log"), report)
         skews[corner], slacks, slews = parse_pairs(text, corner, widths)
@@ -249,10 +272,15 @@ def check(args):
         report = os.path.join(args.work, f"drivers_{corner}.txt")
         text, times["drivers", corner] = run(args.pnr, "flow/boundary/drivers.tcl",
                                              {"BOUNDARY_CORNER": corner, "BOUNDARY_REPORT": report,
+                                              "BOUNDARY_TILE_LIBERTY": views[corner, "tile"],
+                                              "BOUNDARY_NETLIST": views["netlist"],
+                                              "BOUNDARY_SPEF": views[corner, "spef"],
                                               "BOUNDARY_LOADS": os.path.join(args.work, f"loads_{corner}.tcl")},
                                              os.path.join(args.work, f"drivers_{corner}.log"), report)
         drivers[corner] = parse_drivers(text, corner, widths)
     print("skew bound from " + args.skew + ": " + ", ".join(f"{c} {skews[c]:g} ps" for c in CORNERS))
+    margins = view_margins(args.skew)
+    print("slack kept for the views' optimism: " + ", ".join(f"{c} {margins[c]:g} ps" for c in CORNERS))
     print("timing sessions: " + ", ".join(f"{kind} {corner} {seconds:.0f} s"
                                          for (kind, corner), seconds in times.items()))
 
@@ -271,17 +299,19 @@ def check(args):
                     continue
                 for direction in DIRECTIONS:
                     slack = slacks[case, direction][kind]
-                    verdicts.append((slack >= 0, f"{kind} {corner} {CASE_NAMES[case]}{shift} {LABELS[direction]}: "
-                                                 f"{slack:+.1f} ps"))
+                    verdicts.append((slack >= margins[corner],
+                                     f"{kind} {corner} {CASE_NAMES[case]}{shift} {LABELS[direction]}: "
+                                     f"{slack:+.1f} ps (at least {margins[corner]:g})"))
 
     # largest skew
     # A late clk_a takes the skew from the setup slack of the paths that it launches and from the
     # hold slack of those that it captures, and an early one does the reverse, so the bound is the
     # least judged slack without skew.
-    print("\nlargest skew either way at non-negative slack, from the run without skew")
+    print("\nlargest skew either way with the views' margin kept, from the run without skew")
     for corner in CORNERS:
         slacks = results[corner][0]
         limit, kind, direction = min((slacks["zero", d][k], k, d) for k in JUDGED[corner] for d in DIRECTIONS)
+        limit -= margins[corner]
         rounded = f"{math.floor(limit)} ps, {5 * math.floor(limit / 5)} ps in steps of 5" if limit >= 0 else "none"
         print(f"  {corner}: {limit:.1f} ps, set by {kind} {LABELS[direction]}; bound {rounded}")
 
@@ -306,6 +336,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--work", default="build/boundary")
+    parser.add_argument("--handoff", help="hand-off folder to take the views from, in place of the flow's")
     parser.add_argument("--skew", default="flow/boundary/skew.tcl", help="skew bound per corner")
     parser.add_argument("--expect-fail", action="store_true", help="planted input: pass only if the check fails")
     args = parser.parse_args()

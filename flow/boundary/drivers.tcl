@@ -9,10 +9,10 @@ set report $::env(BOUNDARY_REPORT)
 foreach file [kit_libraries [dict get $kit_corners $corner]] {
   read_liberty $file
 }
-read_liberty build/tile/views/tile_$corner.lib
-read_verilog build/cluster/views/cluster.v
+read_liberty $::env(BOUNDARY_TILE_LIBERTY)
+read_verilog $::env(BOUNDARY_NETLIST)
 link_design cluster
-read_spef build/cluster/views/cluster_$corner.spef
+read_spef $::env(BOUNDARY_SPEF)
 
 read_sdc constraints/cluster/views.sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fab_clk]

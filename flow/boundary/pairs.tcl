@@ -12,7 +12,7 @@ set skew [dict get $boundary_skew $corner]
 foreach file [kit_libraries [dict get $kit_corners $corner]] {
   read_liberty $file
 }
-read_liberty build/cluster/views/cluster_$corner.lib
+read_liberty $::env(BOUNDARY_LIBERTY)
 read_verilog $work/pairs.v
 link_design boundary_pairs
 read_spef $work/channel.spef
