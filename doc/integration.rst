@@ -38,7 +38,10 @@ fab_clk skew between neighbouring clusters is therefore the sending cluster's ow
 delay, which no single-cluster check can see. The two-cluster boundary check (``make boundary-check``)
 times the tracks between two copies of the cluster's timing view, east to west across the channel and
 north to south abutted, and gives the bound that the chip's clock tree must keep between the ``fab_clk``
-pins of any two neighbouring clusters, in either direction.
+pins of any two neighbouring clusters, in either direction. At that bound every boundary path keeps at
+least 45 ps of slack at SS and 25 ps at FF, because the views are optimistic on the track inputs by up to
+38 ps and 18 ps against the cluster's sign-off: the chip's derates reach a view's clock to output arcs
+but not the setup and hold arcs that hide the cluster's own tree (``make handoff-liberty``).
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +50,13 @@ pins of any two neighbouring clusters, in either direction.
      - SS (0.63 V, 100 C)
      - FF
    * - fab_clk skew between neighbouring clusters, either direction
-     - 200 ps at most
-     - 85 ps at most
+     - 160 ps at most
+     - 65 ps at most
    * - worst boundary hold slack at that skew
-     - +15.1 ps
-     - +11.4 ps
+     - +55.1 ps
+     - +31.4 ps
    * - worst boundary setup slack at that skew
-     - +130.6 ps
+     - +170.6 ps
      -
 
 The loads and drivers of the track ports are set by edge, as the Specification derives them in section
@@ -338,7 +341,7 @@ delay would otherwise be counted into every arc. The cluster's views are written
 Open items
 ----------
 
-* The skew bound between neighbouring clusters (200 ps at SS, 85 ps at FF) is checked on two copies of
+* The skew bound between neighbouring clusters (160 ps at SS, 65 ps at FF) is checked on two copies of
   the cluster's timing view only. The chip's clock tree must keep it, and the chip's own timing must
   show that it does.
 * The 50 um channel between east-west neighbours, and the chip's routes of the control ports in it, are

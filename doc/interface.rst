@@ -317,7 +317,7 @@ The track ports have a budget of 360 ps at most and 0 ps at least on both sides,
 clock arrival at the cluster's own registers. An output may change from the cluster's clock edge on,
 and an input may change from the receiving cluster's clock edge on, so the fab_clk skew between two
 neighbouring clusters is covered only by the sending cluster's clock to output delay. That skew must stay
-within 200 ps at SS and 85 ps at FF in either direction (Integration notes, Track contract).
+within 160 ps at SS and 65 ps at FF in either direction (Integration notes, Track contract).
 
 Tiles and tracks
 ~~~~~~~~~~~~~~~~

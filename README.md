@@ -27,7 +27,7 @@ extracted parasitics.
 | scan shift, ten chains | 100 MHz | met | met, longest chain 4,705 flip-flops (47 us a load) |
 | port budgets | tracks 360 ps, stream 455 ps, APB 1.8 ns | met, the hop split 200 / 682 ps, minimum 25 ps | met in func and standby |
 | flat timing, both levels | every hop class and the ports, every mode | | every hop class and the ports positive; worst hold +11.7 ps register to register, +9.6 ps on the track inputs (FF) |
-| two-cluster boundary | skew bound of the integration notes | | met with 200 ps (SS) and 85 ps (FF) of skew either way; worst hold +15.1 and +11.4 ps |
+| two-cluster boundary | skew bound of the integration notes, with 45 ps (SS) and 25 ps (FF) kept for the views | | met with 160 ps (SS) and 65 ps (FF) of skew either way; worst hold +55.1 and +31.4 ps |
 | throughput | 256 bits a tile a cycle | 256 | 256 |
 | full reload without multicast | at most 2,100 cycles | | 1,536 cycles (12 contexts) |
 | outline | tile at most 5,081 um2, cluster at most 60,000 um2 | 71.28 um square, 5,080.8 um2 | 300 x 200 um, 60,000 um2 |
@@ -61,8 +61,10 @@ Still open, or weaker than it looks:
   integration notes require apb_clk to run while `fab_rst_n` is low. The RTL is unchanged.
 - The reset term of the tile's select decoder survives the mutants at both levels, since no cluster port
   can see it, and the power controller's unused state code is not reached.
-- The inter-cluster skew bound (200 ps at SS, 85 ps at FF) rests on the cluster's timing views;
-  the chip's clock tree must keep it, and no cluster check can show that it does.
+- The inter-cluster skew bound (160 ps at SS, 65 ps at FF) rests on the cluster's timing views, which
+  are optimistic on the track inputs by up to 38 ps (SS) and 18 ps (FF) against its sign-off; the bound
+  keeps 45 and 25 ps for that. The chip's clock tree must keep the bound, and no cluster check can show
+  that it does.
 - The scan simulations are zero-delay, with both scan clocks in phase. No ATPG was run.
 - The 50 um east-west channel between clusters is a chip-level requirement that no cluster check can
   show.
