@@ -28,7 +28,7 @@ SIGNOFF = signoff run
 
 .PHONY: all lock bench-tile bench-cluster function-tile function-cluster early-tile early-cluster \
   check-floorplan-tile check-floorplan-cluster check-floorplan-faults ci pictures flat-timing \
-  flat-timing-fault measure-targets measure-targets-fault signoff bench-contexts-7 handoff bench-apb-held
+  flat-timing-fault measure-targets measure-targets-fault signoff release bench-contexts-7 handoff bench-apb-held
 
 all: tile-place cluster-place
 
@@ -106,11 +106,18 @@ measure-targets-fault: build/tile/final.def build/cluster/final.def
 # both levels from a clean checkout to GDS, the sign-off command at each level, then the own checks
 signoff:
 	$(MAKE) tile-gds tile-views
-	$(SIGNOFF) signoff/tile.toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile.toml
 	$(MAKE) cluster-gds cluster-views
-	$(SIGNOFF) signoff/cluster.toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster.toml
+	$(MAKE) handoff
 	scripts/run_steps.sh check-floorplan-tile check-floorplan-cluster check-floorplan-faults flat-timing \
-	  flat-timing-fault boundary-check boundary-check-fault sim-gates sim-faults measure-targets measure-targets-fault
+	  flat-timing-fault boundary-check boundary-check-fault sim-gates sim-faults measure-targets measure-targets-fault \
+	  handoff-check handoff-check-faults handoff-equiv handoff-equiv-fault handoff-supplies handoff-supplies-fault \
+	  handoff-liberty handoff-liberty-fault handoff-boundary
+
+# the same with the release bars, recording the figures in runs/signoff.csv
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # what every landing runs
 ci:
