@@ -290,6 +290,22 @@ a planted fault, and the faults stay in the repository as test inputs.
        south abutted, each on its own fab_clk, setup at SS and hold at SS and FF, with the skew bound of
        the Integration notes applied both ways (R3-3).
      - a skew of 600 ps (SS) and 300 ps (FF)
+   * - ``handoff-check``
+     - Each LEF against its GDS (outline, pins with their labels, obstructions, pin edges), and the bump
+       map against the 50 um array and the IR analysis's feed points regenerated from it.
+     - twelve, in ``tests/cases/handoff_faults.json`` (``handoff-check-faults``)
+   * - ``handoff-equiv``
+     - Both final netlists equal to their RTL with ``scan_en`` at 0, the tile a black box at the cluster.
+     - an AND2 made an OR2 in each netlist
+   * - ``handoff-supplies``
+     - Every cell's supply pins against the UPF's domains: the top's cells on VDD_AON, the tiles on
+       VDD_FAB, VSS everywhere.
+     - a top cell on VDD_FAB, a tile left out of its domain, a tile cell's VDD pin on VSS
+   * - ``handoff-liberty``
+     - Every Liberty view read at SS, FF and TT. The cluster's track timing in its view against the
+       routed layout without derates (within 5 ps) and against its sign-off with the chip's derates
+       (within the 45 ps at SS and 25 ps at FF that the boundary check keeps).
+     - a cut setup table in the tile's TT view, the cluster's SS clock to output arcs halved
    * - ``measure-targets``
      - SLVT share of each level and the static drop of each rail at 1.25 times the peak run's power,
        with the two levels' drops added (DR-8).
