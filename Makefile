@@ -115,9 +115,9 @@ signoff:
 	  handoff-check handoff-check-faults handoff-equiv handoff-equiv-fault handoff-supplies handoff-supplies-fault \
 	  handoff-liberty handoff-liberty-fault handoff-boundary
 
-# the same with the release bars, recording the figures in runs/signoff.csv
+# the same with the release bars, which also compare the figures with runs/signoff.csv
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # what every landing runs
 ci:
