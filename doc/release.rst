@@ -3,7 +3,9 @@ Release 1.0
 
 Release 1.0 is the Palencia-RTC routing cluster as signed off at both levels: the tile, hardened once
 and placed eight times, and the cluster, 300 x 200 um in ASAP7, at 1.1 GHz with 12 contexts. The
-release is commit @REL_COMMIT@, and every figure below comes from it.
+release is commit 8124c22, and every figure below comes from its release run, ``make release`` on a
+clean checkout (runs/release.rst). Its final DEFs are identical to those of the closure runs on
+commit b8c1ddb.
 
 Contents
 --------
@@ -49,7 +51,19 @@ faults, which ``make handoff-check-faults`` runs again.
    * - bump map
      - Every bump on the 50 um array, six on VDD_AON over the spine, VDD_FAB and VSS alternating, and
        the IR analysis's feed points regenerated from the same map.
-@HANDOFF_ROWS@
+   * - netlists, both levels
+     - Equal to their RTL with ``scan_en`` at 0, the tile a black box at the cluster (equivalence).
+   * - supplies
+     - Every top cell on VDD_AON and VSS, every tile on VDD_FAB and VSS, as the UPF's domains give.
+   * - Liberty, both levels, SS, FF and TT
+     - Read by the timer at every corner. The cluster's track timing in its view agrees with the routed
+       layout within 1.4 ps without derates. With the chip's 5% derates the view is optimistic on the
+       track inputs, by up to 38 ps at SS and 18 ps at FF against the cluster's sign-off,
+       and pessimistic on most outputs, because the derates reach its clock to output arcs but not its
+       setup and hold arcs.
+   * - Liberty of the cluster, two copies
+     - The two-cluster boundary check runs on the hand-off views, and keeps 45 ps (SS) and 25 ps (FF)
+       of slack at the skew bound for the views' optimism.
 
 Figures
 -------
@@ -60,8 +74,51 @@ Figures
    * - Figure
      - Tile
      - Cluster
-     - Run
-@FIGURE_ROWS@
+     - Run or check
+   * - setup slack at SS, hold slack at SS and FF
+     - +36.2 ps, +13.4 ps
+     - +63.4 ps, +9.4 ps
+     - release-1.0
+   * - verdict with the release bars
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+     - release-1.0
+   * - outline
+     - 71.28 um square (5,080.8 um2)
+     - 300 x 200 um (60,000 um2)
+     - release-1.0
+   * - placed cells
+     - 12,193
+     - 11,139 at the top, 108,683 in all
+     - release-1.0
+   * - hold buffers
+     - 199
+     - 1,463 at the top
+     - release-1.0, counted in the final DEFs (runs/closure.rst)
+   * - workload power at TT
+     - 3.22 mW
+     - 31.0 mW with the eight tiles
+     - release-1.0
+   * - static IR drop at 1.25 times the peak run's power, levels added
+     -
+     - VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76%
+     - release-1.0, ``measure-targets``
+   * - throughput, full reload
+     - 256 bits a cycle
+     - 1,536 cycles
+     - release-1.0
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.4%, 99.4%
+     - release-1.0
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - release-1.0
+   * - skew bound between neighbouring clusters
+     -
+     - 160 ps at SS, 65 ps at FF
+     - release-1.0, ``boundary-check``
 
 Known limitations
 -----------------

@@ -154,8 +154,9 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures both at each level with the five runs. The tile is measured where it
-stands, as instance ``u_tile_0_0`` of the cluster. The figures are those of the whole sign-off runs
-``closure-tile`` and ``closure-cluster`` on the tree of commit b8c1ddb (runs table).
+stands, as instance ``u_tile_0_0`` of the cluster. The figures are those of the release run
+``release-1.0`` on commit 8124c22, and the same as those of the runs ``closure-tile`` and
+``closure-cluster`` on the tree of commit b8c1ddb (runs table).
 
 .. list-table::
    :header-rows: 1

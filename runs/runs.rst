@@ -178,3 +178,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 1,514.2
      - b8c1ddb, SIGNOFF PASS, 29 checks with the outline goal, 1,463 hold buffers (runs/closure.rst)
+   * - release-1.0
+     - tile, cluster
+     - sign-off
+     - +36.2, +63.4
+     - 0
+     - +13.4, +9.4
+     - 0
+     - 0
+     - 2,687.5, 1,514.2
+     - 8124c22 from a clean checkout, release bars, SIGNOFF PASS (28 and 30 checks), every own and hand-off check (runs/release.rst)

@@ -7,16 +7,20 @@ clamp on every boundary track, and the power-state control of the switched fabri
 always-on rail (VDD_AON). Each tile drives 32 tracks of 8 bits through 12:1 multiplexers with 12 contexts
 each, four in-flight slots and a keep bit, so one wire carries 12 user nets per user cycle.
 
+This is release 1.0, commit 8124c22, and every figure below comes from its release run (`make release`
+on a clean checkout, runs/release.rst), which rebuilt the layouts of the closure runs on commit b8c1ddb
+and agreed with their record in every figure. doc/release.rst lists the hand-off views and their checks.
+
 ![cluster layout](doc/images/cluster.png)
 
-The picture is the routed cluster (300 x 200 um) of commit b8c1ddb, drawn from its final DEF by
+The picture is the routed cluster (300 x 200 um) of the release, drawn from its final DEF by
 `make pictures` without the M7 to M9 supply mesh: the eight tiles, the spine with the keep-out a third of
 the way from the west end, and the bands along the edges.
 
 ## Targets and results
 
-Measured by the whole sign-off runs of both levels (`closure-tile` and `closure-cluster` in
-runs/runs.rst) and the project's own checks, on the layouts built from the tree of commit b8c1ddb. Setup
+Measured by the whole sign-off runs of both levels with the release bars (`release-1.0` in
+runs/runs.rst) and the project's own checks, on the layouts built from commit 8124c22. Setup
 is at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, hold at SS and FF with 10 ps, all with
 extracted parasitics.
 
@@ -40,13 +44,14 @@ extracted parasitics.
 | mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30 (one more proved equivalent), 20 of 20 | 29 of 30, 20 of 20 |
 | router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
 | standby simulation on the routed netlists | no unknown at always-on logic or ports | | passes |
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| sign-off verdict, release bars | SIGNOFF PASS, nothing open | PASS, 28 checks | PASS, 30 checks |
 
 ## Status
 
 Both levels are signed off on the limits of the RTL freeze, outline goals included: one whole run of the
 sign-off command at each level gives SIGNOFF PASS on the tree of commit b8c1ddb, recorded in
-runs/signoff.csv, and the project's own checks pass on the same layouts (floorplan and scan targets with
+runs/signoff.csv, and again with the release bars from a clean checkout of the release commit 8124c22.
+The project's own checks and the hand-off's checks pass on the same layouts (floorplan and scan targets with
 ten chains, flat timing of every hop class, the two-cluster boundary check, scan shift and capture
 through every chain from standby, the four-state reset simulation, the standby simulation, SLVT and IR).
 The RTL is frozen; its one change since the freeze gives each tile chain its own pair of scan ports.
@@ -78,6 +83,7 @@ Still open, or weaker than it looks:
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
+| doc/release.rst | release 1.0: contents, views and their checks, figures, limitations |
 | runs/runs.rst | one row a run, and a record of each run that decided something |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
