@@ -23,19 +23,19 @@ figure agreed, since the flow rebuilt the same layouts: setup +36.2 and +63.4 ps
 
    * - Step
      - Result
-     - Time
+     - Time (the slowest check of a sign-off run gives its length)
    * - tile from synthesis to GDS and views
      - built
-     - about 1 min
+     - not timed alone
    * - tile sign-off with the release bars
      - SIGNOFF PASS, 28 checks, record check 17 of 17
-     - 8 min (its slowest check)
+     - 490 s
    * - cluster from synthesis to GDS and views
      - built
-     - about 2 min
+     - not timed alone
    * - cluster sign-off with the release bars
      - SIGNOFF PASS, 30 checks, record check 18 of 18
-     - 12 min (its slowest check)
+     - 743 s
    * - floorplan and scan checks, with planted faults
      - pass
      - 14 s
