@@ -99,7 +99,9 @@ tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, a
 | `make tile-views tile-gds` | the tile from RTL to GDS, LEF, Liberty per corner, netlist, SPEF and SDC under build/tile |
 | `make cluster-views cluster-gds` | the cluster likewise, under build/cluster |
 | `make handoff` | the hand-off views of both levels, with the UPF and the bump map, under build/handoff |
-| `make signoff` | both levels rebuilt and signed off, then the project's own checks |
+| `make signoff` | both levels rebuilt and signed off, the hand-off built, then the project's own checks and the hand-off's |
+| `make release` | the same with the sign-off's release bars, which compare the figures with runs/signoff.csv |
+| `make handoff-check` | the LEF, GDS and bump checks of the hand-off (the equivalence, supply, Liberty and boundary checks are `handoff-equiv`, `handoff-supplies`, `handoff-liberty`, `handoff-boundary`) |
 | `make sim-gates sim-faults` | scan shift, four-state reset and standby simulations, and their planted faults |
 | `make flat-timing boundary-check` | flat timing of both levels, and the two-cluster boundary check (with `-fault` targets) |
 | `make bench-apb-held` | the bench run of the listed miss, which fails |
