@@ -72,7 +72,8 @@ Boundary loads.
    * - east, west
      - 50 um of M4 channel and the neighbour's port buffer
      - 9.5 and 11.0
-     - the neighbour's BUFx2 through the channel (9.5 fF on the port)
+     - the neighbour's output buffer (BUFx3 in this layout) through the channel (BUFx2 and 9.5 fF on the
+       port in the cluster's constraints)
    * - north, south
      - the neighbour's port buffer across the abutment
      - 0.4 and 1.5
@@ -89,7 +90,7 @@ is the reference of every port budget. The chip balances its trees so that the m
 neighbouring clusters differ by no more than the skew bound of the track contract. The tiles' registers
 sit 30 to 65 ps (FF) and 60 to 105 ps (SS) later than that mean, by the tiles' own trees and the delay
 chains ahead of the tile clock gates. Both pins are modelled as driven by BUFx4. The figures are those
-of the sign-off run ``closure-cluster``.
+of the sign-off run ``closure-cluster``, which the release run repeated.
 
 .. list-table::
    :header-rows: 1

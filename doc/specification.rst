@@ -241,7 +241,7 @@ load of an edge, rounded up, and hold with the smallest, rounded down.
    * - east, west
      - 9.5 fF
      - 11.0 fF
-     - BUFx2, loaded by the channel's 9.5 fF
+     - BUFx2, loaded by the channel's 9.5 fF (the neighbour's BUFx3 in the layout)
    * - north, south
      - 0.4 fF
      - 1.5 fF
