@@ -13,13 +13,13 @@ Hold buffers in the tile
 
 Of the tile's 1,356 hold buffers, 1,301 sat between one scan flip-flop's output and the next one's scan
 input, and none on a track. The chain joined flip-flops by place alone, so most links crossed from one
-clock-gate branch to another, and the tree balances those branches only to about 20 ps:
+clock-gate branch to another, and the tree balances those branches only to about 20 ps. Counted by the
+driver and the sink pin of each hold buffer's chain in the routed DEF of 67f793f:
 
 .. code-block:: text
 
-    by pair
-      1297 ('SDFHx1.QN', 'SDFHx1.SI')
-        48 ('AND2x2.Y', 'SDFHx1.D')
+      1297 SDFHx1/QN to SDFHx1/SI
+        48 AND2x2/Y to SDFHx1/D
 
 The stitch now takes the flip-flops behind one clock gate in a row, at the place of their gate's centre,
 so a chain crosses between branches about 576 times instead of at nearly every link. The remaining 55
@@ -117,6 +117,9 @@ tile.
    * - hold repair allowed the delay cells (HB1xp67 to HB4xp67)
      - 1,848 routed
      - not kept: the repair chose the weakest cell, mostly HB1xp67
+
+The counts by group come from ``scripts/hold_groups.py``, run on each level's final DEF, which follows
+every hold buffer's chain to the register pin or port that it serves.
 
 Loads and drivers by edge
 -------------------------
