@@ -89,6 +89,9 @@ most over the requirement on the inputs whose band registers come latest.
      - 3,546
      - 1,463
 
+The counts by group come from ``scripts/hold_groups.py``, run on each level's final DEF, which follows
+every hold buffer's chain to the register pin or port that it serves.
+
 Trials
 ------
 
@@ -117,9 +120,6 @@ tile.
    * - hold repair allowed the delay cells (HB1xp67 to HB4xp67)
      - 1,848 routed
      - not kept: the repair chose the weakest cell, mostly HB1xp67
-
-The counts by group come from ``scripts/hold_groups.py``, run on each level's final DEF, which follows
-every hold buffer's chain to the register pin or port that it serves.
 
 Loads and drivers by edge
 -------------------------
