@@ -255,8 +255,11 @@ minimum of 0 ps kept at the cluster boundary.
      - No bench run applied a power command during the 1,024-cycle quiet wait after a fab_clk reset, so
        the command crossing's re-arm was never reached.
      - medium
-     - A directed case in bench run ``power``.
-     - Coverage and mutants of the bench (Verification, Coverage).
+     - A directed case in bench run ``resets``: commands written in the first apb_clk cycles after
+       ``fab_rst_n`` rises. The ignore state of the command crossing cannot be reached with apb_clk
+       running, and with apb_clk stopped the command survives the reset (Verification, Known misses).
+     - Bench run ``resets``, coverage and mutants (Verification, Coverage and mutants), and ``make
+       bench-apb-held``, which fails.
    * - R3-6
      - The planned sizes (22,000 a tile, 189,000 a cluster) were the statement's estimates, far above
        what the design places.
