@@ -647,7 +647,7 @@ domain is in reset is decided in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 31:16 0x5254, 15:8 version 0x01, 7:0 ``C``
+     - 31:16 0x5254, 15:8 version (0x02 from release 1.1, 0x01 in release 1.0), 7:0 ``C``
    * - 0x004
      - ``CMD``
      - write (reads 0)
@@ -656,7 +656,8 @@ domain is in reset is decided in the access cycle.
      - ``STATUS``
      - read
      - 2:0 power state code, 3 command pending, 4 fab_clk domain in reset, 6:5 sequencer (0 idle,
-       1 armed, 2 priming, 3 running), 7 ``cfg_reload``, 8 sync error, 9 ack error
+       1 armed, 2 priming, 3 running), 7 ``cfg_reload``, 8 sync error, 9 ack error, 10 command
+       dropped (from release 1.1; reads 0 in release 1.0)
    * - 0x00C
      - ``LOAD_ERRORS``
      - read
@@ -678,7 +679,7 @@ command stops being pending once the fallen acknowledge has passed back. ``STATU
 the end of the write until then. The fab_clk side applies the command on the edge on which it raises
 the acknowledge, as the power-state section says.
 
-Status crossing. ``STATUS`` bits other than 3 and 4, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
+Status crossing. ``STATUS`` bits other than 3, 4 and 10, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
 copy in the apb_clk domain. The copy is refreshed over and over by a four-phase handshake: the apb_clk
 side raises a snapshot request. After the request passes the fab_clk side's two-stage synchronizer,
 the fab_clk side takes a snapshot of all these fields on one edge and raises its acknowledge. After the
@@ -730,12 +731,96 @@ the run request is 0, the counters and flags are 0 and every boundary register i
 in reset until the wake sequence.
 
 While the fab_clk domain is in reset, as seen by the apb_clk side through a synchronizer that asserts
-at once, ``STATUS`` bit 4 reads 1 and a write to ``CMD`` fails. A command pending when the fab_clk reset
-is asserted is dropped: the apb_clk side lowers its request on its next edge, and the fab_clk side, after
-its reset, ignores the request until it has seen it low. This needs apb_clk to run while ``fab_rst_n``
-is low. With apb_clk stopped from the write until after the wake, the request is still high when the
-fab_clk side leaves reset, and the command is applied when the wake ends (Verification, Known misses). The status copy keeps its last value until the
-handshake resumes.
+at once, ``STATUS`` bit 4 reads 1 and a write to ``CMD`` fails. The status copy keeps its last value
+until the handshake resumes.
+
+Commands across a fab_clk reset. A command pending when the fab_clk reset is asserted is dropped,
+whatever the order in which the two clocks run. It is never applied after the reset, and the power
+state after the reset is that of the table's first row, which the reset itself sets. Three rules make
+this so:
+
+* The apb_clk side's view of the fab_clk reset (``STATUS`` bit 4) asserts at once, with no apb_clk
+  edge, and is released only on the second apb_clk edge after the fab_clk domain has left reset. So
+  the first apb_clk edge after the fab_clk reset is asserted always sees bit 4 high, however long
+  apb_clk was stopped.
+* On every apb_clk edge that sees bit 4 high, a request that is still up falls. A request that falls
+  on an edge before which its acknowledge had not passed the apb_clk side's synchronizer sets the
+  command dropped flag (``STATUS`` bit 10) on the next edge. The flag is cleared by the next ``CMD``
+  write that does not fail, at the end of its access cycle, and by an apb_clk reset. Command pending
+  (bit 3) falls once any acknowledge that was on its way has passed back, within two more apb_clk
+  edges; by then bit 4 still reads 1, so no new command can be written before it.
+* The fab_clk side leaves its reset with its request synchronizer reading high, and takes a request
+  only after it has sampled the request low. A request that is still up when the fab_clk domain
+  leaves reset is therefore not taken, and is never acknowledged. No acknowledge is needed: the
+  apb_clk side ends the handshake itself by the second rule.
+
+Bit 10 therefore means that the fab_clk reset was seen before the command's acknowledge came back.
+Whatever the command did before the reset, the reset puts the controller in the table's first row.
+
+Release 1.0 lacks the flag and the third rule: its request synchronizer leaves reset reading low, so
+with apb_clk stopped from the write until after the fab_clk domain leaves reset, the command is taken
+and applied when the wake ends.
+
+The outcomes, for a ``CMD`` write ``W`` that does not fail, the fall and rise of ``fab_rst_n`` (``R``,
+``F``) and the wake (the controller reaching on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Outcome
+   * - ``W``, then ``R``, apb_clk running
+     - The request falls on the first apb_clk edge after ``R`` and bit 10 is set on the next. Bit 3
+       falls within two more edges. The fab_clk side, reset, takes nothing after the reset.
+   * - ``W``, apb_clk stopped from the write, ``R``, apb_clk restarts before ``F``
+     - As above, from the first apb_clk edge after the restart. The fab_clk side leaves reset with the
+       request already low, samples it low and is ready for the next command.
+   * - ``W``, apb_clk stopped, ``R``, ``F``, apb_clk restarts before the wake ends
+     - The fab_clk side leaves reset with the request high and does not take it. The controller runs its
+       sequence from the first row. The first apb_clk edge lowers the request and the second sets bit
+       10; the fab_clk side samples the low two fab_clk edges after the first.
+   * - ``W``, apb_clk stopped, ``R``, ``F``, the wake ends, then apb_clk restarts
+     - As the row above; the power state stays on, and the dropped command (standby, say) is never
+       applied.
+   * - An apb_clk reset meets the dropped command, before or after ``R`` and with apb_clk running or
+       stopped
+     - The request falls at once with the reset, and bit 10 reads 0 after it: the apb_clk reset clears
+       the flag, whether it was set before the reset or not. The fab_clk side takes nothing.
+   * - A ``CMD`` write in the first access cycle after the fab_clk reset ends
+     - It fails while bit 4 reads 1, up to the second apb_clk edge after the fab_clk domain has left
+       reset (the second fab_clk edge after ``F``). The first write whose access cycle ends after that
+       is accepted and clears bit 10. By then the request has been low for at least two apb_clk
+       cycles (at least 8 fab_clk cycles), so the fab_clk side has sampled it low and takes the new
+       request. A command that arrives before the wake ends waits and is applied when the sequence
+       ends in on, as the power-state section says.
+   * - A ``CMD`` write in the first access cycle after the apb_clk reset ends
+     - It is accepted, unless the fab_clk domain is in reset. The request was low from the apb_clk
+       reset to this write, for at least two apb_clk cycles, so with fab_clk running the fab_clk side
+       has dropped any acknowledge of an older command and takes the new request. With fab_clk
+       stopped while an acknowledge is high, the stale acknowledge can pass back and end the new
+       request's handshake unapplied, with bit 10 at 0, as in release 1.0.
+
+Where the order is free. A ``W`` whose access cycle ends as the view of the fab_clk reset asserts
+either fails (``apb_pslverr`` high, bit 10 unchanged) or is accepted and then dropped (bit 10 set),
+depending on the phase of the two clocks. Because the view asserts without a clock edge, a ``W`` whose
+access edge falls inside a flip-flop's setup window of that assertion can also complete without error
+while its request never rises. Bit 10 then stays 0, and the reset puts the controller in its first row
+as for any dropped command. A command whose acknowledge had passed back before the edge that lowers
+the request is not counted as dropped. One whose acknowledge had not, even if the fab_clk side applied
+it long before ``R`` while apb_clk was stopped, is counted as dropped. An apb_clk reset close to ``R``
+may come before or after the edge that sets bit 10; after the apb_clk reset the flag reads 0 either
+way.
+
+The copy behind ``STATUS`` bits 0 to 2 and 5 to 9, ``LOAD_ERRORS`` and ``LOAD_WORDS`` is refreshed by
+its own handshake, so the first read after bit 4 falls can still return values from before the reset.
+With fab_clk running, the first snapshot taken after the reset is copied within 12 apb_clk cycles of
+bit 4 falling, so software that needs the values after the reset waits that long before it reads.
+
+These rules need fab_clk to run while ``fab_rst_n`` is low and for at least 8 cycles after the fab_clk
+domain leaves reset, and apb_clk at its specified period of 4 ns or longer. With fab_clk stopped in
+that window, a command written afterwards may be sampled only while still high and then not be taken
+until the request falls; it is then neither applied nor acknowledged, and stays pending until a fab_clk
+or apb_clk reset. Release 1.0 applied such a command.
 
 After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
 then reads 0 until the first snapshot arrives, and no command is pending. An apb_clk reset during a
