@@ -19,6 +19,7 @@ include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include tests/sim/sim.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # every stage writes its DEF beside its database
 build/tile/%.def: build/tile/%.odb ;
@@ -180,4 +181,4 @@ handoff-check-bumps:
 # the same checks on planted faults: each must fail
 handoff-check-faults:
 	$(HANDOFF_PYTHON) scripts/handoff_faults.py --handoff $(HANDOFF) --sources bumps/cluster_sources.toml \
-	  --work build/handoff_faults
+	  --work $(HANDOFF_WORK)/handoff_faults

@@ -1,0 +1,15 @@
+# one corner a session, so that each view gets its own corner's delays
+set corners $::env(CLUSTER_CORNER)
+source flow/cluster/setup.tcl
+set build build/eco/cluster
+read_db $build/final.odb
+set ::clock_tree_built 1
+source flow/cluster/timing.tcl
+
+extract_parasitics -ext_model_file $kit_extraction_rules
+write_spef $build/views/cluster_$corners.spef
+read_spef $build/views/cluster_$corners.spef
+
+read_sdc constraints/cluster/views.sdc
+write_timing_model -corner $corners -library_name cluster_$corners -cell_name cluster \
+  $build/views/cluster_$corners.lib
