@@ -1,12 +1,16 @@
 # flat timing of the cluster with the eight tiles' netlists and parasitics, one corner and one
 # mode a session: FLAT_CORNER (slow or fast), FLAT_MODE (func, standby or shift), FLAT_REPORT,
-# and FLAT_SDC in place of the mode's constraints
+# FLAT_SDC in place of the mode's constraints, and FLAT_CLUSTER for another layout's cluster views
 source flow/kit.tcl
 set_thread_count 4
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
+set cluster_views build/cluster/views
+if {[info exists ::env(FLAT_CLUSTER)]} {
+  set cluster_views $::env(FLAT_CLUSTER)
+}
 
 foreach file [kit_libraries [dict get $kit_corners $corner]] {
   read_liberty $file
@@ -14,11 +18,11 @@ foreach file [kit_libraries [dict get $kit_corners $corner]] {
 
 # both levels as routed
 read_verilog build/tile/views/tile.v
-read_verilog build/cluster/views/cluster.v
+read_verilog $cluster_views/cluster.v
 link_design cluster
 
 # the tiles' parasitics go in under each instance
-read_spef build/cluster/views/cluster_$corner.spef
+read_spef $cluster_views/cluster_$corner.spef
 foreach row {0 1} {
   foreach column {0 1 2 3} {
     read_spef -path u_tile_${row}_${column} build/tile/views/tile_$corner.spef

@@ -11,15 +11,15 @@ CORNERS = {"ss": "slow", "ff": "fast", "tt": "typical"}
 MODES = {"tile": ("func", "shift"), "cluster": ("func", "shift", "standby")}
 
 
-def views(build, level):
+def views(folder, level):
     files = {
-        f"{level}.gds": f"{build}/{level}/final.gds",
-        f"{level}.lef": f"{build}/{level}/views/{level}.lef",
-        f"{level}.v": f"{build}/{level}/views/{level}.v",
+        f"{level}.gds": f"{folder}/final.gds",
+        f"{level}.lef": f"{folder}/views/{level}.lef",
+        f"{level}.v": f"{folder}/views/{level}.v",
     }
     for corner, view in CORNERS.items():
-        files[f"{level}_{corner}.lib"] = f"{build}/{level}/views/{level}_{view}.lib"
-        files[f"{level}_{corner}.spef"] = f"{build}/{level}/views/{level}_{view}.spef"
+        files[f"{level}_{corner}.lib"] = f"{folder}/views/{level}_{view}.lib"
+        files[f"{level}_{corner}.spef"] = f"{folder}/views/{level}_{view}.spef"
     for mode in MODES[level]:
         files[f"{level}_{mode}.sdc"] = f"constraints/{level}/{mode}.sdc"
     if level == "cluster":
@@ -31,10 +31,12 @@ def views(build, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build", help="folder with the levels' layouts and views")
+    parser.add_argument("--cluster", help="folder of the cluster's layout and views, if not the build's")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
 
-    plan = {level: views(args.build, level) for level in MODES}
+    folders = {"tile": f"{args.build}/tile", "cluster": args.cluster or f"{args.build}/cluster"}
+    plan = {level: views(folders[level], level) for level in MODES}
     missing = [source for files in plan.values() for source in files.values() if not os.path.isfile(source)]
     for source in missing:
         print(f"FAIL missing view {source}")

@@ -4,10 +4,11 @@ set -u
 passed=0
 failed=0
 failures=()
-mkdir -p build/ci
+logs=${STEP_LOGS:-build/ci}
+mkdir -p "$logs"
 for target in "$@"; do
   start=$(date +%s)
-  if make --no-print-directory "$target" >"build/ci/$target.log" 2>&1; then
+  if make --no-print-directory "$target" >"$logs/$target.log" 2>&1; then
     passed=$((passed + 1))
     verdict=PASS
   else
@@ -17,7 +18,7 @@ for target in "$@"; do
   fi
   echo "$verdict $target ($(( $(date +%s) - start )) s)"
   if [ "$verdict" = FAIL ]; then
-    tail -n 40 "build/ci/$target.log"
+    tail -n 40 "$logs/$target.log"
   fi
 done
 echo "$passed passed, $failed failed"
