@@ -120,6 +120,21 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# Release 1.1: release 1.0's layouts from the committed files, the tile signed off for the cluster's
+# levels check, then the ECO on the cluster, its sign-off, its hand-off and the own checks on it.
+.PHONY: eco eco-release
+eco:
+	$(MAKE) tile-gds tile-views
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile.toml
+	$(MAKE) cluster-gds cluster-views handoff
+	$(MAKE) eco-gds eco-views
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_eco.toml
+	$(MAKE) eco-handoff
+	$(MAKE) eco-checks
+
+eco-release:
+	$(MAKE) eco SIGNOFF_FLAGS=--release
+
 # what every landing runs
 ci:
 	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 tile-place tile-equiv-place early-tile \
