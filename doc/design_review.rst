@@ -279,3 +279,83 @@ minimum of 0 ps kept at the cluster boundary.
      - low
      - Every figure names the run that gave it.
      - This review's runs in the runs table.
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 (commands across a fab_clk reset) was reviewed before the ECO was run, from
+the requirements, the Interface sections on power-state control, the APB slave and resets as first
+proposed, and the RTL patch. Each case was worked through cycle by cycle against the RTL, and most of
+them were also run in a zero-delay simulation of the crossing, the APB slave, the status crossing and
+the power controller of both releases. Timing, synthesis, gate-level simulation and the tiles were not
+part of it. The fixes below were made to the patch and the Interface before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - With apb_clk running, the fab_clk reset asserts inside the setup window of an apb_clk edge. The
+       request's flip-flop and the new flag's flip-flop sample the reset view through different logic,
+       so the request can fall with bit 10 never set. A write completing on that edge can also see
+       ``apb_pslverr`` low while its request never rises. Derived from the logic, not simulated.
+     - medium
+     - The flag now follows the request's own fall: a flip-flop holds "request up, acknowledge not
+       back", and bit 10 is set on the next edge if the request has fallen, so it always agrees with
+       the request. The write that completes without a request rising stays possible inside the setup
+       window of the view's assertion, as in release 1.0. The Interface lists it among the free orders;
+       the reset then restarts the controller, so only the report is lost.
+     - Bench run ``apb_held``, the writes placed 20 to 60 ps from the fall of ``fab_rst_n``. The
+       setup-window case itself is not simulated, since the bench has no delays.
+   * - R11-2
+     - fab_clk stops within three edges after the fab_clk domain leaves reset, a ``CMD`` write is
+       accepted, and fab_clk resumes. The request synchronizer, which leaves reset reading high, only
+       ever samples the request high, so it is never taken and stays pending until a reset. Release
+       1.0 applied it.
+     - medium
+     - None in the RTL. The Interface and the Integration notes require fab_clk to run for 8 cycles
+       after the fab_clk domain leaves reset, and say what happens otherwise. The fix proposed (release
+       the reset view only once the fab_clk side is armed) puts logic on an asynchronous reset path
+       between the domains, which was not taken into a late change.
+     - Not covered: outside the stated requirements. Listed as open.
+   * - R11-3
+     - The ``ID`` version stays 0x01, and bit 10 reads 0 in release 1.0 too, so software cannot tell
+       "not dropped" from "not implemented".
+     - medium
+     - The version field reads 0x02 from release 1.1.
+     - Every ``ID`` read of every bench run, against the model.
+   * - R11-4
+     - After a fab_clk reset, a read soon after bit 4 falls returns the power code and counters of
+       before the reset (seen in simulation 8 ns after bit 4 fell). Release 1.0 behaves the same.
+     - medium
+     - None in the RTL. The Interface gives the bound (the first snapshot after the reset is copied
+       within 12 apb_clk cycles of bit 4 falling, with fab_clk running) and tells software to wait.
+     - Not covered by a directed case.
+   * - R11-5
+     - The fab_clk side's acknowledge is high, fab_clk stops, an apb_clk reset follows, and a wake is
+       written in the first access cycle. The stale acknowledge ends the new handshake, so the wake is
+       never applied and bit 10 reads 0. Release 1.0 behaves the same.
+     - medium
+     - None in the RTL. The Interface's row for a write after an apb_clk reset now names the fab_clk
+       condition.
+     - Not covered: fab_clk stopped with an acknowledge high is outside the bench's orders.
+   * - R11-6
+     - The acknowledge has passed back and the reset is seen on the same edge, and bit 10 was set
+       although the command had been applied and acknowledged.
+     - low
+     - Fixed with R11-1: a request whose acknowledge had passed the synchronizer before the edge on
+       which it falls is not counted as dropped.
+     - Bench model, compared on every cycle of every run.
+   * - R11-7
+     - With apb_clk stopped, a standby applied 500 ns before the reset, long after it took the
+       controller to off, was flagged as dropped, while the text spoke of commands applied "in its last
+       cycles".
+     - low
+     - The Interface defines bit 10 as the fab_clk reset seen before the acknowledge came back, and
+       says that the reset restarts the controller whatever the command did.
+     - Bench run ``apb_held``, the case with a standby applied before the reset.

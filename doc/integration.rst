@@ -171,10 +171,12 @@ Reset and power-up
 
 ``fab_rst_n`` and ``apb_rst_n`` are asserted asynchronously and released through synchronizers, and each
 clock must be running when its reset is released. Each reset acts on its own domain alone, so the two
-can be released in either order. apb_clk must also run while ``fab_rst_n`` is low. A power command
-pending when the fab_clk reset is asserted is dropped only if apb_clk lowers its request during the
-reset; with apb_clk stopped, the command is applied after the wake (Verification, Known misses). After
-power-up the sequence is as follows.
+can be released in either order. From release 1.1 a power command pending when the fab_clk reset is
+asserted is dropped whether or not apb_clk runs during the reset, and ``STATUS`` bit 10 reports it
+(Interface, Resets). fab_clk must run while ``fab_rst_n`` is low and for at least 8 cycles after the
+fab_clk domain leaves reset. Release 1.0 needs apb_clk to run while ``fab_rst_n`` is low; with apb_clk
+stopped through the reset it applies the command after the wake. Software tells the releases apart by
+the version field of ``ID`` (0x01, 0x02). After power-up the sequence is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +297,10 @@ added.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout and writes them under
-``build/handoff/``, in one folder per level (``tile`` and ``cluster``).
+``make handoff`` builds the views of release 1.0 from a clean checkout and writes them under
+``build/handoff/``, in one folder per level (``tile`` and ``cluster``). ``make eco`` builds those of
+release 1.1 under ``build/eco/handoff/``: the tile's are release 1.0's, and the cluster's come from
+the ECO. The cluster's LEF is release 1.0's in outline, pins and obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +351,9 @@ Open items
   show that it does.
 * The 50 um channel between east-west neighbours, and the chip's routes of the control ports in it, are
   the chip's to build and check.
-* A power command pending when ``fab_rst_n`` falls is dropped only if apb_clk runs during the reset
-  (section Reset and power-up).
+* In release 1.0 a power command pending when ``fab_rst_n`` falls is dropped only if apb_clk runs
+  during the reset (section Reset and power-up). Release 1.1 drops it in every order, but needs
+  fab_clk to run for 8 cycles after the fab_clk domain leaves reset: a command written while fab_clk
+  stands still in that window stays pending until the next reset.
 * No ATPG was run, and the scan simulations are zero-delay. The chip's test program must wait 0.91 us
   after ``test_mode`` rises before the first shift (section Scan).
