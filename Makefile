@@ -137,7 +137,7 @@ eco-release:
 
 # what every landing runs
 ci:
-	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 tile-place tile-equiv-place early-tile \
+	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 bench-eco tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults
 
 # layout pictures for the documents, drawn from the final DEF

@@ -253,7 +253,7 @@ Scan
      - always-on logic
      - apb_clk
      - VDD_AON
-     - 52
+     - 52 (54 from release 1.1)
      - 0.5 us
 
 In functional operation ``scan_en`` and ``test_mode`` are low, and every ``scan_out`` is 0. For shift

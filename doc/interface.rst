@@ -675,8 +675,9 @@ Command crossing. A write to ``CMD`` that does not fail stores the command and r
 end of its access cycle. The request stays high, with the command held, until the fab_clk side's
 acknowledge has passed the apb_clk side's two-stage synchronizer. The request then falls, the fab_clk
 side drops its acknowledge once the fallen request has passed its own two-stage synchronizer, and the
-command stops being pending once the fallen acknowledge has passed back. ``STATUS`` bit 3 is high from
-the end of the write until then. The fab_clk side applies the command on the edge on which it raises
+command stops being pending once the fallen acknowledge has passed back. ``STATUS`` bit 3 is high while
+the request is up or a raised acknowledge is out of the apb_clk side's synchronizer, which in a
+handshake is from the end of the write until then. The fab_clk side applies the command on the edge on which it raises
 the acknowledge, as the power-state section says.
 
 Status crossing. ``STATUS`` bits other than 3, 4 and 10, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
@@ -747,8 +748,10 @@ this so:
   on an edge before which its acknowledge had not passed the apb_clk side's synchronizer sets the
   command dropped flag (``STATUS`` bit 10) on the next edge. The flag is cleared by the next ``CMD``
   write that does not fail, at the end of its access cycle, and by an apb_clk reset. Command pending
-  (bit 3) falls once any acknowledge that was on its way has passed back, within two more apb_clk
-  edges; by then bit 4 still reads 1, so no new command can be written before it.
+  (bit 3) falls with the request, but an acknowledge that was on its way raises it again while it
+  passes the synchronizer, so bit 3 can read 0, then 1 for up to two cycles. It is 0 from the third
+  apb_clk edge after the request falls, and bit 4 still reads 1 until then, so no new command can be
+  written before it.
 * The fab_clk side leaves its reset with its request synchronizer reading high, and takes a request
   only after it has sampled the request low. A request that is still up when the fab_clk domain
   leaves reset is therefore not taken, and is never acknowledged. No acknowledge is needed: the

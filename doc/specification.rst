@@ -747,8 +747,8 @@ apb_clk. The Interface document, section Scan, lists the chains.
    * - 9
      - always-on logic
      - apb_clk
-     - 52
-     - 0.52 us
+     - 52 (54 from release 1.1)
+     - 0.52 us (0.54 us)
 
 A tile chain holds every flip-flop counted under Tile flip-flops, all of them scan flip-flops (SDFH) in
 the routed tile. A load takes one 10 ns shift cycle a flip-flop, and the tile chains are the longest.

@@ -2,7 +2,7 @@
 
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CLUSTER_RTL))
 ECO_CLUSTER = $(ECO_BUILD)/cluster
 ECO_VIEWS = $(ECO_CLUSTER)/views
@@ -116,3 +116,8 @@ eco-checks:
 .PHONY: eco-steps
 eco-steps:
 	scripts/run_steps.sh $(ECO_CHECKS)
+
+# release 1.1's bench on the patched sources, as the sign-off command runs it
+.PHONY: bench-eco
+bench-eco: $(ECO_SRC)/patched
+	$(SIGNOFF) signoff/cluster_eco.toml --only lock,design,bench --out build/signoff/eco-bench
