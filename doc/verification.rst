@@ -211,6 +211,9 @@ Not covered
 Known misses
 ------------
 
+This miss is release 1.0's. Release 1.1 fixes it, and its bench runs ``apb_held`` as a sign-off run
+(section Release 1.1); release 1.0's bench and its make target are kept as they were.
+
 ``make bench-apb-held`` runs ``+test=apb_held``, which stops apb_clk from the access edge of a standby
 write through a fab_clk reset, the quiet wait and the wake. The interface drops a command pending when
 the fab_clk reset is asserted, and the model does so. The RTL applies the standby in the first cycle in
@@ -218,6 +221,52 @@ on, because the request synchronizer leaves reset at 0 and ``armed`` rises befor
 the stopped apb_clk side never lowers, is seen. The run fails (first at cycle 2,315 with seed 1, 99
 directed failures) and is kept out of the sign-off bench. The Integration notes require apb_clk to run
 while ``fab_rst_n`` is low.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps this bench and model and patches them, as it patches the RTL (``eco/tb.patch``,
+applied to a copy under ``build/eco/src``). The model reads version 0x02 in ``ID``, gives ``STATUS``
+bit 10 as the Interface defines it, and gives bit 3 as the request or a raised acknowledge out of the
+synchronizer. Its bench adds the run below to the five, and the sign-off configuration of release 1.1
+runs all six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+     - Findings
+   * - ``+test=apb_held +seed=5``
+     - A standby written in on, then the orders of the Interface's table, one fab_clk reset each: the
+       reset with apb_clk running; apb_clk stopped from the write's access edge and restarting before
+       ``fab_rst_n`` rises, before the wake ends and after it; an apb_clk reset after the fab_clk reset
+       with apb_clk running and stopped, and before it with apb_clk stopped and running; a standby
+       applied before the reset with its acknowledge on its way (counted as dropped) and a wake whose
+       acknowledge had passed back (not counted); writes 20 to 60 ps either side of the reset's fall;
+       and writes on the edges where bit 4 is released, of which exactly the first in which it reads 0
+       is taken. In each case the dropped standby is never applied, bit 3 falls, bit 10 reads 0 up to
+       the first apb_clk edge and its stated value from the second, and a later standby and wake are
+       taken. ``ID`` reads 0x02. About 14,400 cycles.
+     - R3-5, R11-1, R11-3, R11-6, R11-7
+
+The run passes on the patched RTL, with the seed of the sign-off bench and with seeds 1 to 4 and 6 to
+13. It fails on release 1.0 (304 directed failures and 131 mismatches with seed 5) and on four planted
+faults in copies of the patched crossing: the flag never set (10 failures), never cleared (8), set on
+the edge on which the request falls instead of the next (8), and the request synchronizer left reset
+at 0 again (293, all where apb_clk restarts after the wake). ``make bench-eco-faults`` plants the four
+faults (tests/cases/eco_faults) and takes release 1.0's RTL, and passes only if every run fails.
+
+Not covered by release 1.1's bench:
+
+* A write whose access edge falls inside the setup window of the reset view's assertion, which can
+  complete without error while its request never rises (R11-1). The RTL asserts the view without delay
+  in simulation, so the outcome was only seen in a copy of the RTL with an 80 ps delay on the view, on
+  which the run passes, and the model accepts it.
+* fab_clk stopped within 8 cycles after the fab_clk domain leaves reset (R11-2), or stopped while an
+  acknowledge is high before an apb_clk reset (R11-5). fab_clk never stops in the bench.
+* The bound of 12 apb_clk cycles on the status copy after bit 4 falls (R11-4) is checked once, in the
+  first case, where the copy was fresh two edges after bit 4 fell.
 
 Figures
 -------

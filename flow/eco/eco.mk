@@ -106,7 +106,7 @@ ECO_CHECK_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_CLUSTER=$(ECO_CLUSTER) HAND
   HANDOFF_TILE_RTL=$(ECO_SRC)/rtl/tile/tile.sv HANDOFF_CLUSTER_STAGES=$(ECO_BUILD)/synth_stages \
   HANDOFF_SIGNOFF=build/signoff/cluster_eco HANDOFF_WORK=$(ECO_BUILD) CLUSTER_SIM_NETLIST=$(ECO_VIEWS)/cluster.v \
   SIM_BUILD=$(ECO_BUILD)/simcheck
-ECO_CHECKS = sim-gates sim-faults eco-flat-timing handoff-check handoff-check-faults handoff-equiv handoff-equiv-fault \
+ECO_CHECKS = bench-eco-faults sim-gates sim-faults eco-flat-timing handoff-check handoff-check-faults handoff-equiv handoff-equiv-fault \
   handoff-supplies handoff-supplies-fault handoff-liberty handoff-liberty-fault handoff-boundary eco-lef-check \
   eco-lef-check-faults eco-measure-targets
 
@@ -121,3 +121,19 @@ eco-steps:
 .PHONY: bench-eco
 bench-eco: $(ECO_SRC)/patched
 	$(SIGNOFF) signoff/cluster_eco.toml --only lock,design,bench --out build/signoff/eco-bench
+
+# the run apb_held on planted faults of the patched crossing and on release 1.0's RTL: each must fail
+ECO_FAULTS = $(basename $(notdir $(wildcard tests/cases/eco_faults/*.patch)))
+
+.PHONY: bench-eco-faults
+bench-eco-faults: $(ECO_SRC)/patched
+	rm -rf $(ECO_BUILD)/faults
+	for fault in $(ECO_FAULTS) release-1.0; do \
+	  copy=$(ECO_BUILD)/faults/$$fault; mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$copy/; \
+	  if [ $$fault = release-1.0 ]; then rm -rf $$copy/rtl && cp -r rtl $$copy/rtl; \
+	  else patch -d $$copy -p1 --no-backup-if-mismatch -s < tests/cases/eco_faults/$$fault.patch || exit 1; fi; \
+	  (cd $$copy && $(SIM) -f tb/cluster_tb.f --top cluster_tb --seed 5 +test=apb_held +seed=5 +period_ns=0.909 \
+	    > apb_held.log 2>&1); \
+	  if tail -n 1 $$copy/apb_held.log | grep -qx "BENCH FAIL"; then echo "pass $$fault: $$(tail -n 2 $$copy/apb_held.log | head -n 1)"; \
+	  else echo "FAIL $$fault: the run did not fail"; exit 1; fi; \
+	done
