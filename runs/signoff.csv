@@ -15,6 +15,22 @@ cluster,setup_slack_ns,0.063364
 cluster,synth_cells,6418
 cluster,timed_endpoints,18828
 cluster,wire_length_um,78317.7
+cluster_eco,bench_cycles,3714
+cluster_eco,bench_reload_cycles,1536
+cluster_eco,bench_tile_bits_per_cycle,256
+cluster_eco,cell_area_um2,1514.72
+cluster_eco,core_area_um2,59395.4
+cluster_eco,die_area_um2,60000
+cluster_eco,excepted_endpoints,680
+cluster_eco,exceptions,30
+cluster_eco,hold_slack_ns,0.009622
+cluster_eco,max_delays_ns,0.909
+cluster_eco,period_ns,0.909
+cluster_eco,power_mw,30.9617
+cluster_eco,setup_slack_ns,0.063194
+cluster_eco,synth_cells,6421
+cluster_eco,timed_endpoints,18840
+cluster_eco,wire_length_um,78598.8
 tile,bench_cycles,3714
 tile,bench_reload_cycles,1536
 tile,bench_tile_bits_per_cycle,256
