@@ -203,7 +203,8 @@ def signoff_matches(folder, odb):
     layout = os.path.splitext(odb)[0] + ".def"
     with open(layout, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
-    signed = [value for name, value in report.get("inputs", {}).items() if name.endswith("cluster/final.def")]
+    signed = [value for name, value in report.get("inputs", {}).items()
+              if os.path.normpath(name) == os.path.normpath(layout)]
     return report.get("verdict") == "PASS" and signed == [digest], \
         f"{folder}: verdict {report.get('verdict')}, on {layout} {'as' if signed == [digest] else 'not as'} it is now"
 
