@@ -132,3 +132,90 @@ Known limitations
   the cluster can see it.
 * The skew bound between neighbouring clusters is checked on the cluster's timing views only.
 * The scan simulations are zero-delay, and no ATPG was run.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0's cluster, which drops a power command pending across a fab_clk
+reset whatever the order of the two clocks, and reports it in ``STATUS`` bit 10 (Interface, Resets). It
+changes the cluster top alone. The tile, its layout and its views are release 1.0's, and release 1.0
+stays buildable as it was (``make release``). The release is commit 60e1a05, and its figures come from
+``make eco-release`` on a clean checkout of it (runs/release.rst, section Release 1.1), which agreed
+with the ECO's record run (runs/eco.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL change, and the bench and model changes, as patches to release 1.0's sources
+     - ``eco/rtl.patch``, ``eco/tb.patch``
+   * - ECO flow on release 1.0's routed cluster
+     - ``flow/eco/``, ``scripts/eco_cones.py``
+   * - sign-off configuration, with the frozen layout and the ECO's goals
+     - ``signoff/cluster_eco.toml``, ``designs/cluster_eco.json``
+   * - planted faults of the change
+     - ``tests/cases/eco_faults/``, ``tests/cases/eco_lef_faults.json``
+
+``make eco`` builds release 1.0's layouts from the committed files, signs off the tile, applies the
+patches to a copy of the sources under ``build/eco/src``, runs the ECO, signs off the cluster with
+``signoff/cluster_eco.toml`` and writes the hand-off views under ``build/eco/handoff``. ``make
+eco-release`` does the same with the release bars.
+
+The views are those of release 1.0 with the cluster's GDS, netlist, SPEF and Liberty replaced. Every
+check of release 1.0's hand-off runs on them, with its planted faults: the LEF against the GDS, the
+bumps, the netlists against the patched RTL, the supplies against the UPF (the 17 new cells are on
+VDD_AON), the Liberty views, and the boundary check. One check is new: the cluster's LEF equals
+release 1.0's in outline, pins and obstructions, and it catches four planted faults. The scan, reset
+and standby simulations, flat timing, SLVT and IR run on the ECO's layout too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Run or check
+   * - setup slack at SS, hold slack at SS and FF, cluster
+     - +63.4 ps, +9.4 ps
+     - +63.2 ps, +9.6 ps
+     - release-1.0, release-1.1
+   * - verdict with the release bars, cluster
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, the frozen layout included
+     - release-1.0, release-1.1
+   * - cells added, moved and removed by the ECO, nets rerouted
+     -
+     - 17, 0, 23, 82
+     - release-1.1, frozen check
+   * - cells at the top
+     - 11,139
+     - 11,133
+     - release-1.1
+   * - workload power at TT, with the tiles
+     - 31.0 mW
+     - 31.0 mW
+     - release-1.1
+   * - static IR drop at 1.25 times the peak power, levels added
+     - VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76%
+     - the same
+     - ``eco-measure-targets``
+   * - coverage, lines and branches, cluster
+     - 99.4%, 99.4%
+     - 99.5%, 99.4%
+     - release-1.1
+   * - mutants caught, all and control, cluster
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - release-1.1
+
+Release 1.1's limitations are release 1.0's, less the command kept across a fab_clk reset with apb_clk
+stopped, and these:
+
+* fab_clk must run for 8 cycles after the fab_clk domain leaves reset. A command written while it
+  stands still in that window stays pending until the next reset.
+* A command write whose access edge falls inside the setup window of the reset view's assertion can
+  complete without error while its request never rises, so bit 10 stays 0. The reset restarts the
+  controller either way.
+* The status copy can still hold values from before a fab_clk reset for up to 12 apb_clk cycles after
+  ``STATUS`` bit 4 falls, as in release 1.0.

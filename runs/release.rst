@@ -71,3 +71,65 @@ figure agreed, since the flow rebuilt the same layouts: setup +36.2 and +63.4 ps
      - 4 s
 
 The whole run took 35 minutes on this machine.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 60e1a05. ``make eco-release`` was run on a clean checkout of it, with an empty
+home folder: release 1.0's tile and cluster were built from the committed files, the tile was signed
+off with the release bars, the patches were applied to a copy of the sources, the ECO was run on the
+cluster's final database, the cluster was signed off with ``signoff/cluster_eco.toml`` and the release
+bars, and the ECO's hand-off and own checks ran on the result.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    16 passed, 0 failed
+    real    33m12.924s
+
+Nothing is open. The record checks passed (17 of 17 and 18 of 18), the ECO's final DEF is identical to
+that of the record run, and so is release 1.0's cluster DEF under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (the slowest check of a sign-off run gives its length)
+   * - tile and cluster of release 1.0, from synthesis to GDS and views, and release 1.0's hand-off
+     - built
+     - not timed alone
+   * - tile sign-off with the release bars
+     - SIGNOFF PASS, 28 checks, record check 17 of 17
+     - 414 s
+   * - ECO: patched sources, synthesis, patch, route, timing, final, GDS and views
+     - built, 17 cells added, 23 removed
+     - under a minute
+   * - cluster sign-off with ``signoff/cluster_eco.toml`` and the release bars
+     - SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 6 of 6, record check 18 of 18
+     - 723 s
+   * - ``apb_held`` on four planted faults and on release 1.0's RTL
+     - 5 of 5 fail as they must
+     - 36 s
+   * - scan, reset and standby simulations, and their planted faults
+     - pass, 13 of 13 caught
+     - 404 s
+   * - flat timing of every hop class
+     - pass
+     - 33 s
+   * - hand-off: LEF and GDS, bumps, netlist equivalence with the patched RTL, supplies against the
+       UPF, Liberty views, boundary check, each with its planted faults
+     - pass
+     - 157 s
+   * - cluster LEF against release 1.0's, with four planted faults
+     - pass
+     - 1 s
+   * - SLVT and IR at 1.25 times the peak power
+     - pass, VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76%
+     - 11 s
+
+A first clean-checkout run, on commit db8faac, failed one own check: the hand-off's Liberty check
+took every sign-off input ending in ``cluster/final.def`` as the signed layout, and release 1.1's
+report also lists release 1.0's final DEF, the start of its frozen check. Commit 60e1a05 matches the
+layout by its path, and the run above is the second, on that commit.

@@ -188,3 +188,33 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 2,687.5, 1,514.2
      - 8124c22 from a clean checkout, release bars, SIGNOFF PASS (28 and 30 checks), every own and hand-off check (runs/release.rst)
+   * - eco-trial
+     - cluster
+     - GDS
+     - +38.2
+     - 0
+     - +10.1
+     -
+     - 0
+     - 1,514.7
+     - 8e70358, the ECO's stages on release 1.0's database, by the flow's own timing (runs/eco.rst)
+   * - eco-record
+     - cluster
+     - sign-off
+     - +63.2
+     - 0
+     - +9.6
+     -
+     - 0
+     - 1,514.7
+     - 57486a1 with signoff/cluster_eco.toml and --record, SIGNOFF PASS, 30 checks, 17 cells added, 82 nets rerouted (runs/eco.rst)
+   * - release-1.1
+     - tile, cluster
+     - sign-off
+     - +36.2, +63.2
+     - 0
+     - +13.4, +9.6
+     -
+     - 0
+     - 2,687.5, 1,514.7
+     - 60e1a05 from a clean checkout, make eco-release, release bars, SIGNOFF PASS (28 and 31 checks), every own and hand-off check on the ECO (runs/release.rst, Release 1.1)

@@ -7,15 +7,20 @@ clamp on every boundary track, and the power-state control of the switched fabri
 always-on rail (VDD_AON). Each tile drives 32 tracks of 8 bits through 12:1 multiplexers with 12 contexts
 each, four in-flight slots and a keep bit, so one wire carries 12 user nets per user cycle.
 
-This is release 1.0, commit 8124c22, and every figure below comes from its release run (`make release`
-on a clean checkout, runs/release.rst), which rebuilt the layouts of the closure runs on commit b8c1ddb
-and agreed with their record in every figure. doc/release.rst lists the hand-off views and their checks.
+This is release 1.1, commit 60e1a05. It is an ECO of release 1.0 (commit 8124c22) on the cluster's routed
+database: the top now drops a power command pending across a fab_clk reset in every order of the two
+clocks and reports it in `STATUS` bit 10, and the tile is release 1.0's (runs/eco.rst). The figures of
+release 1.0 below come from its release run (`make release` on a clean checkout of 8124c22), which
+rebuilt the layouts of the closure runs on commit b8c1ddb and agreed with their record in every figure.
+Those of release 1.1 come from `make eco-release` on a clean checkout of 60e1a05. Both runs are in
+runs/release.rst, and doc/release.rst lists each release's hand-off views and their checks.
 
 ![cluster layout](doc/images/cluster.png)
 
-The picture is the routed cluster (300 x 200 um) of the release, drawn from its final DEF by
+The picture is the routed cluster (300 x 200 um) of release 1.0, drawn from its final DEF by
 `make pictures` without the M7 to M9 supply mesh: the eight tiles, the spine with the keep-out a third of
-the way from the west end, and the bands along the edges.
+the way from the west end, and the bands along the edges. Release 1.1's layout differs from it in 17
+cells added, 23 removed and 82 nets in the spine.
 
 ## Targets and results
 
@@ -46,6 +51,28 @@ extracted parasitics.
 | standby simulation on the routed netlists | no unknown at always-on logic or ports | | passes |
 | sign-off verdict, release bars | SIGNOFF PASS, nothing open | PASS, 28 checks | PASS, 30 checks |
 
+## Release 1.1
+
+Measured by `make eco-release` on a clean checkout of 60e1a05 (`release-1.1` in runs/runs.rst): release
+1.0's layouts rebuilt from the committed files, the tile signed off, the ECO run on the cluster, and
+the cluster signed off with `signoff/cluster_eco.toml` and the release bars. The tile's figures are
+unchanged.
+
+| Figure (cluster) | Release 1.0 | Release 1.1 |
+|---|---|---|
+| sign-off verdict, release bars | PASS, 30 checks | PASS, 31 checks, the frozen layout and the ECO's goals included |
+| fab_clk setup and hold slack | +63.4 ps, +9.4 ps | +63.2 ps, +9.6 ps |
+| cells added, moved and removed by the ECO (goals) | | 17 (at most 17), 0 (0), 23 |
+| nets rerouted by the ECO (goal) | | 82 (at most 96) |
+| cells at the top | 11,139 | 11,133 |
+| scan chain 9 | 52 flip-flops | 54 flip-flops |
+| peak power (workload run, TT) | 31.0 mW | 31.0 mW |
+| static IR drop at 1.25 x peak power | VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76% | the same |
+| coverage (lines, branches) | 99.4%, 99.4% | 99.5%, 99.4% |
+| mutants (all, control) | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| bench runs | five | six, with `apb_held`, which fails on release 1.0 and on four planted faults |
+| abstract (LEF) | | equal to release 1.0's in outline, pins and obstructions |
+
 ## Status
 
 Both levels are signed off on the limits of the RTL freeze, outline goals included: one whole run of the
@@ -56,14 +83,25 @@ ten chains, flat timing of every hop class, the two-cluster boundary check, scan
 through every chain from standby, the four-state reset simulation, the standby simulation, SLVT and IR).
 The RTL is frozen; its one change since the freeze gives each tile chain its own pair of scan ports.
 
+Release 1.1's cluster is signed off too: the ECO's sign-off configuration gives SIGNOFF PASS with
+`--record` on the tree of commit 57486a1 and with the release bars from a clean checkout of 60e1a05,
+and every own and hand-off check passes on the ECO's layout and views. `rtl/` and `tb/` stay as
+release 1.0 has them; release 1.1's changes are the patches in `eco/`, which the build applies to a
+copy. The tools and their versions are in tools/README.rst.
+
 Still open, or weaker than it looks:
 
 - The top still carries 1,463 hold buffers, about two on each track input. The port buffers are delay
   cells now, but the inputs' budget counts from the top registers' mean arrival with a minimum of 0, and
   the 5% derates over a tree about 250 ps deep at FF open more than the cell gives (runs/closure.rst).
-- A standby command pending when `fab_rst_n` falls is applied after the wake if apb_clk is stopped
-  through the reset, where the interface drops it. `make bench-apb-held` shows it and fails; the
-  integration notes require apb_clk to run while `fab_rst_n` is low. The RTL is unchanged.
+- Release 1.0 applies a standby command pending when `fab_rst_n` falls after the wake if apb_clk is
+  stopped through the reset, where the interface drops it. `make bench-apb-held` shows it and fails on
+  release 1.0's bench; release 1.1 fixes it.
+- Release 1.1 needs fab_clk to run for 8 cycles after the fab_clk domain leaves reset: a command
+  written while it stands still in that window stays pending until the next reset. A command write in
+  the setup window of the reset view's assertion can pass without error and raise no request, and the
+  status copy can stay stale for 12 apb_clk cycles after `STATUS` bit 4 falls (design review R11-2,
+  R11-1, R11-4). None of these is simulated.
 - The reset term of the tile's select decoder survives the mutants at both levels, since no cluster port
   can see it, and the power controller's unused state code is not reached.
 - The inter-cluster skew bound (160 ps at SS, 65 ps at FF) rests on the cluster's timing views, which
@@ -83,7 +121,8 @@ Still open, or weaker than it looks:
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | release 1.0: contents, views and their checks, figures, limitations |
+| doc/release.rst | releases 1.0 and 1.1: contents, views and their checks, figures, limitations |
+| runs/eco.rst | the ECO of release 1.1: patch, stages, goals, before and after |
 | runs/runs.rst | one row a run, and a record of each run that decided something |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -104,6 +143,9 @@ tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, a
 | `make handoff-check` | the LEF, GDS and bump checks of the hand-off (the equivalence, supply, Liberty and boundary checks are `handoff-equiv`, `handoff-supplies`, `handoff-liberty`, `handoff-boundary`) |
 | `make sim-gates sim-faults` | scan shift, four-state reset and standby simulations, and their planted faults |
 | `make flat-timing boundary-check` | flat timing of both levels, and the two-cluster boundary check (with `-fault` targets) |
-| `make bench-apb-held` | the bench run of the listed miss, which fails |
+| `make bench-apb-held` | the bench run of release 1.0's listed miss, which fails |
+| `make eco` | release 1.1: release 1.0's layouts from the committed files, the tile's sign-off, the ECO on the cluster under build/eco, its sign-off, its hand-off views under build/eco/handoff and the own checks on them |
+| `make eco-release` | the same with the sign-off's release bars |
+| `make bench-eco`, `make bench-eco-faults` | release 1.1's bench on the patched sources, and its run `apb_held` on planted faults and on release 1.0's RTL, which must fail |
 
 `build/` holds every result and is never committed.
