@@ -335,7 +335,8 @@ part of it. The fixes below were made to the patch and the Interface before the 
      - medium
      - None in the RTL. The Interface gives the bound (the first snapshot after the reset is copied
        within 12 apb_clk cycles of bit 4 falling, with fab_clk running) and tells software to wait.
-     - Not covered by a directed case.
+     - Bench run ``apb_held`` reads the copy once, 12 apb_clk cycles after bit 4 falls. The bound itself
+       is not searched.
    * - R11-5
      - The fab_clk side's acknowledge is high, fab_clk stops, an apb_clk reset follows, and a wake is
        written in the first access cycle. The stale acknowledge ends the new handshake, so the wake is
@@ -350,7 +351,8 @@ part of it. The fixes below were made to the patch and the Interface before the 
      - low
      - Fixed with R11-1: a request whose acknowledge had passed the synchronizer before the edge on
        which it falls is not counted as dropped.
-     - Bench model, compared on every cycle of every run.
+     - Bench run ``apb_held``: a wake whose acknowledge has just passed the synchronizer when the reset
+       comes, and bit 10 reads 0.
    * - R11-7
      - With apb_clk stopped, a standby applied 500 ns before the reset, long after it took the
        controller to off, was flagged as dropped, while the text spoke of commands applied "in its last
