@@ -14,16 +14,22 @@ $(STAMP_DIR)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# the speed grade: 1100 builds releases 1.0 and 1.1 (fab_clk at 0.909 ns), 1200 release 2.0
+# (0.833 ns) from its patched copy of the sources under build/grade_1200
+GRADE ?= 1100
+GRADE_SRC = build/grade_$(GRADE)/src
+
 include tools/tools.mk
 include flow/tile/tile.mk
 include flow/cluster/cluster.mk
 include tests/sim/sim.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
+include flow/grade/grade.mk
 
 # every stage writes its DEF beside its database
-build/tile/%.def: build/tile/%.odb ;
-build/cluster/%.def: build/cluster/%.odb ;
+$(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
+$(CLUSTER_BUILD)/%.def: $(CLUSTER_BUILD)/%.odb ;
 
 SIGNOFF = signoff run
 

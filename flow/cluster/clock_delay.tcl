@@ -11,7 +11,7 @@ proc clock_arrival {pin scene} {
 
 # a tile's clock tree delay from its timing view, min_ or max_clock_tree_path, rising, at a slew
 proc tile_tree_delay {corner kind slew} {
-  set file [open build/tile/views/tile_$corner.lib]
+  set file [open $::tile_views/tile_$corner.lib]
   set text [read $file]
   close $file
   set at [string first "timing_type : ${kind}_clock_tree_path;" $text]

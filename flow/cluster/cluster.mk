@@ -1,12 +1,24 @@
-CLUSTER_BUILD = build/cluster
-CLUSTER_RTL = rtl/common/rtc_pkg.sv \
+# the speed grade's sources, constraints and build folder, as for the tile
+CLUSTER_RTL_1100 = rtl/common/rtc_pkg.sv \
   $(filter-out rtl/common/rtc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/cluster/*.sv))
-CLUSTER_SDC = constraints/cluster/func.sdc
+ifeq ($(GRADE),1100)
+CLUSTER_BUILD = build/cluster
+CLUSTER_CONSTRAINTS = constraints/cluster
+CLUSTER_RTL = $(CLUSTER_RTL_1100)
+CLUSTER_TILE_RTL = rtl/tile/tile.sv
+else
+CLUSTER_BUILD = build/cluster_$(GRADE)
+CLUSTER_CONSTRAINTS = constraints/cluster_$(GRADE)
+CLUSTER_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(CLUSTER_RTL_1100))
+CLUSTER_TILE_RTL = $(GRADE_SRC)/rtl/tile/tile.sv
+endif
+export CLUSTER_BUILD CLUSTER_CONSTRAINTS
+CLUSTER_SDC = $(CLUSTER_CONSTRAINTS)/func.sdc
 CLUSTER_SETUP = flow/kit.tcl flow/plan.tcl flow/cluster/setup.tcl flow/cluster/timing.tcl $(CLUSTER_SDC)
 CLUSTER_CORNERS = slow typical fast
 # the tile's views and GDS count by content, since the tile's own rules make them
-CLUSTER_TILE_VIEWS = build/tile/views/tile.lef $(foreach corner,$(CLUSTER_CORNERS),build/tile/views/tile_$(corner).lib)
+CLUSTER_TILE_VIEWS = $(TILE_BUILD)/views/tile.lef $(foreach corner,$(CLUSTER_CORNERS),$(TILE_BUILD)/views/tile_$(corner).lib)
 CLUSTER_BUMPS = bumps/cluster.csv bumps/cluster_sources.toml
 
 CLUSTER_VIEWS = $(CLUSTER_BUILD)/views
@@ -29,11 +41,11 @@ cluster-views: $(CLUSTER_VIEWS)/cluster.lef $(CLUSTER_VIEWS)/cluster.v $(CLUSTER
 
 # synthesis with the tile as a black box, its ports from its own RTL, and the inner stages
 # that guide the equivalence check
-$(CLUSTER_BUILD)/synth.v: $(call stamps,$(CLUSTER_RTL) rtl/tile/tile.sv $(CLUSTER_SDC) flow/kit.tcl $(SYNTH_SCRIPT))
+$(CLUSTER_BUILD)/synth.v: $(call stamps,$(CLUSTER_RTL) $(CLUSTER_TILE_RTL) $(CLUSTER_SDC) flow/kit.tcl $(SYNTH_SCRIPT))
 	mkdir -p $(CLUSTER_BUILD)
 	rm -rf $(CLUSTER_BUILD)/synth_stages
 	$(SYNTH) -top cluster -blackbox tile -sdc $(CLUSTER_SDC) -stages $(CLUSTER_BUILD)/synth_stages -output $@ \
-	  $(CLUSTER_RTL) rtl/tile/tile.sv > $(CLUSTER_BUILD)/synth.log 2>&1
+	  $(CLUSTER_RTL) $(CLUSTER_TILE_RTL) > $(CLUSTER_BUILD)/synth.log 2>&1
 
 # bump map and sign-off feed points, committed with their generator
 $(CLUSTER_BUMPS) &: $(call stamps,flow/cluster/bumps.tcl flow/kit.tcl flow/plan.tcl flow/cluster/mesh.tcl)
@@ -81,10 +93,10 @@ $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def &: $(CLUSTER_BUILD)/5_2_tu
     flow/cluster/final.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
 	$(PNR) flow/cluster/final.tcl > $(CLUSTER_BUILD)/final.log 2>&1
 
-$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def build/tile/final.gds $(CLUSTER_TILE_VIEWS) \
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/final.gds $(CLUSTER_TILE_VIEWS) \
     $(call stamps,flow/kit.tcl flow/cluster/stream.py)
-	$(GDS_MERGE) flow/cluster/stream.py -rd design=$(CLUSTER_BUILD)/final.def -rd tile_lef=build/tile/views/tile.lef \
-	  -rd tile_gds=build/tile/final.gds -rd output=$@ > $(CLUSTER_BUILD)/final.gds.log 2>&1
+	$(GDS_MERGE) flow/cluster/stream.py -rd design=$(CLUSTER_BUILD)/final.def -rd tile_lef=$(TILE_BUILD)/views/tile.lef \
+	  -rd tile_gds=$(TILE_BUILD)/final.gds -rd output=$@ > $(CLUSTER_BUILD)/final.gds.log 2>&1
 
 # hand-off views: abstract, netlist and constraints, then timing and parasitics of each corner
 # in a session of its own
@@ -94,7 +106,7 @@ $(CLUSTER_VIEWS)/cluster.lef $(CLUSTER_VIEWS)/cluster.v $(CLUSTER_VIEWS)/cluster
 	$(PNR) flow/cluster/views.tcl > $(CLUSTER_VIEWS)/views.log 2>&1
 
 $(CLUSTER_VIEWS)/cluster_%.lib $(CLUSTER_VIEWS)/cluster_%.spef &: $(CLUSTER_BUILD)/final.odb \
-    $(call stamps,$(CLUSTER_SETUP) flow/cluster/view_corner.tcl constraints/cluster/views.sdc)
+    $(call stamps,$(CLUSTER_SETUP) flow/cluster/view_corner.tcl $(CLUSTER_CONSTRAINTS)/views.sdc)
 	mkdir -p $(CLUSTER_VIEWS)
 	CLUSTER_CORNER=$* $(PNR) flow/cluster/view_corner.tcl > $(CLUSTER_VIEWS)/cluster_$*.log 2>&1
 

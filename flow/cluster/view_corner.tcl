@@ -9,6 +9,6 @@ extract_parasitics -ext_model_file $kit_extraction_rules
 write_spef $build/views/cluster_$corners.spef
 read_spef $build/views/cluster_$corners.spef
 
-read_sdc constraints/cluster/views.sdc
+read_sdc $constraints/views.sdc
 write_timing_model -corner $corners -library_name cluster_$corners -cell_name cluster \
   $build/views/cluster_$corners.lib

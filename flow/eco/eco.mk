@@ -3,7 +3,7 @@
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CLUSTER_RTL))
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(CLUSTER_RTL_1100))
 ECO_CLUSTER = $(ECO_BUILD)/cluster
 ECO_VIEWS = $(ECO_CLUSTER)/views
 

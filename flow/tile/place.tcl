@@ -9,6 +9,9 @@ buffer_ports
 repair_design
 repair_timing -setup
 
+# setup repair can take out a port's buffer and hang its loads on the port
+buffer_ports -inputs
+
 detailed_placement
 improve_placement
 check_placement

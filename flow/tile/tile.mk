@@ -1,6 +1,18 @@
+# The speed grade (GRADE, set in the Makefile) picks the sources, the constraints and the build
+# folder: the 1.1 GHz grade builds from rtl/ into build/tile, another grade from its patched copy
+# of the sources into build/tile_GRADE.
+TILE_RTL_1100 = rtl/common/rtc_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+ifeq ($(GRADE),1100)
 TILE_BUILD = build/tile
-TILE_RTL = rtl/common/rtc_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
-TILE_SDC = constraints/tile/func.sdc
+TILE_CONSTRAINTS = constraints/tile
+TILE_RTL = $(TILE_RTL_1100)
+else
+TILE_BUILD = build/tile_$(GRADE)
+TILE_CONSTRAINTS = constraints/tile_$(GRADE)
+TILE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TILE_RTL_1100))
+endif
+export TILE_BUILD TILE_CONSTRAINTS
+TILE_SDC = $(TILE_CONSTRAINTS)/func.sdc
 TILE_SETUP = flow/kit.tcl flow/plan.tcl flow/tile/setup.tcl flow/tile/timing.tcl $(TILE_SDC)
 TILE_VIEWS = $(TILE_BUILD)/views
 TILE_CORNERS = slow typical fast
@@ -71,7 +83,7 @@ $(TILE_VIEWS)/tile.lef $(TILE_VIEWS)/tile.v $(TILE_VIEWS)/tile.sdc &: $(TILE_BUI
 	$(PNR) flow/tile/views.tcl > $(TILE_VIEWS)/views.log 2>&1
 
 $(TILE_VIEWS)/tile_%.lib $(TILE_VIEWS)/tile_%.spef &: $(TILE_BUILD)/final.odb \
-    $(call stamps,$(TILE_SETUP) flow/tile/view_corner.tcl constraints/tile/views.sdc)
+    $(call stamps,$(TILE_SETUP) flow/tile/view_corner.tcl $(TILE_CONSTRAINTS)/views.sdc)
 	mkdir -p $(TILE_VIEWS)
 	TILE_CORNER=$* $(PNR) flow/tile/view_corner.tcl > $(TILE_VIEWS)/tile_$*.log 2>&1
 

@@ -9,5 +9,5 @@ extract_parasitics -ext_model_file $kit_extraction_rules
 write_spef $build/views/tile_$corners.spef
 read_spef $build/views/tile_$corners.spef
 
-read_sdc constraints/tile/views.sdc
+read_sdc $constraints/views.sdc
 write_timing_model -corner $corners -library_name tile_$corners -cell_name tile $build/views/tile_$corners.lib
