@@ -12,6 +12,9 @@ CLUSTER_BUILD = build/cluster_$(GRADE)
 CLUSTER_CONSTRAINTS = constraints/cluster_$(GRADE)
 CLUSTER_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(CLUSTER_RTL_1100))
 CLUSTER_TILE_RTL = $(GRADE_SRC)/rtl/tile/tile.sv
+# the west-edge ports where release 1.0's pin placer put them
+CLUSTER_PIN_TABLE = flow/cluster/west_pins.csv
+export CLUSTER_PIN_TABLE
 endif
 export CLUSTER_BUILD CLUSTER_CONSTRAINTS
 CLUSTER_SDC = $(CLUSTER_CONSTRAINTS)/func.sdc
@@ -53,7 +56,7 @@ $(CLUSTER_BUMPS) &: $(call stamps,flow/cluster/bumps.tcl flow/kit.tcl flow/plan.
 
 $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) $(CLUSTER_TILE_VIEWS) \
     $(call stamps,$(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
-    flow/cluster/mesh.tcl flow/cluster/scan_swap.tcl)
+    flow/cluster/mesh.tcl flow/cluster/scan_swap.tcl $(CLUSTER_PIN_TABLE))
 	$(PNR) flow/cluster/floorplan.tcl > $(CLUSTER_BUILD)/1_floorplan.log 2>&1
 
 $(CLUSTER_BUILD)/2_1_global.odb: $(CLUSTER_BUILD)/1_floorplan.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/global.tcl)

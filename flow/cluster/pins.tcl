@@ -43,13 +43,24 @@ for {set row 0} {$row < 2} {incr row} {
 # stream, apb, regulator, clocks, resets and scan on the west edge of the spine
 set spine_south [ord::dbu_to_microns [[[$block findInst u_tile_1_0] getBBox] yMax]]
 set spine_north [ord::dbu_to_microns [[[$block findInst u_tile_0_0] getBBox] yMin]]
-set groups {}
-foreach pattern {cfg_* apb_p* {pwr_* fab_* apb_clk apb_rst_n} {scan_* test_mode}} {
-  lappend groups -group_pins [get_ports $pattern]
+if {[info exists ::env(CLUSTER_PIN_TABLE)]} {
+  # a later speed grade takes the places that the 1.1 GHz grade's pin placer chose, so that it
+  # drops into the same chip floorplan
+  set table [open $::env(CLUSTER_PIN_TABLE)]
+  foreach line [lrange [split [string trim [read $table]] \n] 2 end] {
+    lassign [split $line ,] name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  close $table
+} else {
+  set groups {}
+  foreach pattern {cfg_* apb_p* {pwr_* fab_* apb_clk apb_rst_n} {scan_* test_mode}} {
+    lappend groups -group_pins [get_ports $pattern]
+  }
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$groups \
+    -exclude top:* -exclude bottom:* -exclude right:* \
+    -exclude left:0-[expr {$spine_south + 1}] -exclude left:[expr {$spine_north - 1}]-$cluster_height
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$groups \
-  -exclude top:* -exclude bottom:* -exclude right:* \
-  -exclude left:0-[expr {$spine_south + 1}] -exclude left:[expr {$spine_north - 1}]-$cluster_height
 
 # read the pins back: every port placed, partners lined up, and the rest on the west edge
 proc pin_centre {name} {
