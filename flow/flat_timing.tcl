@@ -1,6 +1,7 @@
 # flat timing of the cluster with the eight tiles' netlists and parasitics, one corner and one
 # mode a session: FLAT_CORNER (slow or fast), FLAT_MODE (func, standby or shift), FLAT_REPORT,
-# FLAT_SDC in place of the mode's constraints, and FLAT_CLUSTER for another layout's cluster views
+# FLAT_SDC in place of the mode's constraints, FLAT_CLUSTER and FLAT_TILE for another layout's
+# views, and FLAT_CONSTRAINTS for another grade's cluster constraints
 source flow/kit.tcl
 set_thread_count 4
 
@@ -11,13 +12,21 @@ set cluster_views build/cluster/views
 if {[info exists ::env(FLAT_CLUSTER)]} {
   set cluster_views $::env(FLAT_CLUSTER)
 }
+set tile_views build/tile/views
+if {[info exists ::env(FLAT_TILE)]} {
+  set tile_views $::env(FLAT_TILE)
+}
+set cluster_constraints constraints/cluster
+if {[info exists ::env(FLAT_CONSTRAINTS)]} {
+  set cluster_constraints $::env(FLAT_CONSTRAINTS)
+}
 
 foreach file [kit_libraries [dict get $kit_corners $corner]] {
   read_liberty $file
 }
 
 # both levels as routed
-read_verilog build/tile/views/tile.v
+read_verilog $tile_views/tile.v
 read_verilog $cluster_views/cluster.v
 link_design cluster
 
@@ -25,7 +34,7 @@ link_design cluster
 read_spef $cluster_views/cluster_$corner.spef
 foreach row {0 1} {
   foreach column {0 1 2 3} {
-    read_spef -path u_tile_${row}_${column} build/tile/views/tile_$corner.spef
+    read_spef -path u_tile_${row}_${column} $tile_views/tile_$corner.spef
   }
 }
 
@@ -58,7 +67,7 @@ set clock_tree_built 1
 if {[info exists ::env(FLAT_SDC)]} {
   read_sdc $::env(FLAT_SDC)
 } else {
-  read_sdc constraints/cluster/$mode.sdc
+  read_sdc $cluster_constraints/$mode.sdc
 }
 set_propagated_clock [all_clocks]
 if {![info exists reference_line]} {

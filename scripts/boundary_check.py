@@ -190,12 +190,12 @@ def parse_drivers(text, corner, widths):
     return drivers
 
 
-def view_paths(handoff):
+def view_paths(args):
     """The cluster's views as the flow writes them, or as the hand-off names them."""
-    if handoff:
-        cluster, tile, names = f"{handoff}/cluster", f"{handoff}/tile", {"slow": "ss", "fast": "ff"}
+    if args.handoff:
+        cluster, tile, names = f"{args.handoff}/cluster", f"{args.handoff}/tile", {"slow": "ss", "fast": "ff"}
     else:
-        cluster, tile, names = "build/cluster/views", "build/tile/views", {corner: corner for corner in CORNERS}
+        cluster, tile, names = args.cluster, args.tile, {corner: corner for corner in CORNERS}
     views = {"lef": f"{cluster}/cluster.lef", "netlist": f"{cluster}/cluster.v"}
     for corner in CORNERS:
         views[corner, "lib"] = f"{cluster}/cluster_{names[corner]}.lib"
@@ -204,13 +204,23 @@ def view_paths(handoff):
     return views
 
 
+def clock_period(path):
+    match = re.search(r"^create_clock -name fab_clk -period ([\d.]+) ", read(path), re.M)
+    if not match:
+        raise CheckError(f"{path} creates no fab_clk")
+    return float(match.group(1))
+
+
 def check(args):
     os.makedirs(args.work, exist_ok=True)
-    views = view_paths(args.handoff)
-    for path in [views["lef"], views["netlist"], args.skew, "flow/boundary/channel.tcl", RC_FILE] + \
+    views = view_paths(args)
+    sdc = os.path.join(args.constraints, "views.sdc")
+    for path in [views["lef"], views["netlist"], args.skew, sdc, "flow/boundary/channel.tcl", RC_FILE] + \
             [views[corner, kind] for corner in CORNERS for kind in ("lib", "spef", "tile")]:
         if not os.path.exists(path):
             raise CheckError(f"{path} is missing")
+    period = clock_period(sdc)
+    print(f"fab_clk period {period:g} ps from {sdc}")
 
     # channel wire on the layer of the east and west pins
     width = tcl_setting("flow/boundary/channel.tcl", "channel_width")
@@ -264,7 +274,7 @@ def check(args):
         report = os.path.join(args.work, f"pairs_{corner}.txt")
         text, times["pairs", corner] = run(args.pnr, "flow/boundary/pairs.tcl",
                                            {"BOUNDARY_CORNER": corner, "BOUNDARY_WORK": args.work,
-                                            "BOUNDARY_LIBERTY": views[corner, "lib"],
+                                            "BOUNDARY_LIBERTY": views[corner, "lib"], "BOUNDARY_PERIOD": f"{period:g}",
                                             "BOUNDARY_SKEW": args.skew, "BOUNDARY_REPORT": report},
                                            os.path.join(args.work, f"pairs_{corner}.log"), report)
         skews[corner], slacks, slews = parse_pairs(text, corner, widths)
@@ -274,7 +284,7 @@ def check(args):
                                              {"BOUNDARY_CORNER": corner, "BOUNDARY_REPORT": report,
                                               "BOUNDARY_TILE_LIBERTY": views[corner, "tile"],
                                               "BOUNDARY_NETLIST": views["netlist"],
-                                              "BOUNDARY_SPEF": views[corner, "spef"],
+                                              "BOUNDARY_SPEF": views[corner, "spef"], "BOUNDARY_SDC": sdc,
                                               "BOUNDARY_LOADS": os.path.join(args.work, f"loads_{corner}.tcl")},
                                              os.path.join(args.work, f"drivers_{corner}.log"), report)
         drivers[corner] = parse_drivers(text, corner, widths)
@@ -337,6 +347,10 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--work", default="build/boundary")
     parser.add_argument("--handoff", help="hand-off folder to take the views from, in place of the flow's")
+    parser.add_argument("--cluster", default="build/cluster/views", help="folder of the cluster's views")
+    parser.add_argument("--tile", default="build/tile/views", help="folder of the tile's views")
+    parser.add_argument("--constraints", default="constraints/cluster",
+                        help="folder of the cluster's constraints, whose views.sdc gives fab_clk")
     parser.add_argument("--skew", default="flow/boundary/skew.tcl", help="skew bound per corner")
     parser.add_argument("--expect-fail", action="store_true", help="planted input: pass only if the check fails")
     args = parser.parse_args()

@@ -18,10 +18,10 @@ KEYS = tuple(f"{name}_{kind}" for name in CLASSES for kind in ("setup", "hold"))
 STOPPED = {"standby": ("abutment", "spine", "band_to_tile", "tile_to_band")}
 
 
-def run(pnr, mode, corner, work, cluster, sdc=None):
+def run(pnr, mode, corner, work, views, sdc=None):
     report = os.path.join(work, f"{mode}_{corner}.txt")
     log = os.path.join(work, f"{mode}_{corner}.log")
-    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORT=report, FLAT_CLUSTER=cluster)
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORT=report, **views)
     if sdc:
         environment["FLAT_SDC"] = sdc
     if os.path.exists(report):
@@ -75,23 +75,31 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--work", default="build/flat")
     parser.add_argument("--cluster", default="build/cluster/views", help="folder of the cluster's views")
+    parser.add_argument("--tile", default="build/tile/views", help="folder of the tile's views")
+    parser.add_argument("--constraints", default="constraints/cluster", help="folder of the cluster's constraints")
     parser.add_argument("--fault", help="planted constraints; the check must fail on them")
     parser.add_argument("--expect", choices=KEYS, help="with --fault, the figure that must fail")
     args = parser.parse_args()
     if args.fault and not args.expect:
         parser.error("--fault needs --expect")
     os.makedirs(args.work, exist_ok=True)
-    for path in ("build/tile/views/tile.v", os.path.join(args.cluster, "cluster.v")):
-        if not os.path.exists(path):
-            print(f"FAIL {path} is missing")
-            print("0 passed, 1 failed")
-            return 1
+    inputs = [os.path.join(args.tile, "tile.v"), os.path.join(args.cluster, "cluster.v")]
+    inputs += [os.path.join(args.constraints, f"{mode}.sdc") for mode in MODES]
+    inputs += [os.path.join(folder, f"{level}_{corner}.spef") for folder, level in ((args.tile, "tile"),
+               (args.cluster, "cluster")) for corner in CORNERS]
+    missing = [path for path in inputs + [args.fault] if path and not os.path.exists(path)]
+    for path in missing:
+        print(f"FAIL {path} is missing")
+    if missing:
+        print(f"0 passed, {len(missing)} failed")
+        return 1
+    views = {"FLAT_CLUSTER": args.cluster, "FLAT_TILE": args.tile, "FLAT_CONSTRAINTS": args.constraints}
 
     passed = failed = 0
     cases = [("func", "slow")] if args.fault else [(m, c) for m in MODES for c in CORNERS]
     for mode, corner in cases:
         try:
-            figures, reference = run(args.pnr, mode, corner, args.work, args.cluster, args.fault)
+            figures, reference = run(args.pnr, mode, corner, args.work, views, args.fault)
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"FAIL {error}")
             failed += 1

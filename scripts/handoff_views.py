@@ -11,7 +11,7 @@ CORNERS = {"ss": "slow", "ff": "fast", "tt": "typical"}
 MODES = {"tile": ("func", "shift"), "cluster": ("func", "shift", "standby")}
 
 
-def views(folder, level):
+def views(folder, level, constraints):
     files = {
         f"{level}.gds": f"{folder}/final.gds",
         f"{level}.lef": f"{folder}/views/{level}.lef",
@@ -21,7 +21,7 @@ def views(folder, level):
         files[f"{level}_{corner}.lib"] = f"{folder}/views/{level}_{view}.lib"
         files[f"{level}_{corner}.spef"] = f"{folder}/views/{level}_{view}.spef"
     for mode in MODES[level]:
-        files[f"{level}_{mode}.sdc"] = f"constraints/{level}/{mode}.sdc"
+        files[f"{level}_{mode}.sdc"] = f"{constraints}/{mode}.sdc"
     if level == "cluster":
         files["cluster.upf"] = "upf/cluster.upf"
         files["cluster_bumps.csv"] = "bumps/cluster.csv"
@@ -31,12 +31,16 @@ def views(folder, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build", help="folder with the levels' layouts and views")
+    parser.add_argument("--tile", help="folder of the tile's layout and views, if not the build's")
     parser.add_argument("--cluster", help="folder of the cluster's layout and views, if not the build's")
+    parser.add_argument("--tile-constraints", default="constraints/tile")
+    parser.add_argument("--cluster-constraints", default="constraints/cluster")
     parser.add_argument("--out", default="build/handoff")
     args = parser.parse_args()
 
-    folders = {"tile": f"{args.build}/tile", "cluster": args.cluster or f"{args.build}/cluster"}
-    plan = {level: views(folders[level], level) for level in MODES}
+    folders = {"tile": args.tile or f"{args.build}/tile", "cluster": args.cluster or f"{args.build}/cluster"}
+    constraints = {"tile": args.tile_constraints, "cluster": args.cluster_constraints}
+    plan = {level: views(folders[level], level, constraints[level]) for level in MODES}
     missing = [source for files in plan.values() for source in files.values() if not os.path.isfile(source)]
     for source in missing:
         print(f"FAIL missing view {source}")

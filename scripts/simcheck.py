@@ -21,6 +21,9 @@ TILES = [f"u_tile_{r}_{c}" for r in range(2) for c in range(4)]
 CLUSTER_CHAINS = TILES + ["fab_clk", "apb_clk"]
 FAB_CHAIN = 8
 APB_CHAIN = 9
+MODEL = "tb/cluster_model.sv"
+DEFAULT_QUIET = 1024
+QUIET_LAST = re.compile(r"quiet_count == 11'd1023\b")
 BENCH_LINE = re.compile(r"^(PASS|FAIL|NOTE) (.+)$")
 END_LINE = re.compile(r"^END (\d+) failures$")
 
@@ -48,6 +51,10 @@ def sv_string(text):
 
 def sv_array(kind, name, values):
     return f"localparam {kind} {name} [{len(values)}] = '{{{', '.join(values)}}};\n"
+
+
+def grade_plusargs(args):
+    return [f"+period_ps={args.period_ps}", f"+response={args.response_cycles}", f"+quiet_cycles={args.quiet_cycles}"]
 
 
 def reference(path):
@@ -93,7 +100,7 @@ class Check:
         file_list.write_text("".join(f"+incdir+{d}\n" for d in (self.work, BENCH, ROOT / "tb"))
                              + "".join(f"{f}\n" for f in files))
         command = shlex.split(self.args.sim) + list(options) + ["-f", str(file_list), "--top", top, "--seed", "1",
-                                                                f"+chains={self.work}"]
+                                                                f"+chains={self.work}"] + grade_plusargs(self.args)
         command += list(plusargs) + list(self.args.plusarg)
         log = self.work / ("sim.log" if not plusargs else "sim" + "".join(plusargs).replace("+", "_") + ".log")
         start = time.time()
@@ -281,8 +288,36 @@ class StandbyCheck(Check):
         text += sv_array("string", "ALWAYS_ON_NAME", [sv_string(name) for name, _ in flops])
         (self.work / "always_on.svh").write_text(text)
         print(f"NOTE {len(flops)} always-on flip-flops in the cluster netlist", flush=True)
+        model = self.model()
+        if model is None:
+            return
         self.simulate("standby_tb", ["rtl/common/rtc_pkg.sv", "tb/regulator_model.sv", "tb/stream_source.sv",
-                                     "tb/cluster_model.sv", "tests/sim/standby_tb.sv"])
+                                     model, "tests/sim/standby_tb.sv"])
+
+    def model(self):
+        """The cluster's model, with the quiet wait of the grade."""
+        if self.args.quiet_cycles == DEFAULT_QUIET:
+            return MODEL
+        # The model counts the quiet wait in an 11-bit register to a fixed last value, so a grade
+        # with another wait runs on a copy with that value changed.
+        text = (ROOT / MODEL).read_text()
+        found = QUIET_LAST.findall(text)
+        if len(found) != 1 or not 1 <= self.args.quiet_cycles <= 2048:
+            self.verdicts.record(False, f"the quiet wait of {MODEL} is not set to {self.args.quiet_cycles} cycles "
+                                 f"({len(found)} places found)")
+            return None
+        copy = self.work / "cluster_model.sv"
+        copy.write_text(QUIET_LAST.sub(f"quiet_count == 11'd{self.args.quiet_cycles - 1}", text))
+        print(f"NOTE the model's quiet wait set to {self.args.quiet_cycles} cycles in {copy}", flush=True)
+        return copy
+
+
+def add_grade_options(parser):
+    parser.add_argument("--period-ps", type=int, default=909, help="fab_clk period of the grade")
+    parser.add_argument("--response-cycles", type=int, default=1000,
+                        help="the regulator's maximum response in fab_clk cycles of the grade")
+    parser.add_argument("--quiet-cycles", type=int, default=DEFAULT_QUIET,
+                        help="the power controller's wait after a fab_clk reset")
 
 
 def main():
@@ -296,11 +331,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=240)
     parser.add_argument("--random-start", default="", help="simulator options for a random start state")
     parser.add_argument("--plusarg", action="append", default=[], help="plusarg for every run")
+    add_grade_options(parser)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     args = parser.parse_args()
 
     verdicts = Verdicts()
     print(f"NOTE {args.check} on {args.cluster or ''}{' and ' if args.cluster else ''}{args.tile}", flush=True)
+    print(f"NOTE fab_clk at {args.period_ps} ps, regulator response {args.response_cycles} cycles, "
+          f"quiet wait {args.quiet_cycles} cycles", flush=True)
     try:
         if args.check == "scan-tile":
             ScanCheck(args, verdicts).run_tile()

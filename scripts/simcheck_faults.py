@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from netlist import Design, NetlistError, plain  # noqa: E402
+from simcheck import add_grade_options  # noqa: E402
 import sim_cells  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -139,7 +140,8 @@ def plant(fault, netlists, cells, folder):
 def run_check(args, check, netlists, work, plusargs=()):
     command = [sys.executable, str(ROOT / "scripts" / "simcheck.py"), check, "--work", str(work),
                "--sim", args.sim, "--timeout", str(args.timeout), "--tile", netlists["tile"],
-               f"--random-start={args.random_start}"]
+               f"--random-start={args.random_start}", f"--period-ps={args.period_ps}",
+               f"--response-cycles={args.response_cycles}", f"--quiet-cycles={args.quiet_cycles}"]
     if check not in ("scan-tile", "reset-tile"):
         command += ["--cluster", netlists["cluster"]]
     command += [f"--plusarg={plusarg}" for plusarg in plusargs]
@@ -156,7 +158,7 @@ def pattern(line):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cases", required=True)
+    parser.add_argument("--cases", required=True, nargs="+", help="files of planted faults, run in turn")
     parser.add_argument("--tile", required=True)
     parser.add_argument("--cluster", required=True)
     parser.add_argument("--work", required=True)
@@ -165,6 +167,7 @@ def main():
     parser.add_argument("--random-start", default="", help="simulator options for a random start state")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     parser.add_argument("--only", help="the faults of this check alone")
+    add_grade_options(parser)
     args = parser.parse_args()
 
     passed = failed = 0
@@ -180,7 +183,7 @@ def main():
         if not Path(path).is_file():
             verdict(False, f"input {path} is missing")
     try:
-        faults = json.loads(Path(args.cases).read_text())
+        faults = [fault for path in args.cases for fault in json.loads(Path(path).read_text())]
         cells = sim_cells.kit_modules(args.flow_home)
     except (OSError, ValueError, sim_cells.ModelError) as error:
         verdict(False, f"fault cases not read: {error}")

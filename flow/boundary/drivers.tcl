@@ -14,7 +14,7 @@ read_verilog $::env(BOUNDARY_NETLIST)
 link_design cluster
 read_spef $::env(BOUNDARY_SPEF)
 
-read_sdc constraints/cluster/views.sdc
+read_sdc $::env(BOUNDARY_SDC)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports fab_clk]
 source $::env(BOUNDARY_LOADS)
 

@@ -37,7 +37,7 @@ foreach {net from to} {eastward u_west/trk_e_out u_east/trk_w_in westward u_east
 
 # fab_clk of the west and north clusters, and of the east and south ones
 foreach clock {clk_a clk_b} {
-  create_clock -name $clock -period 909 [get_ports ${clock}_*]
+  create_clock -name $clock -period $::env(BOUNDARY_PERIOD) [get_ports ${clock}_*]
   set_clock_uncertainty -setup 27 [get_clocks $clock]
   set_clock_uncertainty -hold 10 [get_clocks $clock]
 }

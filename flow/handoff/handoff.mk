@@ -10,6 +10,7 @@ HANDOFF_CLUSTER_RTL ?= $(CLUSTER_RTL)
 HANDOFF_TILE_RTL ?= rtl/tile/tile.sv
 HANDOFF_SIGNOFF ?= build/signoff/cluster
 HANDOFF_WORK ?= build
+HANDOFF_CONSTRAINTS ?= $(CLUSTER_CONSTRAINTS)
 
 # netlists against the RTL in functional mode, the tile a black box at the cluster
 HANDOFF_CLUSTER_EQUIV_OPTIONS = --top cluster --clock fab_clk --clock apb_clk --hold scan_en=0 --remove-port scan_out \
@@ -53,4 +54,5 @@ handoff-liberty-fault:
 
 # the two-cluster boundary check on the hand-off's timing views
 handoff-boundary:
-	python3 scripts/boundary_check.py --pnr "$(PNR)" --handoff $(HANDOFF) --work $(HANDOFF_WORK)/handoff_boundary
+	python3 scripts/boundary_check.py --pnr "$(PNR)" --handoff $(HANDOFF) --constraints $(HANDOFF_CONSTRAINTS) \
+	  --work $(HANDOFF_WORK)/handoff_boundary

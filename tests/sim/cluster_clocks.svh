@@ -1,9 +1,14 @@
 // Clocks, asynchronous moments and an APB master for the cluster benches. Inputs move
 // 120 to 500 ps after the edge of their clock, and outputs are sampled just before it.
 
-localparam int FAB_PERIOD_PS = 909;
 localparam int APB_HALF_PS = 2000;
 localparam longint FAB_START_PS = 1000;
+
+// fab_clk period of the speed grade, 909 ps unless +period_ps gives another
+int     fab_period_ps = 909;
+
+initial
+  void'($value$plusargs("period_ps=%d", fab_period_ps));
 
 logic   fab_clk = 1'b0;
 logic   apb_clk = 1'b0;
@@ -21,22 +26,22 @@ initial begin
   forever begin
     cycle++;
     fab_clk = 1'b1;
-    #((FAB_PERIOD_PS / 2) * 1ps);
+    #((fab_period_ps / 2) * 1ps);
     fab_clk = 1'b0;
-    #((FAB_PERIOD_PS - FAB_PERIOD_PS / 2) * 1ps);
+    #((fab_period_ps - fab_period_ps / 2) * 1ps);
   end
 end
 
 function automatic longint fab_edge_distance(longint t);
   longint half;
   longint offset;
-  half = FAB_PERIOD_PS / 2;
-  offset = (t - FAB_START_PS) % FAB_PERIOD_PS;
+  half = fab_period_ps / 2;
+  offset = (t - FAB_START_PS) % fab_period_ps;
   if (offset < 0)
-    offset += FAB_PERIOD_PS;
+    offset += fab_period_ps;
   if (offset >= half)
     offset -= half;
-  return (offset < FAB_PERIOD_PS - half - offset) ? offset : FAB_PERIOD_PS - half - offset;
+  return (offset < fab_period_ps - half - offset) ? offset : fab_period_ps - half - offset;
 endfunction
 
 // apb_clk edges stay 25 ps or more from every fab_clk edge, so that a crossing never sees

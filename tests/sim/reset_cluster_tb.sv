@@ -3,7 +3,11 @@
 module reset_cluster_tb;
 
   localparam int SYNC_PERIOD = 12;
-  localparam int RUN_CYCLES = 1150;
+
+  // The run covers the power controller's quiet wait after the reset (1024 cycles unless
+  // +quiet_cycles gives the grade's) and the wake that follows it.
+  int quiet_cycles = 1024;
+  int run_cycles;
 
   `include "cluster_clocks.svh"
 
@@ -80,7 +84,7 @@ module reset_cluster_tb;
   endtask
 
   always @(posedge fab_clk) begin
-    #((FAB_PERIOD_PS - 20) * 1ps);
+    #((fab_period_ps - 20) * 1ps);
     s_pwr_fab_req = pwr_fab_req;
     if (cfg_ready === 1'b1)
       ready_seen = 1;
@@ -138,6 +142,8 @@ module reset_cluster_tb;
   end
 
   initial begin
+    void'($value$plusargs("quiet_cycles=%d", quiet_cycles));
+    run_cycles = quiet_cycles + 126;
     regulator.on_delay = 20;
     fab_tick(6);
     async_point();
@@ -147,7 +153,7 @@ module reset_cluster_tb;
     async_point();
     fab_rst_n = 1'b1;
     fab_watch = 1;
-    fab_tick(RUN_CYCLES);
+    fab_tick(run_cycles);
     fab_watch = 0;
     apb_watch = 0;
     if (!ready_seen)

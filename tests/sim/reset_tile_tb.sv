@@ -16,6 +16,8 @@ module reset_tile_tb;
   logic [15:0]  cfg_wdata;
   wire          scan_out;
   int           failures = 0;
+  int           period_ps = 909;
+  int           high_ps;
 
   tile dut (
     .fab_clk  (fab_clk),
@@ -70,20 +72,23 @@ module reset_tile_tb;
     end
   endtask
 
+  // fab_clk at the grade's period, high for the longer half; outputs checked 20 ps before the edge
   initial begin
+    void'($value$plusargs("period_ps=%d", period_ps));
+    high_ps = (period_ps + 1) / 2;
     drive();
     for (int cycle = -RESET_EDGES - 1; cycle < RUN_CYCLES; cycle++) begin
       fab_clk = 1'b1;
-      #0.15;
+      #150ps;
       drive();
       if (cycle == -2)
         rst_n = 1'b1;
-      #0.305;
+      #((high_ps - 150) * 1ps);
       fab_clk = 1'b0;
-      #0.434;
+      #((period_ps - high_ps - 20) * 1ps);
       if (cycle >= -1)
         check(cycle + 1);
-      #0.02;
+      #20ps;
     end
     if (failures == 0)
       $display("PASS trk_*_out and scan_out known in all %0d cycles from the release of rst_n, low at %0d edges before",

@@ -12,8 +12,11 @@ module scan_cluster_tb;
 
   `include "chains.svh"
 
-  // the regulator's specified maximum response, in fab_clk cycles
-  localparam int RESPONSE = 1000;
+  // The regulator's specified maximum response, in fab_clk cycles of the grade: 1000 at 909 ps
+  // unless +response and +period_ps give another grade's. The clocks of this bench run at the
+  // shift rate and the regulator model counts its cycles.
+  int response = 1000;
+  int period_ps = 909;
 
   localparam logic [11:0] ADDRESS_CMD = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
@@ -217,13 +220,13 @@ module scan_cluster_tb;
     repeat (4) clock_edge();
     fab_rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    wait_power(POWER_ON, 3 * RESPONSE, "on after the reset", reached);
+    wait_power(POWER_ON, 3 * response, "on after the reset", reached);
     if (!reached)
       return;
     apb_access(1'b1, ADDRESS_CMD, 32'd2, rdata, error);
     if (error)
       fail("the standby command was refused");
-    wait_power(POWER_OFF, 2 * RESPONSE, "off after the standby command", reached);
+    wait_power(POWER_OFF, 2 * response, "off after the standby command", reached);
     if (!reached)
       return;
     if (pwr_fab_req !== 1'b0 || pwr_fab_ack !== 1'b0 || rail_up || chain_out !== '0) begin
@@ -279,8 +282,12 @@ module scan_cluster_tb;
       $display("FAIL no +chains folder");
       $finish;
     end
+    void'($value$plusargs("response=%d", response));
+    void'($value$plusargs("period_ps=%d", period_ps));
     if (!$value$plusargs("still=%d", still))
-      still = RESPONSE;
+      still = response;
+    $display("NOTE regulator response %0d cycles, %.3f us at %0d ps; first shift %0d cycles after test_mode",
+             response, response * period_ps / 1.0e6, period_ps, still);
     load_parities(folder);
     longest = 0;
     for (int i = 0; i < CHAINS; i++)
@@ -293,8 +300,8 @@ module scan_cluster_tb;
     trk_w_in = {4{$urandom}};
 
     // the model answers on_delay + 1 cycles after it sees a change
-    regulator.on_delay = RESPONSE - 1;
-    regulator.off_delay = RESPONSE - 1;
+    regulator.on_delay = response - 1;
+    regulator.off_delay = response - 1;
     follow_rail();
 
     if (longest == 0) begin

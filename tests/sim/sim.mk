@@ -6,11 +6,15 @@ SIM_CHECKS = sim-scan-tile sim-scan-cluster sim-reset-tile sim-reset-cluster sim
 TILE_SIM_NETLIST ?= $(TILE_BUILD)/final.v
 CLUSTER_SIM_NETLIST ?= $(CLUSTER_BUILD)/views/cluster.v
 
+# the benches' figures of another speed grade (fab_clk period, regulator response, quiet wait)
+SIM_GRADE_OPTIONS ?=
+SIM_FAULT_CASES ?= tests/cases/sim_faults.json
+
 SIM_BENCHES = $(wildcard tests/sim/*.sv tests/sim/*.svh) tb/regulator_model.sv tb/stream_source.sv \
   tb/cluster_model.sv rtl/common/rtc_pkg.sv
 SIM_SCRIPTS = scripts/simcheck.py scripts/netlist.py scripts/scan_chains.py scripts/sim_cells.py
 SIM_RUN = $(if $(SIM_GATE_OPTIONS),,$(error SIM_GATE_OPTIONS is not set in tools/tools.mk)) \
-  --sim "$(SIM) $(SIM_GATE_OPTIONS)" --tile $(TILE_SIM_NETLIST)
+  --sim "$(SIM) $(SIM_GATE_OPTIONS)" --tile $(TILE_SIM_NETLIST) $(SIM_GRADE_OPTIONS)
 # the scan test from standby starts every flip-flop at a random value
 SIM_RANDOM = $(if $(SIM_RANDOM_START),,$(error SIM_RANDOM_START is not set in tools/tools.mk)) \
   --random-start="$(SIM_RANDOM_START)"
@@ -36,7 +40,7 @@ sim-standby: $(TILE_SIM_NETLIST) $(CLUSTER_SIM_NETLIST) $(SIM_BENCHES) $(SIM_SCR
 	$(SIM_CHECK) standby $(SIM_RUN) --cluster $(CLUSTER_SIM_NETLIST) --work $(SIM_BUILD)/standby
 
 # each check fails once on a netlist with a planted fault
-sim-faults: $(TILE_SIM_NETLIST) $(CLUSTER_SIM_NETLIST) tests/cases/sim_faults.json $(SIM_BENCHES) $(SIM_SCRIPTS) \
+sim-faults: $(TILE_SIM_NETLIST) $(CLUSTER_SIM_NETLIST) $(SIM_FAULT_CASES) $(SIM_BENCHES) $(SIM_SCRIPTS) \
     scripts/simcheck_faults.py
-	python3 scripts/simcheck_faults.py --cases tests/cases/sim_faults.json $(SIM_RUN) $(SIM_RANDOM) \
+	python3 scripts/simcheck_faults.py --cases $(SIM_FAULT_CASES) $(SIM_RUN) $(SIM_RANDOM) \
 	  --cluster $(CLUSTER_SIM_NETLIST) --work $(SIM_BUILD)/faults

@@ -201,7 +201,7 @@ module standby_tb;
 
   // outputs sampled 20 ps before each fab_clk edge
   always @(posedge fab_clk) begin
-    #((FAB_PERIOD_PS - 20) * 1ps);
+    #((fab_period_ps - 20) * 1ps);
     s_cfg_ready = cfg_ready;
     s_cfg_reload = cfg_reload;
     s_pwr_fab_req = pwr_fab_req;
@@ -391,6 +391,10 @@ module standby_tb;
     $finish;
   endtask
 
+  // power controller's quiet wait after a fab_clk reset, 1024 cycles unless +quiet_cycles gives the
+  // grade's, which the model must be built with
+  int quiet_cycles = 1024;
+
   // watchdog
   initial begin
     #(20us);
@@ -401,6 +405,7 @@ module standby_tb;
   initial begin
     logic [31:0] rdata;
     logic error;
+    void'($value$plusargs("quiet_cycles=%d", quiet_cycles));
     regulator.on_delay = 20;
     regulator.off_delay = 30;
     build_program();
@@ -414,7 +419,7 @@ module standby_tb;
     fab_rst_n = 1'b1;
 
     // the wake after reset, a full reload and traffic
-    wait_state(ST_ON, 1200, "on after the fab_clk reset");
+    wait_state(ST_ON, quiet_cycles + 176, "on after the fab_clk reset");
     wait_running(20 * C, "running after the first reload");
 
     // a command that changes nothing, so that the held command is known before the standby
