@@ -26,6 +26,7 @@ include tests/sim/sim.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
 include flow/grade/grade.mk
+include flow/grade/checks.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
@@ -144,7 +145,7 @@ eco-release:
 # what every landing runs
 ci:
 	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 bench-eco tile-place tile-equiv-place early-tile \
-	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults
+	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults ci-1200
 
 # layout pictures for the documents, drawn from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

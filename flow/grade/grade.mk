@@ -35,3 +35,82 @@ grade-constraints:
 
 grade-constraints-check:
 	$(GRADE_CONSTRAINTS) --check
+
+# the same against a base grade that the constraints do not carry: it must fail
+.PHONY: grade-constraints-fault
+grade-constraints-fault:
+	! python3 scripts/grade_constraints.py --grade constraints/grade_$(GRADE).toml \
+	  --base tests/cases/grade_base_wrong.toml --check
+
+# the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
+# check reads the tile's run), then the hand-off and the own checks on the same layouts
+.PHONY: grade grade-release release-2.0 bench-grade
+
+grade:
+	test "$(GRADE)" != 1100
+	$(MAKE) tile-gds tile-views
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile_$(GRADE).toml
+	$(MAKE) cluster-gds cluster-views
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_$(GRADE).toml
+	$(MAKE) grade-handoff
+	$(MAKE) GRADE=1100 handoff
+	$(MAKE) grade-pin-table-check grade-checks
+
+grade-release:
+	$(MAKE) grade SIGNOFF_FLAGS=--release
+
+# release 2.0 is the 1.2 GHz grade
+release-2.0:
+	$(MAKE) grade-release GRADE=1200
+
+# the grade's bench on its patched sources, as the sign-off command runs it
+bench-grade: $(GRADE_SRC)/patched
+	test "$(GRADE)" != 1100
+	$(SIGNOFF) signoff/cluster_$(GRADE).toml --only lock,design,bench --out build/signoff/grade-$(GRADE)-bench
+
+# layout pictures of the grade for the documents, drawn from the final DEFs
+.PHONY: grade-pictures
+grade-pictures: $(TILE_BUILD)/final.def $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/views/tile.lef flow/picture.tcl
+	test "$(GRADE)" != 1100
+	mkdir -p doc/images
+	DEF=$(TILE_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/tile_$(GRADE).png RESOLUTION=0.16 LEFS= $(PICTURE) \
+	  > $(TILE_BUILD)/picture.log 2>&1
+	DEF=$(CLUSTER_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/cluster_$(GRADE).png RESOLUTION=0.5 \
+	  LEFS=$(TILE_BUILD)/views/tile.lef $(PICTURE) > $(CLUSTER_BUILD)/picture.log 2>&1
+
+# the grade's bench must fail on release 1.1's RTL at the grade's period, where the quiet wait is
+# shorter than the regulator's slowest answer, and on the grade's RTL run with the 1.1 GHz quiet wait
+.PHONY: bench-grade-faults
+GRADE_FAULTS = $(GRADE_SRC)/../faults
+
+bench-grade-faults: $(GRADE_SRC)/patched eco-sources
+	test "$(GRADE)" != 1100
+	rm -rf $(GRADE_FAULTS)
+	mkdir -p $(GRADE_FAULTS)/release-1.1 $(GRADE_FAULTS)/quiet-1024
+	cp -r $(ECO_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_FAULTS)/release-1.1/
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_FAULTS)/quiet-1024/
+	cd $(GRADE_FAULTS)/release-1.1 && $(SIM) -f tb/cluster_tb.f --top cluster_tb --seed 4 +test=power +seed=4 \
+	  +period_ns=0.833 +quiet_cycles=1024 > power.log 2>&1; tail -n 1 power.log | grep -qx "BENCH FAIL" \
+	  && grep -q "FAIL pwr_fab_req rose before the late acknowledge at 0.91 us was filtered" power.log \
+	  && echo "pass release-1.1: $$(grep -m 1 'FAIL pwr_fab_req rose' power.log)"
+	cd $(GRADE_FAULTS)/quiet-1024 && $(SIM) -f tb/cluster_tb.f --top cluster_tb --seed 1 +test=workload \
+	  +period_ns=0.833 +quiet_cycles=1024 > workload.log 2>&1; tail -n 1 workload.log | grep -qx "BENCH FAIL" \
+	  && echo "pass quiet-1024: $$(grep -m 1 FAIL workload.log)"
+
+# the table of release 1.0's west-edge port places that later grades take over, written from its
+# cluster DEF, and checked against it
+.PHONY: grade-pin-table grade-pin-table-check
+PIN_TABLE = python3 scripts/pin_table.py --def build/cluster/final.def --source "release 1.0's cluster DEF" \
+  --exclude 'trk_*' --table flow/cluster/west_pins.csv
+
+grade-pin-table:
+	$(PIN_TABLE)
+
+grade-pin-table-check:
+	$(PIN_TABLE) --check
+
+# what every landing runs of the 1.2 GHz grade: its constraints up to date, their check on a wrong
+# base, and its bench on its sources
+.PHONY: ci-1200
+ci-1200:
+	$(MAKE) GRADE=1200 grade-constraints-check grade-constraints-fault bench-grade
