@@ -15,6 +15,22 @@ cluster,setup_slack_ns,0.063364
 cluster,synth_cells,6418
 cluster,timed_endpoints,18828
 cluster,wire_length_um,78317.7
+cluster_1200,bench_cycles,3813
+cluster_1200,bench_reload_cycles,1536
+cluster_1200,bench_tile_bits_per_cycle,256
+cluster_1200,cell_area_um2,1477.71
+cluster_1200,core_area_um2,59395.4
+cluster_1200,die_area_um2,60000
+cluster_1200,excepted_endpoints,686
+cluster_1200,exceptions,30
+cluster_1200,hold_slack_ns,0.011245
+cluster_1200,max_delays_ns,0.833
+cluster_1200,period_ns,0.833
+cluster_1200,power_mw,33.3554
+cluster_1200,setup_slack_ns,0.033459
+cluster_1200,synth_cells,6463
+cluster_1200,timed_endpoints,18846
+cluster_1200,wire_length_um,77293.6
 cluster_eco,bench_cycles,3714
 cluster_eco,bench_reload_cycles,1536
 cluster_eco,bench_tile_bits_per_cycle,256
@@ -46,3 +62,18 @@ tile,setup_slack_ns,0.036235
 tile,synth_cells,10729
 tile,timed_endpoints,25767
 tile,wire_length_um,95946.1
+tile_1200,bench_cycles,3813
+tile_1200,bench_reload_cycles,1536
+tile_1200,bench_tile_bits_per_cycle,256
+tile_1200,cell_area_um2,2692.52
+tile_1200,core_area_um2,4928.04
+tile_1200,die_area_um2,5080.84
+tile_1200,excepted_endpoints,0
+tile_1200,exceptions,1
+tile_1200,hold_slack_ns,0.012244
+tile_1200,period_ns,0.833
+tile_1200,power_mw,3.47046
+tile_1200,setup_slack_ns,0.033751
+tile_1200,synth_cells,10732
+tile_1200,timed_endpoints,25767
+tile_1200,wire_length_um,96799.1
