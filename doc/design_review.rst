@@ -361,3 +361,93 @@ part of it. The fixes below were made to the patch and the Interface before the 
      - The Interface defines bit 10 as the fab_clk reset seen before the acknowledge came back, and
        says that the reset restarts the controller whatever the command did.
      - Bench run ``apb_held``, the case with a standby applied before the reset.
+
+1.2 GHz grade review
+--------------------
+
+The plan of the 1.2 GHz grade (release 2.0) was reviewed before the grade's layouts were built. It found
+the tile hops, the configuration stream, the command crossing at the new clock ratio, the IR drop and
+scan shift sound. The last row was found by the grade's first sign-off run. Placed and routed figures
+come from flow extraction of the grade's placed and final layouts, at SS in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The plan's fix for the tile's reset fan-out at 0.833 ns, one reset register per side group, is
+       already in the RTL (``u_control.reset[3:0]``, about 300 loads each in the multiplexers' select
+       and keep registers). The path was expected to fail at 0.833 ns with no further copies.
+     - high
+     - None needed. The path has +129.1 ps on the grade's placed tile and +105.6 ps routed (+184.1 and
+       +142.1 ps in release 1.0 at 0.909 ns), so no copies are added. The select decoder keeps its
+       reset term.
+     - Sign-off timing of ``tile_1200``. Bench run ``resets``.
+   * - G-2
+     - The plan's fix for the top's reset fan-out, one power controller register per tile and per band
+       segment, is already in the RTL. Moving a copy into its band puts the wire behind the next-state
+       decode, and release 1.0's worst top path (+63.4 ps at 0.909 ns) was expected to fail at
+       0.833 ns.
+     - high
+     - None needed. The placed path was read first. Release 1.0's worst top path is the power
+       controller's next-state logic, from the timer's compare through the next state to the timer's
+       own clear (``u_power.timer[6]`` to ``u_power.timer[3]``), not the reset fan-out. In the grade the
+       same logic is the worst top path at +33.5 ps (``u_power.timer[6]`` to ``u_power.timer[10]``),
+       30 ps less than release 1.0's, because its flip-flops share more of the clock tree. The power
+       controller's registers reach the tile resets with +378.8 ps, the enables of the band clock gates
+       with +255.2 ps and the clamps' band registers with +245.3 ps (routed). Nothing is moved or
+       retimed.
+     - Sign-off timing of ``cluster_1200`` (setup +33.5 ps, hold +11.2 ps).
+   * - G-3
+     - Removing the delay cell at the track and stream inputs to gain setup takes its delay off the hold
+       margin for skew between neighbouring clusters. At 65 ps of FF skew the worst boundary hold slack
+       is +31.4 ps, 25 ps of which are kept for the views, and without the cell the bound falls near
+       49 ps, under the chip's 65 ps.
+     - high
+     - The delay cell stays, and the grade keeps release 1.0's skew bound of 160 ps at SS and 65 ps at
+       FF, with 45 and 25 ps kept for the views. Setup closes with it.
+     - The grade's two-cluster boundary check at 160 and 65 ps: worst hold slack +58.5 ps at SS and
+       +31.0 ps at FF (release 1.0: +55.1 and +31.4 ps).
+   * - G-4
+     - The regulator answers within 0.91 us, about 1,092 cycles at 0.833 ns. A quiet wait of 1,024
+       cycles raises a new request from cycle 1,026 after a fab_clk reset, before a late answer to the
+       request that the reset cut short has passed the filter (as late as cycle 1,103), so the tiles can
+       start on a rail that is being switched off. A regulator model that counts fab_clk cycles cannot
+       show it at 0.833 ns.
+     - high
+     - The quiet wait is the power controller's parameter ``QUIET_CYCLES``, 1,117 in the grade and 1,024
+       in releases 1.0 and 1.1, about 931 ns in both. The scan wait after ``test_mode`` rises is stated
+       in time (0.91 us).
+     - The grade's bench, whose regulator model answers in ns, with a 0.91 us answer at 0.833 ns. It
+       fails on release 1.1's RTL at 0.833 ns.
+   * - G-5
+     - The acknowledge filter ignores pulses shorter than 7 cycles, 6.3 ns at 1.1 GHz and 5.8 ns at
+       1.2 GHz, so a low glitch of 6.0 ns on ``pwr_fab_ack`` while on would be taken as a rail failure.
+     - medium
+     - Not adopted. The regulator lowers the acknowledge while the request is high only on a real
+       failure of the rail, so no such glitch is expected. The filter stays at 7 and 8 cycles, which the
+       Integration notes give as 5.8 and 6.7 ns.
+     - No test beyond the bench's filter cases.
+   * - sign-off
+     - Placement's setup repair took the port buffer out of two track inputs of the grade's tile
+       (``trk_w_in[49]`` and ``trk_w_in[59]``) and hung their loads on the port. The sign-off's
+       port-buffer check failed.
+     - medium
+     - The flow buffers the inputs again after placement's setup repair. On release 1.0's tile this
+       inserts nothing, and its final DEF stays the same byte for byte.
+     - Port-buffer check of the grade's sign-off run of ``tile_1200``.
+   * - footprint
+     - The cluster's pin placer chose other places for the 145 west-edge ports (configuration stream,
+       APB, regulator, clocks, resets and scan) from the grade's netlist, so the grade's abstract no
+       longer matched release 1.0's, and the cluster would not drop into the same chip floorplan.
+     - high
+     - The grade places these ports from a table of release 1.0's places, written from its final
+       layout by ``scripts/pin_table.py`` and checked against it. Release 1.0 and 1.1 still use the pin
+       placer, unchanged.
+     - The grade's abstract check against release 1.0's (outline, pins and pin order, with planted
+       faults), and the pin table's check against release 1.0's layout.

@@ -343,6 +343,98 @@ several corners loaded, every view takes the slow corner's clock to output, whic
 The views are also written from an SDC without a driving cell on the clock port, because that cell's
 delay would otherwise be counted into every arc. The cluster's views are written in the same way.
 
+1.2 GHz grade
+-------------
+
+Release 2.0 is the cluster at a fab_clk of 1.2 GHz (0.833 ns), which gives a user clock of 100 MHz at
+12 contexts. It drops into the same chip as release 1.1, with the same outline, pins and pin order, bump
+map and UPF, the same package regulator and the same chip clock tree. apb_clk, scan shift and the port
+budgets are unchanged. The version field of ``ID`` reads 0x02 as in release 1.1, because the grade
+differs at its ports only in the length of the quiet wait after a fab_clk reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - fab_clk period
+     - 0.909 ns
+     - 0.833 ns
+   * - regulator's answer to every change of ``pwr_fab_req``
+     - within 0.91 us (1,000 cycles)
+     - within 0.91 us (about 1,092 cycles)
+   * - quiet wait after a fab_clk reset, step 3 of the power-up sequence
+     - at least 1,024 cycles
+     - at least 1,117 cycles
+   * - regulator response and filter, step 4
+     - up to 1,000 cycles, plus 9 for the filter
+     - up to 0.91 us, plus 9 cycles for the filter
+   * - acknowledge pulse always ignored
+     - shorter than 7 cycles (6.3 ns)
+     - shorter than 7 cycles (5.8 ns)
+   * - acknowledge level always taken
+     - 8 cycles (7.3 ns) or longer
+     - 8 cycles (6.7 ns) or longer
+   * - fab_clk running after the fab_clk domain leaves reset
+     - at least 8 cycles (7.3 ns)
+     - at least 8 cycles (6.7 ns)
+   * - wait after ``test_mode`` rises, before the first shift
+     - 0.91 us, 1,000 fab_clk cycles at 1.1 GHz or 91 at 100 MHz
+     - 0.91 us, at least 1,093 fab_clk cycles at 1.2 GHz or 91 at 100 MHz
+
+The quiet wait is kept in time, about 931 ns in both grades, so that a late answer of the regulator to a
+request that a fab_clk reset cut short is still waited out (Interface, Power-state control). The
+regulator's obligations are those of section Regulator, stated in time.
+
+The track contract is that of section Track contract, with the same skew bound of 160 ps at SS and 65 ps
+at FF between the ``fab_clk`` pins of neighbouring clusters, and the same 45 and 25 ps of boundary slack
+kept for the optimism of the timing views. Every track and stream input keeps its HB4xp67 delay cell as
+its port buffer, since that cell is the margin for that skew. The two-cluster boundary check times the
+grade's views at that bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS (0.63 V, 100 C)
+     - FF
+   * - fab_clk skew between neighbouring clusters, either direction
+     - 160 ps at most
+     - 65 ps at most
+   * - worst boundary hold slack at that skew
+     - +58.5 ps
+     - +31.0 ps
+   * - worst boundary setup slack at that skew
+     - +132.4 ps
+     -
+   * - largest skew either way that keeps 45 ps (SS) and 25 ps (FF) of boundary slack
+     - 173 ps
+     - 71 ps
+
+The loads and drivers of the track ports are those of release 1.1. The grade's own tree adds the
+insertion delays below, from the pin to the mean arrival at the cluster's own registers, and the tiles'
+registers sit later than that mean by the tiles' own trees and the delay chains ahead of the tile
+clock gates, which the grade's flat timing covers. The figures are those of the grade's sign-off run
+``grade-cluster-record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``fab_clk``
+     - 420 ps
+     - 301 ps
+     - 232 ps
+   * - ``apb_clk``
+     - 95 ps
+     - 66 ps
+     - 50 ps
+
 Open items
 ----------
 

@@ -204,7 +204,7 @@ Ports
      - in
      - 1
      -
-     - Fabric clock, 1.1 GHz.
+     - Fabric clock, 1.1 GHz, or 1.2 GHz in the 1.2 GHz grade.
    * - ``fab_rst_n``
      - in
      - 1
@@ -529,7 +529,8 @@ row "after a fab_clk reset" while ``fab_rst_n`` is low.
      - on
      - on
      - off
-     - the filtered ack has been 0 in 1024 successive cycles of this state; then wake request
+     - the filtered ack has been 0 in ``QUIET_CYCLES`` successive cycles of this state; then wake
+       request
    * - off
      - 0
      - 0
@@ -594,11 +595,15 @@ row "after a fab_clk reset" while ``fab_rst_n`` is low.
      - off
      - the filtered ack is 0; then off
 
-The count of 1024 starts with the first cycle out of reset, and restarts whenever the filtered ack
-is 1. If ``fab_rst_n`` is first sampled high at the end of cycle ``t0`` and the filtered ack stays 0,
-``pwr_fab_req`` is therefore high from cycle ``t0+1026``. The 1024 cycles after a fab_clk reset cover the regulator's longest response (1000 cycles, about
-0.9 us), so a late acknowledge to a request that the reset cut short is seen and waited out before a
-new request is made.
+The length of this quiet wait is the power controller's parameter ``QUIET_CYCLES``, 1,024 in releases
+1.0 and 1.1 and 1,117 in the 1.2 GHz grade. The count starts with the first cycle out of reset, and
+restarts whenever the filtered ack is 1. If ``fab_rst_n`` is first sampled high at the end of cycle
+``t0``, the domain leaves reset on the edge that ends cycle ``t0+1`` and the count starts in cycle
+``t0+2``. With the filtered ack at 0 throughout, the count ends with cycle ``t0+QUIET_CYCLES+1``, and
+``pwr_fab_req`` is therefore high from cycle ``t0+QUIET_CYCLES+2``: ``t0+1026`` in releases 1.0 and 1.1
+and ``t0+1119`` in the 1.2 GHz grade. The wait lasts about 931 ns in both grades and covers the
+regulator's longest response of 0.91 us (1,000 cycles at 1.1 GHz, about 1,092 at 1.2 GHz), so a late
+acknowledge to a request that the reset cut short is seen and waited out before a new request is made.
 
 Faults. In wake reset, wake clamp and on, a filtered ack of 0 is a regulator fault. At the end of that
 cycle the controller goes straight to standby release: ``pwr_fab_req`` falls, the clamps close, the tile
@@ -832,6 +837,56 @@ applied. A command that has not been applied yet, because its request is still i
 because it waits for a power sequence to end, is dropped. Which of the two happens when the reset
 meets a command in flight depends on the phase of the two clocks and is free. A command is never
 applied twice, and never applied that no write made.
+
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+The 1.2 GHz grade (release 2.0) runs fab_clk at 0.833 ns and behaves at its ports as release 1.1,
+except that the quiet wait after a fab_clk reset is ``QUIET_CYCLES`` = 1,117 cycles, so that it lasts as
+long as in release 1.1 (section Power-state control). ``ID`` reads the same as in release 1.1. Every
+bound above that is given in ns, or in fab_clk cycles that stand for a time, reads as follows in the
+grade. All other cycle counts are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bound
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - tile hop (section Tile, Ports), sender and receiver parts
+     - 882 ps, 200 and 682 ps
+     - 806 ps, 200 and 606 ps
+   * - tile hop minimum, each side
+     - 25 ps
+     - 25 ps
+   * - track port budget, and fab_clk skew between neighbouring clusters
+     - 360 ps, and 160 ps at SS and 65 ps at FF
+     - 360 ps, and 160 ps at SS and 65 ps at FF
+   * - quiet wait after a fab_clk reset (``QUIET_CYCLES``)
+     - 1,024 cycles, about 931 ns
+     - 1,117 cycles, about 931 ns
+   * - ``pwr_fab_req`` high, with ``fab_rst_n`` first sampled high at the end of cycle ``t0``
+     - cycle ``t0+1026``
+     - cycle ``t0+1119``
+   * - regulator's longest response
+     - 0.91 us, 1,000 cycles
+     - 0.91 us, about 1,092 cycles
+   * - request low before a write after a fab_clk reset is accepted (section Resets)
+     - two apb_clk cycles, at least 8 fab_clk cycles (8.8)
+     - two apb_clk cycles, at least 9 fab_clk cycles (9.6)
+   * - fab_clk running after the fab_clk domain leaves reset
+     - at least 8 cycles (7.3 ns)
+     - at least 8 cycles (6.7 ns)
+   * - first snapshot copied after bit 4 falls
+     - within 12 apb_clk cycles
+     - within 12 apb_clk cycles
+   * - apb_clk period
+     - 4 ns or longer
+     - 4 ns or longer
+
+The fab_clk side needs the request low for 8 of its cycles before it has sampled it low, which two
+apb_clk cycles give in both grades (8.8 and 9.6 cycles).
 
 Scan
 ~~~~

@@ -8,7 +8,8 @@ microcycle sequencer, an APB slave, the boundary registers with their clamps and
 control. The tile (module ``tile``) is hardened once and placed eight times, and the top (module
 ``cluster``) is hardened around the eight copies. No memory macros are used, and all stores are built
 from flip-flops. The behaviour at the ports and registers of both levels is given cycle by cycle in the
-Interface document, and the chip's side of the boundary in the Integration notes.
+Interface document, and the chip's side of the boundary in the Integration notes. Release 2.0 is the
+same cluster at a fabric clock of 1.2 GHz (section 1.2 GHz grade).
 
 Design
 ------
@@ -763,3 +764,200 @@ While ``test_mode`` is high, ``pwr_fab_req`` is held high, the acknowledge synch
 high, the clamps are open, the tile clock enables are on and the tile reset is released. These overrides
 act after the controller's flip-flops, so shifting cannot drop the rail or leave the tiles unclocked or
 in reset. ``scan_en`` drives the test enable of every clock gate.
+
+1.2 GHz grade
+-------------
+
+Release 2.0 runs fab_clk at 1.2 GHz (0.833 ns), which gives a user clock of 100 MHz at 12 contexts. It
+is release 1.1's cluster in the same chip, with the same function, the same outline, pins and pin order
+at both levels, the same package regulator and the same chip clock tree. Both levels are laid out afresh
+from synthesis with the same outline, pin placement and power grid, and are signed off as the levels
+``tile_1200`` and ``cluster_1200``. Every other target is that of the 1.1 GHz grade: apb_clk at 250 MHz,
+scan shift at 100 MHz, 27 ps of setup and 10 ps of hold uncertainty, the SS and FF corners with 5% OCV,
+the port budgets of the cluster, SLVT cells at most 28% of each level, IR drop at most 3% on each rail at
+1.25 times the power of the grade's own peak run, and both outlines.
+
+The one change of behaviour at the ports is the quiet wait after a fab_clk reset, which is kept in time
+rather than in cycles (section Quiet wait).
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints differ from those of the 1.1 GHz grade only in the period and in the split of the
+tile hop. Both are set in one file of the grade (``constraints/grade_1200.toml``), from which the
+constraints of every mode are written. Every bound of one fab_clk period on the asynchronous inputs, on
+``pwr_fab_req`` and between the two clocks becomes 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - 1.1 GHz grade (ps)
+     - 1.2 GHz grade (ps)
+   * - tile hop, period less setup uncertainty
+     - 882
+     - 806
+   * - sender's part of the hop
+     - 200
+     - 200
+   * - receiver's part of the hop
+     - 682
+     - 606
+   * - hop minimum, each side
+     - 25
+     - 25
+   * - tile scan output, period less uncertainty and 300 ps for the way to the west edge
+     - 582
+     - 506
+   * - tile control inputs from the spine registers
+     - 300
+     - 300
+   * - cluster track ports
+     - 360
+     - 360
+   * - configuration stream
+     - 455
+     - 455
+   * - APB
+     - 1,800
+     - 1,800
+   * - asynchronous inputs, ``pwr_fab_req`` and clock crossings
+     - 909
+     - 833
+
+The sender keeps its 200 ps because its part is set by cells, not by the period. A track register, the
+output inverter and the port buffer take about 156 ps at SS, so the whole 76 ps cut falls on the
+receiver, whose 606 ps hold the input pin, the 12:1 select and the setup of the track register. The hop
+at SS takes about 550 ps with uncertainty and OCV (section Hop at SS), which leaves about 280 ps at
+833 ps.
+
+Every track and stream input of the cluster keeps an HB4xp67 delay cell as its port buffer (section
+Boundary loads). With a minimum input delay of 0 ps, that cell is the margin for fab_clk skew between
+neighbouring clusters. At 65 ps of skew at FF the worst boundary hold slack of release 1.0 is +31.4 ps,
+25 ps of which are kept for the optimism of the timing views (Integration notes, Track contract), so
+the cell cannot be given up for setup. The grade keeps it and keeps release 1.0's skew bound of 160 ps at
+SS and 65 ps at FF, and it therefore fits the same chip clock tree. Inside the cluster, a track input
+then has 833 - 27 - 360 = 446 ps from the port through the delay cell to its boundary register, and a
+stream input 833 - 27 - 455 = 351 ps to the loader.
+
+Two classes of reset fan-out lose the same 76 ps. In the tile, the reset register of each side group
+(``u_control.reset[3:0]``) drives about 300 loads in the multiplexers' select and keep registers, and the
+write-port reset (``port_reset``) drives the write port. At the top, the power controller's registers
+drive the tile resets, the enables of the band clock gates and the clamps' band registers across the
+spine. Both classes were expected to fail at 0.833 ns. On the grade's own placed and routed layouts both
+are positive, so the grade adds no reset copies and retimes nothing, and the select decoder keeps its
+reset term. No timing report asked for a change of the RTL beyond the quiet wait.
+
+Path classes
+~~~~~~~~~~~~
+
+Setup slacks are at SS in functional mode and hold slacks at FF. Figures marked placed or routed come
+from flow extraction of each grade's placed and final layouts (release 1.0's for the 1.1 GHz grade).
+Figures marked sign-off come from the sign-off runs ``closure-tile`` and ``closure-cluster`` and from the
+grade's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path class
+     - Read from
+     - 1.1 GHz grade (ps)
+     - 1.2 GHz grade (ps)
+   * - tile, side-group resets to the select and keep registers
+     - placed, routed
+     - +184.1, +142.1
+     - +129.1, +105.6
+   * - tile, write-port reset
+     - placed, routed
+     - +263.7, +184.3
+     - +170.5, +149.6
+   * - tile, worst register to register
+     - routed
+     - +142.1 (``reset[2]`` to ``keep_p1``)
+     - +86.7 (``u_control.pointer_p1[14]`` to ``slot_write``)
+   * - tile, track outputs (sender, 200 ps), the tile's worst setup path
+     - sign-off
+     - +36.2
+     - +33.8
+   * - tile, hold
+     - sign-off
+     - +13.4
+     - +12.2
+   * - cluster, inside the power controller (next-state logic to the timer)
+     - sign-off
+     - +63.4 (``u_power.timer[6]`` to ``u_power.timer[3]``)
+     - +33.5 (``u_power.timer[6]`` to ``u_power.timer[10]``)
+   * - cluster, power controller timer to ``band_power_on``
+     - sign-off, routed
+     - +89.7 (sign-off)
+     - +93.4 (routed)
+   * - cluster, configuration stream input (455 ps)
+     - sign-off, routed
+     - above +63.4 (sign-off)
+     - +72.5 (routed, ``cfg_valid`` to ``u_loader.word_valid``)
+   * - cluster, power controller to the tile resets
+     - routed
+     - above +63.4 (sign-off)
+     - +378.8
+   * - cluster, power controller to the enables of the band clock gates
+     - routed
+     - above +63.4 (sign-off)
+     - +255.2
+   * - cluster, power controller to the clamps' band registers
+     - routed
+     - above +63.4 (sign-off)
+     - +245.3
+   * - cluster, hold
+     - sign-off
+     - +9.4
+     - +11.2
+
+The tile's worst path stays the track output, whose slack hardly moves because the sender's 200 ps do
+not shrink with the period. The reset paths stay above +100 ps routed. At the top, the worst path in both
+grades lies inside the power controller: the timer's compare with its last values, the next state, the
+timer's clear and its multiplexer, 15 cells and about 735 ps from clock to D at SS in both layouts. The
+grade loses 30 ps of it rather than the 76 ps of the period, because its launch and capture flip-flops
+share more of the clock tree (46 ps of reconvergence credit against 12 ps). The path meets, so it is
+not retimed. The power controller's registers reach the tile resets, the band clock-gate enables and
+the clamps with more than 145 ps to spare, since each tile and each band segment has its own copy.
+
+The cluster's west-edge ports (configuration stream, APB, regulator, clocks, resets and scan) are not
+placed by the pin placer in the grade. It would choose other places for another netlist, so the grade
+takes release 1.0's places from a table written from release 1.0's final layout
+(``flow/cluster/west_pins.csv``), and the cluster's abstract keeps every pin where release 1.0 has it.
+
+Placement's setup repair took the port buffer out of two track inputs of the grade's tile
+(``trk_w_in[49]`` and ``trk_w_in[59]``) and hung their loads on the port, which the sign-off's
+port-buffer check failed in the grade's first sign-off run. The flow now buffers the inputs again after
+setup repair. On release 1.0's tile this inserts nothing, and its final DEF stays the same byte for
+byte.
+
+Quiet wait
+~~~~~~~~~~
+
+The regulator answers within 0.91 us, which is 1,000 cycles at 0.909 ns but about 1,092 cycles at
+0.833 ns. A quiet wait of 1,024 cycles after a fab_clk reset would then let a new request rise from cycle
+1,026, before a late answer to the request that the reset cut short has passed the filter. The wait is
+therefore kept in time. Its length is the power controller's parameter ``QUIET_CYCLES``, 1,024 in
+releases 1.0 and 1.1 and 1,117 in the grade, which is about 931 ns in both grades. The controller's
+timer grows from 10 to 11 bits.
+
+Counted as in section Power-up, the regulator's last answer comes within 1,093 cycles of the reset
+(0.91 us rounded up to whole cycles), and the filtered acknowledge shows it from cycle 1,103 at the
+latest. A new request cannot rise before cycle 1,119, which keeps the margin of 16 cycles of the 1.1 GHz
+grade. A wake takes at most 0.91 us of regulator response and 26 cycles of filter, tile reset and clamp,
+about 0.93 us after the command.
+
+The acknowledge filter keeps its 7 and 8 cycles, which are 5.8 and 6.7 ns in the grade. The regulator
+lowers its acknowledge while the request is high only on a real failure of the rail, so no glitch is
+expected that the shorter filter would take for a failure. The test procedure's wait after
+``test_mode`` rises is 0.91 us, at least 1,093 cycles at 0.833 ns (1,000 cycles covered it in the
+1.1 GHz grade), and 91 cycles at the 100 MHz of shift in both grades.
+
+Unchanged
+~~~~~~~~~
+
+The boundary skew between the band and tile registers (section Boundary skew), the boundary loads, the
+bump map, the UPF, the scan chains and their lengths, and the value of ``ID`` are those of release 1.1.
+Every other count of cycles stays as it is.

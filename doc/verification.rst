@@ -268,6 +268,41 @@ Not covered by release 1.1's bench:
 * The bound of 12 apb_clk cycles on the status copy after bit 4 falls (R11-4) is checked once, in the
   first case, where the copy was fresh two edges after bit 4 fell.
 
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, runs release 1.1's bench with one more patch (``grade/1200/tb.patch``,
+applied after ``eco/tb.patch`` to a copy under ``build/grade_1200/src``). The patch changes two things:
+
+* The quiet wait after a fab_clk reset is ``+quiet_cycles`` (default 1,024) in the bench and the model,
+  and every check and bound that followed from 1,024 cycles counts from it. The grade's sign-off runs
+  give ``+quiet_cycles=1117``.
+* The regulator model answers in ns, not in cycles. Its ack moves on the falling edge before the first
+  rising edge at or after the response time, counted from the edge that moved the request, and the bench
+  sets its period from ``+period_ns``. The fast answer is 15 to 25 ns, the slow draws are 780 to 910 ns,
+  and one directed case in run ``power`` answers at exactly 0.91 us: a request cut by a one-cycle
+  fab_clk reset just after the regulator has taken it. The case checks that the late answer is first
+  sampled within one period after 0.91 us, that ``pwr_fab_req`` stays low until it has been filtered, and
+  that the next request rises exactly one quiet wait after the acknowledge falls.
+
+Two further changes came with the longer wait. Run ``power`` turned the regulator's glitches off only
+after the wake request, so a glitch begun on that step could pass for the answer; with 1,117 cycles it
+did at seed 4, and the bench now waits for a glitch under way to end. The run's watchdog rises from
+14,000 to 20,000 cycles for the new case.
+
+The six runs pass on the grade's RTL at ``+period_ns=0.833 +quiet_cycles=1117`` and on release 1.1's
+RTL at 0.909 ns with the default wait, and seeds 6 to 15 of every run pass on both. ``make GRADE=1200
+bench-grade-faults`` checks the two faults that the patch must see: release 1.1's RTL at 0.833 ns fails
+run ``power`` on the 0.91 us case ("pwr_fab_req rose before the late acknowledge at 0.91 us was
+filtered", the new request 1,029 cycles after the cut), and the grade's RTL run with a wait of 1,024
+cycles fails at the end of the first quiet wait.
+
+The gate-level benches of the own checks take the grade's period (833 ps), the regulator's answer in
+the grade's cycles (910 ns rounded up, 1,093 cycles) and its quiet wait (``scripts/simcheck.py``
+options, set by ``flow/grade/checks.mk``). Their model is release 1.0's, with its quiet wait written
+into a copy for the grade. A scan test whose first shift comes 1,092 cycles after ``test_mode`` rises is
+a planted fault that fails (``tests/cases/sim_faults_1200.json``).
+
 Figures
 -------
 
