@@ -219,3 +219,95 @@ stopped, and these:
   controller either way.
 * The status copy can still hold values from before a fab_clk reset for up to 12 apb_clk cycles after
   ``STATUS`` bit 4 falls, as in release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of the cluster: fab_clk at 0.833 ns, a user clock of 100 MHz at 12
+contexts, with release 1.1's function, outline, pins and pin order at both levels. Both levels are laid
+out afresh from synthesis as the levels ``tile_1200`` and ``cluster_1200``. Its one change at the ports
+is the quiet wait after a fab_clk reset, 1,117 cycles, which keeps release 1.1's 931 ns (Interface,
+1.2 GHz grade). Releases 1.0 and 1.1 stay buildable from the same tree, with the same final DEFs.
+RELEASE_2_0_RUN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the grade's RTL and bench changes, as patches to release 1.1's sources
+     - ``grade/1200/rtl/01-quiet-wait.patch``, ``grade/1200/tb.patch``
+   * - the grade's period and hop split, and its constraints by mode written from them
+     - ``constraints/grade_1200.toml``, ``constraints/tile_1200/``, ``constraints/cluster_1200/``
+   * - the flow, with the grade as a make variable, and the west-edge pin places of release 1.0
+     - ``flow/``, ``flow/grade/``, ``flow/cluster/west_pins.csv``
+   * - sign-off configurations on the grade's locked limits
+     - ``signoff/tile_1200.toml``, ``signoff/cluster_1200.toml``, ``designs/*_1200.json``
+   * - run record
+     - ``runs/grade.rst``
+
+``make release-2.0`` builds both levels of the grade from the committed files under
+``build/tile_1200`` and ``build/cluster_1200``, signs off each with the release bars (the cluster's
+``levels`` check reads the tile's run), writes the grade's hand-off views under
+``build/grade_1200/handoff``, builds release 1.0's hand-off for the abstract check, and runs the grade's
+own checks. ``make GRADE=1200 grade-checks`` runs the checks alone.
+
+The views are those of release 1.0, from the grade's layouts and constraints. Every hand-off check of
+release 1.0 runs on them with its planted faults (LEF against GDS, bumps, netlists against the grade's
+RTL, supplies against the UPF, Liberty views, boundary check), and each level's LEF equals release
+1.0's in outline, pins and pin order. The obstructions differ, since the layouts are new. The chip's
+timing must use the grade's Liberty views, whose clock insertion delays are in the Integration notes,
+section 1.2 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+     - Run or check
+   * - setup slack at SS, hold slack at SS and FF, tile
+     - +36.2 ps, +13.4 ps
+     - +33.8 ps, +12.2 ps
+     - grade-tile-record
+   * - setup slack at SS, hold slack at SS and FF, cluster
+     - +63.2 ps, +9.6 ps
+     - +33.5 ps, +11.2 ps
+     - grade-cluster-record
+   * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
+     - +55.1 ps, +31.4 ps
+     - +58.5 ps, +31.0 ps
+     - ``grade-boundary-check``
+   * - workload power at TT, tile and cluster
+     - 3.22 mW, 31.0 mW
+     - 3.47 mW, 33.4 mW
+     - grade-tile-record, grade-cluster-record
+   * - static IR drop at 1.25 times the peak power, levels added
+     - VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76%
+     - VDD_FAB 0.71%, VDD_AON 0.33%, VSS 0.75%
+     - ``grade-measure-targets``
+   * - SLVT share, tile and top
+     - 1.1%, 1.1%
+     - 0.9%, 1.5%
+     - ``grade-measure-targets``
+   * - cells, tile and top
+     - 12,193, 11,133
+     - 12,220, 10,675
+     - the flow's final reports
+   * - coverage, lines and branches, cluster
+     - 99.5%, 99.4%
+     - 99.5%, 99.4%
+     - grade-cluster-record
+   * - mutants caught, all and control, both levels
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - grade-tile-record, grade-cluster-record
+
+Release 2.0's limitations are release 1.1's, and these:
+
+* The top's smallest setup margin is +33.5 ps, in the power controller's next-state logic, and it
+  rests on how the clock tree shares the timer's leaves. It is not retimed.
+* The top carries 1,608 hold buffers, 145 more than release 1.0, nearly all on the track inputs.
+* The acknowledge filter is 5.8 and 6.7 ns long, shorter in time than in release 1.1 (design review
+  G-5, not adopted).
+* The gate-level benches run release 1.0's model with the grade's quiet wait written into a copy.

@@ -218,3 +218,53 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 2,687.5, 1,514.7
      - 60e1a05 from a clean checkout, make eco-release, release bars, SIGNOFF PASS (28 and 31 checks), every own and hand-off check on the ECO (runs/release.rst, Release 1.1)
+   * - grade-tile-first
+     - tile_1200
+     - sign-off, timing groups
+     - +32.0
+     - 0
+     - +12.8
+     -
+     - 0
+     - 2,701.7
+     - 3fe34af's flow before the port buffers were restored, --only timing groups: electrical failed, trk_w_in[49] and trk_w_in[59] with no port buffer (runs/grade.rst)
+   * - grade-tile-record
+     - tile_1200
+     - sign-off
+     - +33.8
+     - 0
+     - +12.2
+     - 1
+     - 0
+     - 2,692.5
+     - a0ef3ab with signoff/tile_1200.toml and --record, SIGNOFF PASS, 27 checks (runs/grade.rst)
+   * - grade-cluster-first
+     - cluster_1200
+     - sign-off
+     - +69.4
+     - 0
+     - +5.9
+     -
+     - 0
+     - 1,490.3
+     - 3fe34af, whole run SIGNOFF PASS, 29 checks, but 145 west-edge pins away from release 1.0's places; not kept (runs/grade.rst)
+   * - grade-cluster-record
+     - cluster_1200
+     - sign-off
+     - +33.5
+     - 0
+     - +11.2
+     - 2
+     - 0
+     - 1,477.7
+     - 0c76681 with signoff/cluster_1200.toml and --record, SIGNOFF PASS, 29 checks, pins from release 1.0's table (runs/grade.rst)
+   * - grade-checks
+     - tile_1200, cluster_1200
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - make GRADE=1200 grade-handoff grade-pin-table-check grade-checks on the record runs' layouts, 21 of 21 passed (runs/grade.rst)

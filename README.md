@@ -1,26 +1,32 @@
 # Palencia-RTC routing cluster
 
 Palencia-RTC is the time-multiplexed routing cluster of a reconfigurable compute and emulation chip, in
-ASAP7 at 1.1 GHz. A cluster holds eight copies of one hardened routing tile in two rows of four, and a
-top level with the configuration loader, the microcycle sequencer, an APB slave, a register stage with a
-clamp on every boundary track, and the power-state control of the switched fabric rail (VDD_FAB) from the
-always-on rail (VDD_AON). Each tile drives 32 tracks of 8 bits through 12:1 multiplexers with 12 contexts
-each, four in-flight slots and a keep bit, so one wire carries 12 user nets per user cycle.
+ASAP7 at 1.1 GHz, and at 1.2 GHz in its second speed grade. A cluster holds eight copies of one hardened
+routing tile in two rows of four, and a top level with the configuration loader, the microcycle
+sequencer, an APB slave, a register stage with a clamp on every boundary track, and the power-state
+control of the switched fabric rail (VDD_FAB) from the always-on rail (VDD_AON). Each tile drives 32
+tracks of 8 bits through 12:1 multiplexers with 12 contexts each, four in-flight slots and a keep bit,
+so one wire carries 12 user nets per user cycle.
 
-This is release 1.1, commit 60e1a05. It is an ECO of release 1.0 (commit 8124c22) on the cluster's routed
-database: the top now drops a power command pending across a fab_clk reset in every order of the two
-clocks and reports it in `STATUS` bit 10, and the tile is release 1.0's (runs/eco.rst). The figures of
-release 1.0 below come from its release run (`make release` on a clean checkout of 8124c22), which
-rebuilt the layouts of the closure runs on commit b8c1ddb and agreed with their record in every figure.
-Those of release 1.1 come from `make eco-release` on a clean checkout of 60e1a05. Both runs are in
-runs/release.rst, and doc/release.rst lists each release's hand-off views and their checks.
+The tree holds three releases. Release 2.0 is the 1.2 GHz grade (fab_clk at 0.833 ns, a user clock of
+100 MHz at 12 contexts): release 1.1's function with the same outline, pins and pin order at both levels,
+laid out afresh, built with `make release-2.0` (runs/grade.rst). Release 1.1, commit 60e1a05, is an ECO of
+release 1.0 (commit 8124c22) on the cluster's routed database: the top drops a power command pending
+across a fab_clk reset in every order of the two clocks and reports it in `STATUS` bit 10
+(runs/eco.rst). Releases 1.0 and 1.1 rebuild from this tree as before, with the same final DEFs. The
+figures of release 1.0 below come from its release run (`make release` on a clean checkout of 8124c22),
+those of release 1.1 from `make eco-release` on a clean checkout of 60e1a05, and those of release 2.0
+from its record runs and its release run; all are in runs/release.rst and runs/grade.rst, and
+doc/release.rst lists each release's hand-off views and their checks.
 
 ![cluster layout](doc/images/cluster.png)
 
 The picture is the routed cluster (300 x 200 um) of release 1.0, drawn from its final DEF by
 `make pictures` without the M7 to M9 supply mesh: the eight tiles, the spine with the keep-out a third of
 the way from the west end, and the bands along the edges. Release 1.1's layout differs from it in 17
-cells added, 23 removed and 82 nets in the spine.
+cells added, 23 removed and 82 nets in the spine. Release 2.0's layouts, with the same outline, tiles,
+bands and pins, are drawn by `make GRADE=1200 grade-pictures` in doc/images/cluster_1200.png and
+doc/images/tile_1200.png (from the final DEFs of the record runs).
 
 ## Targets and results
 
@@ -73,6 +79,32 @@ unchanged.
 | bench runs | five | six, with `apb_held`, which fails on release 1.0 and on four planted faults |
 | abstract (LEF) | | equal to release 1.0's in outline, pins and obstructions |
 
+## Release 2.0, the 1.2 GHz grade
+
+Measured by the record runs of `signoff/tile_1200.toml` and `signoff/cluster_1200.toml` (`grade-tile-record`
+and `grade-cluster-record` in runs/runs.rst) and by `make GRADE=1200 grade-checks` on the same layouts;
+RELEASE_RUN_LINE Every target not listed is that of release 1.1 and is met (runs/grade.rst).
+
+| Figure | Release 1.1 (0.909 ns) | Release 2.0 (0.833 ns) |
+|---|---|---|
+| sign-off verdict | tile PASS, 28 checks; cluster PASS, 31 checks | tile PASS, 27 checks; cluster PASS, 29 checks (with `--record`) |
+| fab_clk setup and hold slack, tile | +36.2 ps, +13.4 ps | +33.8 ps, +12.2 ps |
+| fab_clk setup and hold slack, cluster | +63.2 ps, +9.6 ps | +33.5 ps, +11.2 ps |
+| worst path, cluster | power controller, `timer[6]` to `timer[3]` | the same logic, `timer[6]` to `timer[10]` |
+| tile hop split, sender / receiver | 200 / 682 ps | 200 / 606 ps |
+| flat timing, worst hold on track inputs (FF) | +9.6 ps | +20.0 ps |
+| two-cluster boundary at 160 ps (SS) and 65 ps (FF) of skew, worst hold | +55.1 ps, +31.4 ps | +58.5 ps, +31.0 ps |
+| quiet wait after a fab_clk reset | 1,024 cycles | 1,117 cycles (about 931 ns in both) |
+| cells, tile / top | 12,193 / 11,133 | 12,220 / 10,675 |
+| tile utilization of 5,080.8 um2 (final) | 52.9% | 53.0% |
+| SLVT share, tile / top | 1.1% / 1.1% | 0.9% / 1.5% |
+| hold buffers, tile / top | 199 / 1,463 | 193 / 1,608 |
+| peak power (workload run, TT), tile / cluster | 3.22 / 31.0 mW | 3.47 / 33.4 mW |
+| static IR drop at 1.25 x peak power | VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76% | VDD_FAB 0.71%, VDD_AON 0.33%, VSS 0.75% |
+| coverage (lines, branches), tile / cluster | 100, 100 / 99.5, 99.4% | 100, 100 / 99.5, 99.4% |
+| mutants (all, control), both levels | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| abstracts (LEF) | | equal to release 1.0's in outline, pins and pin order at both levels |
+
 ## Status
 
 Both levels are signed off on the limits of the RTL freeze, outline goals included: one whole run of the
@@ -88,6 +120,12 @@ Release 1.1's cluster is signed off too: the ECO's sign-off configuration gives 
 and every own and hand-off check passes on the ECO's layout and views. `rtl/` and `tb/` stay as
 release 1.0 has them; release 1.1's changes are the patches in `eco/`, which the build applies to a
 copy. The tools and their versions are in tools/README.rst.
+
+Release 2.0's levels `tile_1200` and `cluster_1200` are signed off on the grade's locked limits: whole
+runs with `--record` give SIGNOFF PASS at both levels, STATUS_2_0 Every own and hand-off check passes on
+the same layouts, the abstract check against release 1.0's included. The grade's sources are release
+1.1's with the patches in `grade/1200/` (the quiet wait's parameter, and the bench's), applied to a
+copy. Nothing is pending.
 
 Still open, or weaker than it looks:
 
@@ -111,6 +149,13 @@ Still open, or weaker than it looks:
 - The scan simulations are zero-delay, with both scan clocks in phase. No ATPG was run.
 - The 50 um east-west channel between clusters is a chip-level requirement that no cluster check can
   show.
+- Release 2.0's top has its smallest setup margin, +33.5 ps, in the power controller's next-state logic
+  (timer compare, next state, timer clear); it is 30 ps less than in release 1.1 and depends on how the
+  tree shares the timer's leaves. It was read and not retimed, since it meets. The top carries 1,608
+  hold buffers, 145 more than release 1.0.
+- Release 2.0's gate-level benches run release 1.0's model with the grade's quiet wait written into a
+  copy. Its bench patch also waits out a regulator glitch under way at the wake and raises a watchdog,
+  beyond the quiet wait's length and the regulator's answer in ns (Verification, Release 2.0).
 
 ## Documents
 
@@ -121,8 +166,9 @@ Still open, or weaker than it looks:
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | releases 1.0 and 1.1: contents, views and their checks, figures, limitations |
+| doc/release.rst | releases 1.0, 1.1 and 2.0: contents, views and their checks, figures, limitations |
 | runs/eco.rst | the ECO of release 1.1: patch, stages, goals, before and after |
+| runs/grade.rst | the 1.2 GHz grade: patches, path classes before and after, cells, power, own checks |
 | runs/runs.rst | one row a run, and a record of each run that decided something |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -147,5 +193,7 @@ tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, a
 | `make eco` | release 1.1: release 1.0's layouts from the committed files, the tile's sign-off, the ECO on the cluster under build/eco, its sign-off, its hand-off views under build/eco/handoff and the own checks on them |
 | `make eco-release` | the same with the sign-off's release bars |
 | `make bench-eco`, `make bench-eco-faults` | release 1.1's bench on the patched sources, and its run `apb_held` on planted faults and on release 1.0's RTL, which must fail |
+| `make release-2.0` | release 2.0: both levels of the 1.2 GHz grade from synthesis under build/tile_1200 and build/cluster_1200, each signed off with the release bars, the grade's hand-off under build/grade_1200/handoff, release 1.0's hand-off for the abstract check, and the grade's own checks |
+| `make GRADE=1200 TARGET` | any layout target above (`tile-gds`, `cluster-views`, ...) for the grade; `grade`, `grade-checks`, `grade-handoff`, `bench-grade` and `bench-grade-faults` are the grade's own |
 
 `build/` holds every result and is never committed.
