@@ -228,7 +228,8 @@ contexts, with release 1.1's function, outline, pins and pin order at both level
 out afresh from synthesis as the levels ``tile_1200`` and ``cluster_1200``. Its one change at the ports
 is the quiet wait after a fab_clk reset, 1,117 cycles, which keeps release 1.1's 931 ns (Interface,
 1.2 GHz grade). Releases 1.0 and 1.1 stay buildable from the same tree, with the same final DEFs.
-RELEASE_2_0_RUN
+The release is commit c7421b7, and its figures come from ``make release-2.0`` on a clean checkout
+of it (runs/release.rst, section Release 2.0), which agreed with the grade's record runs (runs/grade.rst).
 
 .. list-table::
    :header-rows: 1

@@ -100,7 +100,9 @@ The top's worst path is the same logic in both grades::
     grade         u_power.timer[6]/CLK 0.4424   D 1.1743   capture CLK 1.2230   CRPR 0.0458   slack 0.0335
 
 Its data path takes 738 and 732 ps through 15 cells: the timer's compare with its last values, the next
-state, the timer's clear and its multiplexer, all in the power controller's corner of the spine. The
+state, the timer's clear and its multiplexer, all in the power controller's corner of the spine. Its
+16 nets are 18 um long in all, on M1 to M4 (the longest, 5.5 um, is the clear's fan-out to 12 loads),
+so the path is cell delay and not wire. The
 grade loses 30 ps rather than the 76 ps of the period because its launch and capture leaves share
 more of the tree (reconvergence credit 46 ps against 12). The plan's estimate of -13 ps took the
 whole 76 ps off. The path meets and is not retimed; it is the grade's smallest setup margin at the top.
@@ -195,7 +197,13 @@ controller's timer path with the flow's extraction, which the sign-off gives as 
 Release 1.1 from the same tree
 ------------------------------
 
-To be filled from the clean-checkout run.
+``make eco-release`` ran on a clean checkout of c7421b7, which holds the grade's flow, constraints and
+own-check scripts, with an empty home folder (run ``release-1.1-rebuild``). Release 1.0's tile and
+cluster and release 1.1's ECO were rebuilt, and their final DEFs are identical byte for byte to those of
+release 1.1's record and release runs (tile c330140d, cluster ba655a36, ECO 1eabca75 by MD5). Both
+sign-off runs gave SIGNOFF PASS with the release bars (tile 28 checks, ``cluster_eco`` 31, record checks
+17 of 17 and 18 of 18), and the 16 own and hand-off checks of release 1.1 passed, in 41 minutes with the
+grade's release run beside it on the machine.
 
 Not checked, or weaker than it looks
 ------------------------------------

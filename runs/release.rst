@@ -133,3 +133,73 @@ A first clean-checkout run, on commit db8faac, failed one own check: the hand-of
 took every sign-off input ending in ``cluster/final.def`` as the signed layout, and release 1.1's
 report also lists release 1.0's final DEF, the start of its frozen check. Commit 60e1a05 matches the
 layout by its path, and the run above is the second, on that commit.
+
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, is commit c7421b7. ``make release-2.0`` was run on a clean checkout of
+it, with an empty home folder (run ``release-2.0``): both levels of the grade were built from synthesis,
+each was signed off with the release bars, the grade's hand-off was written, release 1.0's layouts and
+hand-off were built for the abstract check, and the grade's own checks ran on the result.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass flow/cluster/west_pins.csv: 145 ports as build/cluster/final.def places them
+    21 passed, 0 failed
+    real    43m29.813s
+
+Nothing is open. The record checks passed (17 of 17 and 18 of 18), and both final DEFs are identical to
+those of the record runs ``grade-tile-record`` and ``grade-cluster-record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (the slowest check of a sign-off run gives its length)
+   * - grade's sources, synthesis, tile to GDS and views
+     - built
+     - about a minute
+   * - ``tile_1200`` sign-off with the release bars
+     - SIGNOFF PASS, 28 checks, record check 17 of 17
+     - 644 s
+   * - grade's cluster to GDS and views
+     - built
+     - about a minute and a half
+   * - ``cluster_1200`` sign-off with the release bars
+     - SIGNOFF PASS, 30 checks, levels on the tile's run, record check 18 of 18
+     - 765 s
+   * - hand-off views of the grade, and release 1.0's layouts and hand-off
+     - 25 views copied; release 1.0 built
+     - not timed alone
+   * - pin table against release 1.0's cluster DEF
+     - 145 ports as release 1.0 places them
+     - under a second
+   * - floorplan and scan targets, flat timing and its faults
+     - pass
+     - 44 s
+   * - scan, reset and standby simulations, and their 14 planted faults
+     - pass
+     - 525 s
+   * - boundary check at 160 and 65 ps, its planted skew, and on the hand-off views
+     - pass
+     - 10 s
+   * - SLVT and IR at 1.25 times the peak power, and the planted report
+     - pass, VDD_FAB 0.71%, VDD_AON 0.33%, VSS 0.75%
+     - 22 s
+   * - hand-off: supplies, LEF and GDS, bumps, netlist equivalence, Liberty, each with planted faults
+     - pass
+     - 157 s
+   * - each level's LEF against release 1.0's, with five planted faults a level
+     - pass, 0 differences
+     - 1 s
+
+Release 1.1 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+On the same tree, ``make eco-release`` on a clean checkout of c7421b7 (run ``release-1.1-rebuild``)
+rebuilt release 1.0's layouts and release 1.1's ECO with final DEFs identical byte for byte to those of
+release 1.1's runs, gave SIGNOFF PASS for the tile (28 checks) and ``cluster_eco`` (31), and passed all
+16 own and hand-off checks of release 1.1, in 41 minutes.

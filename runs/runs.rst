@@ -268,3 +268,23 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - make GRADE=1200 grade-handoff grade-pin-table-check grade-checks on the record runs' layouts, 21 of 21 passed (runs/grade.rst)
+   * - release-2.0
+     - tile_1200, cluster_1200
+     - sign-off
+     - +33.8, +33.5
+     - 0
+     - +12.2, +11.2
+     -
+     - 0
+     - 2,692.5, 1,477.7
+     - c7421b7 from a clean checkout, make release-2.0, release bars, SIGNOFF PASS (28 and 30 checks), 21 own and hand-off checks on the grade, 43 min (runs/release.rst, Release 2.0)
+   * - release-1.1-rebuild
+     - tile, cluster
+     - sign-off
+     - +36.2, +63.2
+     - 0
+     - +13.4, +9.6
+     -
+     - 0
+     - 2,687.5, 1,514.7
+     - c7421b7 from a clean checkout, make eco-release, final DEFs identical to release 1.1's, SIGNOFF PASS (28 and 31 checks), 16 own checks (runs/release.rst)

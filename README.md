@@ -8,7 +8,7 @@ control of the switched fabric rail (VDD_FAB) from the always-on rail (VDD_AON).
 tracks of 8 bits through 12:1 multiplexers with 12 contexts each, four in-flight slots and a keep bit,
 so one wire carries 12 user nets per user cycle.
 
-The tree holds three releases. Release 2.0 is the 1.2 GHz grade (fab_clk at 0.833 ns, a user clock of
+The tree holds three releases. Release 2.0, commit c7421b7, is the 1.2 GHz grade (fab_clk at 0.833 ns, a user clock of
 100 MHz at 12 contexts): release 1.1's function with the same outline, pins and pin order at both levels,
 laid out afresh, built with `make release-2.0` (runs/grade.rst). Release 1.1, commit 60e1a05, is an ECO of
 release 1.0 (commit 8124c22) on the cluster's routed database: the top drops a power command pending
@@ -83,11 +83,13 @@ unchanged.
 
 Measured by the record runs of `signoff/tile_1200.toml` and `signoff/cluster_1200.toml` (`grade-tile-record`
 and `grade-cluster-record` in runs/runs.rst) and by `make GRADE=1200 grade-checks` on the same layouts;
-RELEASE_RUN_LINE Every target not listed is that of release 1.1 and is met (runs/grade.rst).
+the release run, `make release-2.0` on a clean checkout of the release commit c7421b7 (`release-2.0`),
+repeated every figure with the release bars. Every target not listed is that of release 1.1 and is met
+(runs/grade.rst).
 
 | Figure | Release 1.1 (0.909 ns) | Release 2.0 (0.833 ns) |
 |---|---|---|
-| sign-off verdict | tile PASS, 28 checks; cluster PASS, 31 checks | tile PASS, 27 checks; cluster PASS, 29 checks (with `--record`) |
+| sign-off verdict, release bars | tile PASS, 28 checks; cluster PASS, 31 checks | tile PASS, 28 checks; cluster PASS, 30 checks |
 | fab_clk setup and hold slack, tile | +36.2 ps, +13.4 ps | +33.8 ps, +12.2 ps |
 | fab_clk setup and hold slack, cluster | +63.2 ps, +9.6 ps | +33.5 ps, +11.2 ps |
 | worst path, cluster | power controller, `timer[6]` to `timer[3]` | the same logic, `timer[6]` to `timer[10]` |
@@ -122,7 +124,8 @@ release 1.0 has them; release 1.1's changes are the patches in `eco/`, which the
 copy. The tools and their versions are in tools/README.rst.
 
 Release 2.0's levels `tile_1200` and `cluster_1200` are signed off on the grade's locked limits: whole
-runs with `--record` give SIGNOFF PASS at both levels, STATUS_2_0 Every own and hand-off check passes on
+runs with `--record` give SIGNOFF PASS at both levels, and so do the release bars from a clean checkout of the release
+commit c7421b7, where the same commit rebuilt release 1.1 with identical final DEFs. Every own and hand-off check passes on
 the same layouts, the abstract check against release 1.0's included. The grade's sources are release
 1.1's with the patches in `grade/1200/` (the quiet wait's parameter, and the bench's), applied to a
 copy. Nothing is pending.
