@@ -301,7 +301,14 @@ The gate-level benches of the own checks take the grade's period (833 ps), the r
 the grade's cycles (910 ns rounded up, 1,093 cycles) and its quiet wait (``scripts/simcheck.py``
 options, set by ``flow/grade/checks.mk``). Their model is release 1.0's, with its quiet wait written
 into a copy for the grade. A scan test whose first shift comes 1,092 cycles after ``test_mode`` rises is
-a planted fault that fails (``tests/cases/sim_faults_1200.json``).
+a planted fault that fails (``tests/cases/sim_faults_1200.json``). ``make GRADE=1200 grade-checks`` runs
+every own check of the table below on the grade's layouts, with the grade's planted faults where the
+figures differ (runs/grade.rst, section Own checks).
+
+On the grade's RTL the sign-off runs gave the same coverage and mutant figures as release 1.1: lines and
+branches 100% at the tile and 99.5% and 99.4% at the cluster (the power controller's unused state code
+is the line and branch not reached), and 29 of 30 mutants and 20 of 20 control mutants caught at both
+levels. The survivor is again the reset term of the tile's select decoder.
 
 Figures
 -------
