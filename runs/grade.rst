@@ -58,13 +58,16 @@ Path classes
 ------------
 
 Setup at SS in functional mode. Sign-off figures are from the record runs (release 1.0's from
-``release-1.0``); placed and routed figures from the flow's extraction of each layout.
+``release-1.0``); placed and routed figures from the flow's extraction of each layout. Release 1.1 has
+release 1.0's tile, and its cluster differs by the ECO's 17 cells in the command crossing: its worst
+path is the same, ``timer[6]`` to ``timer[3]`` at +63.2 ps (``release-1.1``), and its other classes are
+release 1.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Release 1.0, 0.909 ns
+     - Releases 1.0 and 1.1, 0.909 ns
      - Grade, 0.833 ns
    * - tile, track output (sender, 200 ps), worst of the tile
      - +36.2 (sign-off)
@@ -79,7 +82,7 @@ Setup at SS in functional mode. Sign-off figures are from the record runs (relea
      - +13.4
      - +12.2
    * - top, power controller next-state logic to the timer (G-2), worst of the top
-     - +63.4 (sign-off, ``timer[6]`` to ``timer[3]``)
+     - +63.4, +63.2 in release 1.1 (sign-off, ``timer[6]`` to ``timer[3]``)
      - +33.5 (sign-off, ``timer[6]`` to ``timer[10]``)
    * - top, power controller registers to tile resets / band clock-gate enables / clamps, routed
      - above +63.4 (sign-off)
