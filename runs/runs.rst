@@ -288,3 +288,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 2,687.5, 1,514.7
      - c7421b7 from a clean checkout, make eco-release, final DEFs identical to release 1.1's, SIGNOFF PASS (28 and 31 checks), 16 own checks (runs/release.rst)
+   * - ci-2.0
+     - tile, cluster, tile_1200, cluster_1200
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7ae48c3 from a clean clone, .ci/run with an empty home: 14 steps passed (the grade's constraints check and bench included), 14 min 30 s
