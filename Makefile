@@ -17,6 +17,18 @@ FORCE:
 # the speed grade: 1100 builds releases 1.0 and 1.1 (fab_clk at 0.909 ns), 1200 release 2.0
 # (0.833 ns) from its patched copy of the sources under build/grade_1200
 GRADE ?= 1100
+
+# a variant of a grade with its own build folders: VARIANT=spares is release 2.1, the 1.2 GHz
+# grade with spare cells; without a variant the grade's own folders are used
+VARIANT ?=
+ifeq ($(VARIANT),spares)
+override GRADE := 1200
+LEVEL_SUFFIX = spares
+else ifeq ($(VARIANT),)
+LEVEL_SUFFIX = $(GRADE)
+else
+$(error VARIANT is spares or empty, not $(VARIANT))
+endif
 GRADE_SRC = build/grade_$(GRADE)/src
 
 include tools/tools.mk

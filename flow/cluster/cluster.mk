@@ -8,7 +8,7 @@ CLUSTER_CONSTRAINTS = constraints/cluster
 CLUSTER_RTL = $(CLUSTER_RTL_1100)
 CLUSTER_TILE_RTL = rtl/tile/tile.sv
 else
-CLUSTER_BUILD = build/cluster_$(GRADE)
+CLUSTER_BUILD = build/cluster_$(LEVEL_SUFFIX)
 CLUSTER_CONSTRAINTS = constraints/cluster_$(GRADE)
 CLUSTER_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(CLUSTER_RTL_1100))
 CLUSTER_TILE_RTL = $(GRADE_SRC)/rtl/tile/tile.sv
@@ -62,9 +62,20 @@ $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) $(CL
 $(CLUSTER_BUILD)/2_1_global.odb: $(CLUSTER_BUILD)/1_floorplan.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/global.tcl)
 	$(PNR) flow/cluster/global.tcl > $(CLUSTER_BUILD)/2_1_global.log 2>&1
 
-$(CLUSTER_BUILD)/2_2_scan.odb: $(CLUSTER_BUILD)/2_1_global.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/scan.tcl \
-    flow/cluster/scan_stitch.tcl)
-	$(PNR) flow/cluster/scan.tcl > $(CLUSTER_BUILD)/2_2_scan.log 2>&1
+# spare groups after global placement, in the spares variant only
+ifeq ($(VARIANT),spares)
+CLUSTER_SCAN_FROM = 2_1_spares
+else
+CLUSTER_SCAN_FROM = 2_1_global
+endif
+
+$(CLUSTER_BUILD)/2_1_spares.odb: $(CLUSTER_BUILD)/2_1_global.odb $(call stamps,$(CLUSTER_SETUP) flow/spares.tcl \
+    flow/cluster/spares.tcl)
+	$(PNR) flow/cluster/spares.tcl > $(CLUSTER_BUILD)/2_1_spares.log 2>&1
+
+$(CLUSTER_BUILD)/2_2_scan.odb: $(CLUSTER_BUILD)/$(CLUSTER_SCAN_FROM).odb $(call stamps,$(CLUSTER_SETUP) \
+    flow/cluster/scan.tcl flow/cluster/scan_stitch.tcl)
+	SCAN_FROM=$(CLUSTER_SCAN_FROM) $(PNR) flow/cluster/scan.tcl > $(CLUSTER_BUILD)/2_2_scan.log 2>&1
 
 $(CLUSTER_BUILD)/2_3_place.odb: $(CLUSTER_BUILD)/2_2_scan.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/place.tcl \
     flow/cluster/report.tcl)

@@ -1,5 +1,6 @@
 source flow/tile/setup.tcl
-read_db $build/2_1_global.odb
+# the global placement, or the spare stage after it where make names that
+read_db $build/[expr {[info exists ::env(SCAN_FROM)] ? $::env(SCAN_FROM) : "2_1_global"}].odb
 read_sdc $sdc
 source flow/tile/timing.tcl
 

@@ -7,7 +7,7 @@ TILE_BUILD = build/tile
 TILE_CONSTRAINTS = constraints/tile
 TILE_RTL = $(TILE_RTL_1100)
 else
-TILE_BUILD = build/tile_$(GRADE)
+TILE_BUILD = build/tile_$(LEVEL_SUFFIX)
 TILE_CONSTRAINTS = constraints/tile_$(GRADE)
 TILE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TILE_RTL_1100))
 endif
@@ -45,9 +45,20 @@ $(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/synth.v $(call stamps,$(TILE_SETUP)
 $(TILE_BUILD)/2_1_global.odb: $(TILE_BUILD)/1_floorplan.odb $(call stamps,$(TILE_SETUP) flow/tile/global.tcl)
 	$(PNR) flow/tile/global.tcl > $(TILE_BUILD)/2_1_global.log 2>&1
 
-$(TILE_BUILD)/2_2_scan.odb: $(TILE_BUILD)/2_1_global.odb $(call stamps,$(TILE_SETUP) flow/tile/scan.tcl \
+# spare groups after global placement, in the spares variant only
+ifeq ($(VARIANT),spares)
+TILE_SCAN_FROM = 2_1_spares
+else
+TILE_SCAN_FROM = 2_1_global
+endif
+
+$(TILE_BUILD)/2_1_spares.odb: $(TILE_BUILD)/2_1_global.odb $(call stamps,$(TILE_SETUP) flow/spares.tcl \
+    flow/tile/spares.tcl)
+	$(PNR) flow/tile/spares.tcl > $(TILE_BUILD)/2_1_spares.log 2>&1
+
+$(TILE_BUILD)/2_2_scan.odb: $(TILE_BUILD)/$(TILE_SCAN_FROM).odb $(call stamps,$(TILE_SETUP) flow/tile/scan.tcl \
     flow/tile/scan_stitch.tcl)
-	$(PNR) flow/tile/scan.tcl > $(TILE_BUILD)/2_2_scan.log 2>&1
+	SCAN_FROM=$(TILE_SCAN_FROM) $(PNR) flow/tile/scan.tcl > $(TILE_BUILD)/2_2_scan.log 2>&1
 
 $(TILE_BUILD)/2_3_place.odb: $(TILE_BUILD)/2_2_scan.odb $(call stamps,$(TILE_SETUP) flow/tile/place.tcl)
 	$(PNR) flow/tile/place.tcl > $(TILE_BUILD)/2_3_place.log 2>&1
