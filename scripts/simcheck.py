@@ -22,8 +22,15 @@ CLUSTER_CHAINS = TILES + ["fab_clk", "apb_clk"]
 FAB_CHAIN = 8
 APB_CHAIN = 9
 MODEL = "tb/cluster_model.sv"
+REGULATOR = "tb/regulator_model.sv"
 DEFAULT_QUIET = 1024
-QUIET_LAST = re.compile(r"quiet_count == 11'd1023\b")
+QUIET_PLUSARG = re.compile(r'\$value\$plusargs\("quiet_cycles=')
+
+# the benches follow the interfaces of the sources' models by these defines
+MODEL_DEFINES = [
+    ("REGULATOR_IN_NS", REGULATOR, re.compile(r"^\s*int\s+on_ns\b", re.M)),
+    ("MODEL_OUTCOMES", MODEL, re.compile(r"^\s*input\s+logic\s+outcome_free\b", re.M)),
+]
 BENCH_LINE = re.compile(r"^(PASS|FAIL|NOTE) (.+)$")
 END_LINE = re.compile(r"^END (\d+) failures$")
 
@@ -68,6 +75,7 @@ class Check:
         self.verdicts = verdicts
         self.work = Path(args.work)
         self.work.mkdir(parents=True, exist_ok=True)
+        self.sources = ROOT / args.sources
         self.cells = sim_cells.kit_modules(args.flow_home)
         self.netlists = []
 
@@ -87,7 +95,14 @@ class Check:
             self.verdicts.record(False, f"netlist not read: {error}")
             return None
 
+    def source(self, name):
+        return self.sources / name
+
     def simulate(self, top, bench_files, plusargs=(), options=()):
+        if not self.need(*bench_files):
+            return
+        defines = [name for name, path, declaration in MODEL_DEFINES
+                   if self.source(path) in bench_files and declaration.search(self.source(path).read_text())]
         cell_file = self.work / "cells.v"
         try:
             sim_cells.write_wrappers(self.cells, self.netlists, cell_file)
@@ -95,9 +110,10 @@ class Check:
             self.verdicts.record(False, str(error))
             return
         files = [str(p) for p in sim_cells.kit_files(self.args.flow_home)]
-        files += [str(cell_file)] + self.netlists + [str(ROOT / f) for f in bench_files]
+        files += [str(cell_file)] + self.netlists + [str(f) for f in bench_files]
         file_list = self.work / "files.f"
-        file_list.write_text("".join(f"+incdir+{d}\n" for d in (self.work, BENCH, ROOT / "tb"))
+        file_list.write_text("".join(f"+incdir+{d}\n" for d in (self.work, BENCH, self.source("tb")))
+                             + "".join(f"+define+{name}\n" for name in defines)
                              + "".join(f"{f}\n" for f in files))
         command = shlex.split(self.args.sim) + list(options) + ["-f", str(file_list), "--top", top, "--seed", "1",
                                                                 f"+chains={self.work}"] + grade_plusargs(self.args)
@@ -191,7 +207,7 @@ class ScanCheck(Check):
                              f"tile flops on the chain: {len(on_chain)} of {len(flops)}"
                              + (f", off it: {', '.join(off[:5])}" if off else ""))
         self.write_chains(traced, ["tile chain"])
-        self.simulate("scan_tile_tb", ["tests/sim/scan_tile_tb.sv"])
+        self.simulate("scan_tile_tb", [BENCH / "scan_tile_tb.sv"])
 
     def run_cluster(self):
         if not self.need(self.args.cluster, self.args.tile):
@@ -247,7 +263,7 @@ class ScanCheck(Check):
         self.write_chains(traced, [f"chain {i} ({name})" for i, name in enumerate(CLUSTER_CHAINS)])
         # The run from standby starts every flip-flop at a random value, as after power-up, so that
         # an unknown at a chain output can come only from the rail or the clamps.
-        files = ["tb/regulator_model.sv", "tests/sim/scan_cluster_tb.sv"]
+        files = [self.source(REGULATOR), BENCH / "scan_cluster_tb.sv"]
         self.simulate("scan_cluster_tb", files, ("+from_standby",), shlex.split(self.args.random_start))
         for plusargs in ((), ("+held_in_reset",)):
             self.simulate("scan_cluster_tb", files, plusargs)
@@ -258,11 +274,11 @@ class ResetCheck(Check):
         if cluster:
             if not self.need(self.args.cluster, self.args.tile) or not self.design([self.args.cluster, self.args.tile]):
                 return
-            self.simulate("reset_cluster_tb", ["tb/regulator_model.sv", "tests/sim/reset_cluster_tb.sv"])
+            self.simulate("reset_cluster_tb", [self.source(REGULATOR), BENCH / "reset_cluster_tb.sv"])
         else:
             if not self.need(self.args.tile) or not self.design([self.args.tile]):
                 return
-            self.simulate("reset_tile_tb", ["tests/sim/reset_tile_tb.sv"])
+            self.simulate("reset_tile_tb", [BENCH / "reset_tile_tb.sv"])
 
 
 class StandbyCheck(Check):
@@ -288,28 +304,16 @@ class StandbyCheck(Check):
         text += sv_array("string", "ALWAYS_ON_NAME", [sv_string(name) for name, _ in flops])
         (self.work / "always_on.svh").write_text(text)
         print(f"NOTE {len(flops)} always-on flip-flops in the cluster netlist", flush=True)
-        model = self.model()
-        if model is None:
+        model = self.source(MODEL)
+        if not self.need(model):
             return
-        self.simulate("standby_tb", ["rtl/common/rtc_pkg.sv", "tb/regulator_model.sv", "tb/stream_source.sv",
-                                     model, "tests/sim/standby_tb.sv"])
-
-    def model(self):
-        """The cluster's model, with the quiet wait of the grade."""
-        if self.args.quiet_cycles == DEFAULT_QUIET:
-            return MODEL
-        # The model counts the quiet wait in an 11-bit register to a fixed last value, so a grade
-        # with another wait runs on a copy with that value changed.
-        text = (ROOT / MODEL).read_text()
-        found = QUIET_LAST.findall(text)
-        if len(found) != 1 or not 1 <= self.args.quiet_cycles <= 2048:
-            self.verdicts.record(False, f"the quiet wait of {MODEL} is not set to {self.args.quiet_cycles} cycles "
-                                 f"({len(found)} places found)")
-            return None
-        copy = self.work / "cluster_model.sv"
-        copy.write_text(QUIET_LAST.sub(f"quiet_count == 11'd{self.args.quiet_cycles - 1}", text))
-        print(f"NOTE the model's quiet wait set to {self.args.quiet_cycles} cycles in {copy}", flush=True)
-        return copy
+        # a model with a fixed quiet wait would wake at another cycle than the grade's netlist
+        if self.args.quiet_cycles != DEFAULT_QUIET and not QUIET_PLUSARG.search(model.read_text()):
+            self.verdicts.record(False, f"{model} does not take +quiet_cycles, so it cannot run the quiet wait "
+                                 f"of {self.args.quiet_cycles} cycles")
+            return
+        self.simulate("standby_tb", [self.source("rtl/common/rtc_pkg.sv"), self.source(REGULATOR),
+                                     self.source("tb/stream_source.sv"), model, BENCH / "standby_tb.sv"])
 
 
 def add_grade_options(parser):
@@ -318,6 +322,8 @@ def add_grade_options(parser):
                         help="the regulator's maximum response in fab_clk cycles of the grade")
     parser.add_argument("--quiet-cycles", type=int, default=DEFAULT_QUIET,
                         help="the power controller's wait after a fab_clk reset")
+    parser.add_argument("--sources", default=".",
+                        help="folder with the rtl/ and tb/ of the models, relative to the repository's root")
 
 
 def main():
@@ -338,7 +344,7 @@ def main():
     verdicts = Verdicts()
     print(f"NOTE {args.check} on {args.cluster or ''}{' and ' if args.cluster else ''}{args.tile}", flush=True)
     print(f"NOTE fab_clk at {args.period_ps} ps, regulator response {args.response_cycles} cycles, "
-          f"quiet wait {args.quiet_cycles} cycles", flush=True)
+          f"quiet wait {args.quiet_cycles} cycles, models from {ROOT / args.sources}", flush=True)
     try:
         if args.check == "scan-tile":
             ScanCheck(args, verdicts).run_tile()

@@ -137,11 +137,12 @@ def plant(fault, netlists, cells, folder):
     return planted, f"{plain(instance.name)} ({instance.cell})"
 
 
-def run_check(args, check, netlists, work, plusargs=()):
+def run_check(args, check, netlists, work, plusargs=(), sources=None):
     command = [sys.executable, str(ROOT / "scripts" / "simcheck.py"), check, "--work", str(work),
                "--sim", args.sim, "--timeout", str(args.timeout), "--tile", netlists["tile"],
                f"--random-start={args.random_start}", f"--period-ps={args.period_ps}",
-               f"--response-cycles={args.response_cycles}", f"--quiet-cycles={args.quiet_cycles}"]
+               f"--response-cycles={args.response_cycles}", f"--quiet-cycles={args.quiet_cycles}",
+               f"--sources={sources or args.sources}"]
     if check not in ("scan-tile", "reset-tile"):
         command += ["--cluster", netlists["cluster"]]
     command += [f"--plusarg={plusarg}" for plusarg in plusargs]
@@ -210,7 +211,8 @@ def main():
         except (NetlistError, KeyError) as error:
             verdict(False, f"fault {fault['name']} not planted: {error}")
             continue
-        code, failures, output = run_check(args, check, planted, work, fault.get("plusargs", ()))
+        code, failures, output = run_check(args, check, planted, work, fault.get("plusargs", ()),
+                                           fault.get("sources"))
         new = [line for line in failures if pattern(line) not in baselines[check]]
         if code != 0 and new:
             verdict(True, f"fault {fault['name']} at {where} caught by {check}: {new[0][:160]}")

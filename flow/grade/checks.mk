@@ -15,6 +15,9 @@ QUIET_CYCLES_1200 = 1117
 GRADE_SIM_OPTIONS = --period-ps $(GRADE_PERIOD_PS) --response-cycles $(GRADE_RESPONSE_CYCLES) \
   --quiet-cycles $(QUIET_CYCLES_$(GRADE))
 
+# the benches run the grade's own models, from its patched copy of the sources
+$(addprefix $(GRADE_SRC)/,$(SIM_MODELS)): $(GRADE_SRC)/patched
+
 .PHONY: grade-handoff grade-checks grade-steps grade-check-floorplan-tile grade-check-floorplan-cluster \
   grade-flat-timing grade-flat-timing-fault grade-boundary-check grade-boundary-check-fault grade-measure-targets \
   grade-measure-targets-fault grade-lef-check grade-lef-check-faults
@@ -91,7 +94,8 @@ GRADE_CHECK_VARIABLES = HANDOFF=$(GRADE_HANDOFF) HANDOFF_CLUSTER=$(CLUSTER_BUILD
   HANDOFF_TILE_RTL=$(CLUSTER_TILE_RTL) HANDOFF_CLUSTER_STAGES=$(CLUSTER_BUILD)/synth_stages \
   HANDOFF_SIGNOFF=build/signoff/cluster_$(GRADE) HANDOFF_CONSTRAINTS=$(CLUSTER_CONSTRAINTS) HANDOFF_WORK=$(GRADE_WORK) \
   TILE_SIM_NETLIST=$(TILE_VIEWS)/tile.v CLUSTER_SIM_NETLIST=$(CLUSTER_VIEWS)/cluster.v SIM_BUILD=$(GRADE_WORK)/simcheck \
-  SIM_GRADE_OPTIONS="$(GRADE_SIM_OPTIONS)" SIM_FAULT_CASES="tests/cases/sim_faults.json tests/cases/sim_faults_$(GRADE).json"
+  SIM_GRADE_OPTIONS="$(GRADE_SIM_OPTIONS)" SIM_FAULT_CASES="tests/cases/sim_faults.json tests/cases/sim_faults_$(GRADE).json" \
+  SIM_SOURCES=$(GRADE_SRC)
 GRADE_CHECKS = grade-check-floorplan-tile grade-check-floorplan-cluster grade-flat-timing grade-flat-timing-fault \
   sim-gates sim-faults grade-boundary-check grade-boundary-check-fault handoff-boundary grade-measure-targets \
   grade-measure-targets-fault handoff-supplies handoff-supplies-fault handoff-check handoff-check-faults handoff-equiv \

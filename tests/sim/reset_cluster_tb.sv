@@ -72,6 +72,8 @@ module reset_cluster_tb;
     .ack(pwr_fab_ack)
   );
 
+  `include "regulator_steps.svh"
+
   // the request is known from the second cycle on
   always @(negedge fab_clk)
     if (cycle > 1)
@@ -144,7 +146,7 @@ module reset_cluster_tb;
   initial begin
     void'($value$plusargs("quiet_cycles=%d", quiet_cycles));
     run_cycles = quiet_cycles + 126;
-    regulator.on_delay = 20;
+    regulator_steps(20, 20);
     fab_tick(6);
     async_point();
     apb_rst_n = 1'b1;

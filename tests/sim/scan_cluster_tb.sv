@@ -86,6 +86,8 @@ module scan_cluster_tb;
     .ack(pwr_fab_ack)
   );
 
+  `include "regulator_steps.svh"
+
   `include "scan_rounds.svh"
 
   // DR-3: the regulator must see its request high through every shift and capture
@@ -299,9 +301,8 @@ module scan_cluster_tb;
     trk_e_in = {4{$urandom}};
     trk_w_in = {4{$urandom}};
 
-    // the model answers on_delay + 1 cycles after it sees a change
-    regulator.on_delay = response - 1;
-    regulator.off_delay = response - 1;
+    // the model answers one step after its delay, so response cycles after it sees a change
+    regulator_steps(response - 1, response - 1);
     follow_rail();
 
     if (longest == 0) begin

@@ -10,11 +10,14 @@ CLUSTER_SIM_NETLIST ?= $(CLUSTER_BUILD)/views/cluster.v
 SIM_GRADE_OPTIONS ?=
 SIM_FAULT_CASES ?= tests/cases/sim_faults.json
 
-SIM_BENCHES = $(wildcard tests/sim/*.sv tests/sim/*.svh) tb/regulator_model.sv tb/stream_source.sv \
-  tb/cluster_model.sv rtl/common/rtc_pkg.sv
+# the models' sources: rtl/ and tb/ as they are, or a grade's patched copy
+SIM_SOURCES ?= .
+SIM_MODELS = tb/regulator_model.sv tb/stream_source.sv tb/cluster_model.sv rtl/common/rtc_pkg.sv
+
+SIM_BENCHES = $(wildcard tests/sim/*.sv tests/sim/*.svh) $(addprefix $(SIM_SOURCES)/,$(SIM_MODELS))
 SIM_SCRIPTS = scripts/simcheck.py scripts/netlist.py scripts/scan_chains.py scripts/sim_cells.py
 SIM_RUN = $(if $(SIM_GATE_OPTIONS),,$(error SIM_GATE_OPTIONS is not set in tools/tools.mk)) \
-  --sim "$(SIM) $(SIM_GATE_OPTIONS)" --tile $(TILE_SIM_NETLIST) $(SIM_GRADE_OPTIONS)
+  --sim "$(SIM) $(SIM_GATE_OPTIONS)" --tile $(TILE_SIM_NETLIST) --sources $(SIM_SOURCES) $(SIM_GRADE_OPTIONS)
 # the scan test from standby starts every flip-flop at a random value
 SIM_RANDOM = $(if $(SIM_RANDOM_START),,$(error SIM_RANDOM_START is not set in tools/tools.mk)) \
   --random-start="$(SIM_RANDOM_START)"

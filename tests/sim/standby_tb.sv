@@ -130,6 +130,12 @@ module standby_tb;
     .clamp          (m_clamp),
     .fab_in_reset   (),
     .command_pending(),
+`ifdef MODEL_OUTCOMES
+    // no command write ends as the fab_clk reset asserts, so the model decides every outcome
+    .outcome_free   (1'b0),
+    .outcome_refused(1'b0),
+    .outcome_dropped(1'b0),
+`endif
     .command_waiting()
   );
 
@@ -148,6 +154,8 @@ module standby_tb;
     .req(s_pwr_fab_req),
     .ack(pwr_fab_ack)
   );
+
+  `include "regulator_steps.svh"
 
   // the request is known from the second cycle on
   always @(negedge fab_clk) begin
@@ -392,7 +400,7 @@ module standby_tb;
   endtask
 
   // power controller's quiet wait after a fab_clk reset, 1024 cycles unless +quiet_cycles gives the
-  // grade's, which the model must be built with
+  // grade's, which the model must take as well
   int quiet_cycles = 1024;
 
   // watchdog
@@ -406,8 +414,7 @@ module standby_tb;
     logic [31:0] rdata;
     logic error;
     void'($value$plusargs("quiet_cycles=%d", quiet_cycles));
-    regulator.on_delay = 20;
-    regulator.off_delay = 30;
+    regulator_steps(20, 30);
     build_program();
 
     fab_tick(3);
