@@ -39,6 +39,7 @@ include flow/handoff/handoff.mk
 include flow/eco/eco.mk
 include flow/grade/grade.mk
 include flow/grade/checks.mk
+include flow/grade/spares.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
