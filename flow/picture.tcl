@@ -21,4 +21,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+# exactly the die area, for pictures that are marked afterwards
+if {[info exists ::env(WIDTH)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+  save_image -area $area -width $::env(WIDTH) $::env(PICTURE)
+} else {
+  save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+}

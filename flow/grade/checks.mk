@@ -1,8 +1,8 @@
 # the own checks of releases 1.0 and 1.1, run on another speed grade's layouts, views and hand-off
 # (make GRADE=1200 grade-handoff grade-checks)
 
-GRADE_HANDOFF = build/grade_$(GRADE)/handoff
-GRADE_WORK = build/grade_$(GRADE)/checks
+GRADE_HANDOFF = build/grade_$(LEVEL_SUFFIX)/handoff
+GRADE_WORK = build/grade_$(LEVEL_SUFFIX)/checks
 GRADE_BASE_HANDOFF = build/handoff
 
 # figures of the gate-level benches
@@ -65,8 +65,8 @@ GRADE_MEASURE = python3 scripts/measure_targets.py --tile-def $(TILE_BUILD)/fina
   --cluster-def $(CLUSTER_BUILD)/final.def
 
 grade-measure-targets:
-	$(GRADE_MEASURE) --tile-report build/signoff/tile_$(GRADE)/report.json \
-	  --cluster-report build/signoff/cluster_$(GRADE)/report.json
+	$(GRADE_MEASURE) --tile-report build/signoff/tile_$(LEVEL_SUFFIX)/report.json \
+	  --cluster-report build/signoff/cluster_$(LEVEL_SUFFIX)/report.json
 
 # The planted report must fail on its fabric rail alone, so that a missing layout does not pass.
 grade-measure-targets-fault:
@@ -92,7 +92,7 @@ grade-lef-check-faults:
 # the hand-off and gate-level checks of release 1.0 on the grade's netlists, views and sign-off
 GRADE_CHECK_VARIABLES = HANDOFF=$(GRADE_HANDOFF) HANDOFF_CLUSTER=$(CLUSTER_BUILD) HANDOFF_CLUSTER_RTL="$(CLUSTER_RTL)" \
   HANDOFF_TILE_RTL=$(CLUSTER_TILE_RTL) HANDOFF_CLUSTER_STAGES=$(CLUSTER_BUILD)/synth_stages \
-  HANDOFF_SIGNOFF=build/signoff/cluster_$(GRADE) HANDOFF_CONSTRAINTS=$(CLUSTER_CONSTRAINTS) HANDOFF_WORK=$(GRADE_WORK) \
+  HANDOFF_SIGNOFF=build/signoff/cluster_$(LEVEL_SUFFIX) HANDOFF_CONSTRAINTS=$(CLUSTER_CONSTRAINTS) HANDOFF_WORK=$(GRADE_WORK) \
   TILE_SIM_NETLIST=$(TILE_VIEWS)/tile.v CLUSTER_SIM_NETLIST=$(CLUSTER_VIEWS)/cluster.v SIM_BUILD=$(GRADE_WORK)/simcheck \
   SIM_GRADE_OPTIONS="$(GRADE_SIM_OPTIONS)" SIM_FAULT_CASES="tests/cases/sim_faults.json tests/cases/sim_faults_$(GRADE).json" \
   SIM_SOURCES=$(GRADE_SRC)

@@ -44,24 +44,27 @@ grade-constraints-fault:
 
 # the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
 # check reads the tile's run), then the hand-off and the own checks on the same layouts
-.PHONY: grade grade-release release-2.0 bench-grade
+.PHONY: grade grade-release release-2.0 release-2.1 bench-grade
 
 grade:
 	test "$(GRADE)" != 1100
 	$(MAKE) tile-gds tile-views
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile_$(GRADE).toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile_$(LEVEL_SUFFIX).toml
 	$(MAKE) cluster-gds cluster-views
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_$(GRADE).toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_$(LEVEL_SUFFIX).toml
 	$(MAKE) grade-handoff
-	$(MAKE) GRADE=1100 handoff
-	$(MAKE) grade-pin-table-check grade-checks
+	$(MAKE) GRADE=1100 VARIANT= handoff
+	$(MAKE) grade-pin-table-check grade-checks $(if $(VARIANT),$(VARIANT)-checks)
 
 grade-release:
 	$(MAKE) grade SIGNOFF_FLAGS=--release
 
-# release 2.0 is the 1.2 GHz grade
+# release 2.0 is the 1.2 GHz grade, release 2.1 its spares variant
 release-2.0:
-	$(MAKE) grade-release GRADE=1200
+	$(MAKE) grade-release GRADE=1200 VARIANT=
+
+release-2.1:
+	$(MAKE) grade-release VARIANT=spares
 
 # the grade's bench on its patched sources, as the sign-off command runs it
 bench-grade: $(GRADE_SRC)/patched
@@ -73,10 +76,24 @@ bench-grade: $(GRADE_SRC)/patched
 grade-pictures: $(TILE_BUILD)/final.def $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/views/tile.lef flow/picture.tcl
 	test "$(GRADE)" != 1100
 	mkdir -p doc/images
-	DEF=$(TILE_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/tile_$(GRADE).png RESOLUTION=0.16 LEFS= $(PICTURE) \
+	DEF=$(TILE_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/tile_$(LEVEL_SUFFIX).png RESOLUTION=0.16 LEFS= $(PICTURE) \
 	  > $(TILE_BUILD)/picture.log 2>&1
-	DEF=$(CLUSTER_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/cluster_$(GRADE).png RESOLUTION=0.5 \
+	DEF=$(CLUSTER_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/cluster_$(LEVEL_SUFFIX).png RESOLUTION=0.5 \
 	  LEFS=$(TILE_BUILD)/views/tile.lef $(PICTURE) > $(CLUSTER_BUILD)/picture.log 2>&1
+
+# the spares variant's pictures over exactly the die, with every spare group outlined (band groups
+# in yellow)
+.PHONY: spares-pictures
+spares-pictures: $(TILE_BUILD)/final.def $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/views/tile.lef flow/picture.tcl \
+    scripts/mark_spares.py
+	test "$(VARIANT)" = spares
+	mkdir -p doc/images
+	DEF=$(TILE_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/tile_spares.png WIDTH=713 LEFS= $(PICTURE) \
+	  > $(TILE_BUILD)/picture.log 2>&1
+	$(HANDOFF_PYTHON) scripts/mark_spares.py --def $(TILE_BUILD)/final.def --png doc/images/tile_spares.png
+	DEF=$(CLUSTER_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/cluster_spares.png WIDTH=1200 \
+	  LEFS=$(TILE_BUILD)/views/tile.lef $(PICTURE) > $(CLUSTER_BUILD)/picture.log 2>&1
+	$(HANDOFF_PYTHON) scripts/mark_spares.py --def $(CLUSTER_BUILD)/final.def --png doc/images/cluster_spares.png
 
 # the grade's bench must fail on release 1.1's RTL at the grade's period, where the quiet wait is
 # shorter than the regulator's slowest answer, and on the grade's RTL run with the 1.1 GHz quiet wait
