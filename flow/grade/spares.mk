@@ -22,3 +22,13 @@ spares-checks: spare-check spare-check-faults
 	mkdir -p $(GRADE_HANDOFF)/tile $(GRADE_HANDOFF)/cluster
 	cp $(TILE_BUILD)/spares.csv $(GRADE_HANDOFF)/tile/tile_spares.csv
 	cp $(CLUSTER_BUILD)/spares.csv $(GRADE_HANDOFF)/cluster/cluster_spares.csv
+
+# what every landing runs of the variant: the tile placed with its spares, and the spare check on it
+.PHONY: spare-check-placed ci-spares
+spare-check-placed: $(TILE_BUILD)/2_3_place.def
+	test "$(VARIANT)" = spares
+	$(SPARE_CHECK) --level tile --def $(TILE_BUILD)/2_3_place.def --lef $(KIT_CELL_LEF) \
+	  --table $(TILE_BUILD)/spares_placed.csv
+
+ci-spares:
+	$(MAKE) VARIANT=spares spare-check-placed
