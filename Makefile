@@ -40,6 +40,7 @@ include flow/eco/eco.mk
 include flow/grade/grade.mk
 include flow/grade/checks.mk
 include flow/grade/spares.mk
+include flow/spares/trial.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
