@@ -47,6 +47,22 @@ cluster_eco,setup_slack_ns,0.063194
 cluster_eco,synth_cells,6421
 cluster_eco,timed_endpoints,18840
 cluster_eco,wire_length_um,78598.8
+cluster_spares,bench_cycles,3813
+cluster_spares,bench_reload_cycles,1536
+cluster_spares,bench_tile_bits_per_cycle,256
+cluster_spares,cell_area_um2,1521.86
+cluster_spares,core_area_um2,59395.4
+cluster_spares,die_area_um2,60000
+cluster_spares,excepted_endpoints,686
+cluster_spares,exceptions,30
+cluster_spares,hold_slack_ns,0.007056
+cluster_spares,max_delays_ns,0.833
+cluster_spares,period_ns,0.833
+cluster_spares,power_mw,34.2659
+cluster_spares,setup_slack_ns,0.064371
+cluster_spares,synth_cells,6463
+cluster_spares,timed_endpoints,18981
+cluster_spares,wire_length_um,77880.6
 tile,bench_cycles,3714
 tile,bench_reload_cycles,1536
 tile,bench_tile_bits_per_cycle,256
@@ -77,3 +93,18 @@ tile_1200,setup_slack_ns,0.033751
 tile_1200,synth_cells,10732
 tile_1200,timed_endpoints,25767
 tile_1200,wire_length_um,96799.1
+tile_spares,bench_cycles,3813
+tile_spares,bench_reload_cycles,1536
+tile_spares,bench_tile_bits_per_cycle,256
+tile_spares,cell_area_um2,2729.52
+tile_spares,core_area_um2,4928.04
+tile_spares,die_area_um2,5080.84
+tile_spares,excepted_endpoints,0
+tile_spares,exceptions,1
+tile_spares,hold_slack_ns,0.011163
+tile_spares,period_ns,0.833
+tile_spares,power_mw,3.54224
+tile_spares,setup_slack_ns,0.032775
+tile_spares,synth_cells,10732
+tile_spares,timed_endpoints,25863
+tile_spares,wire_length_um,97540.3
