@@ -451,3 +451,64 @@ come from flow extraction of the grade's placed and final layouts, at SS in func
        placer, unchanged.
      - The grade's abstract check against release 1.0's (outline, pins and pin order, with planted
        faults), and the pin table's check against release 1.0's layout.
+
+Spare cells review
+------------------
+
+The plan for spare cells (release 2.1) and its first metal-only change (release 2.2) was reviewed by
+reading, against the requirements, the rest of the plan and the bench, before the spare layouts were
+built. It found the group's area, the tile's utilization after the spares, the tile grid's reach, the
+spine places clear of the keep-out, the spares' effect on IR drop, SLVT share and power, and the first
+change's fit to one group on the 4 ns apb_clk domain sound. The rows after S-3 were found while the
+spare layouts were built and checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The first change's fix, an acknowledge synchronizer that leaves reset at 1, makes ``pending``
+       read 1 for two apb_clk cycles after every apb_clk reset, with fab_clk running and no command in
+       flight. The bench's reset run writes STANDBY to ``CMD`` in the first access cycle after an
+       apb_clk reset and expects no error, so the write ends with PSLVERR, standby is never applied and
+       the bench fails. The Interface would change for every reset, not only in R11-5's case.
+     - high
+     - The synchronizer loses its reset instead and goes on sampling the acknowledge through an
+       apb_clk reset, so only an acknowledge left high with fab_clk stopped keeps ``pending`` at 1. In
+       gates it is a rewiring with one spare inverter of the group beside the command crossing and two
+       freed gates tied, mapped cell by cell in the Specification, section Spare cells.
+     - Release 2.2's bench, the bench with R11-5's case added as a patch, on the changed netlist, and
+       the four-state reset simulation with ``pending`` known after every reset. Not run in release 2.1.
+   * - S-2
+     - Spare flip-flops with data, scan enable and scan input tied and no chain leave 32 flip-flops in
+       each tile and 45 at the top off the chains. The floorplan and scan check and the scan
+       simulation require every scan flip-flop on its chain, and a change that uses a spare flip-flop
+       would make a functional register that no chain reaches.
+     - medium
+     - The spare scan flip-flops are stitched into their level's chains by place, with scan enable and
+       scan input connected and only the data input tied. A tile chain grows from 4,705 to 4,737
+       flip-flops (47.37 us a load at 100 MHz), chain 8 from 1,953 to 1,992 and chain 9 from 54 to 60.
+     - The spare check (chains) and the scan shift and capture simulation through all ten chains of
+       the spare layouts.
+   * - S-3
+     - The power controller's outputs to the clamps and tile resets are asynchronously reset, so they
+       are defined while ``fab_rst_n`` is low. A copy of one made from a scan spare would leave its
+       clamps open from the reset until the first fab_clk edge.
+     - low
+     - One flip-flop of the power controller's group and of each band group is the asynchronously
+       reset kind, with reset, set and data tied, off the chains like the outputs it could copy.
+     - The spare check (kind, chain and ties of each spare flip-flop).
+   * - places
+     - The command crossing, the status crossing and the configuration loader lie together in the
+       west half of the spine, so their groups and the spine group at x = 50 um land within about
+       4 um of one another, and the group planned at the keep-out (x = 100 um) is moved
+       west to x = 85 um, 10 um from its neighbour.
+     - low
+     - None. The overlap gives that corner of the spine more spares, where the logic most likely to
+       change lies, and every spine cell stays within 25 um of a full group.
+     - The spare check's reach of the spine and of each unit.

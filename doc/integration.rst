@@ -435,6 +435,46 @@ clock gates, which the grade's flat timing covers. The figures are those of the 
      - 66 ps
      - 50 ps
 
+Spare cells
+-----------
+
+Release 2.1 is release 2.0 with spare cells in both levels, for changes made later in the metal and via
+layers alone. It drops into the same chip as releases 1.1 and 2.0, with the same outline, pins, pin
+order, bump map, UPF, regulator and track contract, and the same figures as release 2.0 in the table of
+section 1.2 GHz grade. Its hand-off is written under ``build/grade_spares/handoff`` with the views of
+section Hand-off views and one more file a level, the spare table (``tile_spares.csv``,
+``cluster_spares.csv``), which the spare check writes from the final layout. It gives each group's name,
+kind, centre, clock, cell count, scan flip-flops with their chain and asynchronously reset flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - spare groups, tile / top
+     - none
+     - 16 / 29 (304 / 443 cells)
+   * - tile chains 0 to 7, flip-flops and load at 100 MHz
+     - 4,705, 47.05 us
+     - 4,737, 47.37 us
+   * - chain 8 and chain 9, flip-flops
+     - 1,953 and 54
+     - 1,992 and 60
+   * - fab_clk insertion delay, SS / TT / FF
+     - 420 / 301 / 232 ps
+     - 462 / 329 / 252 ps
+   * - apb_clk insertion delay, SS / TT / FF
+     - 95 / 66 / 50 ps
+     - 102 / 70 / 53 ps
+
+The test program's longest load grows by 32 shifts, to 47.37 us at 100 MHz, and the scan patterns must
+take the spares' places in the chains from the hand-off netlists. The insertion delays are the mean
+arrival at the cluster's own registers in the sign-off runs ``spares-cluster-record`` and
+``grade-cluster-record``, and the chip's clock tree must be balanced to release 2.1's figures where it
+carries that release. A spare used by a later change keeps its supply: tile spares are on VDD_FAB and top
+spares on VDD_AON.
+
 Open items
 ----------
 

@@ -735,24 +735,30 @@ apb_clk. The Interface document, section Scan, lists the chains.
      - Clock
      - Flip-flops
      - Load at 100 MHz
+     - With spares (release 2.1)
    * - 0 to 7
      - one tile each
      - fab_clk
      - 4,705
      - 47.05 us
+     - 4,737, 47.37 us
    * - 8
      - always-on logic
      - fab_clk
-     - 1,952
+     - 1,952 (1,953 in the 1.2 GHz grade)
      - 19.52 us
+     - 1,992, 19.92 us
    * - 9
      - always-on logic
      - apb_clk
      - 52 (54 from release 1.1)
      - 0.52 us (0.54 us)
+     - 60, 0.60 us
 
 A tile chain holds every flip-flop counted under Tile flip-flops, all of them scan flip-flops (SDFH) in
-the routed tile. A load takes one 10 ns shift cycle a flip-flop, and the tile chains are the longest.
+the routed tile, and in release 2.1 the tile's 32 spare scan flip-flops too. The top's 39 fab_clk and
+6 apb_clk spare scan flip-flops join chains 8 and 9, and its 13 asynchronously reset spares stay off the
+chains (section Spare cells). A load takes one 10 ns shift cycle a flip-flop, and the tile chains are the longest.
 The floorplan and scan check holds the longest load to 50 us at 100 MHz.
 
 Test mode opens the clamps and raises ``pwr_fab_req`` at once, without waiting for the acknowledge.
@@ -961,3 +967,207 @@ Unchanged
 The boundary skew between the band and tile registers (section Boundary skew), the boundary loads, the
 bump map, the UPF, the scan chains and their lengths, and the value of ``ID`` are those of release 1.1.
 Every other count of cycles stays as it is.
+
+Spare cells
+-----------
+
+Release 2.1 is the 1.2 GHz grade with spare cells in both levels, so that a later change of function can
+be made in the metal and via layers alone, on base layers that are already made. Its function, ports,
+constraints, outline, pins, pin order, power grid and clock structure are those of release 2.0, and both
+levels are laid out afresh with the spares added after global placement. The levels are ``tile_spares``
+and ``cluster_spares``, and they are built with ``make VARIANT=spares``.
+
+Groups
+~~~~~~
+
+A spare group is a small cluster of low-drive cells with one tie-high and one tie-low cell that hold
+every unused input of the group. There are three kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Full group
+     - Power group
+     - Band group
+   * - scan flip-flop, SDFHx1
+     - 2
+     - 1
+     - 1
+   * - asynchronously reset flip-flop, DFFASRHQNx1
+     - 
+     - 1
+     - 1
+   * - NAND2x1
+     - 4
+     - 4
+     - 2
+   * - NOR2x1
+     - 2
+     - 2
+     - 2
+   * - INVx1
+     - 4
+     - 4
+     - 2
+   * - AOI22x1, OAI22x1, XOR2x1
+     - 1 each
+     - 1 each
+     - 
+   * - BUFx4
+     - 2
+     - 2
+     - 
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 1 each
+     - 1 each
+   * - cells
+     - 19
+     - 19
+     - 10
+   * - area (um2)
+     - 2.19
+     - 2.20
+     - 1.27
+
+Every spare is an RVT cell. The gates are x1 rather than the fractional drives, because the flow bars
+those for pin access everywhere else too. Instances are named ``spare_<group>_<role>``, for example
+``spare_command_inv0``, and the tie nets ``spare_<group>_one`` and ``spare_<group>_zero``.
+
+Every gate input and the data input of every spare flip-flop is tied low. The reset and set inputs of an
+asynchronously reset spare are tied high, so it is a plain register until a change connects them. The
+gates and tie cells are dont_touch, so that no repair resizes, moves or removes them. The flip-flops are
+left free, because the clock tree builder takes them as sinks of the tree of their region.
+
+Places
+~~~~~~
+
+The groups follow the data flow. Each is placed at the sites nearest its point after global placement,
+and detailed placement then legalizes them with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Point
+     - Clock
+   * - tile
+     - ``t00`` to ``t33``, full
+     - a 4 x 4 grid over the core, 17.55 um pitch, first point 9.3 um inside the core's corner
+     - fab_clk
+   * - cluster
+     - ``power``
+     - centre of the power controller's cells
+     - fab_clk
+   * - cluster
+     - ``command``, ``status``, ``apb``, full
+     - centre of the command crossing's, status crossing's and APB slave's cells
+     - apb_clk
+   * - cluster
+     - ``loader``, ``sequencer``, full
+     - centre of the configuration loader's and sequencer's cells
+     - fab_clk
+   * - cluster
+     - ``spine00`` to ``spine10``, full
+     - along the spine's middle at 25 um pitch from x = 25 um, moved to the nearest rows where a
+       point lies in the keep-out
+     - fab_clk
+   * - cluster
+     - ``band00`` to ``band11``, band
+     - centre of each of the power controller's band segments (0 to 3 north and 4 to 7 south by
+       column, 8 and 9 west and 10 and 11 east by tile row)
+     - fab_clk
+
+The tile's grid puts every cell within half a diagonal of the pitch (12.4 um) of a grid point, so within
+13 um of a group centre after legalization. At the top, the spine's pitch and height (37.4 um) put every
+spine cell within 25 um of a full group, and the bands' length of segment (71.28 um) puts every band
+cell within 40 um of a band group. The spare check holds the final layouts to these bounds, and measured
+12.5, 22.3 and 37.0 um on release 2.1's. The units' groups lie beside their units, so each of the six
+units has a whole group within 18 um of every one of its cells.
+
+The tile holds 304 spare cells, 35.0 um2, which is 0.7% of its die and raises its final utilization from
+53.0% to 53.7% (release 2.0 and 2.1's record runs). The top holds 443, 52.4 um2: 16 full groups, the
+power group and 12 band groups.
+
+Clocks, chains and supplies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops hang on the root of their clock and become sinks of the tree. The scan spares are
+stitched into their level's chain by place like every other flip-flop, with only the data input tied, so
+that they are tested with the rest and a change that uses one touches only its data input and the loads
+of its output. At the top the fab_clk spares join chain 8 and the apb_clk spares chain 9. The
+asynchronously reset spares stay off the chains, like the power controller's outputs that they could
+copy.
+
+Tile spares are on VDD_FAB and top spares on VDD_AON, like the logic around them. A spare used by a
+change follows the rules of its place, so a top spare that takes a tile's output must take it after the
+clamp.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell with its master, place and orientation, the fill, the power grid,
+the pins and the outline. It connects spare pins to the nets that the change needs, reroutes the nets
+whose pins change, and ties to the group's tie cells the inputs of the gates that it frees. It routes on
+M1 to M6 in the tile and M1 to M7 at the top, and it may not resize a cell, change its threshold voltage
+or add a cell, since each of those changes the base layers. The change runs on the routed database of
+release 2.1: incremental global route, the new connections, removal of the wires of the touched nets,
+and detailed route of those nets alone, with every other net held.
+
+First change
+~~~~~~~~~~~~
+
+The first metal-only change fixes the acknowledge synchronizer of the command crossing, whose reset
+can keep ``pending`` at 1 after an apb_clk reset (release 1.1's open item R11-5). The synchronizer
+loses its reset, so it goes on sampling the fab_clk side's acknowledge through an apb_clk reset. The
+request falls with the reset, and with fab_clk running the acknowledge is low within three fab_clk
+cycles, so the synchronizer reads low by the first apb_clk edge after the reset and ``pending`` reads 0
+in the first access cycle, as before. Only an acknowledge left high with fab_clk stopped keeps
+``pending`` at 1, and a ``CMD`` write then ends with PSLVERR until fab_clk runs again.
+
+In release 2.1's cluster the synchronizer's two stages take their data through the reset gates below.
+The change takes the first stage's data from the acknowledge directly, gives the second stage the first
+stage's value through one spare inverter of the group beside the command crossing, and ties the two
+freed gates. No cell is added or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 24 34
+
+   * - Cell (place in um)
+     - Pin
+     - Net now
+     - Net after the change
+   * - ``u_command_crossing.u_acknowledge_sync.stage$_DFF_P_`` (47.7, 103.1)
+     - D
+     - ``_07675_``, from AND2x2 ``_11961_`` of the synchronized apb_clk reset (``net828``) and the
+       acknowledge
+     - ``_07657_``, the acknowledge, from INVx1 ``_11943_`` on the acknowledge register's QN
+   * - ``spare_command_inv0``, INVx1 (54.6, 101.5)
+     - A
+     - ``spare_command_zero``
+     - ``_02030_``, the first stage's QN, which also feeds the second stage's SI
+   * - ``spare_command_inv0``
+     - Y
+     - none
+     - a new net to the second stage's D
+   * - ``u_command_crossing.u_acknowledge_sync.q$_DFF_P_`` (46.0, 102.3)
+     - D
+     - ``_07615_``, from NOR2x1 ``_11901_`` of the first stage's QN and the reset (``_01986_``)
+     - the spare inverter's new net
+   * - ``_11961_``, AND2x2 (49.0, 103.1)
+     - A, B
+     - ``net828``, ``_07657_``
+     - ``spare_command_zero``; its output ``_07675_`` keeps no load
+   * - ``_11901_``, NOR2x1 (46.7, 103.1)
+     - A, B
+     - ``_02030_``, ``_01986_``
+     - ``spare_command_zero``; its output ``_07615_`` keeps no load
+
+Eight nets change their pins: ``_07675_``, ``_07615_``, ``_07657_``, ``_02030_``, ``net828``,
+``_01986_``, ``spare_command_zero`` and the new one. The first stage's chain link is untouched, so chain
+9 keeps its order. Both stages stay in the apb_clk domain, whose 4 ns period leaves the inverter's delay
+no weight. Release 2.2's bench adds R11-5's own case to the bench as a patch, and the four-state reset
+simulation must show ``pending`` known at the end of every reset with both clocks running.

@@ -299,8 +299,12 @@ cycles fails at the end of the first quiet wait.
 
 The gate-level benches of the own checks take the grade's period (833 ps), the regulator's answer in
 the grade's cycles (910 ns rounded up, 1,093 cycles) and its quiet wait (``scripts/simcheck.py``
-options, set by ``flow/grade/checks.mk``). Their model is release 1.0's, with its quiet wait written
-into a copy for the grade. A scan test whose first shift comes 1,092 cycles after ``test_mode`` rises is
+options, set by ``flow/grade/checks.mk``). In release 2.0 their model was release 1.0's, with its quiet
+wait written into a copy for the grade. From release 2.1 on they take the grade's own patched models and
+package from its copy of the sources (``SIM_SOURCES``), with the quiet wait as ``+quiet_cycles``, and a
+grade's model that cannot take its quiet wait fails the standby check (planted case
+``quiet_wait_fixed_1200``). Release 2.0's layouts pass them so too (the same 5 checks and 15 planted
+faults). A scan test whose first shift comes 1,092 cycles after ``test_mode`` rises is
 a planted fault that fails (``tests/cases/sim_faults_1200.json``). ``make GRADE=1200 grade-checks`` runs
 every own check of the table below on the grade's layouts, with the grade's planted faults where the
 figures differ (runs/grade.rst, section Own checks).
@@ -309,6 +313,24 @@ On the grade's RTL the sign-off runs gave the same coverage and mutant figures a
 branches 100% at the tile and 99.5% and 99.4% at the cluster (the power controller's unused state code
 is the line and branch not reached), and 29 of 30 mutants and 20 of 20 control mutants caught at both
 levels. The survivor is again the reset term of the tile's select decoder.
+
+Release 2.1
+-----------
+
+Release 2.1, the grade with spare cells, runs release 2.0's bench and sources unchanged, so its bench,
+coverage and mutant figures are release 2.0's, and the sign-off runs of ``tile_spares`` and
+``cluster_spares`` gave them again. The spares are checked on the layouts: the spare check
+(``scripts/spare_check.py``, ``make VARIANT=spares spare-check spare-check-faults``) reads each final DEF
+and holds every group to its specified cells, every unused input to its group's tie cells, every spare
+output to no load, every scan spare to its chain and every asynchronously reset spare off the chains,
+each spare flip-flop to its clock, and every unit to its reach bound. Each level has 12 planted faults,
+among them an untied input, a loaded output, a missing cell, a scan spare off its chain, an
+asynchronously reset spare on one, a spare flip-flop behind a clock gate or on the wrong clock, and a
+group moved out of reach, and each fails exactly its item. CI runs the same check on the placed tile of
+the variant. The scan simulation shifts through the spares in every chain.
+
+No bench exercises a spare, since none is connected. The first change that uses them (release 2.2)
+brings its own bench case.
 
 Figures
 -------

@@ -298,3 +298,53 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - 7ae48c3 from a clean clone, .ci/run with an empty home: 14 steps passed (the grade's constraints check and bench included), 14 min 30 s
+   * - spares-tile-record
+     - tile_spares
+     - sign-off
+     - +32.8
+     - 0
+     - +11.2
+     - 1
+     - 0
+     - 2,729.5
+     - layouts of 3a7837a's flow with signoff/tile_spares.toml and --record, SIGNOFF PASS, 27 checks, 16 spare groups (runs/spares.rst)
+   * - spares-cluster-record
+     - cluster_spares
+     - sign-off
+     - +64.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,521.9
+     - layouts of 3a7837a's flow with signoff/cluster_spares.toml and --record, SIGNOFF PASS, 29 checks, 29 spare groups (runs/spares.rst)
+   * - spares-rebuild-2.0
+     - tile_1200, cluster_1200
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 3a7837a's flow, make GRADE=1200 through both levels' views: final DEFs identical to release 2.0's release run (runs/spares.rst)
+   * - spares-checks
+     - tile_spares, cluster_spares
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - make VARIANT=spares grade-pin-table-check grade-checks spares-checks on the record runs' layouts, 21 of 21 passed and the spare check with 24 planted faults, 15 min (runs/spares.rst)
+   * - spares-trial
+     - tile_spares, cluster_spares
+     - frozen check
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - make VARIANT=spares spare-trial-frozen: one spare inverter a level on a real net, 2 nets rerouted a level, frozen PASS (10 and 14 items); scratch layouts (runs/spares.rst)

@@ -82,7 +82,7 @@ grade-pictures: $(TILE_BUILD)/final.def $(CLUSTER_BUILD)/final.def $(TILE_BUILD)
 	  LEFS=$(TILE_BUILD)/views/tile.lef $(PICTURE) > $(CLUSTER_BUILD)/picture.log 2>&1
 
 # the spares variant's pictures over exactly the die, with every spare group outlined (band groups
-# in yellow)
+# in magenta)
 .PHONY: spares-pictures
 spares-pictures: $(TILE_BUILD)/final.def $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/views/tile.lef flow/picture.tcl \
     scripts/mark_spares.py
