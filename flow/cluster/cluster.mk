@@ -7,6 +7,8 @@ CLUSTER_BUILD = build/cluster
 CLUSTER_CONSTRAINTS = constraints/cluster
 CLUSTER_RTL = $(CLUSTER_RTL_1100)
 CLUSTER_TILE_RTL = rtl/tile/tile.sv
+# a grade's make that builds release 1.0 for comparison must not pass its pin table on
+unexport CLUSTER_PIN_TABLE
 else
 CLUSTER_BUILD = build/cluster_$(LEVEL_SUFFIX)
 CLUSTER_CONSTRAINTS = constraints/cluster_$(GRADE)
