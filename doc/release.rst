@@ -311,4 +311,98 @@ Release 2.0's limitations are release 1.1's, and these:
 * The top carries 1,608 hold buffers, 145 more than release 1.0, nearly all on the track inputs.
 * The acknowledge filter is 5.8 and 6.7 ns long, shorter in time than in release 1.1 (design review
   G-5, not adopted).
-* The gate-level benches run release 1.0's model with the grade's quiet wait written into a copy.
+* The gate-level benches of release 2.0 ran release 1.0's model with the grade's quiet wait written into
+  a copy. From release 2.1 on they run the grade's own models, and release 2.0's layouts pass them too.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in both levels, so that a later change of function can be
+made in the metal and via layers alone. Its function, ports, constraints, outline, pins, pin order, power
+grid and clock structure are release 2.0's. Both levels are laid out afresh with 16 spare groups in the
+tile and 29 at the top (Specification, section Spare cells), as the levels ``tile_spares`` and
+``cluster_spares``. Releases 1.0, 1.1 and 2.0 stay buildable from the same tree, with the same final
+DEFs. The release is commit 2497890, and its figures come from the record runs and the own checks on
+their layouts (runs/spares.rst), which ``make release-2.1`` on a clean checkout of the commit repeated
+(runs/release.rst, section Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the spare stage, the variant as a make variable, and the spare check
+     - ``flow/spares.tcl``, ``flow/tile/spares.tcl``, ``flow/cluster/spares.tcl``, ``flow/grade/spares.mk``,
+       ``scripts/spare_check.py``
+   * - sign-off configurations on the grade's locked limits
+     - ``signoff/tile_spares.toml``, ``signoff/cluster_spares.toml``
+   * - the metal-only trial, not released
+     - ``flow/spares/``, ``signoff/trial_tile.toml``, ``signoff/trial_cluster.toml``
+   * - run record
+     - ``runs/spares.rst``
+
+``make release-2.1`` builds both levels with ``VARIANT=spares`` under ``build/tile_spares`` and
+``build/cluster_spares``, signs off each with the release bars, writes the hand-off views under
+``build/grade_spares/handoff`` with the spare tables ``tile/tile_spares.csv`` and
+``cluster/cluster_spares.csv``, builds release 1.0's hand-off for the abstract check, and runs the
+grade's own checks, the spare check and its planted faults.
+
+The views are those of release 2.0, from the spare layouts, and every hand-off check of release 2.0 runs
+on them. Each level's LEF equals release 1.0's in outline, pins and pin order. The chip's timing must use
+release 2.1's Liberty views, and its clock tree release 2.1's insertion delays (Integration notes,
+section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Run or check
+   * - setup slack at SS, hold slack at SS and FF, tile
+     - +33.8 ps, +12.2 ps
+     - +32.8 ps, +11.2 ps
+     - spares-tile-record
+   * - setup slack at SS, hold slack at SS and FF, cluster
+     - +33.5 ps, +11.2 ps
+     - +64.4 ps, +7.1 ps
+     - spares-cluster-record
+   * - spare cells, tile and top
+     - none
+     - 304, 443
+     - ``spare-check``
+   * - cells, tile and top
+     - 12,220, 10,675
+     - 12,521, 10,983
+     - the flow's final reports
+   * - longest scan load at 100 MHz
+     - 47.05 us
+     - 47.37 us
+     - ``sim-gates``
+   * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
+     - +58.5 ps, +31.0 ps
+     - +78.4 ps, +35.7 ps
+     - ``grade-boundary-check``
+   * - workload power at TT, tile and cluster
+     - 3.47 mW, 33.4 mW
+     - 3.54 mW, 34.3 mW
+     - spares-tile-record, spares-cluster-record
+   * - static IR drop at 1.25 times the peak power, levels added
+     - VDD_FAB 0.71%, VDD_AON 0.33%, VSS 0.75%
+     - VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86%
+     - ``grade-measure-targets``
+   * - SLVT share, tile and top
+     - 0.9%, 1.5%
+     - 1.3%, 2.0%
+     - ``grade-measure-targets``
+
+Release 2.1's limitations are release 2.0's, except the power controller's margin (its timer path now
+has +188.7 ps in the flow's extraction, and the top's worst setup path is an input budget), and these:
+
+* The metal-only trial showed a spare connected with the base layers, pins, pin order and outline kept
+  at each level, but its layouts were not timed or checked for DRC and LVS.
+* Release 2.2's change (R11-5) is mapped on cells and nets of this release, not built or simulated.
+* The kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2
+  must time it at FF by other means.
+* Flat hold on the top's track inputs at FF is +7.5 ps, and the top's fab_clk insertion delay is 42 ps
+  longer at SS than release 2.0's.

@@ -1082,7 +1082,7 @@ and detailed placement then legalizes them with the rest.
 
 The tile's grid puts every cell within half a diagonal of the pitch (12.4 um) of a grid point, so within
 13 um of a group centre after legalization. At the top, the spine's pitch and height (37.4 um) put every
-spine cell within 25 um of a full group, and the bands' length of segment (71.28 um) puts every band
+spine cell within 25 um of a full group, and a band segment's length (71.28 um) puts every band
 cell within 40 um of a band group. The spare check holds the final layouts to these bounds, and measured
 12.5, 22.3 and 37.0 um on release 2.1's. The units' groups lie beside their units, so each of the six
 units has a whole group within 18 um of every one of its cells.

@@ -203,3 +203,79 @@ On the same tree, ``make eco-release`` on a clean checkout of c7421b7 (run ``rel
 rebuilt release 1.0's layouts and release 1.1's ECO with final DEFs identical byte for byte to those of
 release 1.1's runs, gave SIGNOFF PASS for the tile (28 checks) and ``cluster_eco`` (31), and passed all
 16 own and hand-off checks of release 1.1, in 41 minutes.
+
+Release 2.1
+-----------
+
+Release 2.1, the grade with spare cells, is commit 2497890. ``make release-2.1`` was run on a clean
+checkout of it, with an empty home folder (run ``release-2.1``): both levels were built from synthesis
+with ``VARIANT=spares``, each was signed off with the release bars, the hand-off with the spare tables was
+written, release 1.0's layouts and hand-off were built for the abstract check, and the grade's own checks
+and the spare check ran on the result.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_spares: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass flow/cluster/west_pins.csv: 145 ports as build/cluster/final.def places them
+    21 passed, 0 failed
+    PASS spare check tile: 7 of 7 items pass
+    PASS spare check cluster: 7 of 7 items pass
+    PASS spare check tile faults: 12 of 12 planted faults fail exactly their items
+    PASS spare check cluster faults: 12 of 12 planted faults fail exactly their items
+    real    45m9.519s
+
+Nothing is open. The record checks passed (17 of 17 and 18 of 18), and both final DEFs are identical to
+those of the record runs ``spares-tile-record`` and ``spares-cluster-record`` (md5 d565e29e and
+c9487121).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (the slowest check of a sign-off run gives its length)
+   * - grade's sources, synthesis, tile with its spares to GDS and views
+     - built
+     - a few minutes
+   * - ``tile_spares`` sign-off with the release bars
+     - SIGNOFF PASS, 28 checks, record check 17 of 17
+     - 480 s
+   * - cluster with its spares to GDS and views
+     - built
+     - a few minutes
+   * - ``cluster_spares`` sign-off with the release bars
+     - SIGNOFF PASS, 30 checks, levels on the tile's run, record check 18 of 18
+     - 832 s
+   * - hand-off views, and release 1.0's layouts and hand-off
+     - 25 views copied; release 1.0 built, its final DEFs identical to release 1.0's
+     - not timed alone
+   * - the grade's 21 own and hand-off checks, with their planted faults
+     - pass
+     - 868 s
+   * - spare check and its 24 planted faults, spare tables into the hand-off
+     - pass
+     - under a minute
+
+A first release run on commit 1d30e53 passed every step alike, with the same final DEFs of both levels,
+in 48 minutes while other runs shared the machine. Its release 1.0 cluster, built for the abstract
+check, differed from release 1.0's DEF in the status of the 145 west-edge pins (FIXED instead of PLACED,
+at the same places): the grade's make had passed its pin table on to the make that builds release 1.0.
+Commit 2497890 stops that, and the run above was made on it.
+
+Releases 2.0, 1.1 and 1.0 rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean checkout of 2497890, ``make GRADE=1200 tile-gds cluster-gds`` and then
+``make build/eco/cluster/final.def`` (run ``spares-rebuild-2.0``) rebuilt release 2.0's, release 1.0's and
+release 1.1's final DEFs identical byte for byte to those of their release runs: tile_1200 df4434ef,
+cluster_1200 17c2579f, tile c330140d, cluster ba655a36, ECO 1eabca75 (md5), in 3.5 and 4.1 minutes.
+The same check on 1d30e53 gave the same five DEFs.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+After the release run, ``make VARIANT=spares spare-trial-frozen`` in the same checkout (run
+``spares-trial``) gave ``PASS frozen 10 of 10 items passed`` for the tile and ``14 of 14`` for the
+cluster, with 2 nets rerouted at each level, in 3 min 21 s. Its layouts are scratch.
+

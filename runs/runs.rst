@@ -327,7 +327,7 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      -
-     - 3a7837a's flow, make GRADE=1200 through both levels' views: final DEFs identical to release 2.0's release run (runs/spares.rst)
+     - 2497890 (and 1d30e53) from clean checkouts, make GRADE=1200 tile-gds cluster-gds and the ECO: final DEFs of releases 2.0, 1.0 and 1.1 identical to their release runs (runs/release.rst)
    * - spares-checks
      - tile_spares, cluster_spares
      - own checks
@@ -347,4 +347,14 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      - 0
      -
-     - make VARIANT=spares spare-trial-frozen: one spare inverter a level on a real net, 2 nets rerouted a level, frozen PASS (10 and 14 items); scratch layouts (runs/spares.rst)
+     - make VARIANT=spares spare-trial-frozen on the record runs' layouts, and again on a clean checkout of 2497890 after its release run: one spare inverter a level on a real net, 2 nets rerouted a level, frozen PASS (10 and 14 items); scratch layouts (runs/spares.rst)
+   * - release-2.1
+     - tile_spares, cluster_spares
+     - sign-off
+     - +32.8, +64.4
+     - 0
+     - +11.2, +7.1
+     -
+     - 0
+     - 2,729.5, 1,521.9
+     - 2497890 from a clean checkout, make release-2.1, release bars, SIGNOFF PASS (28 and 30 checks), 21 own and hand-off checks and the spare check, final DEFs identical to the record runs', 45 min (runs/release.rst, Release 2.1); a first run on 1d30e53 passed alike

@@ -19,9 +19,9 @@ change of the flow's settings, each in a few minutes. The tile's run with ``--re
 widths taken as a string, and a unit's centre computed in database units as a float) before it placed
 anything, once at each level.
 
-Release 2.0 was rebuilt from the same tree (``make GRADE=1200`` through both levels' views, run
-``spares-rebuild-2.0``): both final DEFs are identical to its release run's (md5 df4434ef for the tile,
-17c2579f for the cluster).
+Release 2.0 was rebuilt from the tree with the spare stage, first in the working tree and then from a
+clean checkout of the release commit with releases 1.0 and 1.1 (run ``spares-rebuild-2.0``): every final
+DEF is identical to its release run's (md5 df4434ef for the grade's tile, 17c2579f for its cluster).
 
 Cells and places
 ----------------
@@ -83,6 +83,17 @@ and 42 more on scan links, where its 45 scan spares joined chains 8 and 9. The c
 on the track inputs was not analysed. Insertion delays are the sign-off's mean clock arrival at each
 level's registers. The top's fab_clk tree has 52 more leaves, some of them in the bands, and its
 insertion delay grew by 42 ps at SS; the tree's depth was not compared.
+
+The pictures are the final layouts of the record runs, drawn by ``make VARIANT=spares spares-pictures``
+without the supply mesh, with each group outlined (band groups in magenta). Four full groups overlap in
+the west half of the spine, beside the crossings and the loader, and the group planned at the keep-out
+sits west of it.
+
+.. image:: ../doc/images/tile_spares.png
+   :width: 45%
+
+.. image:: ../doc/images/cluster_spares.png
+   :width: 90%
 
 Spare check
 ~~~~~~~~~~~
@@ -253,7 +264,8 @@ and were discarded.
      - ``_07675_`` 2 to 3 pins, 0.3 to 7.5 um; ``spare_command_zero`` 31 to 30 pins, 10.6 to 10.9 um
      - ``PASS frozen 14 of 14 items passed``, the same figures
 
-The router's own check of each result found no violation and no antenna. The routing took 2.6 s in the
+The same target passed alike on a clean checkout of the release commit, after its release run. The
+router's own check of each result found no violation and no antenna. The routing took 2.6 s in the
 tile and 7.6 s at the top, and the whole trial with both GDS merges and both frozen checks about three
 minutes. The trial's inverter output is left open. It is not release 2.2's change, which the
 Specification maps in section Spare cells.

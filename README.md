@@ -8,7 +8,9 @@ control of the switched fabric rail (VDD_FAB) from the always-on rail (VDD_AON).
 tracks of 8 bits through 12:1 multiplexers with 12 contexts each, four in-flight slots and a keep bit,
 so one wire carries 12 user nets per user cycle.
 
-The tree holds three releases. Release 2.0, commit c7421b7, is the 1.2 GHz grade (fab_clk at 0.833 ns, a user clock of
+The tree holds four releases. Release 2.1, commit 2497890, is release 2.0 with spare cells in both
+levels for changes in the metal layers alone, laid out afresh and built with `make release-2.1`
+(runs/spares.rst). Release 2.0, commit c7421b7, is the 1.2 GHz grade (fab_clk at 0.833 ns, a user clock of
 100 MHz at 12 contexts): release 1.1's function with the same outline, pins and pin order at both levels,
 laid out afresh, built with `make release-2.0` (runs/grade.rst). Release 1.1, commit 60e1a05, is an ECO of
 release 1.0 (commit 8124c22) on the cluster's routed database: the top drops a power command pending
@@ -26,7 +28,9 @@ The picture is the routed cluster (300 x 200 um) of release 1.0, drawn from its 
 the way from the west end, and the bands along the edges. Release 1.1's layout differs from it in 17
 cells added, 23 removed and 82 nets in the spine. Release 2.0's layouts, with the same outline, tiles,
 bands and pins, are drawn by `make GRADE=1200 grade-pictures` in doc/images/cluster_1200.png and
-doc/images/tile_1200.png (from the final DEFs of the record runs).
+doc/images/tile_1200.png (from the final DEFs of the record runs). Release 2.1's are drawn by
+`make VARIANT=spares spares-pictures` in doc/images/cluster_spares.png and doc/images/tile_spares.png,
+with each spare group outlined (band groups in magenta), from the final DEFs of its record runs.
 
 ## Targets and results
 
@@ -107,6 +111,35 @@ repeated every figure with the release bars. Every target not listed is that of 
 | mutants (all, control), both levels | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | abstracts (LEF) | | equal to release 1.0's in outline, pins and pin order at both levels |
 
+## Release 2.1, spare cells
+
+Measured by the record runs of `signoff/tile_spares.toml` and `signoff/cluster_spares.toml`
+(`spares-tile-record` and `spares-cluster-record` in runs/runs.rst) and by
+`make VARIANT=spares grade-checks spares-checks` on the same layouts (`spares-checks`); the release run,
+`make release-2.1` on a clean checkout of 2497890 (`release-2.1`), repeated every figure with the release
+bars and the same final DEFs. Every target not listed is that of release 2.0 and is met
+(runs/spares.rst).
+
+| Figure | Release 2.0 | Release 2.1 |
+|---|---|---|
+| sign-off verdict, release bars | tile PASS, 28 checks; cluster PASS, 30 checks | tile PASS, 28 checks; cluster PASS, 30 checks |
+| spare groups, tile / top | none | 16 / 29, with 304 / 443 cells |
+| fab_clk setup and hold slack, tile | +33.8 ps, +12.2 ps | +32.8 ps, +11.2 ps |
+| fab_clk setup and hold slack, cluster | +33.5 ps, +11.2 ps | +64.4 ps, +7.1 ps |
+| worst setup path, cluster | power controller, `timer[6]` to `timer[10]` | input `cfg_data[5]` to `u_loader.word[5]` |
+| flat timing, worst hold on track inputs (FF) | +20.0 ps | +7.5 ps |
+| cells, tile / top | 12,220 / 10,675 | 12,521 / 10,983 |
+| tile utilization of 5,080.8 um2 (final) | 53.0% | 53.7% |
+| hold buffers, tile / top | 193 / 1,608 | 211 / 1,400 |
+| tile chains, chain 8, chain 9 | 4,705, 1,953, 54 flip-flops | 4,737, 1,992, 60 flip-flops (47.37 us a tile load) |
+| fab_clk insertion delay at the top, SS | 420 ps | 462 ps |
+| peak power (workload run, TT), tile / cluster | 3.47 / 33.4 mW | 3.54 / 34.3 mW |
+| two-cluster boundary at 160 ps (SS) and 65 ps (FF) of skew, worst hold | +58.5 ps, +31.0 ps | +78.4 ps, +35.7 ps |
+| SLVT share, tile / top | 0.9% / 1.5% | 1.3% / 2.0% |
+| static IR drop at 1.25 x peak power | VDD_FAB 0.71%, VDD_AON 0.33%, VSS 0.75% | VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86% |
+| spare check (ties, unloaded outputs, chains, clocks, counts, reach) | | passes at both levels; 12 planted faults a level caught |
+| metal-only trial, one spare a level on a real net | | frozen check PASS with base layers, pins, pin order and outline kept; 2 nets rerouted a level |
+
 ## Status
 
 Both levels are signed off on the limits of the RTL freeze, outline goals included: one whole run of the
@@ -129,6 +162,12 @@ commit c7421b7, where the same commit rebuilt release 1.1 with identical final D
 the same layouts, the abstract check against release 1.0's included. The grade's sources are release
 1.1's with the patches in `grade/1200/` (the quiet wait's parameter, and the bench's), applied to a
 copy. Nothing is pending.
+
+Release 2.1's levels `tile_spares` and `cluster_spares` are signed off on the same locked limits: whole
+runs with `--record` give SIGNOFF PASS at both levels, and so do the release bars from a clean checkout
+of 2497890, where the same commit rebuilt releases 1.0, 1.1 and 2.0 with identical final DEFs. Every own
+and hand-off check of release 2.0 and the spare check pass on the same layouts, and the metal-only trial
+passed the frozen check at both levels. Nothing is pending.
 
 Still open, or weaker than it looks:
 
@@ -156,9 +195,15 @@ Still open, or weaker than it looks:
   (timer compare, next state, timer clear); it is 30 ps less than in release 1.1 and depends on how the
   tree shares the timer's leaves. It was read and not retimed, since it meets. The top carries 1,608
   hold buffers, 145 more than release 1.0.
-- Release 2.0's gate-level benches run release 1.0's model with the grade's quiet wait written into a
-  copy. Its bench patch also waits out a regulator glitch under way at the wake and raises a watchdog,
-  beyond the quiet wait's length and the regulator's answer in ns (Verification, Release 2.0).
+- Release 2.0's bench patch also waits out a regulator glitch under way at the wake and raises a
+  watchdog, beyond the quiet wait's length and the regulator's answer in ns (Verification, Release
+  2.0). Its gate-level benches ran release 1.0's model with the grade's quiet wait written into a copy;
+  from release 2.1 on they run the grade's own models, and release 2.0's layouts pass them so too.
+- Release 2.1's metal-only trial ran only the frozen check: its layouts were not timed or checked for
+  DRC and LVS. Release 2.2's change (R11-5) is mapped on names in the Specification but not built. The
+  kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2 must be
+  timed at FF by other means. The top's flat hold margin on the track inputs at FF is +7.5 ps, and its
+  fab_clk insertion delay grew by 42 ps at SS, which the chip's tree must follow (runs/spares.rst).
 
 ## Documents
 
@@ -169,9 +214,10 @@ Still open, or weaker than it looks:
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | releases 1.0, 1.1 and 2.0: contents, views and their checks, figures, limitations |
+| doc/release.rst | releases 1.0, 1.1, 2.0 and 2.1: contents, views and their checks, figures, limitations |
 | runs/eco.rst | the ECO of release 1.1: patch, stages, goals, before and after |
 | runs/grade.rst | the 1.2 GHz grade: patches, path classes before and after, cells, power, own checks |
+| runs/spares.rst | release 2.1: spare groups, cells, timing, power, own checks and the metal-only trial |
 | runs/runs.rst | one row a run, and a record of each run that decided something |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -198,5 +244,7 @@ tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, a
 | `make bench-eco`, `make bench-eco-faults` | release 1.1's bench on the patched sources, and its run `apb_held` on planted faults and on release 1.0's RTL, which must fail |
 | `make release-2.0` | release 2.0: both levels of the 1.2 GHz grade from synthesis under build/tile_1200 and build/cluster_1200, each signed off with the release bars, the grade's hand-off under build/grade_1200/handoff, release 1.0's hand-off for the abstract check, and the grade's own checks |
 | `make GRADE=1200 TARGET` | any layout target above (`tile-gds`, `cluster-views`, ...) for the grade; `grade`, `grade-checks`, `grade-handoff`, `bench-grade` and `bench-grade-faults` are the grade's own |
+| `make release-2.1` | release 2.1: both levels of the grade with spare cells under build/tile_spares and build/cluster_spares, each signed off with the release bars, the hand-off with the spare tables under build/grade_spares/handoff, and the grade's own checks with the spare check |
+| `make VARIANT=spares TARGET` | any layout or grade target for release 2.1; `spare-check`, `spare-check-faults`, `spares-pictures` and `spare-trial-frozen` (the metal-only trial in build/spare_trial) are the variant's own |
 
 `build/` holds every result and is never committed.
