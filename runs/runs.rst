@@ -358,3 +358,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 2,729.5, 1,521.9
      - 2497890 from a clean checkout, make release-2.1, release bars, SIGNOFF PASS (28 and 30 checks), 21 own and hand-off checks and the spare check, final DEFs identical to the record runs', 45 min (runs/release.rst, Release 2.1); a first run on 1d30e53 passed alike
+   * - ci-2.1
+     - tile, cluster, tile_1200, cluster_1200, tile_spares
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - ca81e74 from a clean clone, .ci/run with an empty home: 15 steps passed (the spares variant's placed tile and its spare check included), 15 min 8 s
