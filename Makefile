@@ -21,15 +21,34 @@ GRADE ?= 1100
 # a variant of a grade with its own build folders: VARIANT=spares is release 2.1, the 1.2 GHz
 # grade with spare cells; without a variant the grade's own folders are used
 VARIANT ?=
+# grade; VARIANT=metal is release 2.2, release 2.1's routed cluster changed in its metal and via
+# layers alone (build/cluster_metal), over release 2.1's tile (build/tile_spares), untouched
 ifeq ($(VARIANT),spares)
 override GRADE := 1200
 LEVEL_SUFFIX = spares
+else ifeq ($(VARIANT),metal)
+override GRADE := 1200
+LEVEL_SUFFIX = metal
 else ifeq ($(VARIANT),)
 LEVEL_SUFFIX = $(GRADE)
 else
-$(error VARIANT is spares or empty, not $(VARIANT))
+$(error VARIANT is spares, metal or empty, not $(VARIANT))
 endif
+# the layouts with spare cells, and the tile's level and sources: release 2.2 keeps release 2.1's tile
+SPARE_LAYOUT = $(filter spares metal,$(VARIANT))
+ifeq ($(VARIANT),metal)
+TILE_SUFFIX = spares
+GRADE_SRC = build/grade_metal/src
+TILE_SRC = build/grade_$(GRADE)/src
+else
+TILE_SUFFIX = $(LEVEL_SUFFIX)
 GRADE_SRC = build/grade_$(GRADE)/src
+TILE_SRC = $(GRADE_SRC)
+endif
+# release 2.2's patches over the grade's sources (RTL with the bench's model, then the bench's cases),
+# and the file that its RTL patch adds
+METAL_PATCHES = metal/rtl.patch $(wildcard metal/tb.patch)
+METAL_RTL_ADDED = $(if $(filter metal,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
 
 include tools/tools.mk
 include flow/tile/tile.mk
@@ -41,6 +60,7 @@ include flow/grade/grade.mk
 include flow/grade/checks.mk
 include flow/grade/spares.mk
 include flow/spares/trial.mk
+include flow/metal/metal.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;

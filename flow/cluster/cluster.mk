@@ -12,7 +12,7 @@ unexport CLUSTER_PIN_TABLE
 else
 CLUSTER_BUILD = build/cluster_$(LEVEL_SUFFIX)
 CLUSTER_CONSTRAINTS = constraints/cluster_$(GRADE)
-CLUSTER_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(CLUSTER_RTL_1100))
+CLUSTER_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(CLUSTER_RTL_1100)) $(addprefix $(GRADE_SRC)/,$(METAL_RTL_ADDED))
 CLUSTER_TILE_RTL = $(GRADE_SRC)/rtl/tile/tile.sv
 # the west-edge ports where release 1.0's pin placer put them
 CLUSTER_PIN_TABLE = flow/cluster/west_pins.csv
@@ -56,6 +56,9 @@ $(CLUSTER_BUILD)/synth.v: $(call stamps,$(CLUSTER_RTL) $(CLUSTER_TILE_RTL) $(CLU
 $(CLUSTER_BUMPS) &: $(call stamps,flow/cluster/bumps.tcl flow/kit.tcl flow/plan.tcl flow/cluster/mesh.tcl)
 	tclsh flow/cluster/bumps.tcl
 
+# the layout from the floorplan on; release 2.2 (VARIANT=metal) takes release 2.1's routed cluster and
+# changes it in flow/metal/metal.mk instead
+ifneq ($(VARIANT),metal)
 $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) $(CLUSTER_TILE_VIEWS) \
     $(call stamps,$(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
     flow/cluster/mesh.tcl flow/cluster/scan_swap.tcl $(CLUSTER_PIN_TABLE))
@@ -65,7 +68,7 @@ $(CLUSTER_BUILD)/2_1_global.odb: $(CLUSTER_BUILD)/1_floorplan.odb $(call stamps,
 	$(PNR) flow/cluster/global.tcl > $(CLUSTER_BUILD)/2_1_global.log 2>&1
 
 # spare groups after global placement, in the spares variant only
-ifeq ($(VARIANT),spares)
+ifneq ($(SPARE_LAYOUT),)
 CLUSTER_SCAN_FROM = 2_1_spares
 else
 CLUSTER_SCAN_FROM = 2_1_global
@@ -108,6 +111,7 @@ $(CLUSTER_BUILD)/5_2_tune.tcl: $(CLUSTER_BUILD)/5_1_route.odb $(call stamps,$(CL
 $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def &: $(CLUSTER_BUILD)/5_2_tune.tcl $(call stamps,$(CLUSTER_SETUP) \
     flow/cluster/final.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
 	$(PNR) flow/cluster/final.tcl > $(CLUSTER_BUILD)/final.log 2>&1
+endif
 
 $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/final.gds $(CLUSTER_TILE_VIEWS) \
     $(call stamps,flow/kit.tcl flow/cluster/stream.py)
@@ -126,8 +130,10 @@ $(CLUSTER_VIEWS)/cluster_%.lib $(CLUSTER_VIEWS)/cluster_%.spef &: $(CLUSTER_BUIL
 	mkdir -p $(CLUSTER_VIEWS)
 	CLUSTER_CORNER=$* $(PNR) flow/cluster/view_corner.tcl > $(CLUSTER_VIEWS)/cluster_$*.log 2>&1
 
+ifneq ($(VARIANT),metal)
 # static drop on the floorplan, with each tile at its planned power
 $(CLUSTER_BUILD)/drop.log: $(CLUSTER_BUILD)/1_floorplan.odb $(CLUSTER_BUMPS) \
     $(call stamps,$(CLUSTER_SETUP) flow/cluster/drop.tcl)
 	$(PNR) flow/cluster/drop.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
+endif

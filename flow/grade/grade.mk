@@ -7,7 +7,8 @@
 # GRADE=1200 on make's command line, into build/tile_1200 and build/cluster_1200.
 
 GRADE_DIR = grade/$(GRADE)
-GRADE_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard $(GRADE_DIR)/rtl/*.patch)) $(wildcard $(GRADE_DIR)/tb.patch)
+GRADE_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard $(GRADE_DIR)/rtl/*.patch)) $(wildcard $(GRADE_DIR)/tb.patch) \
+  $(if $(filter metal,$(VARIANT)),$(METAL_PATCHES))
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/patched
@@ -21,7 +22,14 @@ $(GRADE_SRC)/patched: $(call stamps,$(GRADE_PATCHES) $(wildcard rtl/*/*.sv) $(wi
 	touch $@
 
 ifneq ($(GRADE),1100)
-$(sort $(TILE_RTL) $(CLUSTER_RTL) $(CLUSTER_TILE_RTL)): $(GRADE_SRC)/patched ;
+$(sort $(CLUSTER_RTL) $(CLUSTER_TILE_RTL)): $(GRADE_SRC)/patched ;
+$(filter-out $(CLUSTER_RTL) $(CLUSTER_TILE_RTL),$(TILE_RTL)): $(TILE_SRC)/patched ;
+endif
+
+# release 2.2's tile is release 2.1's, from the grade's own sources
+ifeq ($(VARIANT),metal)
+$(TILE_SRC)/patched: FORCE
+	$(MAKE) VARIANT=spares grade-sources
 endif
 
 # the grade's constraints by mode, written from the 1.1 GHz grade's with the grade's period and hop

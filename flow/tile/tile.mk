@@ -7,9 +7,9 @@ TILE_BUILD = build/tile
 TILE_CONSTRAINTS = constraints/tile
 TILE_RTL = $(TILE_RTL_1100)
 else
-TILE_BUILD = build/tile_$(LEVEL_SUFFIX)
+TILE_BUILD = build/tile_$(TILE_SUFFIX)
 TILE_CONSTRAINTS = constraints/tile_$(GRADE)
-TILE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TILE_RTL_1100))
+TILE_RTL = $(patsubst rtl/%,$(TILE_SRC)/rtl/%,$(TILE_RTL_1100))
 endif
 export TILE_BUILD TILE_CONSTRAINTS
 TILE_SDC = $(TILE_CONSTRAINTS)/func.sdc
@@ -46,7 +46,7 @@ $(TILE_BUILD)/2_1_global.odb: $(TILE_BUILD)/1_floorplan.odb $(call stamps,$(TILE
 	$(PNR) flow/tile/global.tcl > $(TILE_BUILD)/2_1_global.log 2>&1
 
 # spare groups after global placement, in the spares variant only
-ifeq ($(VARIANT),spares)
+ifneq ($(SPARE_LAYOUT),)
 TILE_SCAN_FROM = 2_1_spares
 else
 TILE_SCAN_FROM = 2_1_global

@@ -1,0 +1,47 @@
+# Release 2.2 (make VARIANT=metal): release 2.1's routed cluster changed in its metal and via layers
+# alone, as metal/r11_5.map gives the change, in build/cluster_metal. The tile is release 2.1's.
+
+METAL_START = build/cluster_spares
+METAL_MAP = metal/r11_5.map
+METAL_STAGES = flow/metal/map.tcl flow/metal/wires.tcl
+
+.PHONY: metal-connect metal-route metal-before metal-final
+
+ifneq ($(VARIANT),metal)
+metal-connect metal-route metal-before metal-final:
+	@echo "$@ belongs to release 2.2: make VARIANT=metal $@"
+	@exit 1
+else
+metal-connect: $(CLUSTER_BUILD)/1_connect.odb
+metal-route: $(CLUSTER_BUILD)/2_route.odb
+metal-before: $(CLUSTER_BUILD)/before.setup_slow.txt
+metal-final: $(CLUSTER_BUILD)/final.odb
+
+# release 2.1's routed cluster, laid out by its own variant when it is missing
+$(METAL_START)/final.odb:
+	$(MAKE) VARIANT=spares cluster-final
+
+# the start is a copy, never edited in place, and follows release 2.1's database by content
+$(CLUSTER_BUILD)/start.odb: $(call stamps,$(METAL_START)/final.odb)
+	mkdir -p $(CLUSTER_BUILD)
+	cp $(METAL_START)/final.odb $@
+
+# the map's connections, checked against the start first, and the touched nets' new guides
+$(CLUSTER_BUILD)/1_connect.odb: $(CLUSTER_BUILD)/start.odb $(call stamps,$(CLUSTER_SETUP) $(METAL_STAGES) \
+    flow/metal/connect.tcl $(METAL_MAP))
+	METAL_MAP=$(METAL_MAP) $(PNR) flow/metal/connect.tcl > $(CLUSTER_BUILD)/1_connect.log 2>&1
+
+# detailed route of the touched nets alone, every other net held
+$(CLUSTER_BUILD)/2_route.odb: $(CLUSTER_BUILD)/1_connect.odb $(call stamps,$(CLUSTER_SETUP) $(METAL_STAGES) \
+    flow/metal/route.tcl)
+	$(PNR_ROUTE) flow/metal/route.tcl > $(CLUSTER_BUILD)/2_route.log 2>&1
+
+# the start's timing, synchronizer paths and checks, for comparison
+$(CLUSTER_BUILD)/before.setup_slow.txt: $(CLUSTER_BUILD)/start.odb $(call stamps,$(CLUSTER_SETUP) \
+    flow/metal/before.tcl flow/metal/paths.tcl flow/cluster/report.tcl)
+	$(PNR) flow/metal/before.tcl > $(CLUSTER_BUILD)/before.log 2>&1
+
+$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def &: $(CLUSTER_BUILD)/2_route.odb $(call stamps,$(CLUSTER_SETUP) \
+    flow/metal/final.tcl flow/metal/paths.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
+	$(PNR) flow/metal/final.tcl > $(CLUSTER_BUILD)/final.log 2>&1
+endif
