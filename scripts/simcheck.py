@@ -98,7 +98,7 @@ class Check:
     def source(self, name):
         return self.sources / name
 
-    def simulate(self, top, bench_files, plusargs=(), options=()):
+    def simulate(self, top, bench_files, plusargs=(), options=(), settings=()):
         if not self.need(*bench_files):
             return
         defines = [name for name, path, declaration in MODEL_DEFINES
@@ -117,7 +117,7 @@ class Check:
                              + "".join(f"{f}\n" for f in files))
         command = shlex.split(self.args.sim) + list(options) + ["-f", str(file_list), "--top", top, "--seed", "1",
                                                                 f"+chains={self.work}"] + grade_plusargs(self.args)
-        command += list(plusargs) + list(self.args.plusarg)
+        command += list(plusargs) + list(settings) + list(self.args.plusarg)
         log = self.work / ("sim.log" if not plusargs else "sim" + "".join(plusargs).replace("+", "_") + ".log")
         start = time.time()
         try:
@@ -274,7 +274,11 @@ class ResetCheck(Check):
         if cluster:
             if not self.need(self.args.cluster, self.args.tile) or not self.design([self.args.cluster, self.args.tile]):
                 return
-            self.simulate("reset_cluster_tb", [self.source(REGULATOR), BENCH / "reset_cluster_tb.sv"])
+            files = [self.source(REGULATOR), BENCH / "reset_cluster_tb.sv"]
+            settings = [f"+stale_acknowledge_pending={self.args.stale_acknowledge_pending}"]
+            self.simulate("reset_cluster_tb", files, settings=settings)
+            # the run with fab_clk stopped from power-up breaks the reset rules, so it only shows what STATUS reads
+            self.simulate("reset_cluster_tb", files, ("+fab_stopped_at_power_up",), settings=settings)
         else:
             if not self.need(self.args.tile) or not self.design([self.args.tile]):
                 return
@@ -322,6 +326,9 @@ def add_grade_options(parser):
                         help="the regulator's maximum response in fab_clk cycles of the grade")
     parser.add_argument("--quiet-cycles", type=int, default=DEFAULT_QUIET,
                         help="the power controller's wait after a fab_clk reset")
+    parser.add_argument("--stale-acknowledge-pending", type=int, choices=(0, 1), default=0,
+                        help="STATUS bit 3 after an apb_clk reset over an acknowledge held by a stopped fab_clk: "
+                             "1 from release 2.2, whose acknowledge synchronizer has no reset")
     parser.add_argument("--sources", default=".",
                         help="folder with the rtl/ and tb/ of the models, relative to the repository's root")
 

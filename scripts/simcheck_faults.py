@@ -142,7 +142,7 @@ def run_check(args, check, netlists, work, plusargs=(), sources=None):
                "--sim", args.sim, "--timeout", str(args.timeout), "--tile", netlists["tile"],
                f"--random-start={args.random_start}", f"--period-ps={args.period_ps}",
                f"--response-cycles={args.response_cycles}", f"--quiet-cycles={args.quiet_cycles}",
-               f"--sources={sources or args.sources}"]
+               f"--stale-acknowledge-pending={args.stale_acknowledge_pending}", f"--sources={sources or args.sources}"]
     if check not in ("scan-tile", "reset-tile"):
         command += ["--cluster", netlists["cluster"]]
     command += [f"--plusarg={plusarg}" for plusarg in plusargs]
@@ -214,10 +214,14 @@ def main():
         code, failures, output = run_check(args, check, planted, work, fault.get("plusargs", ()),
                                            fault.get("sources"))
         new = [line for line in failures if pattern(line) not in baselines[check]]
+        # a fault with an expected text counts only where that check fails, not another on the way
+        if "expect" in fault:
+            new = [line for line in new if fault["expect"] in line]
         if code != 0 and new:
             verdict(True, f"fault {fault['name']} at {where} caught by {check}: {new[0][:160]}")
         else:
-            verdict(False, f"fault {fault['name']} at {where} not caught by {check} (exit {code})")
+            verdict(False, f"fault {fault['name']} at {where} not caught by {check} (exit {code})"
+                    + (f", no new failure with \"{fault['expect']}\"" if "expect" in fault else ""))
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

@@ -13,7 +13,10 @@ REGULATOR_RESPONSE_PS = 910000
 GRADE_RESPONSE_CYCLES = $(shell echo $$(( ($(REGULATOR_RESPONSE_PS) + $(GRADE_PERIOD_PS) - 1) / $(GRADE_PERIOD_PS) )))
 QUIET_CYCLES_1200 = 1117
 GRADE_SIM_OPTIONS = --period-ps $(GRADE_PERIOD_PS) --response-cycles $(GRADE_RESPONSE_CYCLES) \
-  --quiet-cycles $(QUIET_CYCLES_$(GRADE))
+  --quiet-cycles $(QUIET_CYCLES_$(GRADE)) $(if $(filter metal,$(VARIANT)),--stale-acknowledge-pending 1)
+
+# release 2.2's synchronizer keeps a held acknowledge through an apb_clk reset, and its planted faults
+METAL_SIM_FAULTS = $(if $(filter metal,$(VARIANT)),tests/cases/sim_faults_metal.json)
 
 # the benches run the grade's own models, from its patched copy of the sources
 $(addprefix $(GRADE_SRC)/,$(SIM_MODELS)): $(GRADE_SRC)/patched
@@ -33,9 +36,18 @@ grade-check-floorplan-tile:
 	python3 scripts/check_floorplan.py tile --placed $(TILE_BUILD)/2_3_place.def \
 	  --floorplan $(TILE_BUILD)/1_floorplan.def --settings $(wildcard flow/tile/*.tcl)
 
+# release 2.2 has no placement of its own: its final layout keeps release 2.1's
+ifeq ($(VARIANT),metal)
+CLUSTER_PLACED = $(CLUSTER_BUILD)/final.def
+CLUSTER_SETTINGS = $(wildcard flow/cluster/*.tcl flow/metal/*.tcl)
+else
+CLUSTER_PLACED = $(CLUSTER_BUILD)/2_3_place.def
+CLUSTER_SETTINGS = $(wildcard flow/cluster/*.tcl)
+endif
+
 grade-check-floorplan-cluster:
-	python3 scripts/check_floorplan.py cluster --placed $(CLUSTER_BUILD)/2_3_place.def --bumps bumps/cluster.csv \
-	  --lef $(KIT_CELL_LEF) $(TILE_VIEWS)/tile.lef --settings $(wildcard flow/cluster/*.tcl)
+	python3 scripts/check_floorplan.py cluster --placed $(CLUSTER_PLACED) --bumps bumps/cluster.csv \
+	  --lef $(KIT_CELL_LEF) $(TILE_VIEWS)/tile.lef --settings $(CLUSTER_SETTINGS)
 
 # flat timing across both levels, and on the grade's planted constraints
 GRADE_FLAT = python3 scripts/flat_timing.py --pnr "$(PNR)" --tile $(TILE_VIEWS) --cluster $(CLUSTER_VIEWS) \
@@ -65,7 +77,7 @@ GRADE_MEASURE = python3 scripts/measure_targets.py --tile-def $(TILE_BUILD)/fina
   --cluster-def $(CLUSTER_BUILD)/final.def
 
 grade-measure-targets:
-	$(GRADE_MEASURE) --tile-report build/signoff/tile_$(LEVEL_SUFFIX)/report.json \
+	$(GRADE_MEASURE) --tile-report build/signoff/tile_$(TILE_SUFFIX)/report.json \
 	  --cluster-report build/signoff/cluster_$(LEVEL_SUFFIX)/report.json
 
 # The planted report must fail on its fabric rail alone, so that a missing layout does not pass.
@@ -94,7 +106,7 @@ GRADE_CHECK_VARIABLES = HANDOFF=$(GRADE_HANDOFF) HANDOFF_CLUSTER=$(CLUSTER_BUILD
   HANDOFF_TILE_RTL=$(CLUSTER_TILE_RTL) HANDOFF_CLUSTER_STAGES=$(CLUSTER_BUILD)/synth_stages \
   HANDOFF_SIGNOFF=build/signoff/cluster_$(LEVEL_SUFFIX) HANDOFF_CONSTRAINTS=$(CLUSTER_CONSTRAINTS) HANDOFF_WORK=$(GRADE_WORK) \
   TILE_SIM_NETLIST=$(TILE_VIEWS)/tile.v CLUSTER_SIM_NETLIST=$(CLUSTER_VIEWS)/cluster.v SIM_BUILD=$(GRADE_WORK)/simcheck \
-  SIM_GRADE_OPTIONS="$(GRADE_SIM_OPTIONS)" SIM_FAULT_CASES="tests/cases/sim_faults.json tests/cases/sim_faults_$(GRADE).json" \
+  SIM_GRADE_OPTIONS="$(GRADE_SIM_OPTIONS)" SIM_FAULT_CASES="tests/cases/sim_faults.json tests/cases/sim_faults_$(GRADE).json $(METAL_SIM_FAULTS)" \
   SIM_SOURCES=$(GRADE_SRC)
 GRADE_CHECKS = grade-check-floorplan-tile grade-check-floorplan-cluster grade-flat-timing grade-flat-timing-fault \
   sim-gates sim-faults grade-boundary-check grade-boundary-check-fault handoff-boundary grade-measure-targets \
