@@ -160,6 +160,68 @@ class Layout:
         return None
 
 
+class Change:
+    """A metal-only change as its map gives it, with the routed layout that it starts from."""
+
+    SHAPES = {"connect": 5, "new": 2, "used": 2, "freed": 3}
+
+    def __init__(self, path, lines, before):
+        self.path = path
+        self.lines = lines
+        self.before = before
+        self.connects = []
+        self.new = {}
+        self.used = {}
+        self.freed = {}
+        self.unread = []
+        first = {}
+        for number, text in lines:
+            words = text.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if self.SHAPES.get(words[0]) != len(words):
+                self.unread.append(f"line {number} cannot be read: {text.strip()}")
+                continue
+            key = (words[0], words[1], words[2] if words[0] == "connect" else "")
+            if key in first:
+                self.unread.append(f"line {number} repeats line {first[key]}: {text.strip()}")
+                continue
+            first[key] = number
+            if words[0] == "connect":
+                self.connects.append((number, *words[1:]))
+            elif words[0] == "new":
+                self.new[words[1]] = number
+            elif words[0] == "used":
+                self.used[words[1]] = number
+            else:
+                self.freed[words[1]] = (words[2], number)
+        self.mapped = {(inst, pin): after for _, inst, pin, _, after in self.connects}
+
+    @classmethod
+    def read(cls, path, before):
+        with open(path) as handle:
+            return cls(path, list(enumerate(handle.read().splitlines(), 1)), before)
+
+    def altered(self, fault):
+        lines = list(self.lines)
+        if "drop" in fault:
+            dropped = " ".join(fault["drop"].split())
+            kept = [(number, text) for number, text in lines if " ".join(text.split()) != dropped]
+            if len(kept) == len(lines):
+                raise LayoutError(f"fault {fault['name']}: the map holds no line '{fault['drop']}'")
+            lines = kept
+        if "add" in fault:
+            lines.append((len(self.lines) + 1, fault["add"]))
+        return Change(self.path, lines, self.before)
+
+    def takes(self, inst, pin):
+        return inst in self.used and (inst, pin) in self.mapped
+
+    def freed_in(self, layout, group):
+        return [inst for inst, (name, _) in sorted(self.freed.items())
+                if name == group and inst in layout.cells and inst not in self.used and not inst.startswith("spare_")]
+
+
 def group_clock(level, group):
     return "apb_clk" if level == "cluster" and group in APB_GROUPS else "fab_clk"
 
@@ -185,7 +247,7 @@ class Item:
         self.summary = ""
 
 
-def check_groups(layout, level, item):
+def check_groups(layout, level, item, change=None):
     expected = {}
     for group, kind in GROUPS[level]:
         for role, wanted in KINDS[kind].items():
@@ -202,10 +264,19 @@ def check_groups(layout, level, item):
         count = len(members(layout, group, kind))
         if count != len(KINDS[kind]):
             item.problems.append(f"group {group} holds {count} of its {len(KINDS[kind])} cells")
+        if change:
+            used = [inst for inst in members(layout, group, kind).values() if inst in change.used]
+            freed = change.freed_in(layout, group)
+            if used or freed:
+                item.notes.append(f"group {group}: {count} cells, {len(used)} used ({' '.join(used) or 'none'}), "
+                                  f"{len(freed)} freed ({' '.join(freed) or 'none'}), "
+                                  f"{count - len(used) + len(freed)} free")
     item.summary = f"{len(GROUPS[level])} groups, {len(spares)} spare cells"
+    if change:
+        item.summary += f", {len(change.used)} used and {len(change.freed)} freed by the change"
 
 
-def check_ties(layout, level, item):
+def check_ties(layout, level, item, change=None):
     checked = 0
     for group, kind in GROUPS[level]:
         cells = members(layout, group, kind)
@@ -224,6 +295,8 @@ def check_ties(layout, level, item):
             for pin, direction in layout.masters[layout.master(inst)]["pins"].items():
                 if direction != "INPUT" or pin in ("CLK", "SI"):
                     continue
+                if change and change.takes(inst, pin):
+                    continue
                 net = layout.pin_net.get((inst, pin))
                 checked += 1
                 if pin == "SE":
@@ -235,6 +308,15 @@ def check_ties(layout, level, item):
                 allowed[tie].add((inst, pin))
                 if net != tie:
                     item.problems.append(f"{inst}/{pin} is on {net or 'no net'}, not {tie}")
+        for inst in change.freed_in(layout, group) if change else []:
+            for pin, direction in layout.masters[layout.master(inst)]["pins"].items():
+                if direction != "INPUT":
+                    continue
+                net = layout.pin_net.get((inst, pin))
+                checked += 1
+                allowed[zero].add((inst, pin))
+                if net != zero:
+                    item.problems.append(f"freed {inst}/{pin} is on {net or 'no net'}, not {zero}")
         for tie, pins in allowed.items():
             for inst, pin in layout.nets.get(tie, []):
                 if (inst, pin) not in pins:
@@ -266,14 +348,14 @@ def chain_link(layout, net, chain_ends):
     return links, strays
 
 
-def check_outputs(layout, level, item):
+def check_outputs(layout, level, item, change=None):
     checked = 0
     for group, kind in GROUPS[level]:
         for role, inst in members(layout, group, kind).items():
             if role in ("tiehi", "tielo"):
                 continue
             for pin, direction in layout.masters[layout.master(inst)]["pins"].items():
-                if direction != "OUTPUT":
+                if direction != "OUTPUT" or (change and change.takes(inst, pin)):
                     continue
                 checked += 1
                 net = layout.pin_net.get((inst, pin))
@@ -289,6 +371,15 @@ def check_outputs(layout, level, item):
                 others = [f"{i}/{p}" for i, p in layout.nets[net] if (i, p) != (inst, pin)]
                 if others:
                     item.problems.append(f"{inst}/{pin} on {net} loads {', '.join(others[:4])}")
+        for inst in change.freed_in(layout, group) if change else []:
+            for pin, direction in layout.masters[layout.master(inst)]["pins"].items():
+                if direction != "OUTPUT":
+                    continue
+                checked += 1
+                net = layout.pin_net.get((inst, pin))
+                others = [f"{i}/{p}" for i, p in layout.nets[net] if (i, p) != (inst, pin)] if net else []
+                if others:
+                    item.problems.append(f"freed {inst}/{pin} on {net} loads {', '.join(others[:4])}")
     item.summary = f"{checked} outputs"
 
 
@@ -330,7 +421,7 @@ def walk_chain(layout, level, out_port, in_port):
             raise LayoutError(f"the chain passes {inst} ({layout.master(inst)}) at its {pin}")
 
 
-def check_chains(layout, level, item):
+def check_chains(layout, level, item, change=None):
     on_chain = {}
     for out_port, (in_port, clock) in CHAINS[level].items():
         try:
@@ -357,6 +448,8 @@ def check_chains(layout, level, item):
             elif layout.function(inst) == "DFFASRHQN":
                 asynchronous += 1
                 for pin, tie in (("D", "zero"), ("RESETN", "one"), ("SETN", "one")):
+                    if change and change.takes(inst, pin):
+                        continue
                     net = layout.pin_net.get((inst, pin))
                     if net != f"spare_{group}_{tie}":
                         item.problems.append(f"{inst}/{pin} is on {net or 'no net'}, not spare_{group}_{tie}")
@@ -482,33 +575,137 @@ def check_reach(layout, level, item):
     item.summary = f"{len(order)} units, {len(set().union(*units.values()))} cells"
 
 
-def write_table(layout, level, item, on_chain, clocks, path, source):
+def write_table(layout, level, item, on_chain, clocks, path, source, change=None):
     centres = group_centres(layout, level)
     with open(path, "w", newline="") as handle:
-        handle.write(f"# generated by the spare check from {source}\n")
+        handle.write(f"# generated by the spare check from {source}{f' and {change.path}' if change else ''}\n")
         writer = csv.writer(handle)
-        writer.writerow(["group", "kind", "x_um", "y_um", "clock", "cells", "scan_flops", "async_flops"])
+        writer.writerow(["group", "kind", "x_um", "y_um", "clock", "cells", "scan_flops", "async_flops"] +
+                        (["free", "used", "freed"] if change else []))
         for group, kind in GROUPS[level]:
             cells = members(layout, group, kind)
             x, y = centres[group][:2] if group in centres else (float("nan"), float("nan"))
             scan = [f"{role}:{on_chain.get(inst, 'none')}" for role, inst in cells.items()
                     if layout.function(inst) == "SDFH"]
             asynchronous = [role for role, inst in cells.items() if layout.function(inst) == "DFFASRHQN"]
-            writer.writerow([group, kind, f"{x:.2f}", f"{y:.2f}", "/".join(sorted(clocks.get(group, ()))), len(cells),
-                             " ".join(scan), " ".join(asynchronous)])
+            row = [group, kind, f"{x:.2f}", f"{y:.2f}", "/".join(sorted(clocks.get(group, ()))), len(cells),
+                   " ".join(scan), " ".join(asynchronous)]
+            if change:
+                used = [role for role, inst in cells.items() if inst in change.used]
+                freed = [f"{inst}:{layout.function(inst)}" for inst in change.freed_in(layout, group)]
+                row += [len(cells) - len(used) + len(freed), " ".join(used), " ".join(freed)]
+            writer.writerow(row)
     item.summary = f"{len(GROUPS[level])} groups written to {path}"
 
 
-def run_checks(layout, level, table, source):
+def check_change(layout, level, change, item):
+    before = change.before
+    item.problems.extend(change.unread)
+    if not change.connects:
+        item.problems.append(f"{change.path} holds no connection")
+    groups = dict(GROUPS[level])
+    gates_and_flops = {f"spare_{group}_{role}" for group, kind in GROUPS[level] for role in KINDS[kind]
+                       if role not in ("tiehi", "tielo")}
+
+    def known(number, inst, pin=None):
+        for name, found in (("layout", layout), ("start", before)):
+            if inst not in found.cells:
+                item.problems.append(f"line {number}: the {name} holds no cell {inst}")
+                return False
+        if pin is not None and pin not in layout.masters[layout.master(inst)]["pins"]:
+            item.problems.append(f"line {number}: {inst} ({layout.master(inst)}) has no pin {pin}")
+            return False
+        return True
+
+    # each connection, from the start to the layout
+    for number, inst, pin, now, after in change.connects:
+        if not known(number, inst, pin):
+            continue
+        was = before.pin_net.get((inst, pin))
+        if (was or "-") != now:
+            item.problems.append(f"line {number}: {inst}/{pin} was on {was or 'no net'} in the start, not {now}")
+        if after != "-" and after not in layout.nets:
+            item.problems.append(f"line {number}: the layout holds no net {after}")
+            continue
+        net = layout.pin_net.get((inst, pin))
+        if after == "-":
+            others = [f"{i}/{p}" for i, p in layout.nets[net] if (i, p) != (inst, pin)] if net else []
+            if net and (layout.direction(inst, pin) != "OUTPUT" or others):
+                item.problems.append(f"{inst}/{pin} is on {net}{' with ' + ', '.join(others[:4]) if others else ''}, "
+                                     f"not left open")
+        elif net != after:
+            item.problems.append(f"{inst}/{pin} is on {net or 'no net'}, not {after}")
+
+    # every pin of a touched net is the start's or the map's, and outputs left open count on no net
+    left_open = {(inst, pin) for _, inst, pin, _, after in change.connects if after == "-"}
+    touched = {net for _, _, _, now, after in change.connects for net in (now, after) if net != "-"}
+    for net in sorted(touched):
+        wanted = {pin for pin in before.nets.get(net, []) if change.mapped.get(pin, net) == net}
+        wanted |= {pin for pin, after in change.mapped.items() if after == net}
+        found = set(layout.nets.get(net, []))
+        for inst, pin in sorted(found - wanted - left_open):
+            item.problems.append(f"{net} also reaches {inst}/{pin}")
+        for inst, pin in sorted(wanted - found - left_open):
+            item.problems.append(f"{net} misses {inst}/{pin}")
+
+    for net, number in change.new.items():
+        if net in before.nets:
+            item.problems.append(f"line {number}: the new net {net} is in the start already")
+        if net not in layout.nets:
+            item.problems.append(f"line {number}: the layout holds no net {net}")
+
+    connected = {}
+    for number, inst, _, _, _ in change.connects:
+        connected.setdefault(inst, number)
+    for inst, number in connected.items():
+        if inst.startswith("spare_") and inst not in change.used:
+            item.problems.append(f"line {number}: the map connects {inst}, which it does not mark used")
+    for inst, number in change.used.items():
+        if not known(number, inst):
+            continue
+        if inst not in gates_and_flops:
+            item.problems.append(f"line {number}: {inst} is no spare gate or flip-flop of the {level}")
+        if inst not in connected:
+            item.problems.append(f"line {number}: {inst} is marked used, but the map connects none of its pins")
+        if inst in change.freed:
+            item.problems.append(f"line {number}: {inst} is marked both used and freed")
+
+    # freed gates take the group's tie-low on every input and leave their outputs open
+    for inst, (group, number) in change.freed.items():
+        if not known(number, inst):
+            continue
+        if inst.startswith("spare_"):
+            item.problems.append(f"line {number}: {inst} is a spare already")
+        if group not in groups:
+            item.problems.append(f"line {number}: the {level} has no group {group}")
+            continue
+        if "CLK" in layout.masters[layout.master(inst)]["pins"]:
+            item.problems.append(f"line {number}: {inst} ({layout.master(inst)}) is a flip-flop, not a gate")
+        zero = f"spare_{group}_zero"
+        for line, name, pin, _, after in change.connects:
+            if name != inst or pin not in layout.masters[layout.master(inst)]["pins"]:
+                continue
+            wanted = "-" if layout.direction(inst, pin) == "OUTPUT" else zero
+            if after != wanted:
+                item.problems.append(f"line {line}: the map puts freed {inst}/{pin} on {after}, not {wanted}")
+    nets = f"{len(change.new)} new net{'' if len(change.new) == 1 else 's'}"
+    item.summary = (f"{len(change.connects)} connections, {nets}, {len(change.used)} used and {len(change.freed)} "
+                    f"freed cells in {change.path}")
+
+
+def run_checks(layout, level, table, source, change=None):
     items = [Item("a", "groups"), Item("b", "ties"), Item("c", "outputs"), Item("d", "chains"),
              Item("e", "clocks"), Item("f", "reach"), Item("g", "table")]
-    check_groups(layout, level, items[0])
-    check_ties(layout, level, items[1])
-    check_outputs(layout, level, items[2])
-    on_chain = check_chains(layout, level, items[3])
+    check_groups(layout, level, items[0], change)
+    check_ties(layout, level, items[1], change)
+    check_outputs(layout, level, items[2], change)
+    on_chain = check_chains(layout, level, items[3], change)
     clocks = check_clocks(layout, level, items[4])
     check_reach(layout, level, items[5])
-    write_table(layout, level, items[6], on_chain, clocks, table, source)
+    write_table(layout, level, items[6], on_chain, clocks, table, source, change)
+    if change:
+        items.append(Item("h", "change"))
+        check_change(layout, level, change, items[7])
     return items
 
 
@@ -565,6 +762,8 @@ def plant(layout, fault):
         cut(pin_of(fault["pin"]))
     elif operation == "move":
         join(pin_of(fault["pin"]), net_of(pin_of(fault["to"])))
+    elif operation == "own_net":
+        join(pin_of(fault["pin"]), fault["net"])
     elif operation == "remove":
         for pin in [key for key in planted.pin_net if key[0] == fault["cell"]]:
             cut(pin)
@@ -606,31 +805,47 @@ def plant(layout, fault):
     return planted
 
 
-def run_faults(layout, level, faults_path, work, source):
+def run_faults(layout, level, faults_path, work, source, change=None):
     with open(faults_path) as handle:
         faults = json.load(handle)
     os.makedirs(work, exist_ok=True)
     baseline = {item.key: set(item.problems) for item in run_checks(layout, level, os.path.join(work, "layout.csv"),
-                                                                     source)}
+                                                                     source, change)}
     left = sorted(key for key, problems in baseline.items() if problems)
     if left:
         print(f"note the layout as it is fails {' '.join(left)}; only problems that a fault adds count")
-    caught = 0
+    caught = quiet = 0
     for fault in faults:
-        items = run_checks(plant(layout, fault), level, os.path.join(work, f"{fault['name']}.csv"),
-                           f"{source} with fault {fault['name']}")
+        # a control is planted like a fault but must add no problem, and is counted apart
+        control = fault.get("control", False)
+        if control and fault["expect"]:
+            raise LayoutError(f"control {fault['name']} expects failures")
+        if fault["plant"] == "map":
+            if change is None:
+                raise LayoutError(f"fault {fault['name']} changes the map, and no map is given")
+            planted, changed = layout, change.altered(fault)
+        else:
+            planted, changed = plant(layout, fault), change
+        items = run_checks(planted, level, os.path.join(work, f"{fault['name']}.csv"),
+                           f"{source} with fault {fault['name']}", changed)
         with open(os.path.join(work, f"{fault['name']}.txt"), "w") as handle, contextlib.redirect_stdout(handle):
             show(items, level)
         added = {item.key: [p for p in item.problems if p not in baseline[item.key]] for item in items}
         failing = sorted(key for key, problems in added.items() if problems)
         ok = failing == sorted(fault["expect"])
-        caught += ok
+        if control:
+            quiet += ok
+        else:
+            caught += ok
         first = next((f"{key}: {added[key][0]}" for key in failing), "no new problem")
-        print(f"{'PASS' if ok else 'FAIL'} {fault['name']}: fails {' '.join(failing) or 'nothing'}, "
-              f"expected {' '.join(sorted(fault['expect'])) or 'nothing'} ({first})")
-    ok = bool(faults) and caught == len(faults)
+        print(f"{'PASS' if ok else 'FAIL'} {fault['name']}{' (control)' if control else ''}: fails "
+              f"{' '.join(failing) or 'nothing'}, expected {' '.join(sorted(fault['expect'])) or 'nothing'} ({first})")
+    controls = sum(1 for fault in faults if fault.get("control", False))
+    planted_faults = len(faults) - controls
+    ok = planted_faults > 0 and caught == planted_faults and quiet == controls
     print(f"{'PASS' if ok else 'FAIL'} spare check {level} faults: "
-          f"{caught} of {len(faults)} planted faults fail exactly their items")
+          f"{caught} of {planted_faults} planted faults fail exactly their items"
+          f"{f', {quiet} of {controls} controls add no problem' if controls else ''}")
     return ok
 
 
@@ -642,18 +857,25 @@ def main():
     parser.add_argument("--table", help="the spare table to write")
     parser.add_argument("--faults", help="planted faults, each of which must fail exactly its items")
     parser.add_argument("--work", default="build/spare_faults")
+    parser.add_argument("--change", help="the map of a metal-only change that the layout carries")
+    parser.add_argument("--before", help="the final layout that the change starts from")
     args = parser.parse_args()
     if not args.faults and not args.table:
         parser.error("--table is needed without --faults")
+    if bool(args.change) != bool(args.before):
+        parser.error("--change and --before go together")
 
     try:
-        for path in [args.layout] + args.lef + ([args.faults] if args.faults else []):
+        extra = [path for path in (args.faults, args.change, args.before) if path]
+        for path in [args.layout] + args.lef + extra:
             if not os.path.isfile(path):
                 raise LayoutError(f"{path} is missing")
-        layout = Layout(args.layout, read_lefs(args.lef))
+        masters = read_lefs(args.lef)
+        layout = Layout(args.layout, masters)
+        change = Change.read(args.change, Layout(args.before, masters)) if args.change else None
         if args.faults:
-            return 0 if run_faults(layout, args.level, args.faults, args.work, args.layout) else 1
-        return 0 if show(run_checks(layout, args.level, args.table, args.layout), args.level) else 1
+            return 0 if run_faults(layout, args.level, args.faults, args.work, args.layout, change) else 1
+        return 0 if show(run_checks(layout, args.level, args.table, args.layout, change), args.level) else 1
     except Exception as error:
         print(f"FAIL spare check {args.level}: {type(error).__name__}: {error}")
         return 1
