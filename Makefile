@@ -61,6 +61,9 @@ include flow/grade/checks.mk
 include flow/grade/spares.mk
 include flow/spares/trial.mk
 include flow/metal/metal.mk
+include flow/metal/bench.mk
+include flow/metal/gds.mk
+include flow/metal/spares.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;

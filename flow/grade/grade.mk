@@ -52,12 +52,12 @@ grade-constraints-fault:
 
 # the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
 # check reads the tile's run), then the hand-off and the own checks on the same layouts
-.PHONY: grade grade-release release-2.0 release-2.1 bench-grade
+.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 bench-grade
 
 grade:
 	test "$(GRADE)" != 1100
 	$(MAKE) tile-gds tile-views
-	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile_$(LEVEL_SUFFIX).toml
+	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile_$(TILE_SUFFIX).toml
 	$(MAKE) cluster-gds cluster-views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_$(LEVEL_SUFFIX).toml
 	$(MAKE) grade-handoff
@@ -73,6 +73,11 @@ release-2.0:
 
 release-2.1:
 	$(MAKE) grade-release VARIANT=spares
+
+# release 2.2 starts from release 2.1's routed cluster, brought up to date first
+release-2.2:
+	$(MAKE) VARIANT=spares cluster-final
+	$(MAKE) grade-release VARIANT=metal
 
 # the grade's bench on its patched sources, as the sign-off command runs it
 bench-grade: $(GRADE_SRC)/patched

@@ -45,3 +45,37 @@ $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def &: $(CLUSTER_BUILD)/2_rout
     flow/metal/final.tcl flow/metal/paths.tcl flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
 	$(PNR) flow/metal/final.tcl > $(CLUSTER_BUILD)/final.log 2>&1
 endif
+
+# Release 2.2's own checks beyond release 2.1's: the bench's new cases on the RTL of both releases and on
+# the routed netlist, the spare check with the change's lists, the masks against release 2.1's GDS, and
+# the abstract against release 2.1's. Release 2.1's hand-off is built first for the comparisons.
+METAL_BASE_HANDOFF = build/grade_spares/handoff
+METAL_CHECKS = bench-metal-faults bench-metal-gates metal-spare-check metal-spare-check-faults gds-compare \
+  gds-compare-faults metal-lef-check metal-lef-check-faults metal-handoff-spares
+
+.PHONY: metal-checks metal-steps metal-lef-check metal-lef-check-faults metal-handoff-spares
+
+metal-checks:
+	test "$(VARIANT)" = metal
+	$(MAKE) VARIANT=spares grade-handoff
+	STEP_LOGS=$(GRADE_WORK)/metal-steps $(MAKE) --no-print-directory metal-steps
+
+metal-steps:
+	scripts/run_steps.sh $(METAL_CHECKS)
+
+metal-lef-check:
+	$(HANDOFF_PYTHON) scripts/eco_lef_check.py --footprint --before $(METAL_BASE_HANDOFF)/cluster/cluster.lef \
+	  --after $(GRADE_HANDOFF)/cluster/cluster.lef
+
+metal-lef-check-faults:
+	$(HANDOFF_PYTHON) scripts/eco_lef_check.py --footprint --before $(METAL_BASE_HANDOFF)/cluster/cluster.lef \
+	  --after $(GRADE_HANDOFF)/cluster/cluster.lef --faults tests/cases/lef_footprint_cluster.json \
+	  --work $(GRADE_WORK)/lef_faults/metal
+
+# the spare tables go with the hand-off: the tile's is release 2.1's, the cluster's is written from the
+# change's layout by the spare check
+metal-handoff-spares: metal-spare-check
+	$(SPARE_CHECK) $(SPARE_TILE) --table $(TILE_BUILD)/spares.csv
+	mkdir -p $(GRADE_HANDOFF)/tile $(GRADE_HANDOFF)/cluster
+	cp $(TILE_BUILD)/spares.csv $(GRADE_HANDOFF)/tile/tile_spares.csv
+	cp $(CLUSTER_BUILD)/spares.csv $(GRADE_HANDOFF)/cluster/cluster_spares.csv
