@@ -47,6 +47,22 @@ cluster_eco,setup_slack_ns,0.063194
 cluster_eco,synth_cells,6421
 cluster_eco,timed_endpoints,18840
 cluster_eco,wire_length_um,78598.8
+cluster_metal,bench_cycles,3813
+cluster_metal,bench_reload_cycles,1536
+cluster_metal,bench_tile_bits_per_cycle,256
+cluster_metal,cell_area_um2,1521.86
+cluster_metal,core_area_um2,59395.4
+cluster_metal,die_area_um2,60000
+cluster_metal,excepted_endpoints,686
+cluster_metal,exceptions,30
+cluster_metal,hold_slack_ns,0.007063
+cluster_metal,max_delays_ns,0.833
+cluster_metal,period_ns,0.833
+cluster_metal,power_mw,34.2659
+cluster_metal,setup_slack_ns,0.063803
+cluster_metal,synth_cells,6437
+cluster_metal,timed_endpoints,18981
+cluster_metal,wire_length_um,77899.2
 cluster_spares,bench_cycles,3813
 cluster_spares,bench_reload_cycles,1536
 cluster_spares,bench_tile_bits_per_cycle,256

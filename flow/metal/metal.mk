@@ -79,3 +79,9 @@ metal-handoff-spares: metal-spare-check
 	mkdir -p $(GRADE_HANDOFF)/tile $(GRADE_HANDOFF)/cluster
 	cp $(TILE_BUILD)/spares.csv $(GRADE_HANDOFF)/tile/tile_spares.csv
 	cp $(CLUSTER_BUILD)/spares.csv $(GRADE_HANDOFF)/cluster/cluster_spares.csv
+
+# what every landing runs of release 2.2: its bench on its sources, and R11-5's case on release 2.1's RTL
+# and on the planted faults of the crossing
+.PHONY: ci-metal
+ci-metal:
+	$(MAKE) VARIANT=metal bench-metal bench-metal-faults
