@@ -58,7 +58,7 @@ grade:
 	test "$(GRADE)" != 1100
 	$(MAKE) tile-gds tile-views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/tile_$(TILE_SUFFIX).toml
-	$(MAKE) cluster-gds cluster-views
+	$(MAKE) cluster-synth cluster-gds cluster-views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_$(LEVEL_SUFFIX).toml
 	$(MAKE) grade-handoff
 	$(MAKE) GRADE=1100 VARIANT= handoff
