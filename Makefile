@@ -61,6 +61,7 @@ include flow/grade/checks.mk
 include flow/grade/spares.mk
 include flow/spares/trial.mk
 include flow/metal/metal.mk
+include flow/metal/picture.mk
 include flow/metal/bench.mk
 include flow/metal/gds.mk
 include flow/metal/spares.mk
