@@ -342,9 +342,12 @@ part of it. The fixes below were made to the patch and the Interface before the 
        written in the first access cycle. The stale acknowledge ends the new handshake, so the wake is
        never applied and bit 10 reads 0. Release 1.0 behaves the same.
      - medium
-     - None in the RTL. The Interface's row for a write after an apb_clk reset now names the fab_clk
-       condition.
-     - Not covered: fab_clk stopped with an acknowledge high is outside the bench's orders.
+     - None in release 1.1's RTL; the Interface's row for a write after an apb_clk reset named the
+       fab_clk condition. Fixed in release 2.2 by a metal-only change: the acknowledge synchronizer
+       loses its reset, so a stale acknowledge keeps ``pending`` at 1 and the write is refused, not
+       lost (see S-1 and the release 2.2 review).
+     - Release 2.2's bench case for R11-5 (run ``apb_held``), which fails on release 2.1's RTL and
+       netlist and passes on release 2.2's, on the RTL and on the routed netlist.
    * - R11-6
      - The acknowledge has passed back and the reset is seen on the same edge, and bit 10 was set
        although the command had been applied and acknowledged.
@@ -512,3 +515,58 @@ spare layouts were built and checked.
      - None. The overlap gives that corner of the spine more spares, where the logic most likely to
        change lies, and every spine cell stays within 25 um of a full group.
      - The spare check's reach of the spine and of each unit.
+
+Release 2.2 review
+------------------
+
+The plan for release 2.2, the R11-5 fix made in the metal and via layers of release 2.1's cluster, was
+reviewed by reading, against the requirements, the rest of the plan, the released RTL and Interface, the
+bench and the sign-off's rules for a frozen design, before the change was made. It found the gate map's
+logic, polarity and eight nets, the unchanged chain link, ordinary handshakes, resets of 3 to 6 apb_clk
+cycles, apb_clk stopped through a reset, R11-5 itself outside M-1's window, the four-state simulation with
+both clocks running, standby, test mode and chain 9, the timing of one inverter and about 18 um of wire
+in 4 ns, the structure of the freed gates, the frozen keep list and goals, the held nets, the supply
+mesh layers and equivalence sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - fab_clk at 0.833 ns, apb_clk edges at 0.4, 4.4, 8.4 and 12.4 ns, a command applied and its
+       acknowledge high, ``apb_rst_n`` low from 3.0 to 3.5 ns. The request synchronizer reads 0 at
+       4.165 ns and the acknowledge falls at 4.998 ns, but the reset-free first stage samples it high at
+       4.4 ns and the second stage takes it at 8.4 ns, so ``pending`` is 1 in the access cycle ending at
+       12.4 ns and a first-cycle ``CMD`` write ends with PSLVERR, which release 2.1 accepts. The benches
+       hold the reset for 3 to 6 apb_clk cycles, so neither shows it.
+     - high
+     - ``apb_rst_n`` has a minimum low time of one apb_clk period (4 ns), in the Interface's port table
+       and section Resets and in the Integration notes, against the acknowledge's fall within 2.5 ns.
+       Shorter pulses are outside the contract; no metal-only change serves them.
+     - Release 2.2's bench case for M-1: a 4 ns pulse that starts while an acknowledge is high, then a
+       first-cycle ``CMD`` write that is accepted and applied.
+   * - M-2
+     - Run on release 2.2's layout, the spare check reports ``spare_command_inv0`` off its tie and loading
+       the second stage, and ``spare_command_zero`` reaching two gates outside the group. Left unrun, the
+       hand-off keeps release 2.1's spare table, which lists the inverter as free and omits the freed
+       gates, so a later change could take the inverter and undo the fix.
+     - medium
+     - The spare check takes the change's lists from its map (the spare now used, wired as mapped; the
+       freed gates taken on as spares, tied, with open outputs), and release 2.2's spare table is
+       written from the changed layout.
+     - The spare check on release 2.2's layout, with planted faults for a miswired used spare and a
+       freed gate left on its old net.
+   * - M-3
+     - A wording of the plan took both flip-flops' data from the acknowledge, which makes a one-stage
+       synchronizer: the second stage would sample the asynchronous signal and feed ``request_held``,
+       ``pending`` and ``unanswered`` directly. The Specification's map was right.
+     - low
+     - The plan takes the first stage's data from the acknowledge and the second stage's from the first
+       through one spare inverter, as the map does.
+     - The sign-off's crossing check and equivalence of the changed netlist with the patched RTL.
+

@@ -176,7 +176,15 @@ asserted is dropped whether or not apb_clk runs during the reset, and ``STATUS``
 (Interface, Resets). fab_clk must run while ``fab_rst_n`` is low and for at least 8 cycles after the
 fab_clk domain leaves reset. Release 1.0 needs apb_clk to run while ``fab_rst_n`` is low; with apb_clk
 stopped through the reset it applies the command after the wake. Software tells the releases apart by
-the version field of ``ID`` (0x01, 0x02). After power-up the sequence is as follows.
+the version field of ``ID`` (0x01, 0x02).
+
+From release 2.2 ``apb_rst_n`` must stay low for at least one apb_clk period (4 ns). The apb_clk side's
+synchronizer of the command acknowledge has no reset there, and the fab_clk side lowers an acknowledge
+within three fab_clk cycles (2.5 ns) of the request's fall with the reset, so a 4 ns pulse lets the
+synchronizer read it low before the first access cycle. A shorter pulse is outside the contract: it can
+leave ``pending`` at 1 in that cycle and refuse a ``CMD`` write. Release 2.2 keeps ``ID`` at release
+2.1's value, so software cannot tell it apart by ``ID`` (section Release 2.2). After power-up the
+sequence is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +482,66 @@ arrival at the cluster's own registers in the sign-off runs ``spares-cluster-rec
 ``grade-cluster-record``, and the chip's clock tree must be balanced to release 2.1's figures where it
 carries that release. A spare used by a later change keeps its supply: tile spares are on VDD_FAB and top
 spares on VDD_AON.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with R11-5 fixed in the metal and via layers of the cluster alone
+(Specification, section Release 2.2). It drops into the same chip as release 2.1: the tile's views are
+release 2.1's, and the cluster keeps its outline, pins, pin order, cells, fill, supply mesh, bump map and
+UPF. Its hand-off is written under ``build/grade_metal/handoff`` with the views of section Hand-off
+views and the spare tables.
+
+The change redraws nine masks of the cluster, and only those. The layer comparison of the two releases'
+GDS (``make VARIANT=metal gds-compare``) lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Shapes and placed vias changed
+     - Area of the difference
+   * - M1 (19/0)
+     - 6 shapes, 32 placements
+     - 0.0012 um2
+   * - V1 (21/0)
+     - 32 placements
+     - 0.0104 um2
+   * - M2 (20/0)
+     - 65 shapes, 79 placements
+     - 0.2035 um2
+   * - V2 (25/0)
+     - 47 placements
+     - 0.0152 um2
+   * - M3 (30/0)
+     - 55 shapes, 85 placements
+     - 0.3457 um2
+   * - V3 (35/0)
+     - 38 placements
+     - 0.0164 um2
+   * - M4 (40/0)
+     - 25 shapes, 44 placements
+     - 1.0760 um2
+   * - V4 (45/0)
+     - 6 placements
+     - 0.0035 um2
+   * - M5 (50/0)
+     - 3 shapes, 6 placements
+     - 0.0264 um2
+
+Every other layer of the GDS, base layers, M6 to M9, V5 to V9 and the labels, is unchanged, in the
+cluster's own cells and in the tile's and the standard cells' definitions. A chip that carries release
+2.1 takes release 2.2 by these nine masks. The tile's masks do not change.
+
+Release 2.2's spare table (``cluster/cluster_spares.csv``) is written from the changed layout and has
+three more columns than release 2.1's: the cells of the group that are free for a later change
+(``free``), the spares that a change has used (``used``) and the gates that a change has freed and the
+group has taken on (``freed``). The command group lists ``inv0`` as used and the AND2 ``_11961_`` and
+the NOR2 ``_11901_`` as freed, with 20 cells free. A later change must take its spares from the free
+cells of this table, not of release 2.1's. The tile's table is release 2.1's.
+
+``apb_rst_n`` must stay low for at least 4 ns (section Reset and power-up). ``ID`` reads as in release
+2.1.
 
 Open items
 ----------

@@ -220,6 +220,8 @@ Ports
      - 1
      - async
      - apb_clk domain reset, active low, asserted asynchronously, released through a synchronizer.
+       From release 2.2 it must stay low for at least one apb_clk period (4 ns); a shorter pulse is
+       outside the contract (section Resets).
    * - ``trk_n_in``, ``trk_s_in``
      - in
      - 256
@@ -802,11 +804,12 @@ The outcomes, for a ``CMD`` write ``W`` that does not fail, the fall and rise of
        request. A command that arrives before the wake ends waits and is applied when the sequence
        ends in on, as the power-state section says.
    * - A ``CMD`` write in the first access cycle after the apb_clk reset ends
-     - It is accepted, unless the fab_clk domain is in reset. The request was low from the apb_clk
-       reset to this write, for at least two apb_clk cycles, so with fab_clk running the fab_clk side
-       has dropped any acknowledge of an older command and takes the new request. With fab_clk
-       stopped while an acknowledge is high, the stale acknowledge can pass back and end the new
-       request's handshake unapplied, with bit 10 at 0, as in release 1.0.
+     - With fab_clk running it is accepted, unless the fab_clk domain is in reset. The request was low
+       from the apb_clk reset to this write, for at least two apb_clk cycles, so the fab_clk side has
+       dropped any acknowledge of an older command and takes the new request. With fab_clk stopped
+       while an acknowledge is high, release 2.2 refuses it (``apb_pslverr``, bit 3 reads 1) until
+       fab_clk runs and the acknowledge falls; releases 1.1 to 2.1 accept it, and the stale acknowledge
+       can pass back and end the new request's handshake unapplied, with bit 10 at 0 (R11-5).
 
 Where the order is free. A ``W`` whose access cycle ends as the view of the fab_clk reset asserts
 either fails (``apb_pslverr`` high, bit 10 unchanged) or is accepted and then dropped (bit 10 set),
@@ -831,12 +834,52 @@ until the request falls; it is then neither applied nor acknowledged, and stays 
 or apb_clk reset. Release 1.0 applied such a command.
 
 After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
-then reads 0 until the first snapshot arrives, and no command is pending. An apb_clk reset during a
-pending command lowers the request at once. A command that the fab_clk side has already applied stays
+then reads 0 until the first snapshot arrives. An apb_clk reset during a pending command lowers the
+request at once. A command that the fab_clk side has already applied stays
 applied. A command that has not been applied yet, because its request is still in the synchronizer or
 because it waits for a power sequence to end, is dropped. Which of the two happens when the reset
 meets a command in flight depends on the phase of the two clocks and is free. A command is never
 applied twice, and never applied that no write made.
+
+Commands across an apb_clk reset. From release 2.2 the apb_clk side's synchronizer of the command
+acknowledge has no reset, and it goes on sampling the acknowledge through an apb_clk reset. Command
+pending (bit 3) is the request or the synchronized acknowledge, so after the reset it shows whether the
+fab_clk side still holds an acknowledge high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bit 3 in the first access cycle after the apb_clk reset
+     - A ``CMD`` write in that cycle
+   * - fab_clk running
+     - 0, as in release 2.1
+     - Accepted and applied
+   * - fab_clk stopped, no acknowledge high
+     - 0
+     - Accepted, and taken when fab_clk runs
+   * - fab_clk stopped, an acknowledge left high
+     - 1
+     - Ends with ``apb_pslverr``, as does every ``CMD`` write until bit 3 falls
+
+With fab_clk running the request falls with the reset, the fab_clk side samples the fall within three
+fab_clk edges and lowers its acknowledge (2.5 ns at 0.833 ns), and the synchronizer reads it low by
+the first apb_clk edge after the reset ends. With fab_clk stopped the acknowledge stays high. Once
+fab_clk runs again the acknowledge falls within three fab_clk edges, and bit 3 falls on the second
+apb_clk edge after that, so within two apb_clk periods and three fab_clk cycles of the restart
+(10.5 ns). The next ``CMD`` write is then taken and applied, and bit 10 reads 0 throughout, since the
+reset cleared it and no request fell unanswered.
+
+This needs ``apb_rst_n`` low for at least one apb_clk period (4 ns). A shorter pulse that starts while
+an acknowledge is high can let the synchronizer's first stage sample the acknowledge before it falls
+and carry it into the first access cycle, so that bit 3 reads 1 there and a ``CMD`` write ends with
+``apb_pslverr``. If the command was applied just after that sample and fab_clk then stops, the same
+window loses a command as R11-5 did. Such pulses are outside the contract; no change of the metal
+layers alone can serve them.
+
+At power-up both clocks must run while the resets are low (Integration notes, Resets). With fab_clk
+stopped from power-up, the fab_clk side's acknowledge is unknown until its first fab_clk edge in reset,
+and so is bit 3.
 
 1.2 GHz grade
 ~~~~~~~~~~~~~

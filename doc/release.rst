@@ -406,3 +406,90 @@ has +188.7 ps in the flow's extraction, and the top's worst setup path is an inp
   must time it at FF by other means.
 * Flat hold on the top's track inputs at FF is +7.5 ps, and the top's fab_clk insertion delay is 42 ps
   longer at SS than release 2.0's.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with R11-5 fixed in the metal and via layers of the cluster alone: the command
+crossing's acknowledge synchronizer has no reset, so a command written after an apb_clk reset while
+fab_clk is stopped with an acknowledge high is refused (PSLVERR, ``pending`` at 1) instead of being taken
+and lost (Interface, section Resets; Specification, section Release 2.2). ``apb_rst_n`` must stay low for
+at least 4 ns. The tile is release 2.1's, with its layout, views and sign-off run. The cluster is release
+2.1's routed database changed by the stages of ``flow/metal/``, as the level ``cluster_metal``, with
+every cell, place, fill cell, pin and supply mesh shape kept. ``ID`` reads as in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the RTL change with the bench's model, and the bench's two new cases
+     - ``metal/rtl.patch``, ``metal/tb.patch``
+   * - the change's map, its stages and make targets
+     - ``metal/r11_5.map``, ``flow/metal/``
+   * - sign-off configuration, with the frozen keep list and the goals
+     - ``signoff/cluster_metal.toml``
+   * - the spare check with the map, the GDS layer comparison
+     - ``scripts/spare_check.py``, ``scripts/gds_layers.py``
+   * - run record
+     - ``runs/metal.rst``
+
+``make release-2.2`` brings release 2.1's cluster up to date, makes the change with ``VARIANT=metal``
+under ``build/cluster_metal``, signs off the tile (release 2.1's level ``tile_spares``) and the changed
+cluster with the release bars, writes the hand-off views under ``build/grade_metal/handoff`` with the
+spare tables, builds release 1.0's and release 2.1's hand-offs for the abstract checks, and runs release
+2.1's own checks on the changed cluster, then the bench cases on both releases, the spare check with the
+map, the GDS layer comparison and the abstract check against release 2.1's.
+
+The views are release 2.1's kinds. The tile's are release 2.1's files. The cluster's LEF equals release
+2.1's and release 1.0's in outline, pins and pin order; its GDS differs from release 2.1's in M1 to M5
+and V1 to V4 alone (Integration notes, section Release 2.2), and its netlist, Liberty and SPEF follow the
+change. The spare table of the cluster marks the used inverter and lists the two freed gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+     - Run or check
+   * - setup slack at SS, hold slack at SS and FF, cluster
+     - +64.4 ps, +7.1 ps
+     - +63.8 ps, +7.1 ps
+     - metal-cluster-record
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 8
+     - metal-cluster-record (``frozen``, ``goals``)
+   * - masks changed
+     -
+     - M1 to M5, V1 to V4
+     - ``gds-compare``
+   * - cells and cell area, top
+     - 10,983, 1,521.9 um2
+     - 10,983, 1,521.9 um2
+     - the flow's final reports
+   * - free spares of the command group
+     - 19
+     - 20
+     - ``metal-spare-check``
+   * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
+     - +78.4 ps, +35.7 ps
+     - +78.4 ps, +35.7 ps
+     - ``grade-boundary-check``
+   * - workload power at TT, cluster
+     - 34.3 mW
+     - 34.3 mW
+     - metal-cluster-record
+   * - static IR drop at 1.25 times the peak power, levels added
+     - VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86%
+     - VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86%
+     - ``grade-measure-targets``
+
+Release 2.2's limitations are release 2.1's, except that R11-5 is fixed and the change is built, timed
+and checked, and these:
+
+* ``apb_rst_n`` must stay low for 4 ns; shorter pulses are outside the contract and not simulated.
+* ``ID`` reads as in release 2.1, so software cannot tell the releases apart by it.
+* With fab_clk stopped from power-up, ``pending`` is unknown until fab_clk runs (outside the contract,
+  which has fab_clk run while ``fab_rst_n`` is low).

@@ -1171,3 +1171,56 @@ Eight nets change their pins: ``_07675_``, ``_07615_``, ``_07657_``, ``_02030_``
 9 keeps its order. Both stages stay in the apb_clk domain, whose 4 ns period leaves the inverter's delay
 no weight. Release 2.2's bench adds R11-5's own case to the bench as a patch, and the four-state reset
 simulation must show ``pending`` known at the end of every reset with both clocks running.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with R11-5 fixed in the metal and via layers of the cluster alone. The tile
+is release 2.1's, with its layout, views and sign-off run. Every cell of the cluster keeps its master,
+place and orientation, and the fill, the supply mesh, the pins and the outline stay as release 2.1 has
+them, so the new masks serve on wafers whose base layers were made for release 2.1.
+
+Function
+~~~~~~~~
+
+The command crossing's acknowledge synchronizer has no reset. In the RTL it is instanced as
+``u_acknowledge_sync`` through a synchronizer wrapper of its own, ``sync_2ff_no_reset`` (one module in its
+own file, like ``sync_2ff``), with the same two registers as ``sync_2ff`` (``stage`` and ``q``) and no
+reset input. It holds the registers itself rather than instancing ``sync_2ff`` with its reset tied off,
+because that would add a level to the registers' names, while the changed layout keeps release 2.1's
+flip-flops under their old names, which the equivalence check of the changed netlist against the RTL
+pairs by name. The patch over the grade's sources changes nothing else, and the bench's reference model
+follows it. The behaviour after an
+apb_clk reset is given in the Interface, section Resets (commands across an apb_clk reset), and the
+minimum low time of ``apb_rst_n`` (4 ns) in its port table.
+
+``ID`` reads as in release 2.1 (``0x5254`` and version 0x02). Its bits are constants of the read
+multiplexer, and a new version would need more rerouted nets than the change's eight, which the
+release's goals hold it to. Software cannot tell the two releases apart by ``ID``; where it must, the
+chip's own identification has to carry the release.
+
+Gates
+~~~~~
+
+The change is made exactly as the table in section Spare cells maps it, with two details of the
+layout:
+
+* The spare inverter's output drives a new net, ``r11_5_second_stage_d``, to the second stage's data
+  input.
+* The freed gates' outputs (AND2 ``_11961_`` and NOR2 ``_11901_``) are left unconnected, like those of
+  every other spare, so their former nets ``_07675_`` and ``_07615_`` keep no pin and are removed.
+
+The eight routed nets are therefore ``_07657_``, ``_02030_``, ``net828``, ``_01986_``,
+``spare_command_zero`` and ``r11_5_second_stage_d`` with new wires, and ``_07675_`` and ``_07615_``
+without any. Every other net keeps its wires shape for shape. The two freed gates join the command
+group as spares, and ``spare_command_inv0`` is no longer free; release 2.2's spare table says so.
+
+The command group's cells, the cluster's cell count (10,983) and its area are those of release 2.1.
+Both stages stay on apb_clk and on the same leaf of its tree, and the second stage's data path grows by
+one inverter and about 8 um of wire, against a 4 ns period.
+
+Masks
+~~~~~
+
+The change redraws the masks listed in the Integration notes, section Release 2.2, which the layer
+comparison of the two releases' GDS gives. Every base layer, and every layer above M7, is unchanged.

@@ -264,7 +264,8 @@ Not covered by release 1.1's bench:
   in simulation, so the outcome was only seen in a copy of the RTL with an 80 ps delay on the view, on
   which the run passes, and the model accepts it.
 * fab_clk stopped within 8 cycles after the fab_clk domain leaves reset (R11-2), or stopped while an
-  acknowledge is high before an apb_clk reset (R11-5). fab_clk never stops in the bench.
+  acknowledge is high before an apb_clk reset (R11-5). fab_clk never stops in release 1.1's bench;
+  release 2.2's bench stops it for R11-5's case (section Release 2.2).
 * The bound of 12 apb_clk cycles on the status copy after bit 4 falls (R11-4) is checked once, in the
   first case, where the copy was fresh two edges after bit 4 fell.
 
@@ -323,14 +324,68 @@ coverage and mutant figures are release 2.0's, and the sign-off runs of ``tile_s
 (``scripts/spare_check.py``, ``make VARIANT=spares spare-check spare-check-faults``) reads each final DEF
 and holds every group to its specified cells, every unused input to its group's tie cells, every spare
 output to no load, every scan spare to its chain and every asynchronously reset spare off the chains,
-each spare flip-flop to its clock, and every unit to its reach bound. Each level has 12 planted faults,
-among them an untied input, a loaded output, a missing cell, a scan spare off its chain, an
+each spare flip-flop to its clock, and every unit to its reach bound. Each level has 12 planted cases:
+11 faults, among them an untied input, a loaded output, a missing cell, a scan spare off its chain, an
 asynchronously reset spare on one, a spare flip-flop behind a clock gate or on the wrong clock, and a
-group moved out of reach, and each fails exactly its item. CI runs the same check on the placed tile of
+group moved out of reach, each of which fails exactly its item, and one negative control (a spare
+flip-flop resized within its kind) that must fail nothing. The check's own count of "12 planted faults"
+includes that control. CI runs the same check on the placed tile of
 the variant. The scan simulation shifts through the spares in every chain.
 
 No bench exercises a spare, since none is connected. The first change that uses them (release 2.2)
 brings its own bench case.
+
+Release 2.2
+-----------
+
+Release 2.2's bench is the grade's with one more patch (``metal/tb.patch``). The run ``apb_held`` (seed 5)
+ends with two directed cases, and ``+acknowledge_only`` runs them alone straight after power-up. The
+bench can now stop fab_clk low and restart it on its own grid of edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - Case
+     - Steps
+     - Checked
+   * - R11-5
+     - A STANDBY is written and applied, and fab_clk stops with the acknowledge high. ``apb_rst_n``
+       pulses for 4, 8 or 12 ns. A WAKE is written in the first access cycle after the reset, and two
+       more ``CMD`` writes follow. fab_clk restarts during eight back-to-back ``STATUS`` reads, then a
+       WAKE is written again.
+     - The first WAKE and the next two writes end with PSLVERR; ``STATUS`` reads bit 3 at 1 and bits 4
+       and 10 at 0. Bit 3 reads 0 in every read that ends on the third apb_clk edge after the third
+       fab_clk edge of the restart, or later (10.5 ns). The last WAKE is accepted, standby runs to off
+       and the wake to on, and ``STATUS`` reads bit 10 at 0.
+   * - M-1
+     - A WAKE is written with the cluster on, and once its acknowledge has passed the synchronizer a
+       4 ns ``apb_rst_n`` pulse starts 200 to 600 ps before an apb_clk edge, so the reset-free first
+       stage samples the acknowledge still high. A STANDBY is written in the first access cycle after
+       the reset.
+     - The STANDBY is accepted and applied: the cluster goes to off and wakes to on again.
+
+R11-5's case fails on release 2.1's RTL at the first WAKE, which is accepted (``make VARIANT=metal
+bench-metal-faults``), and two planted faults of the crossing fail the cases: a flip-flop after the
+synchronizer, which makes bit 3 fall one edge late, fails the bound, and a synchronizer that holds its
+value through the reset fails M-1's case. On the routed netlists, with the kit's cell models at zero
+delay (``bench-metal-gates``), both cases pass on release 2.2's cluster, and R11-5's case fails on
+release 2.1's with the same first failure. The checks that an acknowledge is high or has passed back
+before the reset read the reference model, not the netlist.
+
+The four-state reset simulation (``tests/sim/reset_cluster_tb.sv``) reads ``STATUS`` in the first access
+cycle after each reset: power-up with both resets released together, ``apb_rst_n`` alone for 3 apb_clk
+periods, over a raised acknowledge for 3 periods and for one (4 ns), and ``fab_rst_n`` alone. Bit 3 is
+known, and 0, after each of them on releases 2.0, 2.1 and 2.2. With fab_clk stopped it checks an
+``apb_rst_n`` pulse with no acknowledge high (bit 3 reads 0) and one over an acknowledge held by the
+stopped clock (1 on release 2.2, 0 on earlier releases, whose synchronizer resets; the expected value is
+an option of the check), then restarts fab_clk and sees bit 3 fall. Power-up with fab_clk stopped is
+outside the contract and is printed as notes only: bit 3 reads 0 in the first access cycle on releases
+2.0 and 2.1 and is unknown on release 2.2, and unknown on every release eight apb_clk cycles later, once
+the synchronizer has sampled the acknowledge that no fab_clk edge has reset. Two planted faults
+(``tests/cases/sim_faults_metal.json``) fail the new checks.
+
+The sign-off runs' coverage and mutant figures on release 2.2's RTL are in runs/metal.rst.
 
 Figures
 -------

@@ -225,6 +225,9 @@ and the spare check ran on the result.
     PASS spare check cluster faults: 12 of 12 planted faults fail exactly their items
     real    45m9.519s
 
+In the spare check's lines the 12 planted cases a level are 11 faults and one negative control (a spare
+flip-flop resized within its kind), which must fail nothing.
+
 Nothing is open. The record checks passed (17 of 17 and 18 of 18), and both final DEFs are identical to
 those of the record runs ``spares-tile-record`` and ``spares-cluster-record`` (md5 d565e29e and
 c9487121).
@@ -253,7 +256,7 @@ c9487121).
    * - the grade's 21 own and hand-off checks, with their planted faults
      - pass
      - 868 s
-   * - spare check and its 24 planted faults, spare tables into the hand-off
+   * - spare check and its 24 planted cases (22 faults, 2 negative controls), spare tables into the hand-off
      - pass
      - under a minute
 

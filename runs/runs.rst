@@ -337,7 +337,7 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      -
-     - make VARIANT=spares grade-pin-table-check grade-checks spares-checks on the record runs' layouts, 21 of 21 passed and the spare check with 24 planted faults, 15 min (runs/spares.rst)
+     - make VARIANT=spares grade-pin-table-check grade-checks spares-checks on the record runs' layouts, 21 of 21 passed and the spare check with 24 planted cases (22 faults, 2 negative controls), 15 min (runs/spares.rst)
    * - spares-trial
      - tile_spares, cluster_spares
      - frozen check
@@ -368,3 +368,63 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - ca81e74 from a clean clone, .ci/run with an empty home: 15 steps passed (the spares variant's placed tile and its spare check included), 15 min 8 s
+   * - metal-cluster-first
+     - cluster_metal
+     - sign-off
+     - +63.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,521.9
+     - the change of f0ca27f's stages on release 2.1's routed cluster, first whole run of signoff/cluster_metal.toml before the bench's new cases: FAIL on record alone (no row yet), 30 passed, frozen 11 of 11, goals 8 of 8 (runs/metal.rst)
+   * - metal-cluster-record-wrapper
+     - cluster_metal
+     - sign-off
+     - +63.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,521.9
+     - the same layout with the bench's cases (275c93b), --record, SIGNOFF PASS, 30 checks; its RTL instanced the synchronizer through a wrapper of sync_2ff, replaced after the own equivalence check gave no answer (runs/metal.rst)
+   * - metal-cluster-record
+     - cluster_metal
+     - sign-off
+     - +63.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,521.9
+     - the same layout with the synchronizer module of 6df72f6, --record, SIGNOFF PASS, 30 checks, the same 16 figures (runs/metal.rst)
+   * - metal-checks
+     - cluster_metal
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - make VARIANT=metal grade-pin-table-check grade-checks on the record runs' layout, 21 passed after the patch of 6df72f6 (the equivalence check gave no answer before it), and metal-checks, 9 of 9 passed, 12 min (runs/metal.rst)
+   * - release-2.2-stopped
+     - tile_spares, cluster_metal
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - 275c93b from a clean checkout, make release-2.2: the cluster's sign-off failed on a missing synthesis (nothing in the release built it); fixed in e0427d1. A second run on e0427d1 was stopped after the tile's SIGNOFF PASS, when the patch changed
+   * - rebuild-2.2
+     - tile_1200, cluster_1200, eco, tile, cluster
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6df72f6 from a clean checkout, make GRADE=1200 tile-final cluster-final and make eco-final: final DEFs of releases 2.0, 1.0 and 1.1 identical to their release runs' (df4434ef, 17c2579f, c330140d, ba655a36, 1eabca75); e0427d1 and 275c93b gave the same

@@ -98,8 +98,10 @@ sits west of it.
 Spare check
 ~~~~~~~~~~~
 
-``scripts/spare_check.py`` reads each final DEF. Every item passed at both levels, and each of 12
-planted faults a level failed exactly its own item.
+``scripts/spare_check.py`` reads each final DEF. Every item passed at both levels. Of the 12 planted
+cases a level, 11 are faults and each failed exactly its own item; the twelfth (a spare flip-flop
+resized within its kind) is a negative control and failed nothing, as it should. The count of 12 in the
+lines below includes it.
 
 .. code-block:: text
 
@@ -231,7 +233,7 @@ Own checks
    * - west-edge pin table against release 1.0's final DEF
      - 145 ports as release 1.0 places them
    * - spare check, both levels
-     - pass; 12 planted faults a level caught
+     - pass; 11 planted faults a level caught, and a negative control passed
 
 Metal-only trial
 ----------------

@@ -8,7 +8,10 @@ control of the switched fabric rail (VDD_FAB) from the always-on rail (VDD_AON).
 tracks of 8 bits through 12:1 multiplexers with 12 contexts each, four in-flight slots and a keep bit,
 so one wire carries 12 user nets per user cycle.
 
-The tree holds four releases. Release 2.1, commit 2497890, is release 2.0 with spare cells in both
+The tree holds five releases. Release 2.2, built with `make release-2.2` (runs/metal.rst), is release
+2.1 with R11-5 fixed in the metal and via layers of the cluster alone: a command written after an
+apb_clk reset while fab_clk is stopped with an acknowledge high is now refused instead of lost. Release
+2.1, commit 2497890, is release 2.0 with spare cells in both
 levels for changes in the metal layers alone, laid out afresh and built with `make release-2.1`
 (runs/spares.rst). Release 2.0, commit c7421b7, is the 1.2 GHz grade (fab_clk at 0.833 ns, a user clock of
 100 MHz at 12 contexts): release 1.1's function with the same outline, pins and pin order at both levels,
@@ -137,8 +140,38 @@ bars and the same final DEFs. Every target not listed is that of release 2.0 and
 | two-cluster boundary at 160 ps (SS) and 65 ps (FF) of skew, worst hold | +58.5 ps, +31.0 ps | +78.4 ps, +35.7 ps |
 | SLVT share, tile / top | 0.9% / 1.5% | 1.3% / 2.0% |
 | static IR drop at 1.25 x peak power | VDD_FAB 0.71%, VDD_AON 0.33%, VSS 0.75% | VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86% |
-| spare check (ties, unloaded outputs, chains, clocks, counts, reach) | | passes at both levels; 12 planted faults a level caught |
+| spare check (ties, unloaded outputs, chains, clocks, counts, reach) | | passes at both levels; 11 planted faults a level caught, a negative control passes |
 | metal-only trial, one spare a level on a real net | | frozen check PASS with base layers, pins, pin order and outline kept; 2 nets rerouted a level |
+
+## Release 2.2, the R11-5 fix in the metal layers
+
+Measured by the record run of `signoff/cluster_metal.toml` (`metal-cluster-record` in runs/runs.rst) and
+by `make VARIANT=metal grade-checks metal-checks` on the same layout (`metal-checks`); the release run,
+`make release-2.2` on a clean checkout (`release-2.2`), is in runs/release.rst. The tile is release
+2.1's. Every figure not listed is release 2.1's (runs/metal.rst).
+
+| Figure | Release 2.1 | Release 2.2 |
+|---|---|---|
+| `CMD` write in the first access cycle after an apb_clk reset, fab_clk stopped with an acknowledge high | accepted, then lost (R11-5) | refused (PSLVERR, `pending` at 1) until fab_clk runs; then taken and applied |
+| minimum low time of `apb_rst_n` | none stated | 4 ns |
+| cluster sign-off verdict | PASS, 29 checks (30 with the release bars) | PASS, 30 checks with `frozen` and `goals` |
+| cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 8 (goals: 0 and 8) |
+| masks changed in the cluster | | M1 to M5, V1 to V4 (no base layer) |
+| fab_clk setup and hold slack, cluster | +64.4 ps, +7.1 ps | +63.8 ps, +7.1 ps |
+| cells, cell area, top | 10,983, 1,521.9 um2 | 10,983, 1,521.9 um2 |
+| spares of the command group, free | 19 | 20 (one inverter used, two gates freed) |
+| flat timing, worst hold on track inputs (FF) | +7.5 ps | +7.5 ps |
+| two-cluster boundary at 160 ps (SS) and 65 ps (FF) of skew, worst hold | +78.4 ps, +35.7 ps | +78.4 ps, +35.7 ps |
+| static IR drop at 1.25 x peak power | VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86% | the same |
+| `ID` | 0x5254, version 0x02 | unchanged |
+
+![release 2.1 before the change](doc/images/cluster_metal_before.png)
+![release 2.2 after the change](doc/images/cluster_metal_after.png)
+
+The pictures show the change's neighbourhood beside the command crossing (x 44.5 to 67.5 um, y 99.5 to
+105.2 um) in release 2.1 (above) and release 2.2 (below), drawn from the final DEFs of the record runs by
+`make metal-pictures`, with the eight nets that the change reroutes in colour and the five cells that it
+touches outlined. Release 2.2's cluster as a whole looks as release 2.1's (doc/images/cluster_spares.png).
 
 ## Status
 
@@ -169,6 +202,13 @@ of 2497890, where the same commit rebuilt releases 1.0, 1.1 and 2.0 with identic
 and hand-off check of release 2.0 and the spare check pass on the same layouts, and the metal-only trial
 passed the frozen check at both levels. Nothing is pending.
 
+Release 2.2's level `cluster_metal` is signed off on the same locked limits: the whole run with
+`--record` gives SIGNOFF PASS with the frozen check (ports, pins, pin order, outline, base layers,
+placement, clock tree, and M8, M9, V7, V8 against release 2.1's final DEF) and the goals (no cell added,
+removed, resized or moved, 8 nets rerouted). Release 2.1's own checks, the bench cases on both releases,
+the spare check with the change's map and the GDS layer comparison pass on the same layout. The release
+run from a clean checkout is in runs/release.rst. Nothing is pending.
+
 Still open, or weaker than it looks:
 
 - The top still carries 1,463 hold buffers, about two on each track input. The port buffers are delay
@@ -182,6 +222,11 @@ Still open, or weaker than it looks:
   the setup window of the reset view's assertion can pass without error and raise no request, and the
   status copy can stay stale for 12 apb_clk cycles after `STATUS` bit 4 falls (design review R11-2,
   R11-1, R11-4). None of these is simulated.
+- Release 2.2 keeps `ID` at release 2.1's value, so software cannot tell the two apart by it. Pulses of
+  `apb_rst_n` shorter than 4 ns are outside its contract and are not simulated; power-up with fab_clk
+  stopped leaves `pending` unknown (also outside the contract). The router's 2 loops on the rerouted nets
+  were not looked at, and the 0.6 ps change of the cluster's worst setup path, which does not pass
+  through the change, was not analysed.
 - The reset term of the tile's select decoder survives the mutants at both levels, since no cluster port
   can see it, and the power controller's unused state code is not reached.
 - The inter-cluster skew bound (160 ps at SS, 65 ps at FF) rests on the cluster's timing views, which
@@ -200,7 +245,7 @@ Still open, or weaker than it looks:
   2.0). Its gate-level benches ran release 1.0's model with the grade's quiet wait written into a copy;
   from release 2.1 on they run the grade's own models, and release 2.0's layouts pass them so too.
 - Release 2.1's metal-only trial ran only the frozen check: its layouts were not timed or checked for
-  DRC and LVS. Release 2.2's change (R11-5) is mapped on names in the Specification but not built. The
+  DRC and LVS (release 2.2's change was, in full). The
   kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2 must be
   timed at FF by other means. The top's flat hold margin on the track inputs at FF is +7.5 ps, and its
   fab_clk insertion delay grew by 42 ps at SS, which the chip's tree must follow (runs/spares.rst).
@@ -214,10 +259,11 @@ Still open, or weaker than it looks:
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | releases 1.0, 1.1, 2.0 and 2.1: contents, views and their checks, figures, limitations |
+| doc/release.rst | releases 1.0 to 2.2: contents, views and their checks, figures, limitations |
 | runs/eco.rst | the ECO of release 1.1: patch, stages, goals, before and after |
 | runs/grade.rst | the 1.2 GHz grade: patches, path classes before and after, cells, power, own checks |
 | runs/spares.rst | release 2.1: spare groups, cells, timing, power, own checks and the metal-only trial |
+| runs/metal.rst | release 2.2: the change, its nets, timing, masks, bench cases and checks |
 | runs/runs.rst | one row a run, and a record of each run that decided something |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -246,5 +292,7 @@ tools/README.rst, OpenROAD for the layout pictures, KLayout for the GDS merge, a
 | `make GRADE=1200 TARGET` | any layout target above (`tile-gds`, `cluster-views`, ...) for the grade; `grade`, `grade-checks`, `grade-handoff`, `bench-grade` and `bench-grade-faults` are the grade's own |
 | `make release-2.1` | release 2.1: both levels of the grade with spare cells under build/tile_spares and build/cluster_spares, each signed off with the release bars, the hand-off with the spare tables under build/grade_spares/handoff, and the grade's own checks with the spare check |
 | `make VARIANT=spares TARGET` | any layout or grade target for release 2.1; `spare-check`, `spare-check-faults`, `spares-pictures` and `spare-trial-frozen` (the metal-only trial in build/spare_trial) are the variant's own |
+| `make release-2.2` | release 2.2: release 2.1's cluster brought up to date, the change on a copy of it under build/cluster_metal, the tile's and the changed cluster's sign-off with the release bars, the hand-off with the spare tables under build/grade_metal/handoff, release 2.1's own checks on the change, and release 2.2's (bench cases on both releases, spare check with the map, GDS layers, abstract against release 2.1's) |
+| `make VARIANT=metal TARGET` | the change's stages (`metal-connect`, `metal-route`, `metal-final`, `metal-before`) and any view or check target for release 2.2; `bench-metal`, `bench-metal-faults`, `bench-metal-gates`, `metal-spare-check`, `gds-compare` and `metal-checks` are its own; `make metal-pictures` draws the change |
 
 `build/` holds every result and is never committed.
