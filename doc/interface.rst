@@ -877,7 +877,7 @@ and carry it into the first access cycle, so that bit 3 reads 1 there and a ``CM
 window loses a command as R11-5 did. Such pulses are outside the contract; no change of the metal
 layers alone can serve them.
 
-At power-up both clocks must run while the resets are low (Integration notes, Resets). With fab_clk
+At power-up both clocks must run while the resets are low (Integration notes, Reset and power-up). With fab_clk
 stopped from power-up, the fab_clk side's acknowledge is unknown until its first fab_clk edge in reset,
 and so is bit 3.
 
