@@ -12,7 +12,19 @@ metal_first_failure = expected=$$(cat $(2)) && test -n "$$expected" || exit 1; \
   if tail -n 1 $(1) | grep -qx "BENCH FAIL" && [[ "$$first" == "$$expected"* ]]; then echo "pass $(3): $$first"; \
   else echo "FAIL $(3): the run did not fail first with: $$expected"; echo "first failure: $${first:-none}"; exit 1; fi
 
-.PHONY: bench-metal bench-metal-faults bench-metal-gates
+.PHONY: bench-metal bench-metal-apb-held bench-metal-faults bench-metal-gates
+
+# the run that holds the new cases, on release 2.2's RTL, as every landing runs it
+METAL_APB_HELD_WORK = build/metal_apb_held
+
+bench-metal-apb-held: $(METAL_SOURCES)
+	test "$(VARIANT)" = metal
+	rm -rf $(METAL_APB_HELD_WORK)
+	mkdir -p $(METAL_APB_HELD_WORK)
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(METAL_APB_HELD_WORK)/
+	cd $(METAL_APB_HELD_WORK) && $(SIM) -f tb/cluster_tb.f $(METAL_BENCH_RUN) +verbose > apb_held.log 2>&1; \
+	  tail -n 1 apb_held.log | grep -qx "BENCH PASS" && grep -q ': R11-5, fab_clk stopped with the acknowledge high$$' apb_held.log \
+	  && grep -q ': M-1, apb_rst_n for one apb_clk period' apb_held.log && echo "pass apb_held: $$(tail -n 2 apb_held.log | head -n 1)"
 
 # the sign-off bench, all six runs
 bench-metal: $(METAL_SOURCES)

@@ -80,8 +80,8 @@ metal-handoff-spares: metal-spare-check
 	cp $(TILE_BUILD)/spares.csv $(GRADE_HANDOFF)/tile/tile_spares.csv
 	cp $(CLUSTER_BUILD)/spares.csv $(GRADE_HANDOFF)/cluster/cluster_spares.csv
 
-# what every landing runs of release 2.2: its bench on its sources, and R11-5's case on release 2.1's RTL
-# and on the planted faults of the crossing
+# what every landing runs of release 2.2: the bench's run with the new cases on its sources, and R11-5's
+# case on release 2.1's RTL and on the planted faults of the crossing; the whole bench runs in its sign-off
 .PHONY: ci-metal
 ci-metal:
-	$(MAKE) VARIANT=metal bench-metal bench-metal-faults
+	$(MAKE) VARIANT=metal bench-metal-apb-held bench-metal-faults
