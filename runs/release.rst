@@ -282,3 +282,84 @@ After the release run, ``make VARIANT=spares spare-trial-frozen`` in the same ch
 ``spares-trial``) gave ``PASS frozen 10 of 10 items passed`` for the tile and ``14 of 14`` for the
 cluster, with 2 nets rerouted at each level, in 3 min 21 s. Its layouts are scratch.
 
+
+Release 2.2
+-----------
+
+Release 2.2, R11-5 fixed in the metal layers of release 2.1's cluster, is commit 6df72f6.
+``make release-2.2`` was run on a clean checkout of it, with an empty home folder (run ``release-2.2``):
+release 2.1's cluster was laid out from synthesis, the change was made on a copy of its routed database,
+the tile (release 2.1's level) and the changed cluster were signed off with the release bars, the
+hand-offs of release 2.2, release 2.1 and release 1.0 were written, and release 2.1's own checks and
+release 2.2's ran on the result.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cluster_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    pass flow/cluster/west_pins.csv: 145 ports as build/cluster/final.def places them
+    21 passed, 0 failed
+    pass release-2.1: FAIL R11-5, fab_clk stopped with the acknowledge high: CMD write of 1 in the first access cycle after apb_rst_n, pslverr 0, expected 1
+    pass release-2.2: run apb_held seed 5: 1739 cycles, 66 directed checks, 0 failures, 0 mismatches
+    PASS spare check cluster: 8 of 8 items pass
+    PASS spare check cluster faults: 12 of 12 planted faults fail exactly their items, 1 of 1 controls add no problem
+    PASS: 9 layers differ, all in the routing stack
+    PASS: 6 of 6 faults, 3 of 3 controls as expected
+    9 passed, 0 failed
+    real    61m24.981s
+
+Nothing is open. The final DEFs are identical to those of the record runs: release 2.1's tile and cluster
+(md5 d565e29e, c9487121), release 2.2's cluster (3679be6d, run ``metal-cluster-record``), and release
+1.0's tile and cluster built for the abstract check (c330140d, ba655a36). The GDS files differ from the
+record run's in their bytes (the stream writes its date), and the layer comparison lists the same nine
+layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (the slowest check of a sign-off run gives its length)
+   * - release 2.1's cluster, synthesis to routed database
+     - built, final DEF identical to release 2.1's
+     - not timed alone
+   * - tile with its spares to GDS and views
+     - built, final DEF identical to release 2.1's
+     - not timed alone
+   * - ``tile_spares`` sign-off with the release bars
+     - SIGNOFF PASS, 28 checks, record check 17 of 17
+     - 918 s
+   * - the change, its synthesis, GDS and views
+     - built
+     - not timed alone
+   * - ``cluster_metal`` sign-off with the release bars
+     - SIGNOFF PASS, 31 checks, frozen 11 of 11, goals 8 of 8, record 18 of 18, levels on the tile's run
+     - 1,054 s
+   * - hand-off views of release 2.2 and release 1.0's layouts and hand-off
+     - 25 views copied; release 1.0 built
+     - not timed alone
+   * - release 2.1's 21 own and hand-off checks on the change, with their planted faults
+     - pass
+     - 886 s
+   * - release 2.1's hand-off, and release 2.2's 9 checks (bench cases, spare check, GDS layers,
+       abstract against release 2.1's, spare tables into the hand-off)
+     - pass
+     - 355 s for the 9 checks
+
+Two earlier runs of the target did not reach the end. On 275c93b the cluster's sign-off failed at once,
+because nothing in the release built the patched synthesis that ``files.synth`` names (release 2.2's
+layout comes from release 2.1's, not from its own synthesis); e0427d1 builds it. A second run on e0427d1
+was stopped after the tile's SIGNOFF PASS, when the own equivalence check in the working tree showed that
+the synchronizer's module had to change (runs/metal.rst).
+
+Releases 2.0, 1.1 and 1.0 rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a clean checkout of 6df72f6, ``make GRADE=1200 tile-final cluster-final`` and then ``make eco-final``
+(run ``rebuild-2.2``) rebuilt release 2.0's, release 1.0's and release 1.1's final DEFs identical byte for
+byte to those of their release runs: tile_1200 df4434ef, cluster_1200 17c2579f, tile c330140d, cluster
+ba655a36, ECO 1eabca75 (md5), in 6 minutes. Release 2.1's two DEFs were rebuilt identical by the release
+run itself.

@@ -428,3 +428,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - 6df72f6 from a clean checkout, make GRADE=1200 tile-final cluster-final and make eco-final: final DEFs of releases 2.0, 1.0 and 1.1 identical to their release runs' (df4434ef, 17c2579f, c330140d, ba655a36, 1eabca75); e0427d1 and 275c93b gave the same
+   * - release-2.2
+     - tile_spares, cluster_metal
+     - sign-off
+     - +32.8, +63.8
+     - 0
+     - +11.2, +7.1
+     -
+     - 0
+     - 2,729.5, 1,521.9
+     - 6df72f6 from a clean checkout, make release-2.2, release bars, SIGNOFF PASS (28 and 31 checks, frozen and goals included), 21 own and hand-off checks and 9 of release 2.2, final DEFs identical to the record runs' and release 2.1's, 61 min (runs/release.rst, Release 2.2)

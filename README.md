@@ -8,7 +8,7 @@ control of the switched fabric rail (VDD_FAB) from the always-on rail (VDD_AON).
 tracks of 8 bits through 12:1 multiplexers with 12 contexts each, four in-flight slots and a keep bit,
 so one wire carries 12 user nets per user cycle.
 
-The tree holds five releases. Release 2.2, built with `make release-2.2` (runs/metal.rst), is release
+The tree holds five releases. Release 2.2, commit 6df72f6, built with `make release-2.2` (runs/metal.rst), is release
 2.1 with R11-5 fixed in the metal and via layers of the cluster alone: a command written after an
 apb_clk reset while fab_clk is stopped with an acknowledge high is now refused instead of lost. Release
 2.1, commit 2497890, is release 2.0 with spare cells in both
@@ -147,14 +147,15 @@ bars and the same final DEFs. Every target not listed is that of release 2.0 and
 
 Measured by the record run of `signoff/cluster_metal.toml` (`metal-cluster-record` in runs/runs.rst) and
 by `make VARIANT=metal grade-checks metal-checks` on the same layout (`metal-checks`); the release run,
-`make release-2.2` on a clean checkout (`release-2.2`), is in runs/release.rst. The tile is release
-2.1's. Every figure not listed is release 2.1's (runs/metal.rst).
+`make release-2.2` on a clean checkout of 6df72f6 (`release-2.2`), repeated every figure with the release
+bars and the same final DEF (runs/release.rst). The tile is release 2.1's. Every figure not listed is
+release 2.1's (runs/metal.rst).
 
 | Figure | Release 2.1 | Release 2.2 |
 |---|---|---|
 | `CMD` write in the first access cycle after an apb_clk reset, fab_clk stopped with an acknowledge high | accepted, then lost (R11-5) | refused (PSLVERR, `pending` at 1) until fab_clk runs; then taken and applied |
 | minimum low time of `apb_rst_n` | none stated | 4 ns |
-| cluster sign-off verdict | PASS, 29 checks (30 with the release bars) | PASS, 30 checks with `frozen` and `goals` |
+| cluster sign-off verdict, release bars | PASS, 30 checks | PASS, 31 checks, `frozen` and `goals` among them |
 | cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 8 (goals: 0 and 8) |
 | masks changed in the cluster | | M1 to M5, V1 to V4 (no base layer) |
 | fab_clk setup and hold slack, cluster | +64.4 ps, +7.1 ps | +63.8 ps, +7.1 ps |
@@ -205,9 +206,10 @@ passed the frozen check at both levels. Nothing is pending.
 Release 2.2's level `cluster_metal` is signed off on the same locked limits: the whole run with
 `--record` gives SIGNOFF PASS with the frozen check (ports, pins, pin order, outline, base layers,
 placement, clock tree, and M8, M9, V7, V8 against release 2.1's final DEF) and the goals (no cell added,
-removed, resized or moved, 8 nets rerouted). Release 2.1's own checks, the bench cases on both releases,
-the spare check with the change's map and the GDS layer comparison pass on the same layout. The release
-run from a clean checkout is in runs/release.rst. Nothing is pending.
+removed, resized or moved, 8 nets rerouted), and so do the release bars from a clean checkout of 6df72f6,
+where the same commit rebuilt releases 2.1, 2.0, 1.1 and 1.0 with identical final DEFs. Release 2.1's own
+checks, the bench cases on both releases, the spare check with the change's map and the GDS layer
+comparison pass on the same layout. Nothing is pending.
 
 Still open, or weaker than it looks:
 
