@@ -148,7 +148,8 @@ bars and the same final DEFs. Every target not listed is that of release 2.0 and
 Measured by the record run of `signoff/cluster_metal.toml` (`metal-cluster-record` in runs/runs.rst) and
 by `make VARIANT=metal grade-checks metal-checks` on the same layout (`metal-checks`); the release run,
 `make release-2.2` on a clean checkout of 6df72f6 (`release-2.2`), repeated every figure with the release
-bars and the same final DEF (runs/release.rst). The tile is release 2.1's. Every figure not listed is
+bars and the same final DEF (runs/release.rst); the commits after it add the change's pictures, a shorter
+CI step for release 2.2 and documents, and build nothing that the release builds. The tile is release 2.1's. Every figure not listed is
 release 2.1's (runs/metal.rst).
 
 | Figure | Release 2.1 | Release 2.2 |
