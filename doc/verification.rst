@@ -328,8 +328,9 @@ each spare flip-flop to its clock, and every unit to its reach bound. Each level
 11 faults, among them an untied input, a loaded output, a missing cell, a scan spare off its chain, an
 asynchronously reset spare on one, a spare flip-flop behind a clock gate or on the wrong clock, and a
 group moved out of reach, each of which fails exactly its item, and one negative control (a spare
-flip-flop resized within its kind) that must fail nothing. The check's own count of "12 planted faults"
-includes that control. CI runs the same check on the placed tile of
+flip-flop resized within its kind) that must fail nothing. Release 2.1's runs of the check counted that
+control among "12 planted faults"; the case files now mark it, and the check counts it apart
+("11 of 11 planted faults ..., 1 of 1 controls add no problem"). CI runs the same check on the placed tile of
 the variant. The scan simulation shifts through the spares in every chain.
 
 No bench exercises a spare, since none is connected. The first change that uses them (release 2.2)

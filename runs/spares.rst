@@ -101,7 +101,7 @@ Spare check
 ``scripts/spare_check.py`` reads each final DEF. Every item passed at both levels. Of the 12 planted
 cases a level, 11 are faults and each failed exactly its own item; the twelfth (a spare flip-flop
 resized within its kind) is a negative control and failed nothing, as it should. The count of 12 in the
-lines below includes it.
+lines below includes it; the case files now mark it as a control, and the check counts it apart.
 
 .. code-block:: text
 
