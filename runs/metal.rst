@@ -33,6 +33,14 @@ Ten pins change, as mapped. The connection stage found every pin on the net that
     connect: net _07675_ has no pin left and is removed
     connect: net _07615_ has no pin left and is removed
 
+On a map with one wrong "net now" (``tests/cases/metal_map_wrong_net.map``, ``make VARIANT=metal
+metal-connect-fault``, run after the release run and part of ``metal-checks`` from 81d7d5e on) the stage
+stops before any change and writes no database:
+
+.. code-block:: text
+
+    connect: MISMATCH spare_command_inv0/A is on spare_command_zero, the map says spare_status_zero
+
 The eight nets, with their pins and wires before (release 2.1) and after, from the route stage's
 ``rerouted.txt``:
 

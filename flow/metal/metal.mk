@@ -50,8 +50,8 @@ endif
 # the routed netlist, the spare check with the change's lists, the masks against release 2.1's GDS, and
 # the abstract against release 2.1's. Release 2.1's hand-off is built first for the comparisons.
 METAL_BASE_HANDOFF = build/grade_spares/handoff
-METAL_CHECKS = bench-metal-faults bench-metal-gates metal-spare-check metal-spare-check-faults gds-compare \
-  gds-compare-faults metal-lef-check metal-lef-check-faults metal-handoff-spares
+METAL_CHECKS = metal-connect-fault bench-metal-faults bench-metal-gates metal-spare-check metal-spare-check-faults \
+  gds-compare gds-compare-faults metal-lef-check metal-lef-check-faults metal-handoff-spares
 
 .PHONY: metal-checks metal-steps metal-lef-check metal-lef-check-faults metal-handoff-spares
 
@@ -85,3 +85,19 @@ metal-handoff-spares: metal-spare-check
 .PHONY: ci-metal
 ci-metal:
 	$(MAKE) VARIANT=metal bench-metal-apb-held bench-metal-faults
+
+# the connection stage on a map whose "net now" is wrong for one pin must stop before any change
+METAL_CONNECT_FAULT = build/metal_connect_fault
+
+.PHONY: metal-connect-fault
+metal-connect-fault:
+	test "$(VARIANT)" = metal
+	rm -rf $(METAL_CONNECT_FAULT)
+	mkdir -p $(METAL_CONNECT_FAULT)
+	cp $(CLUSTER_BUILD)/start.odb $(METAL_CONNECT_FAULT)/start.odb
+	if CLUSTER_BUILD=$(METAL_CONNECT_FAULT) METAL_MAP=tests/cases/metal_map_wrong_net.map $(PNR) flow/metal/connect.tcl \
+	    > $(METAL_CONNECT_FAULT)/1_connect.log 2>&1; then echo "FAIL the stage went on"; exit 1; fi
+	test ! -f $(METAL_CONNECT_FAULT)/1_connect.odb
+	grep -q 'MISMATCH spare_command_inv0/A is on spare_command_zero, the map says spare_status_zero' \
+	  $(METAL_CONNECT_FAULT)/1_connect.log
+	echo "pass: $$(grep -m 1 MISMATCH $(METAL_CONNECT_FAULT)/1_connect.log)"
