@@ -34,7 +34,7 @@ Ten pins change, as mapped. The connection stage found every pin on the net that
     connect: net _07615_ has no pin left and is removed
 
 On a map with one wrong "net now" (``tests/cases/metal_map_wrong_net.map``, ``make VARIANT=metal
-metal-connect-fault``, run after the release run and part of ``metal-checks`` from 81d7d5e on) the stage
+metal-connect-fault``, run after the release run and part of ``metal-checks`` from 116f422 on) the stage
 stops before any change and writes no database:
 
 .. code-block:: text
