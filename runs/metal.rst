@@ -84,9 +84,10 @@ The eight nets, with their pins and wires before (release 2.1) and after, from t
      - 0.9, 0
      - 3, 0
 
-The router held 13,542 nets as special wiring and routed the six nets with pins on M1 to M7 in 4 s. Its closing count, 2,190 markers, is among the held shapes (widened clock wires against their
-neighbours) and names none of the routed nets; once the held nets were drawn back, and each compared
-step for step with its wire before the stage, the stage's check gave 0 violations and 0 antenna
+The router held 13,542 nets as special wiring and routed the six nets with pins on M1 to M7 in 4 s.
+Its closing count, 2,190 markers, lies among the held shapes (widened clock wires against their
+neighbours) and names none of the routed nets. The held nets were drawn back and each compared step for
+step with its wire before the stage, and the final stage's checks gave 0 violations and 0 antenna
 violations, as release 2.1's start does. The router also reported 2 loops, which it does not count.
 
 Sign-off
