@@ -438,3 +438,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 2,729.5, 1,521.9
      - 6df72f6 from a clean checkout, make release-2.2, release bars, SIGNOFF PASS (28 and 31 checks, frozen and goals included), 21 own and hand-off checks and 9 of release 2.2, final DEFs identical to the record runs' and release 2.1's, 61 min (runs/release.rst, Release 2.2)
+   * - ci-2.2
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - e5ab29e from a clean clone, .ci/run with an empty home: 16 steps passed (release 2.2's apb_held run and R11-5's case on release 2.1's RTL included), 11 min 37 s; 343fe30 passed alike in 14 min 4 s beside a release run, and 539d06c, with the whole sign-off bench of release 2.2, in 21 min 30 s beside one
