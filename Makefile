@@ -22,23 +22,29 @@ GRADE ?= 1100
 # grade with spare cells; without a variant the grade's own folders are used
 VARIANT ?=
 # grade; VARIANT=metal is release 2.2, release 2.1's routed cluster changed in its metal and via
-# layers alone (build/cluster_metal), over release 2.1's tile (build/tile_spares), untouched
+# layers alone (build/cluster_metal), over release 2.1's tile (build/tile_spares), untouched;
+# VARIANT=recovery is release 2.3, release 2.2's function on a new layout of the top
+# (build/cluster_recovery) over the same tile
 ifeq ($(VARIANT),spares)
 override GRADE := 1200
 LEVEL_SUFFIX = spares
 else ifeq ($(VARIANT),metal)
 override GRADE := 1200
 LEVEL_SUFFIX = metal
+else ifeq ($(VARIANT),recovery)
+override GRADE := 1200
+LEVEL_SUFFIX = recovery
 else ifeq ($(VARIANT),)
 LEVEL_SUFFIX = $(GRADE)
 else
-$(error VARIANT is spares, metal or empty, not $(VARIANT))
+$(error VARIANT is spares, metal, recovery or empty, not $(VARIANT))
 endif
-# the layouts with spare cells, and the tile's level and sources: release 2.2 keeps release 2.1's tile
-SPARE_LAYOUT = $(filter spares metal,$(VARIANT))
-ifeq ($(VARIANT),metal)
+# the layouts with spare cells, and the tile's level and sources: releases 2.2 and 2.3 keep release
+# 2.1's tile
+SPARE_LAYOUT = $(filter spares metal recovery,$(VARIANT))
+ifneq ($(filter metal recovery,$(VARIANT)),)
 TILE_SUFFIX = spares
-GRADE_SRC = build/grade_metal/src
+GRADE_SRC = build/grade_$(VARIANT)/src
 TILE_SRC = build/grade_$(GRADE)/src
 else
 TILE_SUFFIX = $(LEVEL_SUFFIX)
@@ -48,7 +54,9 @@ endif
 # release 2.2's patches over the grade's sources (RTL with the bench's model, then the bench's cases),
 # and the file that its RTL patch adds
 METAL_PATCHES = metal/rtl.patch $(wildcard metal/tb.patch)
-METAL_RTL_ADDED = $(if $(filter metal,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
+METAL_RTL_ADDED = $(if $(filter metal recovery,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
+# release 2.3's over release 2.2's: the band's incoming clock gates, ID, and the bench's ID
+RECOVERY_PATCHES = recovery/rtl.patch recovery/id.patch recovery/tb.patch
 
 include tools/tools.mk
 include flow/tile/tile.mk

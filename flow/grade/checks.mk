@@ -13,10 +13,10 @@ REGULATOR_RESPONSE_PS = 910000
 GRADE_RESPONSE_CYCLES = $(shell echo $$(( ($(REGULATOR_RESPONSE_PS) + $(GRADE_PERIOD_PS) - 1) / $(GRADE_PERIOD_PS) )))
 QUIET_CYCLES_1200 = 1117
 GRADE_SIM_OPTIONS = --period-ps $(GRADE_PERIOD_PS) --response-cycles $(GRADE_RESPONSE_CYCLES) \
-  --quiet-cycles $(QUIET_CYCLES_$(GRADE)) $(if $(filter metal,$(VARIANT)),--stale-acknowledge-pending 1)
+  --quiet-cycles $(QUIET_CYCLES_$(GRADE)) $(if $(filter metal recovery,$(VARIANT)),--stale-acknowledge-pending 1)
 
 # release 2.2's synchronizer keeps a held acknowledge through an apb_clk reset, and its planted faults
-METAL_SIM_FAULTS = $(if $(filter metal,$(VARIANT)),tests/cases/sim_faults_metal.json)
+METAL_SIM_FAULTS = $(if $(filter metal recovery,$(VARIANT)),tests/cases/sim_faults_metal.json)
 
 # the benches run the grade's own models, from its patched copy of the sources
 $(addprefix $(GRADE_SRC)/,$(SIM_MODELS)): $(GRADE_SRC)/patched

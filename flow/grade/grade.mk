@@ -8,7 +8,7 @@
 
 GRADE_DIR = grade/$(GRADE)
 GRADE_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard $(GRADE_DIR)/rtl/*.patch)) $(wildcard $(GRADE_DIR)/tb.patch) \
-  $(if $(filter metal,$(VARIANT)),$(METAL_PATCHES))
+  $(if $(filter metal recovery,$(VARIANT)),$(METAL_PATCHES)) $(if $(filter recovery,$(VARIANT)),$(RECOVERY_PATCHES))
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/patched
@@ -26,8 +26,8 @@ $(sort $(CLUSTER_RTL) $(CLUSTER_TILE_RTL)): $(GRADE_SRC)/patched ;
 $(filter-out $(CLUSTER_RTL) $(CLUSTER_TILE_RTL),$(TILE_RTL)): $(TILE_SRC)/patched ;
 endif
 
-# release 2.2's tile is release 2.1's, from the grade's own sources
-ifeq ($(VARIANT),metal)
+# the tile of releases 2.2 and 2.3 is release 2.1's, from the grade's own sources
+ifneq ($(filter metal recovery,$(VARIANT)),)
 $(TILE_SRC)/patched: FORCE
 	$(MAKE) VARIANT=spares grade-sources
 endif
