@@ -52,11 +52,11 @@ set skew_limits {slow 100 typical 100 fast 50}
 # cells of the tiles' delay chains, of one footprint
 set tile_delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
-# outgoing band registers of a segment, earliest and latest late arrival
-proc band_arrivals {band segment scene} {
+# outgoing (or incoming) band registers of a segment, earliest and latest late arrival
+proc band_arrivals {band segment scene {kind outgoing}} {
   set first 1e30
   set last -1e30
-  foreach flop [get_cells "$band.g_segment\\\[$segment\\\].g_track*.outgoing*"] {
+  foreach flop [get_cells "$band.g_segment\\\[$segment\\\].g_track*.$kind*"] {
     set late [lindex [clock_arrival [get_pins -of_objects $flop -filter "name == CLK"] $scene] 1]
     set first [expr {min($first, $late)}]
     set last [expr {max($last, $late)}]
@@ -90,6 +90,13 @@ proc band_skew {scene} {
     set worst_lead [expr {max($worst_lead, $lead)}]
     puts [format "band skew %s: %s\[%d\] %.1f to %.1f ps, %s registers %.1f to %.1f ps, lag %.1f, lead %.1f" \
       $scene $band $segment $band_first $band_last $tile $first $last $lag $lead]
+    if {[info exists ::band_offset_target]} {
+      lassign [band_arrivals $band $segment $scene incoming] in_first in_last
+      set in_lead [expr {$last - $in_first}]
+      set worst_lead [expr {max($worst_lead, $in_lead)}]
+      puts [format "band skew %s: %s\[%d\] incoming %.1f to %.1f ps, ahead of the tile by %.1f, lead %.1f" \
+        $scene $band $segment $in_first $in_last [expr {$first - $in_last}] $in_lead]
+    }
   }
   set limit [dict get $skew_limits $scene]
   puts [format "band skew %s: worst lag %.1f ps (limit 0), worst lead %.1f ps (limit %d)%s" $scene $worst_lag \
@@ -124,11 +131,7 @@ proc tile_delay_chains {} {
 # cells taken, chain by chain
 proc tune_tile_delays {chains cells} {
   global segment_tiles corners band_window
-  foreach {band segment tile} $segment_tiles {
-    foreach scene $corners {
-      dict set band_window $band $segment $scene [band_arrivals $band $segment $scene]
-    }
-  }
+  band_windows
   set db [ord::get_db]
   set taken {}
   dict for {tile buffers} $chains {
@@ -157,10 +160,23 @@ proc tune_tile_delays {chains cells} {
   return $taken
 }
 
+# the band arrivals that the tiles' chains are judged against, in every scene
+proc band_windows {} {
+  global segment_tiles corners band_window incoming_window
+  foreach {band segment tile} $segment_tiles {
+    foreach scene $corners {
+      dict set band_window $band $segment $scene [band_arrivals $band $segment $scene]
+      if {[info exists ::band_offset_target]} {
+        dict set incoming_window $band $segment $scene [band_arrivals $band $segment $scene incoming]
+      }
+    }
+  }
+}
+
 # the least margin of the segments that a tile feeds, over the scenes, from the band arrivals
 # taken before
 proc tile_margin {tile} {
-  global segment_tiles corners band_window skew_limits
+  global segment_tiles corners band_window incoming_window skew_limits
   set margin 1e30
   foreach scene $corners {
     lassign [tile_arrivals $tile $scene] first last
@@ -170,6 +186,12 @@ proc tile_margin {tile} {
       }
       lassign [dict get $band_window $band $segment $scene] band_first band_last
       set margin [expr {min($margin, $first - $band_last, [dict get $skew_limits $scene] - ($last - $band_first))}]
+
+      # incoming registers ahead of the tile stay inside the window too
+      if {[info exists ::band_offset_target]} {
+        lassign [dict get $incoming_window $band $segment $scene] in_first in_last
+        set margin [expr {min($margin, [dict get $skew_limits $scene] - ($last - $in_first))}]
+      }
     }
   }
   return $margin

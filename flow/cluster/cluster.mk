@@ -19,8 +19,15 @@ CLUSTER_PIN_TABLE = flow/cluster/west_pins.csv
 export CLUSTER_PIN_TABLE
 endif
 export CLUSTER_BUILD CLUSTER_CONSTRAINTS
+# release 2.3's incoming band registers, clocked ahead of the tiles
+ifeq ($(VARIANT),recovery)
+CLUSTER_BAND = flow/recovery/band.tcl
+export CLUSTER_BAND
+else
+unexport CLUSTER_BAND
+endif
 CLUSTER_SDC = $(CLUSTER_CONSTRAINTS)/func.sdc
-CLUSTER_SETUP = flow/kit.tcl flow/plan.tcl flow/cluster/setup.tcl flow/cluster/timing.tcl $(CLUSTER_SDC)
+CLUSTER_SETUP = flow/kit.tcl flow/plan.tcl flow/cluster/setup.tcl flow/cluster/timing.tcl $(CLUSTER_SDC) $(CLUSTER_BAND)
 CLUSTER_CORNERS = slow typical fast
 # the tile's views and GDS count by content, since the tile's own rules make them
 CLUSTER_TILE_VIEWS = $(TILE_BUILD)/views/tile.lef $(foreach corner,$(CLUSTER_CORNERS),$(TILE_BUILD)/views/tile_$(corner).lib)

@@ -50,13 +50,17 @@ proc remove_chain {buffers} {
   $gate_pin connect $source
 }
 
+# incoming band registers ahead of the tiles, where the release asks for it
+if {[info exists band_offset_target]} {
+  offset_incoming_gates
+  estimate_parasitics -placement
+  band_skew slow
+  band_skew fast
+}
+
 # a second pass sees the chains of the other tiles in place
 foreach pass {1 2} {
-  foreach {band segment tile} $segment_tiles {
-    foreach scene $corners {
-      dict set band_window $band $segment $scene [band_arrivals $band $segment $scene]
-    }
-  }
+  band_windows
   foreach tile {u_tile_0_0 u_tile_0_1 u_tile_0_2 u_tile_0_3 u_tile_1_0 u_tile_1_1 u_tile_1_2 u_tile_1_3} {
     set standing [dict get [tile_delay_chains] $tile]
     if {[llength $standing]} {

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # buffer cap of hold repair is raised.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50 {*}$hold_repair_options
 detailed_placement
 check_placement
 

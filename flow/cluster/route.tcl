@@ -40,7 +40,8 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: $abutments nets across tile abutments"
 
 # setup and hold on the extracted wires, with the hold margin of the placement's repair
-repair_routed_timing -extract_args [list -ext_model_file $kit_extraction_rules] -hold_margin 5
+repair_routed_timing -extract_args [list -ext_model_file $kit_extraction_rules] -hold_margin 5 \
+  {*}[expr {[llength $hold_repair_options] ? [list -hold_args $hold_repair_options] : {}}]
 check_antennas
 
 write_db $build/5_1_route.odb

@@ -132,7 +132,11 @@ proc chain_order {entries} {
 }
 
 foreach chain [dict keys $chains] {
-  set order [chain_order [dict get $members $chain]]
+  set entries [dict get $members $chain]
+  if {$chain == 8 && [info procs band_scan_keys] ne ""} {
+    set entries [band_scan_keys $entries]
+  }
+  set order [chain_order $entries]
   if {![llength $order]} {
     error "scan_stitch: chain $chain has no flops"
   }

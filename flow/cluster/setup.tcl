@@ -9,6 +9,12 @@ set tile_views [expr {[info exists ::env(TILE_BUILD)] ? "$::env(TILE_BUILD)/view
 set sdc $constraints/func.sdc
 set tile_lef $tile_views/tile.lef
 
+# release 2.3 clocks the band's incoming registers ahead of the tiles
+set hold_repair_options {}
+if {[info exists ::env(CLUSTER_BAND)]} {
+  source $::env(CLUSTER_BAND)
+}
+
 # the slow corner alone up to placement, unless a script sets more corners before this
 if {![info exists corners]} {
   set corners slow
