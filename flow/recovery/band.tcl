@@ -1,6 +1,6 @@
-# outgoing less incoming register arrival that the tree builds at FF, in ps
-# (Specification, Release 2.3)
-set band_offset_target 8
+# incoming registers ahead of the mean arrival of the top's fab_clk registers at FF, in ps, as the
+# tree's levels allow (Specification, Release 2.3)
+set band_offset_target 12
 
 # Hold repair keeps its margin of 5 ps but pads no end that already meets it. By default it also
 # pads ends that meet the margin narrowly, which put most of release 2.1's buffers on the track
@@ -13,12 +13,14 @@ set band_segments {
   u_band_west 0 u_band_west 1 u_band_east 0 u_band_east 1
 }
 
-# mean late arrival of a segment's incoming or outgoing registers
+# mean arrival of a segment's incoming or outgoing registers, midway between early and late as the
+# port budgets count it
 proc band_mean_arrival {band segment scene kind} {
   set sum 0.0
   set count 0
   foreach flop [get_cells "$band.g_segment\\\[$segment\\\].g_track*.$kind*"] {
-    set sum [expr {$sum + [lindex [clock_arrival [get_pins -of_objects $flop -filter "name == CLK"] $scene] 1]}]
+    lassign [clock_arrival [get_pins -of_objects $flop -filter "name == CLK"] $scene] early late
+    set sum [expr {$sum + ($early + $late) / 2}]
     incr count
   }
   if {!$count} {
@@ -29,11 +31,14 @@ proc band_mean_arrival {band segment scene kind} {
 
 # incoming clock gates hung higher in the tree
 # Each segment's incoming gate moves up its own branch to the buffer input whose arrival brings the
-# incoming registers nearest the target ahead of the outgoing ones, at FF. Buffers left with no load
-# are taken out.
+# incoming registers nearest the target ahead of the mean, at FF. Buffers left with no load are taken
+# out.
 proc offset_incoming_gates {} {
   global band_segments band_offset_target
   set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  set mean [mean_clock_arrival fab_clk fast]
+  puts [format "band offset: mean fab_clk arrival at FF %.1f ps" $mean]
   foreach {band segment} $band_segments {
     set gate [$block findInst "$band.g_segment\[$segment\].u_incoming_clock_gate.u_icg"]
     if {$gate eq "NULL"} {
@@ -41,7 +46,7 @@ proc offset_incoming_gates {} {
     }
     set outgoing [band_mean_arrival $band $segment fast outgoing]
     set incoming [band_mean_arrival $band $segment fast incoming]
-    set wanted [expr {$band_offset_target - ($outgoing - $incoming)}]
+    set wanted [expr {$incoming - ($mean - $band_offset_target)}]
 
     set clock_pin [$gate findITerm CLK]
     set at_gate [lindex [clock_arrival [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"] fast] 1]
@@ -78,8 +83,8 @@ proc offset_incoming_gates {} {
         odb::dbInst_destroy $buffer
       }
     }
-    puts [format "band offset %s\[%d\]: incoming %.1f ps ahead of outgoing, gate moved up %.1f ps for %.1f ps wanted" \
-      $band $segment [expr {$outgoing - $incoming}] $best_gain $wanted]
+    puts [format "band offset %s\[%d\]: incoming %.1f ps after the mean, %.1f ps ahead of outgoing, gate moved up %.1f ps for %.1f ps wanted" \
+      $band $segment [expr {$incoming - $mean}] [expr {$outgoing - $incoming}] $best_gain $wanted]
   }
 }
 
