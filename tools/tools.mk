@@ -18,6 +18,11 @@ EQUIV = eqcheck --config
 # $(EQUIV_CHECK) --top T --netlist N --work DIR --stages DIR [--clock C] [--hold PORT=0] [--remove-port P] FILES
 EQUIV_CHECK = tools/equiv.sh
 
+# two netlists of one top, registers paired by name and clock gates read as enables; the golden's RTL
+# gives the black boxes' ports:
+# $(EQUIV_PAIR) --top T --golden N --candidate N --work DIR --clock C [--blackbox M] FILES
+EQUIV_PAIR = tools/equiv_pair.sh
+
 # the GDS merge: $(GDS_MERGE) SCRIPT -rd NAME=VALUE
 GDS_MERGE = klayout -zz -r
 
