@@ -99,7 +99,7 @@ $(CLUSTER_BUILD)/3_1_cts.odb: $(CLUSTER_BUILD)/2_3_place.odb $(call stamps,$(CLU
 	$(PNR) flow/cluster/cts.tcl > $(CLUSTER_BUILD)/3_1_cts.log 2>&1
 
 $(CLUSTER_BUILD)/3_2_repair.odb: $(CLUSTER_BUILD)/3_1_cts.odb $(call stamps,$(CLUSTER_SETUP) flow/cluster/repair.tcl \
-    flow/cluster/report.tcl flow/cluster/clock_delay.tcl)
+    flow/cluster/report.tcl flow/cluster/clock_delay.tcl flow/cluster/tile_margin.tcl)
 	$(PNR) flow/cluster/repair.tcl > $(CLUSTER_BUILD)/3_2_repair.log 2>&1
 
 $(CLUSTER_BUILD)/4_1_global_route.odb: $(CLUSTER_BUILD)/3_2_repair.odb $(call stamps,$(CLUSTER_SETUP) \
@@ -107,7 +107,7 @@ $(CLUSTER_BUILD)/4_1_global_route.odb: $(CLUSTER_BUILD)/3_2_repair.odb $(call st
 	$(PNR) flow/cluster/global_route.tcl > $(CLUSTER_BUILD)/4_1_global_route.log 2>&1
 
 $(CLUSTER_BUILD)/5_1_route.odb: $(CLUSTER_BUILD)/4_1_global_route.odb $(call stamps,$(CLUSTER_SETUP) \
-    flow/cluster/route.tcl)
+    flow/cluster/route.tcl flow/cluster/tile_margin.tcl)
 	$(PNR_ROUTE) flow/cluster/route.tcl > $(CLUSTER_BUILD)/5_1_route.log 2>&1
 
 # the tiles' delay chains sized again on the routed wires

@@ -6,6 +6,7 @@ read_db $build/3_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source flow/cluster/timing.tcl
+source flow/cluster/tile_margin.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -5,6 +5,7 @@ read_db $build/4_1_global_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source flow/cluster/timing.tcl
+source flow/cluster/tile_margin.tcl
 set_propagated_clock [all_clocks]
 
 # pins are reached on M1, and signals stay on M7 and below, since M8 and M9 carry the mesh

@@ -7,6 +7,11 @@ set band_offset_target 12
 # inputs (Specification, Release 2.3).
 set hold_repair_options {-hold_missed_only}
 
+# Hold repair times the tiles' checks with 25 ps of hold uncertainty at their clock pins instead of the
+# clock's 10 ps, because the tiles' views leave out the tiles' own derates. Without this, flat timing of
+# the two levels misses hold by 5.6 ps at FF on a scan input into a tile (Specification, Release 2.3).
+set tile_hold_uncertainty 25
+
 set band_segments {
   u_band_north 0 u_band_north 1 u_band_north 2 u_band_north 3
   u_band_south 0 u_band_south 1 u_band_south 2 u_band_south 3
