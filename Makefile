@@ -73,6 +73,12 @@ include flow/metal/picture.mk
 include flow/metal/bench.mk
 include flow/metal/gds.mk
 include flow/metal/spares.mk
+include flow/recovery/cause.mk
+include flow/recovery/views.mk
+include flow/recovery/power.mk
+include flow/recovery/equiv.mk
+include flow/recovery/checks.mk
+include flow/recovery/bench.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;
@@ -192,7 +198,7 @@ eco-release:
 ci:
 	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 bench-eco tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults ci-1200 \
-	  ci-spares ci-metal
+	  ci-spares ci-metal ci-recovery
 
 # layout pictures for the documents, drawn from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

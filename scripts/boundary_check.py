@@ -351,7 +351,8 @@ def main():
     parser.add_argument("--tile", default="build/tile/views", help="folder of the tile's views")
     parser.add_argument("--constraints", default="constraints/cluster",
                         help="folder of the cluster's constraints, whose views.sdc gives fab_clk")
-    parser.add_argument("--skew", default="flow/boundary/skew.tcl", help="skew bound per corner")
+    parser.add_argument("--skew", "--settings", dest="skew", default="flow/boundary/skew.tcl",
+                        help="skew bound and views' margin per corner")
     parser.add_argument("--expect-fail", action="store_true", help="planted input: pass only if the check fails")
     args = parser.parse_args()
     start = time.time()

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import gzip
 import re
 import sys
 
@@ -16,8 +17,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--prefix", default="hold", help="name prefix of the hold buffers")
+    parser.add_argument("--max", type=int, help="fail when the hold buffers in all exceed this count")
     args = parser.parse_args()
-    layout = Def(args.def_file)
+    layout = read_layout(args.def_file)
     cells = layout.components
 
     sinks = collections.defaultdict(list)
@@ -81,8 +83,34 @@ def main():
 
     for group, count in groups.most_common():
         print(f"{count:6d}  {group}")
-    print(f"{sum(groups.values()):6d}  in all")
+    total = sum(groups.values())
+    print(f"{total:6d}  in all")
+
+    if args.max is not None:
+        verdict = "FAIL" if total > args.max else "PASS"
+        print(f"{verdict} hold buffers: {total} in all, limit {args.max}")
+        return 1 if verdict == "FAIL" else 0
     return 0
+
+
+def read_layout(path):
+    try:
+        layout = Def(path)
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+    except (OSError, UnicodeDecodeError, ValueError, EOFError) as error:
+        sys.exit(f"hold_groups: cannot read {path}: {error}")
+    except AttributeError:
+        sys.exit(f"hold_groups: {path} is not a DEF")
+
+    # a cut or garbled file loses statements without an error from the reader
+    for section, found in (("COMPONENTS", layout.components), ("NETS", layout.nets)):
+        declared = re.search(rf"^{section} (\d+) ;", text, re.M)
+        if not declared or int(declared.group(1)) != len(found):
+            count = declared.group(1) if declared else "no count"
+            sys.exit(f"hold_groups: {path}: {section} declares {count}, {len(found)} read")
+    return layout
 
 
 if __name__ == "__main__":

@@ -9,6 +9,11 @@ extract_parasitics -ext_model_file $kit_extraction_rules
 write_spef $build/views/cluster_$corners.spef
 read_spef $build/views/cluster_$corners.spef
 
-read_sdc $constraints/views.sdc
+# release 2.3 writes its views from an SDC of its own, which make names
+if {[info exists ::env(CLUSTER_VIEWS_SDC)]} {
+  read_sdc $::env(CLUSTER_VIEWS_SDC)
+} else {
+  read_sdc $constraints/views.sdc
+}
 write_timing_model -corner $corners -library_name cluster_$corners -cell_name cluster \
   $build/views/cluster_$corners.lib

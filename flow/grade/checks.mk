@@ -112,6 +112,10 @@ GRADE_CHECKS = grade-check-floorplan-tile grade-check-floorplan-cluster grade-fl
   sim-gates sim-faults grade-boundary-check grade-boundary-check-fault handoff-boundary grade-measure-targets \
   grade-measure-targets-fault handoff-supplies handoff-supplies-fault handoff-check handoff-check-faults handoff-equiv \
   handoff-equiv-fault handoff-liberty handoff-liberty-fault grade-lef-check grade-lef-check-faults
+# release 2.3's views bound its sign-off, so its boundary checks keep no reserve for them (recovery-checks)
+ifeq ($(VARIANT),recovery)
+GRADE_CHECKS := $(filter-out grade-boundary-check grade-boundary-check-fault handoff-boundary,$(GRADE_CHECKS))
+endif
 
 grade-checks:
 	test "$(GRADE)" != 1100

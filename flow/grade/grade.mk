@@ -52,7 +52,7 @@ grade-constraints-fault:
 
 # the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
 # check reads the tile's run), then the hand-off and the own checks on the same layouts
-.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 bench-grade
+.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 release-2.3 bench-grade
 
 grade:
 	test "$(GRADE)" != 1100
@@ -78,6 +78,10 @@ release-2.1:
 release-2.2:
 	$(MAKE) VARIANT=spares cluster-final
 	$(MAKE) grade-release VARIANT=metal
+
+# release 2.3 lays out its own top over release 2.1's tile
+release-2.3:
+	$(MAKE) grade-release VARIANT=recovery
 
 # the grade's bench on its patched sources, as the sign-off command runs it
 bench-grade: $(GRADE_SRC)/patched
