@@ -63,6 +63,22 @@ cluster_metal,setup_slack_ns,0.063803
 cluster_metal,synth_cells,6437
 cluster_metal,timed_endpoints,18981
 cluster_metal,wire_length_um,77899.2
+cluster_recovery,bench_cycles,3813
+cluster_recovery,bench_reload_cycles,1536
+cluster_recovery,bench_tile_bits_per_cycle,256
+cluster_recovery,cell_area_um2,1438.08
+cluster_recovery,core_area_um2,59395.4
+cluster_recovery,die_area_um2,60000
+cluster_recovery,excepted_endpoints,686
+cluster_recovery,exceptions,30
+cluster_recovery,hold_slack_ns,0.003877
+cluster_recovery,max_delays_ns,0.833
+cluster_recovery,period_ns,0.833
+cluster_recovery,power_mw,34.1671
+cluster_recovery,setup_slack_ns,0.088866
+cluster_recovery,synth_cells,6443
+cluster_recovery,timed_endpoints,19017
+cluster_recovery,wire_length_um,85374.8
 cluster_spares,bench_cycles,3813
 cluster_spares,bench_reload_cycles,1536
 cluster_spares,bench_tile_bits_per_cycle,256
