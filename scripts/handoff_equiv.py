@@ -67,8 +67,18 @@ def summary(content):
 def plant(case, netlist, folder):
     with open(netlist) as handle:
         text = handle.read()
-    text, count = re.subn(case["find"], case["replace"], text, count=1, flags=re.M)
-    if count != 1:
+
+    # a gate that drives a port the check leaves out (such as a scan output's gate) can't be a fault it sees
+    skipped = set()
+    if "skip_driving" in case:
+        skipped = set(re.findall(rf"\.A\(([^\s)]+)\),\s*\.Y\({case['skip_driving']}", text))
+    for match in re.finditer(case["find"], text, flags=re.M):
+        output = re.match(r"[^;]*?\.Y\(([^\s)]+)\)", text[match.end():], flags=re.S)
+        if output and output.group(1) in skipped:
+            continue
+        text = text[:match.start()] + match.expand(case["replace"]) + text[match.end():]
+        break
+    else:
         raise CheckError(f"{case['name']}: pattern not found in {netlist}")
     os.makedirs(folder, exist_ok=True)
     planted = os.path.join(folder, os.path.basename(netlist))
