@@ -570,3 +570,67 @@ mesh layers and equivalence sound.
        through one spare inverter, as the map does.
      - The sign-off's crossing check and equivalence of the changed netlist with the patched RTL.
 
+
+Release 2.3 review
+------------------
+
+The plan for release 2.3, the incoming band registers clocked ahead of the tiles to recover the top's
+hold buffers, was reviewed by reading, against the requirements, the rest of the plan, the earlier
+boundary findings (F-1, G-3), the Specification's boundary sections, release 2.1's run records and the
+sign-off's rules on port budgets and clocks, before the layout was made. It found the inter-cluster
+hold at 65 ps of FF skew, the track outputs' cost against the moved mean, the power controller's band
+gate enables with the new gates' earlier clock, the band-to-tile hop up to about 50 ps at FF, standby,
+resets and clamps with the same per-segment enable, the ``ID`` change in bits 15:8, and the setup of the
+stream and track inputs sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Chain 8 stitched by place runs through the bands, where each track gate clocked eight incoming and
+       eight outgoing registers with pins one pitch apart, so the tour alternates and has up to about 768
+       links from an incoming to an outgoing register. In shift the gates are open and the offset stays.
+       At FF such a link has about 32 ps of shift hold less the offset, so an offset above about 27 ps
+       needs one or two hold buffers on every such link, more than the release removes.
+     - high
+     - Chain 8 is stitched by clock gate: each segment's outgoing registers gate by gate, then its
+       incoming registers back along the band, so an incoming register links to an outgoing one only
+       where two segments join. On the release's layout no such link remains.
+     - The sign-off's hold in shift mode, the hold-buffer count by group (49 on scan links, release
+       2.1: 94) and the scan shift and capture simulation through every chain.
+   * - H-2
+     - The sign-off holds registers on port paths within 5% of the period (41.7 ps) of the mean at every
+       corner, while a structural offset about doubles at SS. An offset of 43 ps at FF is about 87 ps at
+       SS, more than the bound allows between incoming and outgoing registers.
+     - medium
+     - The offset is kept within the bound at SS, where the bound binds, so no ``[[timing.offset]]`` is
+       listed. The release's incoming registers are at most 28.4 ps ahead of the mean at SS and 14.7 ps
+       at FF.
+     - The sign-off's clocks check at every corner and the band arrival check, which holds every band
+       register within 41.7 ps of the mean.
+   * - H-3
+     - Held to the tile-hop split's 25 ps after the tile's mean clock, an incoming register could lead
+       the tiles by only about 10 ps, not the 50 ps of the Boundary skew window, and the rule would
+       already fail on release 2.1, whose tiles arrive 30 to 65 ps after the top's mean at FF. The
+       cluster's sign-off times the incoming hop with the tile's own timing view, not with the split.
+     - medium
+     - The incoming hop is bounded by its flat hold at FF (release 2.1: +54.9 ps) less 5 ps and by the
+       window; the split is not part of the derivation.
+     - Flat timing of the band-to-tile hop at SS and FF (+117.9 and +51.1 ps), and the band arrival
+       check's limit on how far an incoming register leads its tile (at most 46.1 ps at FF).
+   * - H-4
+     - Release 2.1's top has 1,232 hold buffers on the track inputs and 168 elsewhere, not 1,380 of
+       1,400. 400 buffers remove about 64 um2 and twelve new clock gates add about 3 um2, which gives
+       about 1,461 um2, over an area goal of 1,460 um2 before any branch buffer, and the stream inputs
+       also lose 0.38 of the offset.
+     - low
+     - The cause is restated from release 2.1's table, and the goals are derived together: at most 300
+       hold buffers at the top and a top cell area of at most 1,465 um2.
+     - The hold-buffer count by group (``make recovery-hold-count``, 87) and the sign-off's
+       ``cell_area_um2`` goal.

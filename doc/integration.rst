@@ -543,6 +543,52 @@ cells of this table, not of release 2.1's. The tile's table is release 2.1's.
 ``apb_rst_n`` must stay low for at least 4 ns (section Reset and power-up). ``ID`` reads as in release
 2.1.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function on a new layout of the cluster top, over release 2.1's tile and
+its views (Specification, section Release 2.3). It drops into the same chip as release 2.2, with the
+same outline, pins, pin order, bump map, UPF and port budgets, and a new full mask set of the cluster.
+``ID`` reads version 0x03. Its hand-off is written under ``build/grade_recovery/handoff``, with the spare
+tables of release 2.1's plan placed again; every spare of the table is free.
+
+The chip's clock contract is kept: the ``fab_clk`` pins of neighbouring clusters may differ by at most
+160 ps at SS and 65 ps at FF, in either direction. The chip applies its derates to release 2.3's timing
+views as to any cell. Its 5% early and late derates apply to every cell and net delay of the chip,
+including the views' clock to output arcs, and none applies to the views' setup and hold arcs
+(``set_timing_derate`` without ``-cell_check``). The views already hold the cluster's own tree and
+paths with derates of 7%, so the chip adds only its own clock uncertainty and keeps no reserve for the
+views. The two-cluster boundary check times two copies of the views this way, with no slack held back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS (0.63 V, 100 C)
+     - FF
+   * - fab_clk skew between neighbouring clusters, either direction
+     - 160 ps at most
+     - 65 ps at most
+   * - worst boundary hold slack at that skew
+     - +11.5 ps
+     - +9.1 ps
+   * - worst boundary setup slack at that skew
+     - +116.5 ps
+     -
+   * - largest skew either way with every boundary path met
+     - 171.5 ps
+     - 74.1 ps
+
+This replaces the reserve of 45 ps (SS) and 25 ps (FF) that the earlier releases keep for the optimism
+of their views. Those views are written without derates and are up to 44 ps optimistic on the track
+inputs against the cluster's sign-off, which the chip's derates do not reach.
+
+The mean ``fab_clk`` arrival at the top's registers is 218 ps at FF, 287 ps at TT and 407 ps at SS, 34
+and 57 ps earlier than release 2.1's at FF and SS. The tiles' registers arrive 24 to 62 ps after that
+mean at FF (release 2.1: 30 to 65 ps). The chip's tree balances the ``fab_clk`` pins, not the registers
+behind them, so these figures matter only for the chip's own paths into and out of the clusters, which
+the views carry.
+
 Open items
 ----------
 

@@ -654,7 +654,8 @@ domain is in reset is decided in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 31:16 0x5254, 15:8 version (0x02 from release 1.1, 0x01 in release 1.0), 7:0 ``C``
+     - 31:16 0x5254, 15:8 version (0x03 from release 2.3, 0x02 in releases 1.1 to 2.2, 0x01 in release
+       1.0), 7:0 ``C``
    * - 0x004
      - ``CMD``
      - write (reads 0)

@@ -1224,3 +1224,246 @@ Masks
 
 The change redraws the masks listed in the Integration notes, section Release 2.2, which the layer
 comparison of the two releases' GDS gives. Every base layer, and every layer above M7, is unchanged.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function on a new layout of the cluster top, over release 2.1's tile
+(``tile_spares``) with its layout, views and sign-off run. It recovers area and power at the top by
+clocking the band's incoming registers ahead of the tiles, and its timing views bound its sign-off. The
+outline, pins, pin order, port budgets, spare plan, bump map, supply grid and the chip's clock contract
+are those of release 2.2. The level is ``cluster_recovery``, built with ``make VARIANT=recovery``.
+
+Cause
+~~~~~
+
+Release 2.1's top, which release 2.2 keeps, has 1,400 hold buffers, 13% of its cells. They sit on these
+paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Hold buffers
+   * - track input to incoming band register
+     - 1,232
+   * - stream input to loader
+     - 53
+   * - scan links
+     - 94
+   * - others (spine to tile pin 9, register to track output 9, other 3)
+     - 21
+
+A track input's hold budget counts from the early arrival at the register nearest the mean clock arrival
+of the top's fab_clk registers, with a minimum input delay of 0, and its check is at the late arrival of
+the incoming register. At FF that gap is 32 to 35 ps, since the registers sit at the end of a tree about
+250 ps deep and the 5% derates open on all of it. The port's HB4xp67 delay cell, the wire and the reset
+gate give 47 ps on a north or south input, less the library hold time, which leaves about +4 ps after
+the 10 ps uncertainty. East and west inputs have about 65 ps, because their ports carry the channel's
+load. With every hold buffer of its path taken out, a track input of release 2.1 has this hold slack at
+FF (``make recovery-cause``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Least
+     - 5th percentile
+     - Median
+     - 95th percentile
+     - Below 0
+     - Below 5 ps
+   * - north
+     - -2.6 ps
+     - -2.2 ps
+     - +4.2 ps
+     - +7.4 ps
+     - 48
+     - 158
+   * - south
+     - +1.6 ps
+     - +2.7 ps
+     - +4.6 ps
+     - +7.7 ps
+     - 0
+     - 161
+   * - east
+     - +14.2 ps
+     - +15.1 ps
+     - +20.8 ps
+     - +24.3 ps
+     - 0
+     - 0
+   * - west
+     - +17.3 ps
+     - +18.0 ps
+     - +22.1 ps
+     - +23.6 ps
+     - 0
+     - 0
+
+At SS no track input is below +26.7 ps. The worst input (``trk_n_in[249]``, in ``u_band_north[3]``,
+whose incoming registers arrive 3 to 6 ps after the mean at FF) is 7.6 ps short of the repair's 5 ps
+margin, which one buffer of about 13 ps covers. Each picosecond by which a segment's incoming registers
+come later costs its inputs about one picosecond of slack. About 319 buffers would have brought every
+track input to the margin, but 1,234 were placed, 552 by the placement repair and 682 by the routed
+repair. The repair's default pads ends that already meet the margin narrowly, and that padding, not the
+inputs' need, put most of the buffers in place: every east and west input got one although none needs
+it. The stream inputs lack 0.7 ps at most (``cfg_data[28]``) and carry 54 buffers.
+
+Two figures of release 2.1 were left unexplained:
+
+* The top's fab_clk insertion delay at SS grew by 42 ps over release 2.0 (top registers 483 to 504 ps
+  against 442 to 464 ps, mean for the port budgets 464 against 419 ps). The whole tree moved later: the
+  root buffer lies 18.7 um from the port instead of 0.8 um (7 ps), the second level is a BUFx8 driving
+  171 um instead of a BUFx12 driving 127 um (10 ps), a third-level BUFx8 adds 13 ps, and the register
+  subtrees are one level deeper (8.9 against 8.2 buffers, 14 ps). The tiles' delay chains followed, so
+  the tiles moved by the same amount. The tree builder had 52 more ungated sinks, the fab_clk spare
+  flip-flops at the band ends and in the spine, and a different placement. Whether these sinks alone
+  caused the deeper tree was not shown by a tree built without them.
+* The flat hold margin of +7.5 ps at FF is not a track input's. In releases 2.0 and 2.1 it is the
+  apb_clk scan input ``scan_in[9]``, which in release 2.1 reaches the apb spare flip-flop first on chain
+  9, with one hold buffer, and the repair stopped at its 5 ps margin. The track inputs' own flat hold at
+  FF went from +23.4 to +15.9 ps, because the north inputs got fewer buffers (454 against 694).
+
+Release 2.3 removes both causes of the track inputs' buffers. Its incoming registers are clocked
+earlier, and its hold repair keeps the 5 ps margin but pads no end that meets it.
+
+Clocks of the band
+~~~~~~~~~~~~~~~~~~
+
+Each band segment's 64 incoming registers have a clock gate of their own (``u_incoming_clock_gate``,
+through the clock-gate wrapper), with the same enable and test enable as the segment's eight track gates,
+which keep clocking the outgoing registers. The tree is built as before. The clock-tree script then
+hangs each segment's incoming gate higher on its own branch of the tree, by query: at FF, with the
+placement's wires, it takes the buffer input whose arrival brings the segment's incoming registers
+nearest 12 ps ahead of the mean arrival of the top's fab_clk registers, and it removes the buffers left
+without a load. One level of the tree is 15 to 23 ps at FF. Eight of the twelve gates move up one level,
+and four stay where the tree put them (``u_band_north[1]``, ``u_band_north[2]``, ``u_band_south[0]`` and
+``u_band_west[1]``), whose registers were already 3.5 to 5.9 ps ahead of the mean, nearer the aim than a
+level up would bring them. The tiles' delay chains are then sized against the outgoing and the
+incoming registers together.
+
+The offset of a segment is the mean arrival of its outgoing registers less that of its incoming
+registers, each midway between early and late as the port budgets count them. It is bounded by every
+path that it touches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Bound
+     - Release 2.3
+   * - track inputs
+     - A segment's inputs gain its own offset, less the mean's move of 768/2,050 of the mean offset. The
+       latest segments of release 2.1 lacked up to 7.6 ps, so their gates move.
+     - no hold buffer on any track input
+   * - stream inputs and the track outputs' 360 ps
+     - Both count from the mean, which moves earlier by about 0.37 of the mean offset (3 ps at FF, 6 ps
+       at SS).
+     - no hold buffer on a stream input; flat output setup +103.6 ps at SS
+   * - incoming hop into the tile
+     - Its flat hold at FF (release 2.1: +54.9 ps) less 5 ps, and the window of section Boundary skew:
+       no incoming register more than 50 ps (FF) or 100 ps (SS) ahead of the latest register of its
+       tile. The tile-hop split's 25 ps does not apply, because the cluster's sign-off times this path
+       with the tile's own timing view (design review H-3).
+     - flat hold +51.1 ps at FF; ahead of the tile's latest register by at most 46.1 ps (FF) and 96.1 ps
+       (SS)
+   * - scan shift on chain 8
+     - A link from an incoming to an outgoing register loses the offset at FF, from about 32 ps of
+       shift hold (design review H-1). Chain 8 is therefore stitched by clock gate, each segment's
+       outgoing registers gate by gate and then its incoming registers back along the band, so such a
+       link occurs only where two segments join.
+     - no incoming-to-outgoing link; 49 hold buffers on scan links (release 2.1: 94)
+   * - sign-off's bound on port registers
+     - Registers on port paths within 5% of the period (41.7 ps) of the mean at every corner. The
+       structural offset about doubles at SS, so the bound binds there (design review H-2). The offset
+       is kept below it at SS, and no ``[[timing.offset]]`` is listed.
+     - incoming registers at most 28.4 ps ahead of the mean at SS
+   * - two-cluster boundary check
+     - Hold gains the offset, and setup at 160 ps of SS skew loses it.
+     - hold +11.5 ps (SS) and +9.1 ps (FF), setup +116.5 ps (SS) at the bound
+
+The outgoing registers stay no later than the tile registers that feed them, and no more than the
+window ahead of their latest. The offsets built, with the routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Offset of a segment
+     - Mean offset of the 12 segments
+     - Incoming registers ahead of the top's mean
+   * - FF
+     - -2.1 to +15.6 ps
+     - +8.2 ps
+     - -7.3 to +14.7 ps
+   * - TT
+     - -2.2 to +22.4 ps
+     - +10.6 ps
+     - -7.5 to +19.2 ps
+   * - SS
+     - -2.0 to +35.4 ps
+     - +14.9 ps
+     - -12.3 to +28.4 ps
+
+The band arrival check (``make recovery-band-arrivals``) holds every segment at every corner to these
+limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Offset of a segment
+     - Mean offset
+     - Band register against the top's mean
+     - Ahead of the tile's latest register
+   * - FF
+     - -5 to +41.7 ps
+     - at least 5 ps
+     - within 41.7 ps
+     - at most 50 ps
+   * - TT
+     - -5 to +41.7 ps
+     - at least 7 ps
+     - within 41.7 ps
+     - at most 100 ps
+   * - SS
+     - -5 to +41.7 ps
+     - at least 10 ps
+     - within 41.7 ps
+     - at most 100 ps
+
+A segment whose gate stays on the tree's own level may trail its outgoing registers by a few
+picoseconds, since the two gates hang on different leaves, which the lower limit of -5 ps allows. The
+mean offset has the tree's ratio of about 1.8 between SS and FF. Release 2.2, whose incoming registers
+share the outgoing registers' gates, has a mean offset of 0 at every corner and fails the check.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold repair keeps its margin of 5 ps at FF and SS, at placement and on the routed wires, and pads no
+end that already meets it. It times the tiles' checks with 25 ps of hold uncertainty at their clock
+pins instead of the clock's 10 ps: the tiles' timing views leave out the tiles' own derates, and
+without the extra uncertainty flat timing of both levels misses hold by 5.6 ps at FF on the scan input
+of a tile chain (``scan_in[4]`` into ``u_tile_1_0``). Sign-off keeps the clock's uncertainty. The top then
+has 87 hold buffers: 49 on scan links and 38 on spine paths into the tiles.
+
+Timing views
+~~~~~~~~~~~~
+
+Release 2.3's timing views are written with derates of 0.93 and 1.07 on cell and net delays, the
+sign-off's 5% and two points more for the difference between the flow's extraction and the sign-off's
+and for the lumped input pins of the views. The timing model takes the derates into its setup and hold
+arcs, which then hold the cluster's own tree and data paths as sign-off times them, and leaves its clock
+to output arcs underated. No setup or hold arc of a track or stream input is optimistic against the
+cluster's sign-off at SS, TT or FF (``make recovery-views-check``). Written with 5% alone, the views of
+release 2.2's layout were still up to 6.6 ps optimistic. The Integration notes give how the chip applies
+its derates to the views.
+
+``ID``
+~~~~~~
+
+``ID`` reads version 0x03 (Interface, section Registers). Every other register has release 2.2's next
+state, which the equivalence check proves register by register (``make recovery-equiv``).

@@ -388,6 +388,55 @@ the synchronizer has sampled the acknowledge that no fab_clk edge has reset. Two
 
 The sign-off runs' coverage and mutant figures on release 2.2's RTL are in runs/metal.rst.
 
+Release 2.3
+-----------
+
+Release 2.3's bench is release 2.2's with one more patch (``recovery/tb.patch``), which changes the
+expected ``ID`` in the bench and its reference model to version 0x03 and nothing else. The grade's and
+release 2.2's bench patches are locked. ``make VARIANT=recovery bench-recovery-id`` runs ``apb_held``
+(seed 5) on release 2.3's RTL and bench, and the same RTL under release 2.2's bench, which must fail on
+``ID`` alone.
+
+Every register but ``ID`` has release 2.2's next state. ``make VARIANT=recovery recovery-equiv``
+synthesizes release 2.2's RTL and the same RTL with ``recovery/rtl.patch`` alone, proves each netlist
+equal to its RTL, and then compares the two netlists register by register, with the clock gates read as
+the enables of their flip-flops, so that an incoming register on its new gate pairs with its old self
+and the new gate's enable is compared. A second paired run against release 2.3's full RTL must differ
+at ``apb_prdata[8]`` alone, and ``recovery/id.patch`` must change one line, ID's version field. Two
+planted faults (a segment's incoming gate with another enable, an incoming register without its reset
+mask) must end in a difference. The equivalence of the routed netlist with release 2.3's RTL is the
+hand-off check, as for every release.
+
+Release 2.3's own checks of its layout and views, each seen to fail on release 2.2's and on planted
+faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - What it holds
+     - Fails on
+   * - ``recovery-hold-count``
+     - The top's hold buffers by path group, at most 300 in all.
+     - release 2.2's top (1,400); one planted buffer over the layout's own count; a cut or missing DEF
+   * - ``recovery-band-arrivals``
+     - Each band segment's clock arrival at its incoming, outgoing and tile registers at SS, TT and FF
+       against the Specification's offset and window (section Release 2.3), with the routed
+       parasitics of each corner.
+     - release 2.2's layout (mean offset 0 at every corner); incoming registers of one segment 30 ps
+       late, one unclocked, one segment's registers renamed
+   * - ``recovery-views-check``
+     - No setup or hold arc of a track or stream input in the views, as the chip times them, is
+       optimistic against the cluster's sign-off at SS, TT or FF.
+     - release 2.2's views; a hold arc at SS and a setup arc at FF made optimistic
+   * - ``recovery-boundary-check``
+     - Two copies of the views at 160 ps (SS) and 65 ps (FF) of skew with no reserve for the views.
+     - a planted skew beyond the bound
+   * - ``recovery-power``
+     - The workload power at TT by part, before and after, adding up to each sign-off's total.
+     - a planted table whose parts do not add up
+
 Figures
 -------
 
