@@ -5,7 +5,9 @@ Release 1.0 is the Palencia-RTC routing cluster as signed off at both levels: th
 and placed eight times, and the cluster, 300 x 200 um in ASAP7, at 1.1 GHz with 12 contexts. The
 release is commit 8124c22, and every figure below comes from its release run, ``make release`` on a
 clean checkout (runs/release.rst). Its final DEFs are identical to those of the closure runs on
-commit b8c1ddb.
+commit b8c1ddb. Both levels are signed off on the limits of the RTL freeze, which add the outline as a
+goal. The RTL is frozen, and its one change since the freeze gives each tile chain its own pair of scan
+ports.
 
 Contents
 --------
@@ -68,70 +70,141 @@ faults, which ``make handoff-check-faults`` runs again.
 Figures
 -------
 
+The figures come from the whole sign-off runs of both levels with the release bars and from the
+project's own checks on the same layouts (run ``release-1.0``). Setup is timed at SS (0.63 V, 100 C)
+with 5% OCV and 27 ps of uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Limit
      - Tile
      - Cluster
      - Run or check
-   * - setup slack at SS, hold slack at SS and FF
+   * - fab_clk, setup slack at SS, hold slack at SS and FF
+     - 1.1 GHz (0.909 ns)
      - +36.2 ps, +13.4 ps
      - +63.4 ps, +9.4 ps
      - release-1.0
-   * - verdict with the release bars
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 30 checks
+   * - apb_clk
+     - 250 MHz
+     -
+     - met
+     - release-1.0
+   * - scan shift, ten chains
+     - 100 MHz
+     - met
+     - met, longest chain 4,705 flip-flops (47 us a load)
+     - release-1.0
+   * - port budgets
+     - tracks 360 ps, stream 455 ps, APB 1.8 ns
+     - met, the hop split 200 / 682 ps, minimum 25 ps
+     - met in func and standby
+     - release-1.0
+   * - flat timing, both levels
+     - every hop class and the ports, every mode
+     -
+     - every hop class and the ports positive; worst hold +11.7 ps register to register, +9.6 ps on
+       the track inputs (FF)
+     - release-1.0, ``flat-timing``
+   * - two-cluster boundary
+     - skew bound of the Integration notes, with 45 ps (SS) and 25 ps (FF) kept for the views
+     -
+     - met with 160 ps (SS) and 65 ps (FF) of skew either way; worst hold +55.1 and +31.4 ps
+     - release-1.0, ``boundary-check``
+   * - throughput
+     - 256 bits a tile a cycle
+     - 256 bits a cycle
+     - 256 bits a tile a cycle
+     - release-1.0
+   * - full reload without multicast
+     - at most 2,100 cycles
+     -
+     - 1,536 cycles (12 contexts)
      - release-1.0
    * - outline
+     - tile at most 5,081 um2, cluster at most 60,000 um2
      - 71.28 um square (5,080.8 um2)
      - 300 x 200 um (60,000 um2)
      - release-1.0
+   * - SLVT share
+     - at most 28%
+     - 1.1%
+     - 1.1%
+     - release-1.0
+   * - static IR drop at 1.25 times the peak run's power, levels added
+     - at most 3% a rail
+     - VDD 0.19%, VSS 0.14% at 1 times the power
+     - VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76%
+     - release-1.0, ``measure-targets``
+   * - workload power at TT
+     -
+     - 3.22 mW
+     - 31.0 mW with the eight tiles
+     - release-1.0
    * - placed cells
+     - planned about 13,300 a tile, 119,000 a cluster
      - 12,193
      - 11,139 at the top, 108,683 in all
      - release-1.0
    * - hold buffers
-     - 199
-     - 1,463 at the top
-     - release-1.0, counted in the final DEFs (runs/closure.rst)
-   * - workload power at TT
-     - 3.22 mW
-     - 31.0 mW with the eight tiles
-     - release-1.0
-   * - static IR drop at 1.25 times the peak run's power, levels added
      -
-     - VDD_FAB 0.71%, VDD_AON 0.39%, VSS 0.76%
-     - release-1.0, ``measure-targets``
-   * - throughput, full reload
-     - 256 bits a cycle
-     - 1,536 cycles
-     - release-1.0
+     - 199 (1,356 before the closure)
+     - 1,463 at the top (3,546 before the closure)
+     - release-1.0, counted in the final DEFs (runs/closure.rst)
    * - coverage, lines and branches
+     - at least 90%
      - 100%, 100%
      - 99.4%, 99.4%
      - release-1.0
    * - mutants caught, all and control
-     - 29 of 30, 20 of 20
+     - 26 of 30, 14 of 20
+     - 29 of 30 (one more proved equivalent), 20 of 20
      - 29 of 30, 20 of 20
      - release-1.0
-   * - skew bound between neighbouring clusters
+   * - router violations, DRC, LVS
+     - none
+     - 0, 0, clean
+     - 0, 0, clean
+     - release-1.0
+   * - standby simulation on the routed netlists
+     - no unknown at the always-on logic or the ports
      -
-     - 160 ps at SS, 65 ps at FF
-     - release-1.0, ``boundary-check``
+     - passes
+     - release-1.0
+   * - verdict with the release bars
+     - SIGNOFF PASS, nothing open
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+     - release-1.0
+
+.. image:: images/cluster.png
+   :alt: routed cluster of release 1.0
+   :width: 90%
+
+The picture is the routed cluster (300 x 200 um) of release 1.0, drawn from its final DEF by
+``make pictures`` without the M7 to M9 supply mesh: the eight tiles, the spine with the keep-out a third
+of the way from the west end, and the bands along the edges.
 
 Known limitations
 -----------------
 
-* The top carries 1,463 hold buffers, about two on each track input, because the inputs' budget counts
-  from the top registers' mean arrival with a minimum of 0 at the end of a tree about 250 ps deep at FF.
+* The top carries 1,463 hold buffers, about two on each track input. The port buffers are delay cells,
+  but the inputs' budget counts from the top registers' mean arrival with a minimum of 0, and the 5%
+  derates over a tree about 250 ps deep at FF open more than the cell gives (runs/closure.rst).
 * A power command pending when ``fab_rst_n`` falls is applied after the wake if apb_clk is stopped
   through the reset. The Integration notes require apb_clk to run, and ``make bench-apb-held`` shows
-  the miss.
+  the miss and fails on release 1.0's bench.
 * The reset term of the tile's select decoder survives the mutants at both levels, because no port of
-  the cluster can see it.
-* The skew bound between neighbouring clusters is checked on the cluster's timing views only.
-* The scan simulations are zero-delay, and no ATPG was run.
+  the cluster can see it. The power controller's unused state code is not reached.
+* The skew bound between neighbouring clusters (160 ps at SS, 65 ps at FF) is checked on the cluster's
+  timing views only. These are optimistic on the track inputs by up to 38 ps (SS) and 18 ps (FF)
+  against the cluster's sign-off, and the bound keeps 45 and 25 ps for that. The chip's clock tree must
+  keep the bound, and no cluster check can show that it does.
+* The 50 um east-west channel between clusters is a chip-level requirement that no cluster check can
+  show.
+* The scan simulations are zero-delay, with both scan clocks in phase, and no ATPG was run.
 
 Release 1.1
 -----------
@@ -139,9 +212,10 @@ Release 1.1
 Release 1.1 is an ECO of release 1.0's cluster, which drops a power command pending across a fab_clk
 reset whatever the order of the two clocks, and reports it in ``STATUS`` bit 10 (Interface, Resets). It
 changes the cluster top alone. The tile, its layout and its views are release 1.0's, and release 1.0
-stays buildable as it was (``make release``). The release is commit 60e1a05, and its figures come from
-``make eco-release`` on a clean checkout of it (runs/release.rst, section Release 1.1), which agreed
-with the ECO's record run (runs/eco.rst).
+stays buildable as it was (``make release``). ``rtl/`` and ``tb/`` stay as release 1.0 has them. The
+release is commit 60e1a05, and its figures come from ``make eco-release`` on a clean checkout of it
+(runs/release.rst, section Release 1.1), which agreed with the ECO's record run (runs/eco.rst). Its
+layout differs from release 1.0's picture in 17 cells added, 23 removed and 82 nets in the spine.
 
 .. list-table::
    :header-rows: 1
@@ -182,12 +256,16 @@ and standby simulations, flat timing, SLVT and IR run on the ECO's layout too.
      - release-1.0, release-1.1
    * - verdict with the release bars, cluster
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 31 checks, the frozen layout included
+     - SIGNOFF PASS, 31 checks, the frozen layout and the ECO's goals included
      - release-1.0, release-1.1
-   * - cells added, moved and removed by the ECO, nets rerouted
+   * - cells added, moved and removed by the ECO, nets rerouted (goals)
      -
-     - 17, 0, 23, 82
+     - 17 (at most 17), 0 (0), 23, 82 (at most 96)
      - release-1.1, frozen check
+   * - flip-flops in scan chain 9
+     - 52
+     - 54
+     - eco-record
    * - cells at the top
      - 11,139
      - 11,133
@@ -208,6 +286,10 @@ and standby simulations, flat timing, SLVT and IR run on the ECO's layout too.
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - release-1.1
+   * - bench runs
+     - five
+     - six, with ``apb_held``, which fails on release 1.0 and on four planted faults
+     - release-1.1
 
 Release 1.1's limitations are release 1.0's, less the command kept across a fab_clk reset with apb_clk
 stopped, and these:
@@ -220,6 +302,8 @@ stopped, and these:
 * The status copy can still hold values from before a fab_clk reset for up to 12 apb_clk cycles after
   ``STATUS`` bit 4 falls, as in release 1.0.
 
+None of the three is simulated (design review R11-2, R11-1 and R11-4).
+
 Release 2.0
 -----------
 
@@ -230,6 +314,8 @@ is the quiet wait after a fab_clk reset, 1,117 cycles, which keeps release 1.1's
 1.2 GHz grade). Releases 1.0 and 1.1 stay buildable from the same tree, with the same final DEFs.
 The release is commit c7421b7, and its figures come from ``make release-2.0`` on a clean checkout
 of it (runs/release.rst, section Release 2.0), which agreed with the grade's record runs (runs/grade.rst).
+Its layouts are drawn by ``make GRADE=1200 grade-pictures`` in doc/images/cluster_1200.png and
+doc/images/tile_1200.png, from the final DEFs of the record runs.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +346,19 @@ RTL, supplies against the UPF, Liberty views, boundary check), and each level's 
 timing must use the grade's Liberty views, whose clock insertion delays are in the Integration notes,
 section 1.2 GHz grade.
 
+Every target that the table leaves out is release 1.1's and is met (runs/grade.rst).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
-     - Release 2.0
+     - Release 1.1 (0.909 ns)
+     - Release 2.0 (0.833 ns)
      - Run or check
+   * - verdict with the release bars
+     - tile SIGNOFF PASS, 28 checks; cluster SIGNOFF PASS, 31 checks
+     - tile SIGNOFF PASS, 28 checks; cluster SIGNOFF PASS, 30 checks
+     - release-1.1, release-2.0
    * - setup slack at SS, hold slack at SS and FF, tile
      - +36.2 ps, +13.4 ps
      - +33.8 ps, +12.2 ps
@@ -275,6 +367,18 @@ section 1.2 GHz grade.
      - +63.2 ps, +9.6 ps
      - +33.5 ps, +11.2 ps
      - grade-cluster-record
+   * - worst setup path, cluster
+     - power controller, ``timer[6]`` to ``timer[3]``
+     - the same logic, ``timer[6]`` to ``timer[10]``
+     - release-1.1, grade-cluster-record
+   * - tile hop split, sender and receiver
+     - 200 ps, 682 ps
+     - 200 ps, 606 ps
+     - ``constraints/grade_1200.toml``
+   * - flat timing, worst hold on the track inputs at FF
+     - +9.6 ps
+     - +20.0 ps
+     - ``grade-checks``
    * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
      - +55.1 ps, +31.4 ps
      - +58.5 ps, +31.0 ps
@@ -295,10 +399,18 @@ section 1.2 GHz grade.
      - 12,193, 11,133
      - 12,220, 10,675
      - the flow's final reports
-   * - coverage, lines and branches, cluster
-     - 99.5%, 99.4%
-     - 99.5%, 99.4%
-     - grade-cluster-record
+   * - tile utilization of its 5,080.8 um2, final
+     - 52.9%
+     - 53.0%
+     - runs/grade.rst
+   * - hold buffers, tile and top
+     - 199, 1,463
+     - 193, 1,608
+     - runs/grade.rst
+   * - coverage, lines and branches, tile and cluster
+     - 100%, 100% and 99.5%, 99.4%
+     - 100%, 100% and 99.5%, 99.4%
+     - grade-tile-record, grade-cluster-record
    * - mutants caught, all and control, both levels
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
@@ -324,7 +436,9 @@ tile and 29 at the top (Specification, section Spare cells), as the levels ``til
 ``cluster_spares``. Releases 1.0, 1.1 and 2.0 stay buildable from the same tree, with the same final
 DEFs. The release is commit 2497890, and its figures come from the record runs and the own checks on
 their layouts (runs/spares.rst), which ``make release-2.1`` on a clean checkout of the commit repeated
-(runs/release.rst, section Release 2.1).
+(runs/release.rst, section Release 2.1). Its layouts are drawn by ``make VARIANT=spares spares-pictures``
+in doc/images/cluster_spares.png and doc/images/tile_spares.png, from the final DEFs of the record runs,
+with each spare group outlined (band groups in magenta).
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +466,8 @@ on them. Each level's LEF equals release 1.0's in outline, pins and pin order. T
 release 2.1's Liberty views, and its clock tree release 2.1's insertion delays (Integration notes,
 section Spare cells).
 
+Every target that the table leaves out is release 2.0's and is met (runs/spares.rst).
+
 .. list-table::
    :header-rows: 1
 
@@ -359,6 +475,10 @@ section Spare cells).
      - Release 2.0
      - Release 2.1
      - Run or check
+   * - verdict with the release bars
+     - tile SIGNOFF PASS, 28 checks; cluster SIGNOFF PASS, 30 checks
+     - tile SIGNOFF PASS, 28 checks; cluster SIGNOFF PASS, 30 checks
+     - release-2.0, release-2.1
    * - setup slack at SS, hold slack at SS and FF, tile
      - +33.8 ps, +12.2 ps
      - +32.8 ps, +11.2 ps
@@ -367,18 +487,42 @@ section Spare cells).
      - +33.5 ps, +11.2 ps
      - +64.4 ps, +7.1 ps
      - spares-cluster-record
-   * - spare cells, tile and top
+   * - worst setup path, cluster
+     - power controller, ``timer[6]`` to ``timer[10]``
+     - input ``cfg_data[5]`` to ``u_loader.word[5]``
+     - spares-cluster-record
+   * - flat timing, worst hold on the track inputs at FF
+     - +20.0 ps
+     - +7.5 ps
+     - spares-checks
+   * - spare groups and cells, tile and top
      - none
-     - 304, 443
+     - 16 and 29 groups, 304 and 443 cells
      - ``spare-check``
    * - cells, tile and top
      - 12,220, 10,675
      - 12,521, 10,983
      - the flow's final reports
-   * - longest scan load at 100 MHz
+   * - tile utilization of its 5,080.8 um2, final
+     - 53.0%
+     - 53.7%
+     - runs/spares.rst
+   * - hold buffers, tile and top
+     - 193, 1,608
+     - 211, 1,400
+     - runs/spares.rst
+   * - flip-flops in the tile chains, chain 8 and chain 9
+     - 4,705, 1,953, 54
+     - 4,737, 1,992, 60
+     - spares-checks
+   * - longest scan load at 100 MHz (a tile chain)
      - 47.05 us
      - 47.37 us
      - ``sim-gates``
+   * - fab_clk insertion delay at the top, SS
+     - 420 ps
+     - 462 ps
+     - spares-cluster-record
    * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
      - +58.5 ps, +31.0 ps
      - +78.4 ps, +35.7 ps
@@ -395,12 +539,17 @@ section Spare cells).
      - 0.9%, 1.5%
      - 1.3%, 2.0%
      - ``grade-measure-targets``
+   * - spare check (ties, unloaded outputs, chains, clocks, counts, reach)
+     -
+     - passes at both levels; 11 planted faults a level caught, and a negative control passes
+     - ``spare-check``, ``spare-check-faults``
 
 Release 2.1's limitations are release 2.0's, except the power controller's margin (its timer path now
 has +188.7 ps in the flow's extraction, and the top's worst setup path is an input budget), and these:
 
 * The metal-only trial showed a spare connected with the base layers, pins, pin order and outline kept
-  at each level, but its layouts were not timed or checked for DRC and LVS.
+  at each level (the frozen check passes, 2 nets rerouted a level), but its layouts were not timed or
+  checked for DRC and LVS. Release 2.2's change was, in full.
 * Release 2.2's change (R11-5) is mapped on cells and nets of this release, not built or simulated.
 * The kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2
   must time it at FF by other means.
@@ -413,10 +562,17 @@ Release 2.2
 Release 2.2 is release 2.1 with R11-5 fixed in the metal and via layers of the cluster alone: the command
 crossing's acknowledge synchronizer has no reset, so a command written after an apb_clk reset while
 fab_clk is stopped with an acknowledge high is refused (PSLVERR, ``pending`` at 1) instead of being taken
-and lost (Interface, section Resets; Specification, section Release 2.2). ``apb_rst_n`` must stay low for
-at least 4 ns. The tile is release 2.1's, with its layout, views and sign-off run. The cluster is release
+and lost (Interface, section Resets; Specification, section Release 2.2). Once fab_clk runs, ``pending``
+falls and the next command write is taken and applied. ``apb_rst_n`` must stay low for at least 4 ns,
+where release 2.1 states no minimum. The tile is release 2.1's, with its layout, views and sign-off run. The cluster is release
 2.1's routed database changed by the stages of ``flow/metal/``, as the level ``cluster_metal``, with
 every cell, place, fill cell, pin and supply mesh shape kept. ``ID`` reads as in release 2.1.
+The release is commit 6df72f6, and its figures come from the record run ``metal-cluster-record`` of
+``signoff/cluster_metal.toml`` and from ``make VARIANT=metal grade-checks metal-checks`` on the same
+layout (run ``metal-checks``, runs/metal.rst). ``make release-2.2`` on a clean checkout of the commit
+repeated every figure with the release bars and the same final DEF (runs/release.rst, section Release
+2.2). The commits after it add the change's pictures, a shorter CI step for release 2.2 and documents,
+and build nothing that the release builds. Every figure that the table leaves out is release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +609,21 @@ change. The spare table of the cluster marks the used inverter and lists the two
      - Release 2.1
      - Release 2.2
      - Run or check
+   * - verdict with the release bars, cluster
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, ``frozen`` and ``goals`` among them
+     - release-2.1, release-2.2
    * - setup slack at SS, hold slack at SS and FF, cluster
      - +64.4 ps, +7.1 ps
      - +63.8 ps, +7.1 ps
      - metal-cluster-record
    * - cells added, removed, resized, moved; nets rerouted
      -
-     - 0, 0, 0, 0; 8
+     - 0, 0, 0, 0; 8 (goals 0 and 8)
      - metal-cluster-record (``frozen``, ``goals``)
    * - masks changed
      -
-     - M1 to M5, V1 to V4
+     - M1 to M5, V1 to V4 (no base layer)
      - ``gds-compare``
    * - cells and cell area, top
      - 10,983, 1,521.9 um2
@@ -471,8 +631,12 @@ change. The spare table of the cluster marks the used inverter and lists the two
      - the flow's final reports
    * - free spares of the command group
      - 19
-     - 20
+     - 20 (one inverter used, two gates freed)
      - ``metal-spare-check``
+   * - flat timing, worst hold on the track inputs at FF
+     - +7.5 ps
+     - +7.5 ps
+     - metal-checks
    * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
      - +78.4 ps, +35.7 ps
      - +78.4 ps, +35.7 ps
@@ -485,6 +649,22 @@ change. The spare table of the cluster marks the used inverter and lists the two
      - VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86%
      - VDD_FAB 0.84%, VDD_AON 0.35%, VSS 0.86%
      - ``grade-measure-targets``
+   * - ``ID``
+     - 0x5254, version 0x02
+     - unchanged
+     - Interface, ``ID`` register
+
+.. image:: images/cluster_metal_before.png
+   :alt: release 2.1 before the change
+
+.. image:: images/cluster_metal_after.png
+   :alt: release 2.2 after the change
+
+The pictures show the change's neighbourhood beside the command crossing (x 44.5 to 67.5 um, y 99.5 to
+105.2 um) in release 2.1 (above) and release 2.2 (below), drawn from the final DEFs of the record runs
+by ``make metal-pictures``, with the eight nets that the change reroutes in colour and the five cells
+that it touches outlined. Release 2.2's cluster as a whole looks as release 2.1's
+(doc/images/cluster_spares.png).
 
 Release 2.2's limitations are release 2.1's, except that R11-5 is fixed and the change is built, timed
 and checked, and these:
@@ -493,3 +673,117 @@ and checked, and these:
 * ``ID`` reads as in release 2.1, so software cannot tell the releases apart by it.
 * With fab_clk stopped from power-up, ``pending`` is unknown until fab_clk runs (outside the contract,
   which has fab_clk run while ``fab_rst_n`` is low).
+* The router's 2 loops on the rerouted nets were not looked at, and the 0.6 ps change of the cluster's
+  worst setup path, which does not pass through the change, was not analysed.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function on a new layout of the cluster top, over release 2.1's tile with
+its layout, views and sign-off run (Specification, section Release 2.3). Each band segment's incoming
+registers have a clock gate of their own and are clocked ahead of the tiles, chain 8 is stitched by
+clock gate, and the hold repair no longer pads paths that meet its margin. The top's hold buffers fall
+from 1,400 to 87, its cell area from 1,521.9 to 1,438.1 um2 and the cluster's power from 34.27 to 34.17
+mW. ``ID`` reads version 0x03. The timing views are written with derates so that they bound the
+cluster's sign-off, and the two-cluster boundary check on them keeps no reserve. The level is
+``cluster_recovery``; the release is built by ``make release-2.3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the band's incoming clock gates, ``ID``, and the bench's ``ID``
+     - ``recovery/rtl.patch``, ``recovery/id.patch``, ``recovery/tb.patch``
+   * - the offset by query, the hold repair's settings, the band limits
+     - ``flow/recovery/band.tcl``, ``flow/recovery/offset.tcl``
+   * - the views' SDC
+     - ``constraints/cluster_recovery/views.sdc``
+   * - sign-off configuration, with the goals
+     - ``signoff/cluster_recovery.toml``
+   * - the release's own checks
+     - ``flow/recovery/*.mk``
+   * - run record
+     - ``runs/recovery.rst``
+
+``make release-2.3`` lays out release 2.1's tile and release 2.3's cluster under ``build/tile_spares``
+and ``build/cluster_recovery``, signs both off with the release bars (the cluster's levels check on the
+tile's run), writes the hand-off views under ``build/grade_recovery/handoff``, builds release 1.0's and
+release 2.2's hand-offs for the abstract checks, and runs release 2.2's own checks on the new layout and
+the 17 of release 2.3.
+
+The hand-off holds release 2.1's kinds of views. The tile's are release 2.1's files, with its spare
+table. The cluster's LEF equals release 2.2's and release 1.0's in outline, pins and pin order, and
+its GDS is a new full mask set. Its Liberty views at SS, TT and FF are written with 7% derates on cell
+and net delays, which their setup and hold arcs take in and their clock to output arcs do not; the
+Integration notes, section Release 2.3, give how the chip applies its own derates to them. The
+cluster's spare table lists every spare as free, since release 2.3 carries R11-5's fix in its RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+     - Run or check
+   * - verdict with the release bars, cluster
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks, ``goals`` among them
+     - release-2.2, release-2.3
+   * - setup slack at SS, hold slack at FF, cluster
+     - +63.8 ps, +7.1 ps
+     - +88.9 ps, +3.9 ps
+     - recovery-record
+   * - hold buffers at the top (at most 300)
+     - 1,400
+     - 87 (49 on scan links, 38 on spine paths into the tiles)
+     - ``recovery-hold-count``
+   * - cell area at the top (at most 1,465 um2)
+     - 1,521.9 um2
+     - 1,438.1 um2
+     - recovery-record (``goals``)
+   * - workload power at TT, cluster (at most 34.27 mW)
+     - 34.27 mW
+     - 34.17 mW
+     - recovery-record (``goals``)
+   * - standby leakage of the top at TT
+     - 6.12 uW
+     - 5.25 uW
+     - ``recovery-power-compare``
+   * - mean offset of the incoming registers at FF / TT / SS
+     - 0
+     - 8.2 / 10.6 / 14.9 ps
+     - ``recovery-band-arrivals``
+   * - views against sign-off on the track and stream inputs, worst
+     - +44.2 ps optimistic
+     - 0.3 ps pessimistic
+     - ``recovery-views-check``
+   * - two-cluster boundary, worst hold at 160 ps (SS) and 65 ps (FF) of skew
+     - +78.4 ps, +35.7 ps, with 45 and 25 ps kept for the views
+     - +11.5 ps, +9.1 ps, with nothing kept
+     - ``recovery-boundary-check``
+   * - flat timing, worst hold on the inputs at FF
+     - +7.5 ps
+     - +4.4 ps
+     - ``grade-flat-timing``
+   * - ``ID``
+     - 0x5254, version 0x02
+     - 0x5254, version 0x03
+     - ``bench-recovery-id``
+
+.. image:: images/cluster_recovery.png
+   :alt: release 2.3's routed cluster
+
+Release 2.3's cluster, drawn from the final DEF of the record run by ``make VARIANT=recovery
+recovery-pictures``. It looks as release 2.1's, whose spare groups it places again.
+
+Release 2.3's limitations are release 2.2's, except that ``ID`` now tells the releases apart and the
+views no longer need a reserve, and these:
+
+* The hold slack at FF is +3.9 ps in sign-off, on a scan link from an incoming register, less than
+  release 2.2's +7.1 ps, since nothing is padded past the repair's margin in the flow's timing.
+* The views' 7% derates are an empirical margin; at TT the views are 0.3 ps from optimism on setup.
+* The clock arrivals of the band move between the stages by up to 20 ps against the tiles, which was
+  not traced to its cause.
+* The clock network takes 0.34 mW more than release 2.2's, which offsets most of the hold buffers'
+  saving.

@@ -363,3 +363,99 @@ On a clean checkout of 6df72f6, ``make GRADE=1200 tile-final cluster-final`` and
 byte to those of their release runs: tile_1200 df4434ef, cluster_1200 17c2579f, tile c330140d, cluster
 ba655a36, ECO 1eabca75 (md5), in 6 minutes. Release 2.1's two DEFs were rebuilt identical by the release
 run itself.
+
+Release 2.3
+-----------
+
+Release 2.3, release 2.2's function on a new layout of the top over release 2.1's tile, is commit
+4365e32. ``make release-2.3`` was run on a clean checkout of it, with an empty home folder (run
+``release-2.3``): release 2.1's tile and release 2.3's cluster were laid out from synthesis, both were
+signed off with the release bars, the hand-offs of release 2.3, release 2.2 and release 1.0 were written,
+and release 2.2's own checks and release 2.3's ran on the result.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cluster_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    pass flow/cluster/west_pins.csv: 145 ports as build/cluster/final.def places them
+    18 passed, 0 failed
+    PASS bench-recovery-id (17 s)
+    PASS recovery-hold-count (7 s)
+    PASS recovery-band-arrivals (4 s)
+    PASS recovery-views-check (8 s)
+    PASS recovery-boundary-check (3 s)
+    PASS recovery-equiv (14 s)
+    17 passed, 0 failed
+    real    45m17.693s
+
+Nothing is open. The final DEFs are identical to those of the record runs: release 2.1's tile (md5
+d565e29e), release 2.3's cluster (2d1d20cc, run ``recovery-record``), release 1.0's tile and cluster
+(c330140d, ba655a36) and release 2.2's cluster (3679be6d), both built for the abstract checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (the slowest check of a sign-off run gives its length)
+   * - tile with its spares to GDS and views
+     - built, final DEF identical to release 2.1's
+     - not timed alone
+   * - ``tile_spares`` sign-off with the release bars
+     - SIGNOFF PASS, 28 checks, record check 17 of 17
+     - about 510 s
+   * - release 2.3's synthesis, layout, GDS and views
+     - built, final DEF identical to the record run's
+     - not timed alone
+   * - ``cluster_recovery`` sign-off with the release bars
+     - SIGNOFF PASS, 30 checks, goals 5 of 5, record 18 of 18, levels on the tile's run
+     - about 760 s
+   * - hand-off views of release 2.3, and release 1.0's layouts and hand-off
+     - 25 views copied; release 1.0 built
+     - not timed alone
+   * - release 2.2's 18 own and hand-off checks on the new layout, with their planted faults (the two
+       boundary checks with the earlier reserve left out)
+     - pass
+     - 732 s for the 18 checks
+   * - release 2.2's hand-off, and release 2.3's 17 checks
+     - pass
+     - 214 s for the 17 checks
+
+Two earlier runs of the target were stopped by hand in their first minutes. On 230cd34 the power check
+was seen to need release 2.2's sign-off run, which a clean release run does not have (5db0ab4 checks
+release 2.3's own and keeps the comparison as a target of its own). On 5db0ab4 the working tree's own
+checks showed the hand-off equivalence's planted fault passing on release 2.3's netlist (fixed in
+4365e32).
+
+Releases 2.2, 2.1, 2.0, 1.1 and 1.0 rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clean checkout of 4365e32, after the release run, ``make eco-handoff``, ``make GRADE=1200
+grade-handoff`` and ``make VARIANT=spares grade-handoff`` (run ``rebuild-2.3``, 4 min) built the rest
+of the earlier releases' layouts and hand-offs. ``scripts/compare_builds.py`` compared them with a clean
+checkout of 6df72f6, release 2.2's commit, on which the same targets and ``make handoff`` and ``make
+VARIANT=metal grade-handoff`` had been run (12 min):
+
+.. code-block:: text
+
+    PASS tile/final.def: 1 files identical c330140d
+    PASS cluster/final.def: 1 files identical ba655a36
+    PASS eco/cluster/final.def: 1 files identical 1eabca75
+    PASS tile_1200/final.def: 1 files identical df4434ef
+    PASS cluster_1200/final.def: 1 files identical 17c2579f
+    PASS tile_spares/final.def: 1 files identical d565e29e
+    PASS cluster_spares/final.def: 1 files identical c9487121
+    PASS cluster_metal/final.def: 1 files identical 3679be6d
+    FAIL handoff: 2 of 25 files differ
+           handoff/cluster/cluster.gds: fa27ca3d32b4f1ba12f287fcf8147749 -> f020ef12548f086dc97cfc479440de6a
+           handoff/tile/tile.gds: 354b67c264dd8726ca30d252d9b5eac1 -> 766044dc6d91304524d50de09fc2dc72
+
+Every final DEF is that of its release run. In each of the five hand-offs every view but the two GDS
+files is identical byte for byte (LEF, Liberty and SPEF at three corners, netlist, SDC by mode, UPF, bump
+map and spare tables). The GDS files differ in their bytes because the stream writes its date; the layer
+comparison (``scripts/gds_layers.py``) of each against its counterpart reports ``PASS: no layer
+differs`` for all eight distinct files. The comparison is against release 2.2's commit, on which
+releases 1.0 to 2.1 had been rebuilt with their release runs' DEFs (section Release 2.2); their views
+were not compared with those of their own release commits.

@@ -448,3 +448,93 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - e5ab29e from a clean clone, .ci/run with an empty home: 16 steps passed (release 2.2's apb_held run and R11-5's case on release 2.1's RTL included), 11 min 37 s; 343fe30 passed alike in 14 min 4 s beside a release run, and 539d06c, with the whole sign-off bench of release 2.2, in 21 min 30 s beside one
+   * - recovery-cause
+     - cluster_spares, cluster_1200
+     - analysis
+     -
+     -
+     -
+     -
+     -
+     -
+     - make recovery-cause on release 2.1's and 2.0's routed tops: track inputs without their buffers at -2.6 ps at worst (FF), 319 under the 5 ps margin against 1,234 buffers placed; the 42 ps of insertion delay and the +7.5 ps flat hold explained (runs/recovery.rst)
+   * - recovery-layouts
+     - cluster_recovery
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - about twenty layouts from the placement of 67b4c94 with the offset aimed at 0 to 22 ps, with and without the repair's padding and the tiles' hold uncertainty, 49 to 2,553 hold buffers (runs/recovery.rst, Layouts tried)
+   * - recovery-cluster-first
+     - cluster_recovery
+     - sign-off
+     - +76.5
+     - 0
+     - +3.8
+     - 8
+     - 0
+     - 1,445.3
+     - layout of 9e25eed (offset 8 ps ahead of the outgoing registers), SIGNOFF PASS, 29 checks, goals 5 of 5, power 34.20 mW, 117 hold buffers
+   * - recovery-cluster-second
+     - cluster_recovery
+     - sign-off
+     - +86.0
+     - 0
+     - +0.7
+     - 8
+     - 0
+     - 1,435.3
+     - layout of 361c395 (offset 12 ps ahead of the mean), SIGNOFF PASS, 29 checks, power 34.17 mW, 49 hold buffers; flat hold of a tile's scan input -5.6 ps at FF
+   * - recovery-record
+     - cluster_recovery
+     - sign-off
+     - +88.9
+     - 0
+     - +3.9
+     - 8
+     - 0
+     - 1,438.1
+     - layout of 32cb992, signoff/cluster_recovery.toml with --record (230cd34), SIGNOFF PASS, 29 checks, goals 5 of 5, power 34.17 mW, 87 hold buffers (runs/recovery.rst)
+   * - recovery-checks
+     - tile_spares, cluster_recovery
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - make VARIANT=recovery grade-checks recovery-checks in the working tree on the record run's layout: 18 and 17 passed after the fix of 4365e32 (the hand-off equivalence's plant); recovery-views-check-before fails 42 of 52 items on release 2.2's views as it must
+   * - release-2.3
+     - tile_spares, cluster_recovery
+     - sign-off
+     - +32.8, +88.9
+     - 0
+     - +11.2, +3.9
+     - 8
+     - 0
+     - 2,729.5, 1,438.1
+     - 4365e32 from a clean checkout, make release-2.3, release bars, SIGNOFF PASS (28 and 30 checks, goals included), 18 own and hand-off checks and 17 of release 2.3, final DEFs identical to the record runs', 45 min (runs/release.rst, Release 2.3)
+   * - rebuild-2.3
+     - tile, cluster, eco, tile_1200, cluster_1200, tile_spares, cluster_spares, cluster_metal
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - in the clean checkout of 4365e32: final DEFs of releases 1.0 to 2.2 identical to their release runs', hand-offs identical to those of 6df72f6 but for the GDS files' dates (no layer differs) (runs/release.rst, Release 2.3)
+   * - ci-2.3
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4365e32 from a clean clone, .ci/run with an empty home: 17 steps passed (ci-recovery among them), 18 min 7 s beside the release run
