@@ -312,4 +312,4 @@ What failed or went unchecked
 * ``ID`` is unchanged, so software cannot tell release 2.2 from release 2.1.
 * Power-up with fab_clk stopped leaves ``pending`` unknown on release 2.2 (outside the contract, printed
   as notes by the reset simulation).
-* Release 2.1's open items stay open (README, Status).
+* Release 2.1's open items stay open (doc/release.rst, section Release 2.1).
