@@ -763,8 +763,8 @@ cluster's spare table lists every spare as free, since release 2.3 carries R11-5
      - +11.5 ps, +9.1 ps, with nothing kept
      - ``recovery-boundary-check``
    * - flat timing, worst hold on the inputs at FF
-     - +7.5 ps
-     - +4.4 ps
+     - +7.5 ps (``scan_in[9]``; the track inputs +15.9 ps)
+     - +4.4 ps (``trk_n_in[196]``)
      - ``grade-flat-timing``
    * - ``ID``
      - 0x5254, version 0x02
@@ -781,7 +781,8 @@ Release 2.3's limitations are release 2.2's, except that ``ID`` now tells the re
 views no longer need a reserve, and these:
 
 * The hold slack at FF is +3.9 ps in sign-off, on a scan link from an incoming register, less than
-  release 2.2's +7.1 ps, since nothing is padded past the repair's margin in the flow's timing.
+  release 2.2's +7.1 ps, since nothing is padded past the repair's margin in the flow's timing. The
+  track inputs' flat hold at FF is +4.4 ps (``trk_n_in[196]``), against +15.9 ps in release 2.2.
 * The views' 7% derates are an empirical margin; at TT the views are 0.3 ps from optimism on setup.
 * The clock arrivals of the band move between the stages by up to 20 ps against the tiles, which was
   not traced to its cause.

@@ -1358,7 +1358,7 @@ path that it touches:
    * - track inputs
      - A segment's inputs gain its own offset, less the mean's move of 768/2,050 of the mean offset. The
        latest segments of release 2.1 lacked up to 7.6 ps, so their gates move.
-     - no hold buffer on any track input
+     - no hold buffer on any track input; flat hold +4.4 ps at FF (``trk_n_in[196]``)
    * - stream inputs and the track outputs' 360 ps
      - Both count from the mean, which moves earlier by about 0.37 of the mean offset (3 ps at FF, 6 ps
        at SS).

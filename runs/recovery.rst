@@ -268,7 +268,7 @@ Own checks
 
 ``make VARIANT=recovery grade-checks`` ran release 2.2's checks on the new layout: floorplan and scan
 targets, flat timing (func, standby and shift at SS and FF: register hold +5.6 ps, band to tile +51.1
-ps, inputs +4.4 ps, outputs setup +103.6 ps at SS), the gate-level benches and their faults, measured
+ps, inputs +4.4 ps at ``trk_n_in[196]``, outputs setup +103.6 ps at SS), the gate-level benches and their faults, measured
 targets, supplies, hand-off views, equivalence, the views against the layout and the abstract against
 release 1.0's, 18 in all, the two boundary checks with the earlier reserve left out. ``make
 VARIANT=recovery recovery-checks`` ran the 17 of release 2.3, listed in the Verification document,
@@ -286,6 +286,8 @@ What went unchecked
   to its cause; the final band check is what holds.
 * The views' 7% is an empirical margin from release 2.2's layout; release 2.3's own comparison leaves
   0.3 ps at TT on setup.
+* The track inputs' flat hold at FF is +4.4 ps (release 2.2: +15.9 ps): the repair stops at its 5 ps
+  margin in the flow's timing of the top, and flat timing of both levels reads a little less.
 * The tiles' hold uncertainty of 25 ps was set from one path (``scan_in[4]`` into ``u_tile_1_0``); the
   flat check passes at +4.4 ps.
 * Whether the fab_clk spares made release 2.1's tree 42 ps later was not tested.

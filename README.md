@@ -49,13 +49,13 @@ section Release 2.3); its tile is release 2.1's. Setup is timed at SS (0.63 V, 1
 
 On a clean checkout of 4365e32, releases 1.0 to 2.2 were rebuilt with the final DEFs of their release
 runs, and their hand-off views equal those built on release 2.2's commit, GDS files compared layer by
-layer (runs/release.rst, section Release 2.3). doc/release.rst gives each release's contents, hand-off views and their checks, figures, pictures
-and limitations.
+layer (runs/release.rst, section Release 2.3). doc/release.rst gives each release's contents, hand-off
+views and their checks, figures, pictures and limitations.
 
 ## Open items
 
-- Release 2.3's sign-off hold slack at FF is +3.9 ps, on a scan link, and its views' 7% derates are an
-  empirical margin that leaves 0.3 ps at TT (runs/recovery.rst).
+- Release 2.3's sign-off hold slack at FF is +3.9 ps, on a scan link, its track inputs' flat hold at FF
+  +4.4 ps, and its views' 7% derates an empirical margin that leaves 0.3 ps at TT (runs/recovery.rst).
 - The skew bound between clusters (160 ps at SS, 65 ps at FF) rests on the cluster's timing views, and
   the chip's clock tree must keep it. No cluster check can show that it does, nor that the 50 um channel
   between clusters is kept.
