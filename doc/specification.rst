@@ -1306,10 +1306,11 @@ At SS no track input is below +26.7 ps. The worst input (``trk_n_in[249]``, in `
 whose incoming registers arrive 3 to 6 ps after the mean at FF) is 7.6 ps short of the repair's 5 ps
 margin, which one buffer of about 13 ps covers. Each picosecond by which a segment's incoming registers
 come later costs its inputs about one picosecond of slack. About 319 buffers would have brought every
-track input to the margin, but 1,234 were placed, 552 by the placement repair and 682 by the routed
-repair. The repair's default pads ends that already meet the margin narrowly, and that padding, not the
-inputs' need, put most of the buffers in place: every east and west input got one although none needs
-it. The stream inputs lack 0.7 ps at most (``cfg_data[28]``) and carry 54 buffers.
+track input to the margin, but 1,232 were placed, about 550 by the placement repair and 680 by the
+routed repair (counted along each input's path, which finds 1,234 because a few buffers serve two
+inputs). The repair's default pads ends that already meet the margin narrowly, and that padding, not
+the inputs' need, put most of the buffers in place: every east and west input got one although none
+needs it. The stream inputs lack 0.7 ps at most (``cfg_data[28]``) and carry 53 buffers.
 
 Two figures of release 2.1 were left unexplained:
 

@@ -16,8 +16,8 @@ Release 2.1's top has 1,400 hold buffers: 1,232 on the track inputs, 53 on the s
 scan links and 21 elsewhere. With every buffer of its path taken out, the worst track input
 (``trk_n_in[249]``) is at -2.6 ps at FF, 7.6 ps short of the repair's 5 ps margin, and 319 track inputs
 are under the margin. One buffer of about 13 ps covers each of them, so about 319 buffers would have
-done, against 1,234 placed (552 by the placement repair, 682 by the routed repair). At SS no input is
-below +26.7 ps. Two things put the rest in:
+done, against 1,232 placed (1,234 counted along the inputs' paths: 552 by the placement repair, 682 by
+the routed repair). At SS no input is below +26.7 ps. Two things put the rest in:
 
 * The incoming registers of the latest segments (``u_band_north[3]``, ``u_band_east[0]``,
   ``u_band_west[1]``) arrive 3 to 6 ps after the mean at FF, and each picosecond costs their inputs
