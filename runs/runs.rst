@@ -537,4 +537,4 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      -
-     - 4365e32 from a clean clone, .ci/run with an empty home: 17 steps passed (ci-recovery among them), 18 min 7 s beside the release run; b403550 passed alike in 15 min 44 s alone
+     - 4365e32 from a clean clone, .ci/run with an empty home: 17 steps passed (ci-recovery among them), 18 min 7 s beside the release run; b403550 passed alike in 15 min 44 s alone; the landing run of cfa07b9 failed from its second step on a full disk (No space left on device: the machine's cache held old build folders), and cfa07b9 passed alike from a clean clone in 14 min 40 s once they were removed

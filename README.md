@@ -89,6 +89,8 @@ The project needs the ASAP7 platform of the OpenROAD flow scripts at `$FLOW_HOME
 place-and-route, simulation and equivalence tools named in tools/README.rst, OpenROAD for the layout
 pictures, KLayout for the GDS merge, and the sign-off command `signoff`, which is the project's
 sign-off: only its SIGNOFF PASS signs a level off. `build/` holds every result and is never committed.
+It grows to about 2.5 GB after `make ci` and about 11 GB after `make release-2.3` (sizes of build folders of
+release 2.3's runs): a run that finds the disk full fails.
 
 | Command | Result |
 |---|---|
