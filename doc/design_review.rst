@@ -634,3 +634,83 @@ stream and track inputs sound.
        hold buffers at the top and a top cell area of at most 1,465 um2.
      - The hold-buffer count by group (``make recovery-hold-count``, 87) and the sign-off's
        ``cell_area_um2`` goal.
+
+
+Release 2.4 review
+------------------
+
+The test plan for release 2.4 was reviewed by reading, against the requirements, the whole plan, the
+Specification's sections on test, power, floorplan and spares, the Interface's scan and power-state
+sections, the Integration notes, the cluster's RTL and shift constraints and the packaged ATPG tool's
+sources, before any pattern was made. Fault counts in the failing cases are estimates at two faults a
+pin before collapsing. It found sound the regulator wait ahead of the resets, the reset synchronizers'
+constant outputs with their data tied high, the power controller's output registers whose only loads in
+test mode are the overrides, the asynchronous spares with their data tied low and outputs open, the
+tiles' outputs from scan flip-flops with the rail held on, the band gate enables from scan flip-flops
+with the tile gates forced on, chains that stay in one clock domain, crossings tested statically in the
+capturing clock's set, and a load of 47.37 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - With every scan flip-flop cut into a pseudo-input and pseudo-output and ``scan_en`` at 0 in
+       capture, no capture pattern can detect the SI, SE and CLK pins of 4,737 scan flip-flops a tile, the
+       clock pins and test enables of the clock gates, the scan enable buffers, the chain-link buffers or
+       the clock buffers: about 34,000 of a tile's 123,000 faults and about 14,400 at the top. Test
+       coverage could then not pass about 72%, or, if the model dropped them, would no longer cover the
+       netlist.
+     - high
+     - The scan multiplexer stays in the model with ``scan_en`` at 0. Such faults that no capture pattern
+       detects are detected by the chain test, credited only where the chain flush passes on the routed
+       netlist. A planted SI fault and a planted clock-gate test-enable fault must each fail the flush,
+       and each level's classes add up to its total.
+     - The chain flush at zero delay and with SDF at SS and FF, its two planted faults, and the class
+       table's sums in the coverage report.
+   * - T-2
+     - On the chip, one cluster's ``trk_w_in[k]`` is its neighbour's ``trk_e_out[k]``, an outgoing band
+       register that the same patterns load. An incoming register captures ``port_in & !reset[s]``
+       whenever its segment's gate is on, which random fill makes true for at least one of 12 segments
+       in about 97% of patterns, so about half of an enabled segment's bits would mismatch on a good die
+       if the track inputs were taken as constants. A constant 0 needs idle neighbours out of test mode
+       and in reset, and a constant 1 cannot be given at all.
+     - high
+     - Functional inputs are unknown in the test model and in the expected unload, and every register
+       whose expected value depends on one is masked. The zero-delay run drives those inputs at random.
+     - The zero-delay run of every pattern on the routed cluster with random functional inputs, with no
+       mismatch.
+   * - T-3
+     - Test mode forces the clamps open and the band resets off, so a defect that holds ``clamp[2]`` open
+       passes every capture pattern, yet in standby ``u_band_north`` then loads the unpowered tiles'
+       unknown outputs into ``trk_n_out``, which the standby requirement forbids. About 1,700 to 2,000
+       faults would leave the denominator as blocked and be missing from the list of what is not
+       covered.
+     - medium
+     - These faults stay in the count. The clamp pattern loads ones into the chains, asserts
+       ``fab_rst_n`` with ``scan_en`` low, drops ``test_mode`` for one fab_clk pulse, restores the setup and
+       unloads chain 8 expecting 0 in the band registers, with ``scan_out[7:0]`` at 0 while ``test_mode``
+       is low. What it does not detect is listed with its count.
+     - The clamp pattern on the routed cluster, and a planted open clamp that must fail it.
+   * - T-4
+     - A model error such as a gated register given to the generator as an enable flip-flop, whose own
+       cut makes the enable a pseudo-output, credits enable faults that the tester cannot see, and both
+       translation checks would still pass. Fifty injected faults pass a 2% overstatement (96% read as
+       98%) with probability 0.98^50, 36%.
+     - medium
+     - At least 300 detected faults at random with a recorded seed for the tile and 300 for the top, and
+       one for each cell master, pin and stuck value that each netlist uses, are injected one at a time
+       into the final netlist, and each must fail its pattern. These runs load the chains by force and
+       simulate one capture.
+     - The injected-fault runs, with their seed and counts in the run record.
+   * - T-5
+     - The tiles hold about 95% of the counted faults, so the cluster's 98% needs the tiles at about
+       98.05% with the top at 97%. A tile target of 97% would pass while the cluster misses.
+     - low
+     - The cluster's figure decides. The tiles must reach 98% and the top 97%.
+     - The coverage report by level.

@@ -1468,3 +1468,154 @@ its derates to the views.
 
 ``ID`` reads version 0x03 (Interface, section Registers). Every other register has release 2.2's next
 state, which the equivalence check proves register by register (``make recovery-equiv``).
+
+Manufacturing test
+------------------
+
+Release 2.4 is release 2.3's design and layout, unchanged at both levels, with the stuck-at patterns
+that production test applies through the ten chains, their coverage, the chain description of each
+level and the protocol. The patterns test one cluster at a time at the shift rate. They do not test
+transitions, the non-scan registers or the power switch, which the Integration notes list with the
+faults that the chip's tests between clusters must cover.
+
+Fault model
+~~~~~~~~~~~
+
+Every pin of every cell of the final netlists carries a single stuck-at-0 and stuck-at-1 fault: the
+tile's netlist of ``tile_spares`` and the top's of ``cluster_recovery``, with the eight tiles' netlists in
+place. Tie, spare, clock-tree and hold cells count like any other; filler, tap and decap cells have no
+signal pins. Faults are collapsed by equivalence in two ways: the driver and the load of a net with one
+load, and an input whose stuck value fixes its cell's output, with that output's stuck fault. Faults
+of different structural classes (below) are never merged. Coverage counts collapsed faults, and the
+report gives the uncollapsed counts beside them.
+
+Each fault lands in exactly one class, and the classes of each level add up to the level's total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+   * - detected by a capture pattern
+     - the fab_clk set or the apb_clk set shows the fault in the unload at a flip-flop whose expected
+       value is known
+   * - detected by the chain test
+     - faults on the scan path, scan enable and clocks that no capture pattern detects: a scan
+       flip-flop's SI, CLK and QN pins, its SE pin and the scan enable tree at the value that stops the
+       shift, the cells of the clock networks, the clock gates' clock pins and their test enable at 0,
+       the cells on chain links and the side inputs of the clamp gates at their controlling value.
+       They count only where the chain flush passes on the routed netlist.
+   * - detected by the clamp pattern
+     - faults behind the test-mode overrides of the clamps and band resets that the clamp pattern
+       shows (section Clamp pattern)
+   * - undetectable: unused
+     - no path to any register, output or chain (spare cells, outputs that drive nothing)
+   * - undetectable: tied
+     - stuck at the value of the tie cell or constant that drives the net
+   * - undetectable: redundant
+     - no test exists even with every input, test pin and non-scan register free and every output
+       observed, as the generator's complete search proves
+   * - undetectable: blocked
+     - a test exists only with a test pin (``test_mode``, ``scan_en``, a reset) at another value than the
+       test mode holds
+   * - external
+     - a test exists only with the functional inputs set or the functional outputs observed, which the
+       chip's tests between clusters do
+   * - ATPG untestable: behind a non-scan register
+     - a test exists only with a non-scan register set or observed (the reset synchronizers, the power
+       controller's output registers and the asynchronous spares)
+   * - ATPG untestable: aborted
+     - the generator stopped at its backtrack limit
+   * - not detected
+     - every other fault, among them those behind the clamp and band reset overrides that the clamp
+       pattern does not show
+
+Test coverage is the three detected classes over all faults less the undetectable and external ones.
+Fault coverage is the detected classes over all faults. The faults behind the clamp and band reset
+overrides stay in both counts. Test coverage must be at least 98% for the cluster, which decides, at
+least 98% for the faults of the eight tiles and at least 97% for those of the top. Because the tiles
+hold about 95% of the cluster's faults, the tiles' target is set with the cluster's.
+
+Test model
+~~~~~~~~~~
+
+Patterns are generated on a combinational model of each final netlist, written from the netlist and
+the kit's Liberty functions by ``dft/model.py``. Every cell keeps a node on each pin, so that a fault
+sits on exactly the pin it names.
+
+* A scan flip-flop's output (QN) is a pseudo-input, loaded by the chain. Its pseudo-output is the value
+  it holds after the capture pulse, from the cell's next-state function with the scan multiplexer kept
+  and ``scan_en`` at 0.
+* A flip-flop behind clock gates captures only where every gate on its clock path is enabled (enable
+  or test enable). Otherwise its pseudo-output is its loaded value, as the tester sees it.
+* The clock networks (buffers, inverters and clock gates from ``fab_clk`` and ``apb_clk`` to the
+  flip-flops' clock pins) are not in the model. Their faults are chain-test faults.
+* Non-scan flip-flops hold the values that the setup leaves: the four reset synchronizers released
+  (their data is tied high), the 13 asynchronous spares at their tied data, and the power controller's
+  41 output registers unknown, since in test mode their only loads are the overrides. The test setup
+  simulation on the routed netlist checks these values.
+* ``test_mode`` is 1, ``scan_en`` 0 and both resets 1 in capture. Functional inputs are unknown and
+  functional outputs are not observed. On the chip the track inputs are the neighbouring clusters' band
+  registers, which the same patterns load, and the stream and APB inputs come from the chip's logic,
+  so no value can be promised at them. Every register whose expected value then depends on an input is
+  unknown in the expected unload and masked.
+
+The fab_clk set captures with one fab_clk pulse and observes the fab_clk registers, and the apb_clk
+set captures with one apb_clk pulse and observes the apb_clk registers. The other clock's registers
+keep their loaded values, so crossings are tested statically in the capturing clock's set. The tile is
+also modelled alone, with its ports unknown, for the tile's own pattern set.
+
+Pattern generation
+~~~~~~~~~~~~~~~~~~
+
+The project generates its patterns with its own generator and fault simulator (``dft/engine``), in
+three-valued logic. The ATPG tool that crates.io serves (quaigh 0.0.6) could not be built on the
+project's machine: its SAT solver dependency fetches the solver's sources from a host that the machine
+cannot reach. The generator first fault-simulates random patterns 64 at a time, with fault dropping,
+then runs PODEM on each remaining fault with a backtrack limit, fills the unassigned bits at random and
+fault-simulates each group of 64 new patterns, and finally drops patterns that detect no fault first,
+in reverse order. Each run's seed is recorded.
+
+The faults left after both sets are classed in steps, by the same search with more inputs free: with
+the functional inputs free and outputs observed (external), then also the non-scan registers
+(ATPG untestable), then also the test pins (blocked). What no step can test is redundant. The clamp
+and band reset overrides' faults are not classed this way; the clamp pattern takes them.
+
+Protocol
+~~~~~~~~
+
+The patterns are internal tests of one cluster, written once in STIL (IEEE 1450) with the chain
+description and this protocol. ``test_mode`` is high throughout, except in the clamp pattern.
+
+1. Setup (macro ``test_setup``): ``test_mode`` high, ``scan_en`` low, ``fab_rst_n`` and ``apb_rst_n`` low,
+   then the regulator wait of section Test (91 cycles at 100 MHz) with both clocks running, then both
+   resets released and 8 more cycles, so that the reset synchronizers hold the values of the test
+   model.
+2. Load and unload (procedure ``load_unload``): ``scan_en`` high, both clocks at 100 MHz in phase, 4,737
+   shifts. The unload of one pattern overlaps the load of the next.
+3. Capture: ``scan_en`` low and exactly one pulse of the set's clock. The other clock stays low.
+
+Every vector lasts 10 ns. Inputs change at 0 ns, outputs are strobed at 6 ns, and a pulsed clock rises
+at 8 ns and falls at 10 ns. Inputs therefore change 2 ns after the clock edge at the ports and outputs
+are strobed 2 ns before it, inside the shift mode's port budgets (0 to 3 ns, and the last 3 ns).
+Functional inputs are unknown in the patterns (STIL ``N``) and functional outputs are never strobed.
+
+Clamp pattern
+~~~~~~~~~~~~~
+
+Test mode forces the clamps open and the band resets off, so no capture pattern can show a clamp that
+stays open, which in standby would load the unpowered tiles' unknown outputs into the track outputs.
+The clamp pattern loads ones into every register of the chains, so the tiles' track outputs and the
+band registers hold 1, then with ``scan_en`` low asserts ``fab_rst_n``, drops ``test_mode`` for one
+fab_clk pulse with ``scan_out[7:0]`` strobed at 0, raises ``test_mode`` and releases ``fab_rst_n``, waits
+the regulator's 91 cycles with the clocks stopped, so that no register captures again, and unloads
+chain 8, which must hold 0 in every band register. The same model with these pin values (``test_mode``
+and ``fab_rst_n`` at 0, the non-scan registers at their reset values) gives the faults that it
+detects.
+
+Test time
+~~~~~~~~~
+
+A load takes 4,737 shifts at 10 ns (47.37 us), the longest chain's. Test time is the number of
+patterns times one load and one capture vector, plus the setup (99 vectors), one final unload, and the
+clamp pattern with its own setup.
