@@ -79,6 +79,7 @@ include flow/recovery/power.mk
 include flow/recovery/equiv.mk
 include flow/recovery/checks.mk
 include flow/recovery/bench.mk
+include dft/dft.mk
 
 # every stage writes its DEF beside its database
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb ;

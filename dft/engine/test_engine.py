@@ -1,0 +1,751 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+X = 2
+TIMEOUT = 120
+REJECTED = re.compile(r"^# rejected at line (\d+)$")
+
+
+class Model:
+    def __init__(self, name, nodes, inputs, outputs):
+        self.name = name
+        self.nodes = nodes
+        self.inputs = inputs
+        self.outputs = outputs
+
+    def text(self):
+        lines = [f"model {self.name} {len(self.nodes)}"]
+        lines += [" ".join(["n", kind] + [str(f) for f in fanins]) for kind, fanins in self.nodes]
+        lines += [f"i {node} {kind} {value} {name}" for node, kind, value, name in self.inputs]
+        lines += [f"o {node} {kind} {name}" for node, kind, name in self.outputs]
+        return "\n".join(lines) + "\n"
+
+
+def records(path):
+    for line in Path(path).read_text().splitlines():
+        if line and not line.startswith("#"):
+            yield line.split(" ")
+
+
+def read_model(path):
+    name, nodes, inputs, outputs = None, [], [], []
+    for fields in records(path):
+        if fields[0] == "model":
+            name = fields[1]
+        elif fields[0] == "n":
+            nodes.append((fields[1], [int(f) for f in fields[2:]]))
+        elif fields[0] == "i":
+            inputs.append((int(fields[1]), fields[2], fields[3], fields[4]))
+        elif fields[0] == "o":
+            outputs.append((int(fields[1]), fields[2], fields[3]))
+    return Model(name, nodes, inputs, outputs)
+
+
+def read_faults(path):
+    return [(int(f[1]), int(f[2]), int(f[3])) for f in records(path)]
+
+
+def read_patterns(path):
+    rows = list(records(path))
+    return [row[2] if len(row) > 2 else "" for row in rows[1:]]
+
+
+def read_status(path, faults):
+    rows = list(records(path))
+    if rows[0][0] != "status" or int(rows[0][2]) != len(faults) or len(rows) != len(faults) + 1:
+        raise ValueError(f"{path}: header or line count does not match {len(faults)} faults")
+    status = []
+    for row, fault in zip(rows[1:], faults):
+        if int(row[0]) != fault[0]:
+            raise ValueError(f"{path}: fault {row[0]} where {fault[0]} was due")
+        status.append((row[1], int(row[2]), int(row[3])))
+    return status
+
+
+# scalar evaluation, written from the rules of the format
+
+def gate(kind, values):
+    if kind == "C0":
+        return 0
+    if kind == "C1":
+        return 1
+    if kind == "B":
+        return values[0]
+    if kind == "N":
+        return X if values[0] == X else 1 - values[0]
+    if kind in ("A", "NA", "O", "NO"):
+        control = 0 if kind in ("A", "NA") else 1
+        if control in values:
+            result = control
+        elif all(v == 1 - control for v in values):
+            result = 1 - control
+        else:
+            result = X
+        if kind in ("NA", "NO") and result != X:
+            result = 1 - result
+        return result
+    if kind in ("X", "XN"):
+        if X in values:
+            return X
+        return (sum(values) + (kind == "XN")) % 2
+    if kind == "M":
+        select, low, high = values
+        if select == 0:
+            return low
+        if select == 1:
+            return high
+        return low if low == high and low != X else X
+    raise ValueError(kind)
+
+
+def input_values(model, bits, freed):
+    values = {}
+    column = 0
+    for node, kind, value, _ in model.inputs:
+        if kind == "s":
+            values[node] = int(bits[column])
+            column += 1
+        elif kind in freed:
+            values[node] = X
+        else:
+            values[node] = X if value == "X" else int(value)
+    return values
+
+
+def evaluate(model, inputs, fault=None):
+    values = []
+    for node, (kind, fanins) in enumerate(model.nodes):
+        value = inputs[node] if kind == "I" else gate(kind, [values[f] for f in fanins])
+        if fault is not None and fault[1] == node:
+            value = fault[2]
+        values.append(value)
+    return values
+
+
+def active_outputs(model, observe):
+    return [index for index, (_, kind, _) in enumerate(model.outputs) if kind == "s" or kind in observe]
+
+
+def first_detection(model, patterns, fault, freed, observe, good_cache):
+    active = active_outputs(model, observe)
+    for index, bits in enumerate(patterns):
+        good = good_cache[index]
+        bad = evaluate(model, input_values(model, bits, freed), fault)
+        for output in active:
+            node = model.outputs[output][0]
+            if good[node] != X and bad[node] != X and good[node] != bad[node]:
+                return index, output
+    return None
+
+
+# exhaustive evaluation over every assignment of the assignable inputs, one assignment per bit
+
+def exhaustive(model, freed, observe, faults):
+    assignable = [node for node, kind, _, _ in model.inputs if kind == "s" or kind in freed]
+    size = 1 << len(assignable)
+    full = (1 << size) - 1
+    columns = {}
+    for j, node in enumerate(assignable):
+        ones = 0
+        for a in range(size):
+            if (a >> j) & 1:
+                ones |= 1 << a
+        columns[node] = (ones, full ^ ones)
+    fixed = {node: value for node, kind, value, _ in model.inputs if node not in columns}
+
+    def run(fault):
+        values = []
+        for node, (kind, fanins) in enumerate(model.nodes):
+            if fault is not None and fault[1] == node:
+                values.append((full, 0) if fault[2] else (0, full))
+                continue
+            if kind == "I":
+                if node in columns:
+                    values.append(columns[node])
+                else:
+                    value = fixed[node]
+                    values.append((full, 0) if value == "1" else (0, full) if value == "0" else (0, 0))
+                continue
+            ins = [values[f] for f in fanins]
+            if kind == "C0":
+                pair = (0, full)
+            elif kind == "C1":
+                pair = (full, 0)
+            elif kind in ("B", "N"):
+                pair = ins[0] if kind == "B" else (ins[0][1], ins[0][0])
+            elif kind in ("A", "NA"):
+                one, zero = full, 0
+                for a, b in ins:
+                    one &= a
+                    zero |= b
+                pair = (one, zero) if kind == "A" else (zero, one)
+            elif kind in ("O", "NO"):
+                one, zero = 0, full
+                for a, b in ins:
+                    one |= a
+                    zero &= b
+                pair = (one, zero) if kind == "O" else (zero, one)
+            elif kind in ("X", "XN"):
+                known, parity = full, 0
+                for a, b in ins:
+                    known &= a | b
+                    parity ^= a
+                one, zero = known & parity, known & ~parity & full
+                pair = (one, zero) if kind == "X" else (zero, one)
+            else:
+                (s1, s0), (l1, l0), (h1, h0) = ins
+                pair = ((s0 & l1) | (s1 & h1) | (l1 & h1), (s0 & l0) | (s1 & h0) | (l0 & h0))
+            values.append(pair)
+        return values
+
+    good = run(None)
+    nodes = [model.outputs[k][0] for k in active_outputs(model, observe)]
+    detect = {}
+    for fault in faults:
+        bad = run(fault)
+        mask = 0
+        for node in nodes:
+            mask |= (good[node][0] & bad[node][1]) | (good[node][1] & bad[node][0])
+        detect[fault[0]] = mask
+    return detect, good, assignable
+
+
+def self_check(model, rng):
+    # the two evaluators agree on the good machine
+    _, good, assignable = exhaustive(model, "", "", [])
+    for _ in range(4):
+        a = rng.randrange(1 << len(assignable))
+        bits = "".join(str((a >> assignable.index(node)) & 1)
+                       for node, kind, _, _ in model.inputs if kind == "s")
+        scalar = evaluate(model, input_values(model, bits, ""))
+        for node in range(len(model.nodes)):
+            one, zero = (good[node][0] >> a) & 1, (good[node][1] >> a) & 1
+            if scalar[node] != (1 if one else 0 if zero else X):
+                return False
+    return True
+
+
+# the engine
+
+class Engine:
+    def __init__(self, path, work):
+        self.path = path
+        self.work = Path(work)
+        self.work.mkdir(parents=True, exist_ok=True)
+
+    def run(self, *arguments):
+        command = [str(self.path)] + [str(a) for a in arguments]
+        try:
+            done = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
+        except subprocess.TimeoutExpired:
+            return None, "", f"timed out after {TIMEOUT} s: {' '.join(command)}"
+        return done.returncode, done.stdout, done.stderr
+
+
+class Verdicts:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def record(self, ok, text):
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{'PASS' if ok else 'FAIL'} {text}", flush=True)
+
+    def finish(self):
+        print(f"{self.passed} passed, {self.failed} failed", flush=True)
+        return 1 if self.failed or not self.passed else 0
+
+
+def kinds_options(freed, observe):
+    options = []
+    if freed:
+        options += ["--free", ",".join(freed)]
+    if observe:
+        options += ["--observe", ",".join(observe)]
+    return options
+
+
+def verify_result(model, faults, status, command, freed, observe, patterns):
+    """Problems that brute force finds in a status file."""
+    problems = []
+    by_id = {fault[0]: fault for fault in faults}
+    detect, _, _ = exhaustive(model, freed, observe, faults)
+    good_cache = None
+    if patterns is not None:
+        good_cache = [evaluate(model, input_values(model, bits, freed)) for bits in patterns]
+    for fault, (state, pattern, output) in zip(faults, status):
+        fid = fault[0]
+        if state == "U":
+            if detect[fid]:
+                problems.append(f"fault {fid} is U but an assignment detects it")
+            if (pattern, output) != (-1, -1):
+                problems.append(f"fault {fid} is U with pattern {pattern} output {output}")
+        elif state == "D":
+            if not detect[fid]:
+                problems.append(f"fault {fid} is D but no assignment detects it")
+            if patterns is not None:
+                first = first_detection(model, patterns, by_id[fid], freed, observe, good_cache)
+                if first != (pattern, output):
+                    problems.append(f"fault {fid} is D at pattern {pattern} output {output}, brute force gives {first}")
+        elif state == "A":
+            # a small model is searched to the end well within the proof's limit
+            if command in ("fsim", "prove"):
+                problems.append(f"fault {fid} is A after {command}")
+        elif state == "N":
+            if command != "fsim":
+                problems.append(f"fault {fid} is N after {command}")
+            elif first_detection(model, patterns, by_id[fid], freed, observe, good_cache) is not None:
+                problems.append(f"fault {fid} is N but a pattern detects it")
+        else:
+            problems.append(f"fault {fid} has state {state}")
+    return problems
+
+
+# hand-written cases
+
+def parse_expect(path):
+    case = {"options": [], "expect": {}, "patterns": None}
+    for fields in records(path):
+        if fields[0] == "model":
+            case["model"] = fields[1]
+        elif fields[0] == "patterns":
+            case["patterns"] = fields[1]
+        elif fields[0] == "run":
+            case["command"] = fields[1]
+            case["options"] = fields[2:]
+        else:
+            case["expect"][int(fields[0])] = fields[1:]
+    return case
+
+
+def option_value(options, name):
+    return options[options.index(name) + 1].split(",") if name in options else []
+
+
+def check_expect(engine, cases, path, verdicts):
+    case = parse_expect(path)
+    stem = cases / case["model"]
+    model_path, faults_path = stem.with_suffix(".model"), stem.with_suffix(".faults")
+    work = engine.work / "cases" / path.stem
+    work.mkdir(parents=True, exist_ok=True)
+    status_path = work / "status"
+    command = case["command"]
+    freed = option_value(case["options"], "--free")
+    observe = option_value(case["options"], "--observe")
+    arguments = [command, "--model", model_path, "--faults", faults_path, "--status-out", status_path]
+    patterns_path = None
+    if command == "fsim":
+        patterns_path = cases / f"{case['patterns']}.patterns"
+        arguments += ["--patterns", patterns_path]
+    elif command == "atpg" and not freed and not observe:
+        patterns_path = work / "patterns"
+        arguments += ["--patterns-out", patterns_path]
+    code, out, err = engine.run(*(arguments + case["options"]))
+    if code != 0:
+        verdicts.record(False, f"{path.name}: {command} exited {code}: {err.strip()}")
+        return
+    model, faults = read_model(model_path), read_faults(faults_path)
+    status = read_status(status_path, faults)
+    problems = []
+    for fault, got in zip(faults, status):
+        want = case["expect"].get(fault[0])
+        if want is None:
+            problems.append(f"fault {fault[0]} has no expected state")
+        elif want[0] != got[0] or (len(want) == 3 and [int(w) for w in want[1:]] != list(got[1:])):
+            problems.append(f"fault {fault[0]}: expected {' '.join(want)}, got {got[0]} {got[1]} {got[2]}")
+    if set(case["expect"]) - {fault[0] for fault in faults}:
+        problems.append("expected states for faults that are not in the fault file")
+    patterns = read_patterns(patterns_path) if patterns_path else None
+    problems += verify_result(model, faults, status, command, freed, observe, patterns)
+    verdicts.record(not problems, f"{path.name}: {command} {' '.join(case['options'])}".rstrip()
+                    + ("" if not problems else ": " + "; ".join(problems[:5])))
+
+
+def check_rejects(engine, cases, verdicts):
+    c17_model, c17_faults = cases / "c17.model", cases / "c17.faults"
+    status = engine.work / "rejected.status"
+    for path in sorted(cases.glob("bad_*")):
+        first = path.read_text().splitlines()[0]
+        match = REJECTED.match(first)
+        if not match:
+            verdicts.record(False, f"{path.name}: first line does not give the rejected line")
+            continue
+        if path.suffix == ".model":
+            arguments = ["prove", "--model", path, "--faults", c17_faults, "--status-out", status]
+        elif path.suffix == ".faults":
+            arguments = ["prove", "--model", c17_model, "--faults", path, "--status-out", status]
+        else:
+            arguments = ["fsim", "--model", c17_model, "--faults", c17_faults, "--patterns", path,
+                         "--status-out", status]
+        code, _, err = engine.run(*arguments)
+        where = f"{path}:{match.group(1)}:"
+        verdicts.record(code == 1 and where in err,
+                        f"{path.name}: rejected at line {match.group(1)} (exit {code}: {err.strip()})")
+
+    missing = engine.work / "no_such.model"
+    code, _, err = engine.run("prove", "--model", missing, "--faults", c17_faults, "--status-out", status)
+    verdicts.record(code == 1 and str(missing) in err, f"missing model file is rejected (exit {code})")
+    missing = engine.work / "no_such.faults"
+    code, _, err = engine.run("fsim", "--model", c17_model, "--faults", missing,
+                              "--patterns", cases / "observed.patterns", "--status-out", status)
+    verdicts.record(code == 1 and str(missing) in err, f"missing fault file is rejected (exit {code})")
+    for arguments, text in [
+        (["atpg", "--model", c17_model, "--faults", c17_faults, "--status-out", status, "--threads"],
+         "option without a value"),
+        (["atpg", "--model", c17_model, "--faults", c17_faults, "--status-out", status,
+          "--patterns-out", engine.work / "p", "--depth", "3"], "unknown option"),
+        (["atpg", "--model", c17_model, "--faults", c17_faults, "--status-out", status,
+          "--patterns-out", engine.work / "p", "--free", "f"], "patterns requested with freed inputs"),
+        (["atpg", "--model", c17_model, "--faults", c17_faults, "--status-out", status], "no --patterns-out"),
+        (["prove", "--model", c17_model, "--faults", c17_faults, "--status-out", status, "--free", "s"],
+         "kind s cannot be freed"),
+        (["prove", "--model", c17_model, "--faults", c17_faults, "--status-out", status, "--observe", "t"],
+         "kind t cannot be observed"),
+        (["sim", "--model", c17_model, "--patterns", cases / "observed.patterns",
+          "--responses-out", engine.work / "r"], "patterns of another model"),
+        (["check"], "unknown command"),
+    ]:
+        code, _, err = engine.run(*arguments)
+        verdicts.record(code == 1 and err.strip() != "", f"command line: {text} (exit {code}: {err.strip().splitlines()[0] if err.strip() else ''})")
+
+
+# random models
+
+def random_model(rng, name):
+    nodes, inputs = [], []
+    kinds = ["s"] * rng.randint(1, 6) + ["f"] * rng.randint(0, 2) + ["t"] * rng.randint(0, 1) + ["n"] * rng.randint(0, 2)
+    rng.shuffle(kinds)
+    for kind in kinds:
+        node = len(nodes)
+        nodes.append(("I", []))
+        if kind == "s":
+            value = "-"
+        elif kind == "t":
+            value = rng.choice("01")
+        else:
+            value = rng.choice("XX01")
+        inputs.append((node, kind, value, f"in{node}"))
+    rng.shuffle(inputs)
+    if rng.random() < 0.3:
+        nodes.append((rng.choice(["C0", "C1"]), []))
+    for _ in range(rng.randint(3, 22)):
+        kind = rng.choice(["B", "N", "A", "A", "NA", "NA", "O", "NO", "NO", "X", "XN", "M", "M"])
+        count = 1 if kind in ("B", "N") else 3 if kind == "M" else rng.choice([1, 2, 2, 2, 3, 4])
+        fanins = []
+        for _ in range(count):
+            if rng.random() < 0.6:
+                fanins.append(rng.randrange(max(0, len(nodes) - 6), len(nodes)))
+            else:
+                fanins.append(rng.randrange(len(nodes)))
+        nodes.append((kind, fanins))
+    outputs = []
+    for kind, count in (("s", rng.randint(1, 5)), ("f", rng.randint(0, 2)), ("n", rng.randint(0, 2))):
+        for _ in range(count):
+            node = rng.randrange(len(nodes)) if rng.random() < 0.4 else rng.randrange(len(nodes) // 2, len(nodes))
+            outputs.append((node, kind, f"{kind}{len(outputs)}"))
+    rng.shuffle(outputs)
+    return Model(name, nodes, inputs, outputs)
+
+
+def random_faults(rng, model):
+    faults = [(0, node, value) for node in range(len(model.nodes)) for value in (0, 1)]
+    rng.shuffle(faults)
+    faults = faults[: max(1, int(len(faults) * rng.uniform(0.6, 1.0)))]
+    ids = rng.sample(range(-100, 100000), len(faults))
+    return [(fid, node, value) for fid, (_, node, value) in zip(ids, faults)]
+
+
+def write_faults(faults, path):
+    path.write_text("".join(f"f {fid} {node} {value}\n" for fid, node, value in faults))
+
+
+def write_patterns(model, patterns, path):
+    width = sum(1 for _, kind, _, _ in model.inputs if kind == "s")
+    lines = [f"patterns {model.name} {len(patterns)} {width}"]
+    lines += [f"p {k} {bits}".rstrip() for k, bits in enumerate(patterns)]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def random_kinds(rng, model):
+    present = {kind for _, kind, _, _ in model.inputs}
+    freed = [kind for kind in "ftn" if kind in present and rng.random() < 0.5]
+    observe = [kind for kind in "fn" if rng.random() < 0.5]
+    return freed, observe
+
+
+def cross_check(engine, count, seed, verdicts):
+    rng = random.Random(seed)
+    work = engine.work / "random"
+    work.mkdir(parents=True, exist_ok=True)
+    failures = {}
+    totals = {"sim": 0, "fsim": 0, "atpg": 0, "atpg-free": 0, "prove": 0, "threads": 0, "evaluators": 0}
+    aborted = 0
+
+    def fail(kind, index, text):
+        failures.setdefault(kind, []).append(f"model {index}: {text}")
+
+    for index in range(count):
+        model = random_model(rng, f"random{index}")
+        faults = random_faults(rng, model)
+        stem = work / f"m{index}"
+        model_path, faults_path = stem.with_suffix(".model"), stem.with_suffix(".faults")
+        model_path.write_text(model.text())
+        write_faults(faults, faults_path)
+        width = sum(1 for _, kind, _, _ in model.inputs if kind == "s")
+        patterns = ["".join(rng.choice("01") for _ in range(width)) for _ in range(rng.randint(1, 70))]
+        patterns_path = stem.with_suffix(".patterns")
+        write_patterns(model, patterns, patterns_path)
+
+        totals["evaluators"] += 1
+        if not self_check(model, rng):
+            fail("evaluators", index, "scalar and exhaustive evaluation disagree")
+
+        # good-machine responses
+        totals["sim"] += 1
+        responses_path = stem.with_suffix(".responses")
+        code, _, err = engine.run("sim", "--model", model_path, "--patterns", patterns_path,
+                                  "--responses-out", responses_path)
+        if code != 0:
+            fail("sim", index, f"exit {code}: {err.strip()}")
+        else:
+            rows = list(records(responses_path))
+            observed = [node for node, kind, _ in model.outputs if kind == "s"]
+            expected = []
+            for bits in patterns:
+                values = evaluate(model, input_values(model, bits, ""))
+                expected.append("".join("X" if values[n] == X else str(values[n]) for n in observed))
+            header = rows[0] == ["responses", model.name, str(len(patterns)), str(len(observed))]
+            got = [row[2] if len(row) > 2 else "" for row in rows[1:]]
+            indices = [int(row[1]) for row in rows[1:]] == list(range(len(patterns)))
+            if not (header and indices and got == expected):
+                fail("sim", index, "responses differ from brute force")
+
+        # grading of given patterns, with and without freed kinds
+        for freed, observe in [([], []), random_kinds(rng, model)]:
+            totals["fsim"] += 1
+            status_path = stem.with_suffix(".fsim")
+            code, _, err = engine.run("fsim", "--model", model_path, "--faults", faults_path,
+                                      "--patterns", patterns_path, "--status-out", status_path,
+                                      "--threads", rng.choice([1, 2, 4]), *kinds_options(freed, observe))
+            if code != 0:
+                fail("fsim", index, f"exit {code}: {err.strip()}")
+                continue
+            status = read_status(status_path, faults)
+            problems = verify_result(model, faults, status, "fsim", freed, observe, patterns)
+            if problems:
+                fail("fsim", index, f"{' '.join(kinds_options(freed, observe))}: {problems[0]}")
+
+        # generation with written patterns
+        totals["atpg"] += 1
+        options = ["--seed", rng.randrange(1, 1000), "--random-blocks", rng.choice([0, 0, 1, 64])]
+        if rng.random() < 0.3:
+            options.append("--no-compact")
+        if rng.random() < 0.2:
+            options += ["--patterns-in", patterns_path]
+        if rng.random() < 0.2:
+            options += ["--backtracks", rng.choice([0, 3])]
+        out_patterns, status_path = stem.with_suffix(".atpg.patterns"), stem.with_suffix(".atpg")
+        code, _, err = engine.run("atpg", "--model", model_path, "--faults", faults_path, "--patterns-out",
+                                  out_patterns, "--status-out", status_path, *options)
+        if code != 0:
+            fail("atpg", index, f"exit {code}: {err.strip()}")
+        else:
+            status = read_status(status_path, faults)
+            aborted += sum(1 for state in status if state[0] == "A")
+            written = read_patterns(out_patterns)
+            problems = verify_result(model, faults, status, "atpg", [], [], written)
+            if "--patterns-in" in options and written[: len(patterns)] != patterns and "--no-compact" in options:
+                problems.append("given patterns do not come first")
+            if problems:
+                fail("atpg", index, f"{' '.join(map(str, options))}: {problems[0]}")
+
+            # the same run on more threads writes the same files
+            if index % 5 == 0:
+                totals["threads"] += 1
+                other_patterns, other_status = stem.with_suffix(".t3.patterns"), stem.with_suffix(".t3")
+                code, _, err = engine.run("atpg", "--model", model_path, "--faults", faults_path, "--patterns-out",
+                                          other_patterns, "--status-out", other_status, "--threads", 3, *options)
+                if code != 0 or other_patterns.read_text() != out_patterns.read_text() or \
+                        other_status.read_text() != status_path.read_text():
+                    fail("threads", index, "three threads give other results than one")
+
+        # generation and proof with freed kinds, status alone
+        freed, observe = random_kinds(rng, model)
+        if not freed and not observe:
+            observe = ["f"]
+        for command in ("atpg", "prove"):
+            kind = "atpg-free" if command == "atpg" else "prove"
+            totals[kind] += 1
+            status_path = stem.with_suffix(f".{command}.free")
+            extra = ["--random-blocks", rng.choice([0, 64])] if command == "atpg" else []
+            code, _, err = engine.run(command, "--model", model_path, "--faults", faults_path, "--status-out",
+                                      status_path, *kinds_options(freed, observe), *extra)
+            if code != 0:
+                fail(kind, index, f"exit {code}: {err.strip()}")
+                continue
+            status = read_status(status_path, faults)
+            if command == "atpg":
+                aborted += sum(1 for state in status if state[0] == "A")
+            problems = verify_result(model, faults, status, command, freed, observe, None)
+            if problems:
+                fail(kind, index, f"{' '.join(kinds_options(freed, observe))}: {problems[0]}")
+
+    meaning = {
+        "evaluators": "scalar and exhaustive evaluation of the test agree",
+        "sim": "responses equal brute force",
+        "fsim": "first detections equal brute force",
+        "atpg": "D confirmed on the written pattern and output, U by exhaustion",
+        "atpg-free": "D and U confirmed by exhaustion with freed kinds",
+        "prove": "D and U confirmed by exhaustion, no A",
+        "threads": "three threads write the same files as one",
+    }
+    for kind, total in totals.items():
+        bad = failures.get(kind, [])
+        for text in bad[:10]:
+            verdicts.record(False, f"random {kind}: {text}")
+        if len(bad) > 10:
+            print(f"NOTE random {kind}: {len(bad) - 10} more failures")
+        if not bad:
+            verdicts.record(True, f"random {kind}: {total} runs, {meaning[kind]}")
+    print(f"NOTE random models: {aborted} faults aborted by atpg (left unchecked)")
+
+
+# a large random model for timing, with local cones as in a scan design: the unknown functional
+# inputs reach the logic through input stages (a multiplexer or an and gate before a captured node),
+# as the inputs of a design reach its input registers
+
+def write_large(directory, nodes_total, faults_total, seed):
+    rng = random.Random(seed)
+    directory = Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
+    scan, functional, pins, nonscan = 45000, 1000, 4, 62
+    kinds = ["s"] * scan + ["f"] * functional + ["t"] * pins + ["n"] * nonscan
+    rng.shuffle(kinds)
+    values = [{"s": "-", "f": "X", "t": rng.choice("01"), "n": rng.choice("01X")}[kind] for kind in kinds]
+    known_sources = [node for node, value in enumerate(values) if value != "X"]
+    unknown_sources = [node for node, value in enumerate(values) if value == "X"]
+    rng.shuffle(unknown_sources)
+    first_gate = len(kinds)
+    level = [0] * first_gate
+    types = ["NA"] * 5 + ["NO"] * 4 + ["A"] * 3 + ["O"] * 3 + ["N"] * 4 + ["B"] + ["X"] + ["XN"] + ["M"] * 2
+    stage_rate = len(unknown_sources) / (nodes_total - first_gate)
+    lines, unused, staged = [], [], []
+    position = 0.0
+    step = len(known_sources) / (nodes_total - first_gate)
+
+    def source():
+        return known_sources[int(position + rng.uniform(-300, 300)) % len(known_sources)]
+
+    for node in range(first_gate, nodes_total):
+        position += step
+        if unknown_sources and rng.random() < stage_rate:
+            unknown = unknown_sources.pop()
+            if rng.random() < 0.5 and node - first_gate > 64:
+                kind, fanins = "M", [source(), unknown, node - 1 - rng.randrange(32)]
+            else:
+                kind, fanins = "A", [unknown, source()]
+            staged.append(node)
+            if rng.random() < 0.3:
+                unused.append(node)
+        else:
+            kind = rng.choice(types)
+            count = 1 if kind in ("N", "B") else 3 if kind == "M" else rng.choice([2, 2, 2, 3, 4])
+            fanins = []
+            for _ in range(count):
+                choice = rng.random()
+                candidate = None
+                # gates that drive nothing yet are taken first, so that nearly every gate has a load
+                while choice < 0.45 and unused and candidate is None:
+                    pick = unused.pop(rng.randrange(max(0, len(unused) - 64), len(unused)))
+                    if level[pick] < 60:
+                        candidate = pick
+                if candidate is None and choice < 0.65 and node - first_gate > 64:
+                    pick = node - 1 - int(rng.expovariate(1 / 40)) % 2000
+                    if pick >= first_gate and level[pick] < 60:
+                        candidate = pick
+                if candidate is None:
+                    candidate = source()
+                fanins.append(candidate)
+            unused.append(node)
+            if len(unused) > 4000:
+                del unused[:1000]
+        level.append(1 + max(level[f] for f in fanins))
+        lines.append(" ".join(["n", kind] + [str(f) for f in fanins]))
+    used = bytearray(nodes_total)
+    for line in lines:
+        for field in line.split(" ")[2:]:
+            used[int(field)] = 1
+    staged_set = set(staged)
+    sinks = [node for node in range(first_gate, nodes_total) if not used[node] and node not in staged_set]
+    rng.shuffle(sinks)
+    observed = staged + sinks[: scan - len(staged)]
+    while len(observed) < scan:
+        observed.append(rng.randrange(first_gate, nodes_total))
+    rng.shuffle(observed)
+    outputs = [f"o {node} s q{k}" for k, node in enumerate(observed)]
+    outputs += [f"o {rng.randrange(first_gate, nodes_total)} f port{k}" for k in range(functional)]
+    outputs += [f"o {rng.randrange(first_gate, nodes_total)} n sync{k}" for k in range(nonscan)]
+    with open(directory / "large.model", "w") as out:
+        out.write(f"model large {nodes_total}\n")
+        out.write("n I\n" * first_gate)
+        out.write("\n".join(lines) + "\n")
+        out.write("".join(f"i {node} {kind} {values[node]} in{node}\n" for node, kind in enumerate(kinds)))
+        out.write("\n".join(outputs) + "\n")
+    sites = rng.sample(range(2 * nodes_total), faults_total)
+    with open(directory / "large.faults", "w") as out:
+        for k, site in enumerate(sorted(sites)):
+            out.write(f"f {k} {site // 2} {site % 2}\n")
+    print(f"large model: {nodes_total} nodes, depth {max(level)}, {len(sinks)} gates without a load, "
+          f"{len(staged)} input stages, {faults_total} faults in {directory}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--engine")
+    parser.add_argument("--cases", default="tests/cases/dft/engine")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--models", type=int, default=300)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--write-large", action="store_true",
+                        help="write a large random model and faults into --work and stop")
+    parser.add_argument("--nodes", type=int, default=700000)
+    parser.add_argument("--faults", type=int, default=500000)
+    args = parser.parse_args()
+
+    if args.write_large:
+        write_large(args.work, args.nodes, args.faults, args.seed)
+        return 0
+    engine_path = Path(args.engine or "")
+    if not args.engine or not engine_path.is_file():
+        print(f"FAIL engine {engine_path} is missing")
+        return 1
+    cases = Path(args.cases)
+    expects = sorted(cases.glob("*.expect"))
+    if not expects:
+        print(f"FAIL no expected files in {cases}")
+        return 1
+    engine = Engine(engine_path.resolve(), args.work)
+    verdicts = Verdicts()
+    for path in expects:
+        try:
+            check_expect(engine, cases, path, verdicts)
+        except (OSError, ValueError, IndexError) as error:
+            verdicts.record(False, f"{path.name}: {error}")
+    check_rejects(engine, cases, verdicts)
+    try:
+        cross_check(engine, args.models, args.seed, verdicts)
+    except (OSError, ValueError, IndexError) as error:
+        verdicts.record(False, f"random models: {error}")
+    return verdicts.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
