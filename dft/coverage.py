@@ -225,6 +225,18 @@ def run(args):
                     klass[ident] = "clamp"
                     detail[ident] = f"clamp {pattern} {output}"
                     clamp["detected"] += 1
+        # what the pattern would add with the track inputs known; reported, not credited
+        rest = {i for i in group if klass[i] == "override"}
+        model = runner.models / "clamp_tracks.model"
+        fault_file, idents = runner.subset(runner.models / "clamp_tracks.faults", rest, "clamp_tracks.faults")
+        clamp["with_track_inputs_at_1"] = 0
+        if idents:
+            status = runner.work / "clamp_tracks.status"
+            tracks = runner.work / "clamp_tracks.patterns"
+            tracks.write_text(f"patterns cluster_clamp_tracks 1 {width}\np 0 {'0' * width}\n")
+            runner.engine("fsim_clamp_tracks", ["fsim", "--model", str(model), "--faults", str(fault_file),
+                                                "--patterns", str(tracks), "--status-out", str(status)])
+            clamp["with_track_inputs_at_1"] = sum(1 for s in read_status(status, idents).values() if s[0] == "D")
 
     report(args, runner, records, klass, detail, sets, clamp)
 
@@ -286,7 +298,8 @@ def report(args, runner, records, klass, detail, sets, clamp):
         lines.append(f"{clock} set: {entry['patterns']} patterns, {entry['detected']} of {entry['targeted']} "
                      f"targeted faults detected")
     if clamp:
-        lines.append(f"clamp pattern: {clamp['detected']} of {clamp['faults']} faults behind the overrides detected")
+        lines.append(f"clamp pattern: {clamp['detected']} of {clamp['faults']} faults behind the overrides detected; "
+                     f"{clamp['with_track_inputs_at_1']} more with every track input at 1 (not credited)")
     lines.append("The chain test class counts only where the chain flush passes on the routed netlist.")
     text = "\n".join(lines) + "\n"
     (runner.work / "coverage.txt").write_text(text)

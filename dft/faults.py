@@ -185,7 +185,7 @@ def write_faults(netlist, models, out, extra):
                     continue
                 if observable is not None and not observable[model.pin_node[key]] & 1:
                     continue
-                if name == "clamp" and key not in override:
+                if name.startswith("clamp") and key not in override:
                     continue
                 handle.write(f"f {number} {model.pin_node[key]} {record[3]}\n")
 

@@ -651,6 +651,12 @@ def write_all(netlist, out):
         clamp = Model(netlist, "fab_clk", CLAMP_PINS, nonscan=clamp_values, clamp=CLAMP_OUTPUTS)
         clamp.builder.write(out / "clamp.model", f"{netlist.level}_clamp")
         extra["clamp"] = clamp
+        # the same pattern with every track input at 1, as on a chip whose clusters all run it at once
+        tracks = dict(CLAMP_PINS)
+        tracks.update({bit: 1 for bit in netlist.flat.ports if bit.startswith("trk_") and "_in[" in bit})
+        clamp_tracks = Model(netlist, "fab_clk", tracks, nonscan=clamp_values, clamp=CLAMP_OUTPUTS)
+        clamp_tracks.builder.write(out / "clamp_tracks.model", f"{netlist.level}_clamp_tracks")
+        extra["clamp_tracks"] = clamp_tracks
     faults.write_faults(netlist, models, out, extra)
     summary = {
         "level": netlist.level,

@@ -21,6 +21,11 @@ namespace {
 
 const char* PROGRAM = "atpg_engine";
 
+// search effort for each fault merged into a deterministic test, and how many faults get a test
+// ahead of merging
+constexpr long MERGE_BACKTRACKS = 20;
+constexpr size_t MERGE_WINDOW = 4096;
+
 class InternalError : public std::runtime_error {
  public:
   using std::runtime_error::runtime_error;
@@ -99,7 +104,7 @@ const char* USAGE =
     "usage:\n"
     "  atpg_engine atpg  --model M --faults F --patterns-out P --status-out S [--seed N] [--threads T]\n"
     "                    [--random-blocks R] [--backtracks B] [--free KINDS] [--observe KINDS]\n"
-    "                    [--patterns-in P0] [--no-compact]\n"
+    "                    [--patterns-in P0] [--no-compact] [--no-merge] [--merge-attempts M]\n"
     "  atpg_engine fsim  --model M --faults F --patterns P --status-out S [--threads T] [--free KINDS]\n"
     "                    [--observe KINDS]\n"
     "  atpg_engine sim   --model M --patterns P --responses-out R [--threads T]\n"
@@ -110,7 +115,7 @@ Command parse_command(int argc, char** argv) {
   static const std::map<std::string, std::set<std::string>> allowed = {
       {"atpg",
        {"model", "faults", "patterns-out", "status-out", "seed", "threads", "random-blocks", "backtracks", "free",
-        "observe", "patterns-in"}},
+        "observe", "patterns-in", "merge-attempts"}},
       {"fsim", {"model", "faults", "patterns", "status-out", "threads", "free", "observe"}},
       {"sim", {"model", "patterns", "responses-out", "threads"}},
       {"prove", {"model", "faults", "status-out", "backtracks", "free", "observe", "threads"}},
@@ -124,7 +129,7 @@ Command parse_command(int argc, char** argv) {
     std::string word = argv[k];
     if (word.compare(0, 2, "--") != 0) throw InputError(command.name + ": unexpected argument '" + word + "'");
     std::string key = word.substr(2);
-    if (key == "no-compact" && command.name == "atpg") {
+    if ((key == "no-compact" || key == "no-merge") && command.name == "atpg") {
       command.flags.insert(key);
       continue;
     }
@@ -317,6 +322,8 @@ int run_atpg(const Command& command) {
   long blocks = long(command.number("random-blocks", 64, 0, INT32_MAX));
   long limit = long(command.number("backtracks", 100, 0, INT64_MAX));
   bool compact = !command.flags.count("no-compact");
+  bool merge = !command.flags.count("no-merge");
+  long merge_attempts = long(command.number("merge-attempts", 4000, 0, INT32_MAX));
   std::string status_path = command.need("status-out");
 
   Model model = read_model(command.need("model"));
@@ -355,7 +362,9 @@ int run_atpg(const Command& command) {
     phases.emplace_back("given", clock.lap());
   }
 
-  // random blocks, keeping the first detector of each dropped fault
+  // random blocks, keeping the first detector of each dropped fault. With merging the random phase
+  // stops sooner, because merged tests detect the faults it leaves in fewer patterns.
+  double random_stop = merge ? 0.05 : 0.001;
   Rng rng(seed);
   std::vector<uint64_t> one(width), zero(width);
   for (long round = 0; round < blocks; ++round) {
@@ -381,35 +390,45 @@ int run_atpg(const Command& command) {
       for (int k = 0; k < width; ++k)
         if ((one[k] >> bit) & 1) row[k >> 6] |= uint64_t(1) << (k & 63);
     }
-    if (!found || double(found) < 0.001 * double(list.size())) break;
+    if (!found || double(found) < random_stop * double(list.size())) break;
   }
   size_t random_count = kept.count();
   phases.emplace_back("random", clock.lap());
 
-  // deterministic tests, targeted in fault order and graded in groups of 64
+  // deterministic tests, targeted in fault order and graded in groups of 64. Tests are generated
+  // ahead for a window of faults, because most faults left after the random phase are untestable
+  // and merging tries only faults with a known test. Each test becomes a cube that further faults
+  // are merged into before the random fill.
   std::vector<int> live = undetected();
-  std::vector<std::vector<std::pair<int, int>>> tests;
+  std::vector<std::vector<std::pair<int, int>>> tests(faults.size());
   std::vector<Outcome> outcomes;
-  size_t cursor = 0;
+  std::vector<std::pair<int, int>> addition;
+  std::vector<int> pending;
+  size_t cursor = 0, merged_total = 0;
   uint64_t last_word = width % 64 ? (uint64_t(1) << (width % 64)) - 1 : ~uint64_t(0);
-  while (true) {
-    std::vector<int> owners;
-    std::vector<std::vector<uint64_t>> rows;
-    while (rows.size() < 64) {
+  size_t window = merge ? MERGE_WINDOW : 1;
+  auto generate_ahead = [&]() {
+    std::vector<int> kept_pending;
+    for (int index : pending)
+      if (state[index] == 'T')
+        kept_pending.push_back(index);
+      else
+        std::vector<std::pair<int, int>>().swap(tests[index]);
+    pending.swap(kept_pending);
+    while (pending.size() < window && cursor < faults.size()) {
       std::vector<int> targets;
-      while (cursor < faults.size() && targets.size() < 64 - rows.size()) {
+      while (cursor < faults.size() && targets.size() < 64) {
         if (state[cursor] == 'N') targets.push_back(int(cursor));
         ++cursor;
       }
       if (targets.empty()) break;
-      tests.assign(targets.size(), {});
       outcomes.assign(targets.size(), Outcome::ABORTED);
       workers.prepare_generators(circuit, pool.size());
       pool.run(targets.size(), 1, [&](int worker, size_t begin, size_t end) {
         Podem& generator = *workers.generators[worker];
         for (size_t k = begin; k < end; ++k) {
           const Fault& fault = faults[targets[k]];
-          outcomes[k] = generator.run(fault.node, fault.value, limit, tests[k]);
+          outcomes[k] = generator.run(fault.node, fault.value, limit, tests[targets[k]]);
         }
       });
       for (size_t k = 0; k < targets.size(); ++k) {
@@ -420,18 +439,72 @@ int run_atpg(const Command& command) {
           state[target] = 'A';
         } else {
           state[target] = 'T';
-          Rng fill(Rng::mix(seed ^ Rng::mix(uint64_t(target) + 1)));
-          std::vector<uint64_t> row(kept.words());
-          for (auto& word : row) word = fill.next();
-          if (!row.empty()) row.back() &= last_word;
-          for (const auto& [input, value] : tests[k]) {
-            uint64_t bit = uint64_t(1) << (input & 63);
-            row[input >> 6] = value ? (row[input >> 6] | bit) : (row[input >> 6] & ~bit);
-          }
-          owners.push_back(target);
-          rows.push_back(std::move(row));
+          pending.push_back(target);
         }
       }
+    }
+  };
+
+  while (true) {
+    std::vector<int> covered;
+    std::vector<std::vector<uint64_t>> rows;
+    generate_ahead();
+    // merging stays on one generator, so the cubes do not depend on the thread count
+    size_t slot = 0;
+    while (rows.size() < 64) {
+      if (slot == pending.size()) {
+        generate_ahead();
+        slot = 0;
+        if (pending.empty()) break;
+      }
+      int target = pending[slot++];
+      if (state[target] != 'T') continue;
+      state[target] = 'P';
+      covered.push_back(target);
+      std::vector<uint8_t> fixed(width, 0);
+      std::vector<uint8_t> value_of(width, 0);
+      size_t assigned = 0;
+      for (const auto& [input, value] : tests[target]) {
+        assigned += !fixed[input];
+        fixed[input] = 1;
+        value_of[input] = uint8_t(value);
+      }
+      if (merge) {
+        Podem& generator = *workers.generators[0];
+        generator.clear_cube();
+        generator.add_to_cube(tests[target]);
+        long attempts = 0;
+        for (size_t position = slot;
+             position < pending.size() && attempts < merge_attempts && assigned < size_t(width); ++position) {
+          int other = pending[position];
+          if (state[other] != 'T') continue;
+          ++attempts;
+          const Fault& fault = faults[other];
+          if (generator.extend(fault.node, fault.value, MERGE_BACKTRACKS, addition) != Outcome::DETECTED) continue;
+          for (const auto& [input, value] : addition) {
+            if (fixed[input]) throw InternalError("merging set input " + std::to_string(input) + " twice");
+            fixed[input] = 1;
+            value_of[input] = uint8_t(value);
+            ++assigned;
+          }
+          generator.add_to_cube(addition);
+          state[other] = 'P';
+          covered.push_back(other);
+          ++merged_total;
+        }
+        generator.clear_cube();
+      }
+
+      Rng fill(Rng::mix(seed ^ Rng::mix(uint64_t(target) + 1)));
+      std::vector<uint64_t> row(kept.words());
+      for (auto& word : row) word = fill.next();
+      if (!row.empty()) row.back() &= last_word;
+      for (int input = 0; input < width; ++input) {
+        if (!fixed[input]) continue;
+        uint64_t bit = uint64_t(1) << (input & 63);
+        row[input >> 6] = value_of[input] ? (row[input >> 6] | bit) : (row[input >> 6] & ~bit);
+      }
+      rows.push_back(std::move(row));
     }
     if (rows.empty()) break;
 
@@ -449,9 +522,9 @@ int run_atpg(const Command& command) {
       else
         live.push_back(list[k]);
     }
-    for (int owner : owners)
-      if (state[owner] != 'D')
-        throw InternalError("the test generated for fault " + std::to_string(faults[owner].id) + " does not detect it");
+    for (int index : covered)
+      if (state[index] != 'D')
+        throw InternalError("the test generated for fault " + std::to_string(faults[index].id) + " does not detect it");
     for (const auto& row : rows) std::copy(row.begin(), row.end(), kept.append());
   }
   phases.emplace_back("deterministic", clock.lap());
@@ -504,8 +577,9 @@ int run_atpg(const Command& command) {
   write_status(status_path, model, faults, grades);
   phases.emplace_back("write", clock.lap());
   print_summary("atpg", faults.size(), grades, long(final_patterns.count()), phases);
-  std::printf("atpg: patterns given %zu random %zu deterministic %zu before compaction %zu\n", first_patterns.count(),
-              random_count - first_patterns.count(), generated - random_count, generated);
+  std::printf("atpg: patterns given %zu random %zu deterministic %zu before compaction %zu, faults merged %zu\n",
+              first_patterns.count(), random_count - first_patterns.count(), generated - random_count, generated,
+              merged_total);
   return 0;
 }
 

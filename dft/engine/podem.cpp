@@ -28,7 +28,33 @@ void Podem::next_stamp(uint32_t& stamp, std::vector<uint32_t>& marks) {
 }
 
 Outcome Podem::run(int site, int value, long limit, std::vector<std::pair<int, int>>& test) {
+  clear_cube();
+  return search(site, value, limit, test);
+}
+
+void Podem::clear_cube() {
+  undo(0);
+  site_ = -1;
+}
+
+void Podem::add_to_cube(const std::vector<std::pair<int, int>>& test) {
+  site_ = -1;
+  for (const auto& [index, value] : test) {
+    int node = circuit_.assignable[index];
+    if (good_[node] == VX) assign(node, value);
+  }
+}
+
+Outcome Podem::extend(int site, int value, long limit, std::vector<std::pair<int, int>>& test) {
+  Outcome outcome = search(site, value, limit, test);
+  site_ = -1;
+  return outcome;
+}
+
+// the search starts from the values in place and leaves them as it found them
+Outcome Podem::search(int site, int value, long limit, std::vector<std::pair<int, int>>& test) {
   test.clear();
+  size_t start = trail_.size();
   backtracks_ = 0;
   site_ = site;
   value_ = value;
@@ -75,7 +101,7 @@ Outcome Podem::run(int site, int value, long limit, std::vector<std::pair<int, i
     decision.flipped = true;
     assign(decision.node, decision.value);
   }
-  undo(0);
+  undo(start);
   return outcome;
 }
 

@@ -14,6 +14,11 @@ class Podem {
 
   // on DETECTED, test holds (assignable index, value) for the inputs that the test sets
   Outcome run(int site, int value, long limit, std::vector<std::pair<int, int>>& test);
+
+  // a cube of fixed inputs that extend() builds on; test then holds only the inputs it adds
+  void clear_cube();
+  void add_to_cube(const std::vector<std::pair<int, int>>& test);
+  Outcome extend(int site, int value, long limit, std::vector<std::pair<int, int>>& test);
   long backtracks() const { return backtracks_; }
 
  private:
@@ -31,6 +36,7 @@ class Podem {
     size_t mark;
   };
 
+  Outcome search(int site, int value, long limit, std::vector<std::pair<int, int>>& test);
   Step analyze(int& input, int& input_value);
   bool objective(int gate, int& input, int& input_value);
   bool backtrace(int node, int value, int& input, int& input_value);

@@ -417,6 +417,38 @@ def check_rejects(engine, cases, verdicts):
         verdicts.record(code == 1 and err.strip() != "", f"command line: {text} (exit {code}: {err.strip().splitlines()[0] if err.strip() else ''})")
 
 
+# merging on many independent cones must give fewer patterns than one test per target
+
+def check_merging(engine, cases, verdicts):
+    model_path, faults_path = cases / "cones.model", cases / "cones.faults"
+    model, faults = read_model(model_path), read_faults(faults_path)
+    work = engine.work / "merging"
+    work.mkdir(parents=True, exist_ok=True)
+    counts = {}
+    for name, options in [("merged", []), ("merged-threads", ["--threads", 3]), ("unmerged", ["--no-merge"])]:
+        patterns_path, status_path = work / f"{name}.patterns", work / f"{name}.status"
+        code, _, err = engine.run("atpg", "--model", model_path, "--faults", faults_path, "--patterns-out",
+                                  patterns_path, "--status-out", status_path, "--random-blocks", 0, *options)
+        if code != 0:
+            verdicts.record(False, f"merging {name}: atpg exited {code}: {err.strip()}")
+            return
+        status = read_status(status_path, faults)
+        patterns = read_patterns(patterns_path)
+        good_cache = [evaluate(model, input_values(model, bits, "")) for bits in patterns]
+        problems = []
+        for fault, (state, pattern, output) in zip(faults, status):
+            first = first_detection(model, patterns, fault, "", "", good_cache)
+            if state != "D" or first != (pattern, output):
+                problems.append(f"fault {fault[0]} is {state} {pattern} {output}, brute force gives {first}")
+        verdicts.record(not problems, f"merging {name}: {len(patterns)} patterns, every fault D and confirmed"
+                        + ("" if not problems else ": " + "; ".join(problems[:5])))
+        counts[name] = (len(patterns), patterns_path.read_text(), status_path.read_text())
+    verdicts.record(counts["merged"][1:] == counts["merged-threads"][1:],
+                    "merging: three threads write the same files as one")
+    merged, unmerged = counts["merged"][0], counts["unmerged"][0]
+    verdicts.record(merged < unmerged, f"merging: {merged} patterns against {unmerged} without merging")
+
+
 # random models
 
 def random_model(rng, name):
@@ -548,6 +580,8 @@ def cross_check(engine, count, seed, verdicts):
         options = ["--seed", rng.randrange(1, 1000), "--random-blocks", rng.choice([0, 0, 1, 64])]
         if rng.random() < 0.3:
             options.append("--no-compact")
+        if rng.random() < 0.2:
+            options.append("--no-merge")
         if rng.random() < 0.2:
             options += ["--patterns-in", patterns_path]
         if rng.random() < 0.2:
@@ -740,6 +774,10 @@ def main():
         except (OSError, ValueError, IndexError) as error:
             verdicts.record(False, f"{path.name}: {error}")
     check_rejects(engine, cases, verdicts)
+    try:
+        check_merging(engine, cases, verdicts)
+    except (OSError, ValueError, IndexError) as error:
+        verdicts.record(False, f"merging: {error}")
     try:
         cross_check(engine, args.models, args.seed, verdicts)
     except (OSError, ValueError, IndexError) as error:
