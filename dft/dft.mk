@@ -1,8 +1,11 @@
 # manufacturing test of the final netlists: test models, patterns, coverage and their checks
 
+# release 2.3's final views; run these targets without VARIANT, so that no layout rule owns them
 DFT_WORK ?= build/dft
-DFT_TILE_NETLIST ?= $(TILE_BUILD)/views/tile.v
-DFT_CLUSTER_NETLIST ?= $(CLUSTER_BUILD)/views/cluster.v
+DFT_TILE_VIEWS ?= build/tile_spares/views
+DFT_CLUSTER_VIEWS ?= build/cluster_recovery/views
+DFT_TILE_NETLIST ?= $(DFT_TILE_VIEWS)/tile.v
+DFT_CLUSTER_NETLIST ?= $(DFT_CLUSTER_VIEWS)/cluster.v
 DFT_THREADS = 4
 
 # seeds and effort of the generator, one setting a level (runs/test.rst gives the attempts)
@@ -19,6 +22,7 @@ DFT_MODEL_SOURCES = dft/model.py dft/faults.py dft/liberty.py scripts/netlist.py
 DFT_COVERAGE_SOURCES = dft/coverage.py
 
 include dft/engine/engine.mk
+include dft/dft_flush.mk
 
 .PHONY: dft-models dft-coverage dft-inject-lists
 
