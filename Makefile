@@ -199,7 +199,7 @@ eco-release:
 ci:
 	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 bench-eco tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults ci-1200 \
-	  ci-spares ci-metal ci-recovery
+	  ci-spares ci-metal ci-recovery ci-dft
 
 # layout pictures for the documents, drawn from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import subprocess
 import sys
 import time
@@ -209,9 +210,10 @@ def run(args):
     if args.level == "cluster":
         group = {i for i in representatives if klass.get(i) == "override"}
         model = runner.models / "clamp.model"
-        width = sum(1 for line in open(model) if line.startswith("i ") and line.split()[2] == "s")
+        bits = clamp_load(model)
+        width = len(bits)
         patterns = runner.work / "clamp.patterns"
-        patterns.write_text(f"patterns cluster_clamp 1 {width}\np 0 {'0' * width}\n")
+        patterns.write_text(f"patterns cluster_clamp 1 {width}\np 0 {bits}\n")
         runner.engine("sim_clamp", ["sim", "--model", str(model), "--patterns", str(patterns),
                                     "--responses-out", str(runner.work / "clamp.responses")])
         fault_file, idents = runner.subset(runner.models / "clamp.faults", group, "clamp.faults")
@@ -233,12 +235,27 @@ def run(args):
         if idents:
             status = runner.work / "clamp_tracks.status"
             tracks = runner.work / "clamp_tracks.patterns"
-            tracks.write_text(f"patterns cluster_clamp_tracks 1 {width}\np 0 {'0' * width}\n")
+            tracks.write_text(f"patterns cluster_clamp_tracks 1 {width}\np 0 {bits}\n")
             runner.engine("fsim_clamp_tracks", ["fsim", "--model", str(model), "--faults", str(fault_file),
                                                 "--patterns", str(tracks), "--status-out", str(status)])
             clamp["with_track_inputs_at_1"] = sum(1 for s in read_status(status, idents).values() if s[0] == "D")
 
     report(args, runner, records, klass, detail, sets, clamp)
+
+
+def clamp_load(model):
+    """The clamp pattern's load as QN bits over the model's scan inputs, from its description."""
+    description = json.loads((Path(__file__).resolve().parent / "clamp.json").read_text())
+    rules = [(re.compile(rule["registers"]), int(rule["value"])) for rule in description["load"]]
+    fill = int(description["fill"])
+    bits = []
+    with open(model) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["i"] and fields[2] == "s":
+                value = next((v for pattern, v in rules if pattern.search(fields[4])), fill)
+                bits.append(str(1 - value))
+    return "".join(bits)
 
 
 def coverage(counts):

@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -28,7 +29,7 @@ CLAMP_FLOPS = ("u_power.clamp_on[", "u_power.band_reset_on[")
 # the clamp pattern: fab_rst_n asserted and test_mode low for one fab_clk pulse, band registers and
 # the tile chains' outputs observed
 CLAMP_PINS = {"test_mode": 0, "scan_en": 0, "fab_rst_n": 0, "apb_rst_n": 1}
-CLAMP_OBSERVED = ("u_band_",)
+CLAMP_DESCRIPTION = ROOT / "dft" / "clamp.json"
 CLAMP_OUTPUTS = [f"scan_out[{k}]" for k in range(8)]
 
 
@@ -409,7 +410,7 @@ class Model:
             cell = netlist.library[name]
             observed = capture == "all" or netlist.flop_clock.get(index) == capture
             if clamp is not None:
-                observed = observed and path.startswith(CLAMP_OBSERVED)
+                observed = observed and any(re.search(rule["registers"], path) for rule in clamp_unload())
             if kind == "scan" and observed:
                 d = self.pin_node[(index, "D")]
                 se = self.pin_node[(index, "SE")]
@@ -514,6 +515,10 @@ class Model:
         for pin in data:
             source = self.net(cellpins[pin]) if pin in cellpins else self.unknown_node()
             self.pin_node[(index, pin)] = self.builder.add("B", [source])
+
+
+def clamp_unload():
+    return json.loads(CLAMP_DESCRIPTION.read_text())["unload"]
 
 
 def evaluate_model(builder, values):
