@@ -151,7 +151,9 @@ def run(args):
                        "detected": sum(1 for s in states.values() if s[0] == "D")}
         for ident, (state, pattern, output) in states.items():
             if state == "D":
-                klass[ident] = "capture"
+                # a fault on the scan path shows in every unload, so it belongs to the chain test even
+                # where the model sees it through a register that holds its load
+                klass[ident] = "chain" if records[ident][5] == "chain_target" else "capture"
                 detail[ident] = f"{clock} {pattern} {output}"
                 remaining.discard(ident)
             elif state == "A":
