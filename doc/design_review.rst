@@ -667,9 +667,9 @@ capturing clock's set, and a load of 47.37 us.
        coverage could then not pass about 72%, or, if the model dropped them, would no longer cover the
        netlist.
      - high
-     - The scan multiplexer stays in the model with ``scan_en`` at 0. Such faults that no capture pattern
-       detects are detected by the chain test, credited only where the chain flush passes on the routed
-       netlist. A planted SI fault and a planted clock-gate test-enable fault must each fail the flush,
+     - The scan multiplexer stays in the model with ``scan_en`` at 0. Faults on the scan path, scan
+       enable and clocks are detected by the chain test, credited only where the chain flush passes on
+       the routed netlist. A planted SI fault and a planted clock-gate test-enable fault must each fail the flush,
        and each level's classes add up to its total.
      - The chain flush at zero delay and with SDF at SS and FF, its two planted faults, and the class
        table's sums in the coverage report.

@@ -589,6 +589,103 @@ mean at FF (release 2.1: 30 to 65 ps). The chip's tree balances the ``fab_clk`` 
 behind them, so these figures matter only for the chip's own paths into and out of the clusters, which
 the views carry.
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with its manufacturing test: stuck-at patterns that test one cluster through
+its ten chains, the chain descriptions and the protocol (Specification, section Manufacturing test). The
+layout, views and hand-off of release 2.3 are unchanged. ``make release-2.4`` adds under
+``build/grade_recovery/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cluster/test/cluster_fab_clk.stil``
+     - the fab_clk set: test setup, then each pattern's load and unload and one fab_clk capture
+   * - ``cluster/test/cluster_apb_clk.stil``
+     - the apb_clk set, captured with one apb_clk pulse
+   * - ``cluster/test/cluster_clamp.stil``
+     - the clamp pattern
+   * - ``cluster/test/cluster_chains.txt``, ``tile/test/tile_chains.txt``
+     - each chain's ports, clock, length and flip-flops in shift order, with each cell's inversion
+   * - ``cluster/test/cluster_coverage.txt``, ``tile/test/tile_coverage.txt``
+     - faults by class and level, test and fault coverage
+   * - ``tile/test/tile_fab_clk.stil``
+     - the tile's own set, for the tile alone with its ports unknown
+
+The files are STIL 1.0 (IEEE 1450). Each states its line layout and bit order in a comment: one
+statement a line, each chain's data on a line of its own, the first character of a data string shifted
+first, and a shorter chain's load padded at its start and its unload at its end with X.
+
+Test protocol
+~~~~~~~~~~~~~
+
+The tester applies each set to one cluster with ``test_mode`` high throughout:
+
+1. ``test_setup``: ``test_mode`` high, ``scan_en`` low, both resets low, 91 cycles of both clocks at
+   100 MHz (the regulator's 0.91 us), both resets released, 8 more cycles.
+2. Each pattern: a load of 4,737 shifts with ``scan_en`` high and both clocks at 100 MHz in phase, which
+   also unloads the previous pattern, then one capture vector with ``scan_en`` low and one pulse of the
+   set's clock. The other clock stays low in capture.
+3. A last unload after the last capture.
+
+Every vector lasts 10 ns. Inputs change at 0 ns and outputs are strobed at 6 ns, and a pulsed clock
+rises at 8 ns and falls at 10 ns. At the ports, inputs change 2 ns after the clock edge and outputs are
+strobed 2 ns before the next one, inside the shift mode's budgets (inputs 0 to 3 ns after the edge,
+outputs strobed in the last 3 ns). Only ``scan_out`` is strobed. The clamp pattern strobes
+``scan_out[7:0]`` at 0 while ``test_mode`` is low.
+
+Every functional input is unknown (``N``) in the patterns, and the chip may drive it with any value,
+changing at any vector: the track inputs, the stream inputs (``cfg_valid``, ``cfg_data``, ``cfg_sync``),
+the APB inputs and ``pwr_fab_ack``. The registers that capture them are masked in the expected unload.
+The clamp pattern drops ``test_mode`` for one fab_clk pulse, so ``pwr_fab_req`` may fall for 10 ns;
+the test then waits 99 vectors with the clocks stopped before it unloads chain 8.
+
+Test time
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Patterns
+     - Vectors
+     - Time at 10 ns
+   * - fab_clk
+     - 649
+     - 3,079,798
+     - 30.80 ms
+   * - apb_clk
+     - 17
+     - 85,382
+     - 0.85 ms
+   * - clamp pattern
+     - 1
+     - 9,676
+     - 0.10 ms
+   * - cluster
+     - 667
+     - 3,174,856
+     - 31.75 ms
+
+What the patterns do not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Transition and other at-speed faults. Capture runs at 100 MHz, not at 1.2 GHz.
+* The non-scan registers: the four reset synchronizers, the power controller's 41 output registers and
+  its next-state logic (553 faults of the top behind them), and the 13 asynchronous spares.
+* The power switch and the regulator. The patterns keep VDD_FAB on.
+* The faults between the functional ports and their first or last registers (5,504 at the top, 8 in the
+  tiles): the band registers' data gates, the stream and APB input paths, and every path to a functional
+  output. The chip's tests between clusters, which drive the track inputs from the neighbours' outgoing
+  band registers and observe the track outputs at their incoming registers, must cover them.
+* 854 faults behind the test-mode overrides of the clamps and band resets that the clamp pattern does
+  not show, 768 of them the band reset input of the incoming registers' data gates, whose effect needs
+  a known track input. Applied to every cluster of the chip at once, with the chip's edge track inputs
+  held at 1, the clamp pattern would show 806 of them.
+
 Open items
 ----------
 
@@ -601,5 +698,6 @@ Open items
   during the reset (section Reset and power-up). Release 1.1 drops it in every order, but needs
   fab_clk to run for 8 cycles after the fab_clk domain leaves reset: a command written while fab_clk
   stands still in that window stays pending until the next reset.
-* No ATPG was run, and the scan simulations are zero-delay. The chip's test program must wait 0.91 us
-  after ``test_mode`` rises before the first shift (section Scan).
+* The chip's test program must wait 0.91 us after ``test_mode`` rises before the first shift (section
+  Scan). Release 2.4's patterns are stuck-at patterns at the shift rate: transition faults, the
+  non-scan registers and the power switch are not tested (section Release 2.4).

@@ -788,3 +788,69 @@ views no longer need a reserve, and these:
   not traced to its cause.
 * The clock network takes 0.34 mW more than release 2.2's, which offsets most of the hold buffers'
   saving.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's design and layout, unchanged at both levels, with its manufacturing test:
+stuck-at patterns through the ten chains, their coverage by class and level, the chain descriptions of
+the tile and the cluster, and the test protocol and its timing (Specification, section Manufacturing
+test). ``make release-2.4`` builds and signs off release 2.3 with the release bars, then generates the
+patterns on its final netlists, runs every check of the test (Verification, section Release 2.4), and
+adds the test views to release 2.3's hand-off under ``build/grade_recovery/handoff`` (Integration notes,
+section Release 2.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - test model, coverage by class, generator and fault simulator
+     - ``dft/model.py``, ``dft/faults.py``, ``dft/coverage.py``, ``dft/engine/``
+   * - chain descriptions, STIL writer, clamp pattern's description
+     - ``dft/chains.py``, ``dft/stil.py``, ``dft/clamp.json``
+   * - the testbench that reads the STIL files, and its drivers
+     - ``tests/dft/stil_tb.sv``, ``dft/patsim.py``, ``dft/patsim_timed.py``
+   * - the flush and the SDF
+     - ``tests/dft/flush_tb.sv``, ``dft/flush.py``, ``flow/dft/sdf.tcl``
+   * - make targets
+     - ``dft/*.mk``
+   * - run record
+     - ``runs/test.rst``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tiles
+     - Top
+     - Cluster
+   * - test coverage (targets 98%, 97%, 98%)
+     - 100.00%
+     - 95.08%
+     - 99.80%
+   * - fault coverage
+     - 90.37%
+     - 74.75%
+     - 89.66%
+   * - faults, collapsed (uncollapsed)
+     - 791,114 (957,792)
+     - 37,665 (60,122)
+     - 828,779 (1,017,914)
+
+The cluster's patterns are 649 of the fab_clk set, 17 of the apb_clk set and the clamp pattern,
+3,174,856 vectors, 31.75 ms at 100 MHz. The tile's own set, with the tile's ports unknown, has 312
+patterns and 100.00% test coverage.
+
+Release 2.4's limitations are release 2.3's and these:
+
+* The top's test coverage is 95.08%, short of 97% after three attempts. 854 faults behind the clamp
+  and band reset overrides, 768 of them on the band reset input of the incoming registers' data gates,
+  need a known track input, and 553 sit behind the power controller's non-scan registers
+  (runs/test.rst). Applied to every cluster at once with the chip's edge track inputs at 1, the clamp
+  pattern would bring the top to 97.80%.
+* The patterns test stuck-at faults at 100 MHz only: no transition faults, no non-scan register and
+  not the power switch.
+* The SDF runs cover the flush and the first patterns of each set, at SS with late and at FF with early
+  values, without the sign-off's derates.
+* ``make ci`` runs the tile's test checks on release 2.1's placed tile, not on the routed one.

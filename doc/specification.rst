@@ -1498,13 +1498,13 @@ Each fault lands in exactly one class, and the classes of each level add up to t
      - Faults
    * - detected by a capture pattern
      - the fab_clk set or the apb_clk set shows the fault in the unload at a flip-flop whose expected
-       value is known
+       value is known, and the fault is not on the scan path
    * - detected by the chain test
-     - faults on the scan path, scan enable and clocks that no capture pattern detects: a scan
-       flip-flop's SI, CLK and QN pins, its SE pin and the scan enable tree at the value that stops the
-       shift, the cells of the clock networks, the clock gates' clock pins and their test enable at 0,
-       the cells on chain links and the side inputs of the clamp gates at their controlling value.
-       They count only where the chain flush passes on the routed netlist.
+     - faults on the scan path, scan enable and clocks: a scan flip-flop's SI, CLK and QN pins, its SE
+       pin and the scan enable tree at the value that stops the shift, the cells of the clock networks,
+       the clock gates' clock pins and their test enable at 0, the cells on chain links and the side
+       inputs of the clamp gates at their controlling value. Every unload shows them, whether or not a
+       capture pattern also does. They count only where the chain flush passes on the routed netlist.
    * - detected by the clamp pattern
      - faults behind the test-mode overrides of the clamps and band resets that the clamp pattern
        shows (section Clamp pattern)
@@ -1578,8 +1578,10 @@ in reverse order. Each run's seed is recorded.
 
 The faults left after both sets are classed in steps, by the same search with more inputs free: with
 the functional inputs free and outputs observed (external), then also the non-scan registers
-(ATPG untestable), then also the test pins (blocked). What no step can test is redundant. The clamp
-and band reset overrides' faults are not classed this way; the clamp pattern takes them.
+(ATPG untestable), then also the test pins (blocked). What no step can test is redundant. A fault
+behind the clamp and band reset overrides (on the paths from the power controller's clamp and band
+reset registers, or on a ``test_mode`` input of a gate on them) that the first step cannot test is not
+classed further, and the clamp pattern is graded on it.
 
 Protocol
 ~~~~~~~~
@@ -1605,17 +1607,18 @@ Clamp pattern
 
 Test mode forces the clamps open and the band resets off, so no capture pattern can show a clamp that
 stays open, which in standby would load the unpowered tiles' unknown outputs into the track outputs.
-The clamp pattern loads ones into every register of the chains, so the tiles' track outputs and the
-band registers hold 1, then with ``scan_en`` low asserts ``fab_rst_n``, drops ``test_mode`` for one
-fab_clk pulse with ``scan_out[7:0]`` strobed at 0, raises ``test_mode`` and releases ``fab_rst_n``, waits
-the regulator's 91 cycles with the clocks stopped, so that no register captures again, and unloads
-chain 8, which must hold 0 in every band register. The same model with these pin values (``test_mode``
-and ``fab_rst_n`` at 0, the non-scan registers at their reset values) gives the faults that it
-detects.
+The clamp pattern loads ones into the 1,536 band registers and every tile register, so the tiles'
+track outputs hold 1, and zeros elsewhere (``dft/clamp.json``). Then, with ``scan_en`` low, it asserts
+``fab_rst_n``, drops ``test_mode`` for one fab_clk pulse with ``scan_out[7:0]`` strobed at 0, raises
+``test_mode``, releases ``fab_rst_n``, waits the regulator's 91 cycles and 8 more with the clocks
+stopped, so that no register captures again, and unloads chain 8, which must hold 0 in every band
+register. The test model with these pin values (``test_mode`` and ``fab_rst_n`` at 0, the non-scan
+registers at their reset values) and only the band registers and ``scan_out[7:0]`` observed gives the
+faults that it detects. The track inputs stay unknown.
 
 Test time
 ~~~~~~~~~
 
-A load takes 4,737 shifts at 10 ns (47.37 us), the longest chain's. Test time is the number of
-patterns times one load and one capture vector, plus the setup (99 vectors), one final unload, and the
-clamp pattern with its own setup.
+A load takes 4,737 shifts at 10 ns (47.37 us), the longest chain's. A set of N patterns takes the
+setup (99 vectors), N + 1 loads and N capture vectors. The clamp pattern takes its setup, two loads and
+103 vectors of its own. The Integration notes give the release's figures.

@@ -437,6 +437,62 @@ faults:
      - The workload power at TT by part, before and after, adding up to each sign-off's total.
      - a planted table whose parts do not add up
 
+Release 2.4
+-----------
+
+Release 2.4 changes no RTL, bench, constraint or layout. ``make dft-release``, which ``make
+release-2.4`` runs after release 2.3's sign-off, generates the patterns on release 2.3's final views and
+runs these checks, each seen to fail on its planted fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - What it holds
+     - Fails on
+   * - ``dft-engine-test``
+     - The generator and fault simulator against an independent brute-force evaluator on 300 seeded
+       random models and on hand-written cases, and its rejection of 18 malformed inputs.
+     - a wrong expected state (seen when written)
+   * - ``dft-patsim-tile-fab_clk``, ``-cluster-fab_clk``, ``-cluster-apb_clk``
+     - Every pattern of each set on the routed netlist at zero delay, read from its STIL file, with the
+       functional inputs random at every vector, and the non-scan flip-flops after the setup against the
+       test model. This is the check of the model's translation (review T-2).
+     - ``dft-model-fault-tile``, ``-cluster``: a model with one cell pin read inverted;
+       ``dft-patsim-faults``: a wrong value in the non-scan list, one flipped parity in the chain
+       description
+   * - ``dft-flush``, ``dft-patsim-flush-tile``, ``-cluster``
+     - The chain flush of both levels at zero delay and with SDF at SS and FF, with no timing-check
+       violation and every cell annotated, and the shift margins by path class (review T-1).
+     - ``dft-flush-faults``: a stuck SI pin, a stuck-at-0 clock-gate test enable, a missing SDF entry,
+       unannotated wrapper cells, a raised setup limit, 9.9 ns of setup uncertainty
+   * - ``dft-timed``
+     - The first 3 patterns of the tile's set and the first pattern of each cluster set with SDF at SS
+       and FF, no mismatch and no timing-check violation.
+     - (the flush's plants run with the same SDF)
+   * - ``dft-patsim-clamp``
+     - The clamp pattern on the routed cluster (review T-3).
+     - ``dft-patsim-clamp-open``: one clamp gate tied open, which must fail at its own band register
+   * - ``dft-patsim-inject-tile-fab_clk``, ``-cluster-fab_clk``, ``-cluster-apb_clk``
+     - 300 detected faults at random (seed 2024) and one a cell master, pin and stuck value, for the
+       tile and for the top, each forced into the routed netlist, loaded by force, one capture: each
+       must make an observed flip-flop differ (review T-4).
+     - ``dft-patsim-faults``: an undetectable fault in the list
+   * - ``dft-patsim-plant-tile``, ``-cluster``
+     - A stuck-at on a D input in a copy of the netlist fails the pattern run first at the pattern and
+       flip-flop that the fault simulation predicts.
+     - (the check is itself a planted fault)
+   * - ``dft-class-sums``
+     - Each level's classes add up to two faults a cell pin of its netlist, counted from the netlist.
+     - ``dft-class-sums-fault``: one class one short
+
+``make ci`` runs the tile's part on release 2.1's placed tile (``ci-dft``): the generator's tests, the
+tile's model, patterns and coverage, the class sums, the zero-delay run of every pattern, the injected
+faults, the planted stuck-at and the planted model error, and the flush at zero delay. The placed tile
+has its scan chain but no clock tree or hold buffers, and CI builds no routed netlist. The run record is
+runs/test.rst.
+
 Figures
 -------
 
@@ -530,6 +586,7 @@ a planted fault, and the faults stay in the repository as test inputs.
        with the two levels' drops added (DR-8).
      - a report with a 2.5% drop on VDD_FAB
 
-The scan simulations are zero-delay with both clocks in phase, and no ATPG is run. In the run from
+The scan simulations of releases 1.0 to 2.3 are zero-delay with both clocks in phase. Release 2.4
+adds the flush and the first patterns with SDF (section Release 2.4). In the run from
 standby only the tile chains' scan pins are forced unknown while the rail is off; forcing every tile
 pin made the simulation 25 to 40 times slower.

@@ -459,3 +459,29 @@ comparison (``scripts/gds_layers.py``) of each against its counterpart reports `
 differs`` for all eight distinct files. The comparison is against release 2.2's commit, on which
 releases 1.0 to 2.1 had been rebuilt with their release runs' DEFs (section Release 2.2); their views
 were not compared with those of their own release commits.
+
+Release 2.4
+-----------
+
+A first run of ``make release-2.4`` (run ``release-2.4-cut``) was started on a clean checkout of
+ca19c51 with an empty home folder. Its first injected-fault check, run beside it in the working tree,
+found four faults on the scan path counted in the capture class (runs/test.rst), and the checkout was
+moved to 6a21b62, which changes ``dft/coverage.py`` alone, while release 2.3's part was still laying out
+the cluster and before the test part began. Release 2.3's part built both levels from synthesis, signed
+them off with the release bars, wrote the hand-offs and ran release 2.2's and release 2.3's own checks:
+
+.. code-block:: text
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tile_spares: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cluster_recovery: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    18 passed, 0 failed
+    17 passed, 0 failed
+
+Its lock check had nothing to judge in that checkout, which sat outside the project's usual folder. The
+final DEFs were identical to release 2.3's release run: the tile d565e29e and the cluster 2d1d20cc. The
+test part passed its steps up to the injected-fault lists; the machine was then shut down, and its
+simulations did not finish. The run is therefore not the release run.

@@ -15,7 +15,8 @@ per user cycle. Releases 1.0 and 1.1 run fab_clk at 1.1 GHz, and releases 2.0 on
 Release 1.1's figures come from `make eco-release` on a clean checkout of 60e1a05, and its tile's are
 release 1.0's (`make release` on 8124c22). Release 2.3's come from its sign-off record run
 (runs/recovery.rst) and from `make release-2.3` on a clean checkout of 4365e32 (runs/release.rst,
-section Release 2.3); its tile is release 2.1's. Setup is timed at SS (0.63 V, 100 C) with 5% OCV and
+section Release 2.3); its tile is release 2.1's. Release 2.4's test figures come from `make release-2.4`
+on a clean checkout of 6a21b62 (runs/release.rst, section Release 2.4, and runs/test.rst). Setup is timed at SS (0.63 V, 100 C) with 5% OCV and
 27 ps of uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
 
 | Target | Release 1.1 (1.1 GHz) | Release 2.3 (1.2 GHz) |
@@ -35,6 +36,9 @@ section Release 2.3); its tile is release 2.1's. Setup is timed at SS (0.63 V, 1
 | cells, tile / top | 12,193 / 11,133 | 12,521 / 9,828 |
 | cell area, top (release 2.3's goal: at most 1,465 um2) | 1,514.7 um2 | 1,438.1 um2 |
 | hold buffers, tile / top (release 2.3's bound: top at most 300) | 199 / 1,463 | 211 / 87 |
+| stuck-at test coverage (release 2.4), cluster / tiles / top, at least 98% / 98% / 97% | no ATPG | 99.80% / 100.00% / 95.08% (missed at the top) |
+| fault coverage (release 2.4), cluster / tiles / top | no ATPG | 89.66% / 90.37% / 74.75% |
+| test time of one cluster at 100 MHz (release 2.4) | | 31.75 ms: 649 fab_clk and 17 apb_clk patterns and the clamp pattern |
 
 ## Releases
 
@@ -46,6 +50,7 @@ section Release 2.3); its tile is release 2.1's. Setup is timed at SS (0.63 V, 1
 | 2.1 | 2497890 | `make release-2.1` | runs/release.rst, section Release 2.1, and runs/spares.rst | release 2.0 with spare cells in both levels |
 | 2.2 | 6df72f6 | `make release-2.2` | runs/release.rst, section Release 2.2, and runs/metal.rst | release 2.1 with R11-5 fixed in the cluster's metal and via layers alone |
 | 2.3 | 4365e32 | `make release-2.3` | runs/release.rst, section Release 2.3, and runs/recovery.rst | release 2.2's function on a new top whose incoming band registers are clocked ahead of the tiles, 87 hold buffers instead of 1,400, `ID` version 0x03, and timing views that bound the sign-off |
+| 2.4 | 6a21b62 | `make release-2.4` | runs/release.rst, section Release 2.4, and runs/test.rst | release 2.3 unchanged, with stuck-at patterns in STIL for the ten chains, the chain descriptions, the coverage by class and the test protocol |
 
 On a clean checkout of 4365e32, releases 1.0 to 2.2 were rebuilt with the final DEFs of their release
 runs, and their hand-off views equal those built on release 2.2's commit, GDS files compared layer by
@@ -63,7 +68,11 @@ views and their checks, figures, pictures and limitations.
   written in that window stays pending until the next reset (R11-2, not simulated).
 - Pulses of `apb_rst_n` shorter than 4 ns are outside the contract of releases 2.2 and 2.3 and not
   simulated.
-- The scan simulations are zero-delay, with both scan clocks in phase, and no ATPG was run.
+- The top's stuck-at test coverage is 95.08%, short of its 97%: 854 faults behind the clamp and band
+  reset overrides need a known track input, and 553 sit behind the power controller's non-scan
+  registers (runs/test.rst). The patterns test no transition fault, non-scan register or power switch.
+- Only the chain flush and the first patterns of each set are simulated with SDF; every pattern runs at
+  zero delay, with both scan clocks in phase.
 - The kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2
   must be timed at FF by other means.
 
@@ -79,7 +88,7 @@ unchecked.
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | releases 1.0 to 2.3 with their views, checks, figures, pictures and limitations |
+| doc/release.rst | releases 1.0 to 2.4 with their views, checks, figures, pictures and limitations |
 | runs/ | a record of each run that decided something, and runs/runs.rst with one row a run |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -106,6 +115,7 @@ release 2.3's runs): a run that finds the disk full fails.
 | `make eco`, `make eco-release` | release 1.1 under build/eco, without and with the release bars |
 | `make bench-eco`, `make bench-eco-faults` | release 1.1's bench on the patched sources, and its run `apb_held` on planted faults and on release 1.0's RTL, which must fail |
 | `make release-2.0`, `make release-2.1`, `make release-2.2`, `make release-2.3` | each release from synthesis (release 2.2 from release 2.1's cluster), signed off with the release bars, with its hand-off and own checks |
+| `make release-2.4` | release 2.3 as above, then `make dft-release`: the test models, patterns and coverage, their simulations and checks, and the test views in release 2.3's hand-off |
 | `make GRADE=1200 TARGET` | any layout target for release 2.0, with the grade's own `grade`, `grade-checks`, `grade-handoff`, `grade-pictures`, `bench-grade` and `bench-grade-faults` |
 | `make VARIANT=spares TARGET` | any layout or grade target for release 2.1, with its own `spare-check`, `spare-check-faults`, `spares-pictures` and `spare-trial-frozen` (the metal-only trial in build/spare_trial) |
 | `make VARIANT=metal TARGET` | the change's stages (`metal-connect`, `metal-route`, `metal-final`, `metal-before`) and any view or check target for release 2.2, with its own `bench-metal`, `bench-metal-faults`, `bench-metal-gates`, `metal-spare-check`, `gds-compare` and `metal-checks` |
