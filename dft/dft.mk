@@ -134,8 +134,15 @@ DFT_TIMED = python3 dft/patsim_timed.py --timed "$(SIM) $(SIM_TIMED_OPTIONS)" --
 
 .PHONY: dft-timed $(DFT_TIMED_RUNS)
 
+# The timed runs read the SDF with the scan flip-flops' checks on D, SI and SE kept only under the
+# conditions in which each pin decides the next state (dft/sdf_scan_checks.py). The flush keeps the
+# unconditional ones too.
+$(DFT_SDF_BUILD)/scan/%.sdf: $(DFT_SDF_BUILD)/%.sdf dft/sdf_scan_checks.py
+	mkdir -p $(@D)
+	python3 dft/sdf_scan_checks.py --sdf $< --out $@
+
 define dft_timed_run
-dft-timed-$(1)-$(2)-$(3): $(DFT_SDF_BUILD)/$(1)_$(3).sdf $(DFT_WORK)/$(1)/$(2).stil dft/patsim_timed.py $(DFT_PATSIM_SOURCES)
+dft-timed-$(1)-$(2)-$(3): $(DFT_SDF_BUILD)/scan/$(1)_$(3).sdf $(DFT_WORK)/$(1)/$(2).stil dft/patsim_timed.py $(DFT_PATSIM_SOURCES)
 	$(DFT_TIMED) --level $(1) --tile $(DFT_TILE_NETLIST) $(if $(filter cluster,$(1)),--cluster $(DFT_CLUSTER_NETLIST) \
 	  --nonscan $(DFT_STIL_NONSCAN)) --chains $(DFT_WORK)/$(1)/chains.json --model $(DFT_WORK)/$(1)/model/$(2).model \
 	  --patterns $(DFT_WORK)/$(1)/atpg/$(2).patterns --responses $(DFT_WORK)/$(1)/atpg/$(2).responses \
@@ -178,8 +185,9 @@ dft-planted:
 dft-flush-all:
 	$(MAKE) -j3 dft-flush dft-flush-faults
 
+# each timed run keeps about one core busy
 dft-timed-all:
-	$(MAKE) -j3 dft-timed
+	$(MAKE) -j6 dft-timed
 
 # In CI the tile's checks run on the placed tile of release 2.1's layout, scan chain stitched and
 # before the clock tree, since CI lays out no level to the end.

@@ -521,7 +521,9 @@ class Flush:
             self.verdicts.note(f"negative limits: {numbers['shifted']} delayed nets on {numbers['instances']} cells, "
                                f"{numbers['infeasible']} cells whose limits cannot all hold at once")
 
-    def checks(self, summaries, report):
+    def checks(self, summaries, report, unknown=frozenset(), scope=""):
+        """Every timing-check violation fails, except those on the registers in unknown, whose state
+        the test model holds unknown and which the patterns never read; those are counted and named."""
         if len(summaries) != 1:
             self.verdicts.record(False, f"{len(summaries)} timing-check summaries, not one")
             return
@@ -532,9 +534,19 @@ class Flush:
             rows = [line for line in lines[1:] if line.strip()]
         else:
             self.verdicts.record(False, f"no timing-check report {report}")
+        def instance(row):
+            name = row.split("\t")[1]
+            return name[len(scope):] if scope and name.startswith(scope) else name
+        held = [row for row in rows if instance(row) in unknown]
+        rows = [row for row in rows if instance(row) not in unknown]
+        if held:
+            names = sorted({instance(row) for row in held})
+            self.verdicts.note(f"{len(held)} timing-check violations on {len(names)} registers that the model "
+                               f"holds unknown, not counted: {', '.join(names)}")
         shown = "; ".join(" ".join(row.split("\t")[1:4]) for row in rows[:3])
-        self.verdicts.record(violations == 0 and not rows,
+        self.verdicts.record(violations == len(held) + len(rows) and not rows,
                              f"timing checks: {violations} violations reported, {len(rows)} rows in {report.name}"
+                             + (f" besides {len(held)} on registers held unknown" if held else "")
                              + (f": {shown}" if rows else ""))
 
 

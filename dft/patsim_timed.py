@@ -106,7 +106,22 @@ def run(args, verdicts):
         verdicts.record(False, f"{ended} END lines in {log}")
     timing = flush.Flush(args, verdicts, work, sdf=args.sdf, delay=args.delay)
     timing.annotation(annotations, messages)
-    timing.checks(summaries, report)
+    timing.checks(summaries, report, unknown=unknown_registers(args.nonscan), scope=f"{patsim.TOP}.dut.")
+
+
+def unknown_registers(path):
+    """The non-scan registers that the test model holds unknown after test_setup ('PATH X' in the list).
+    Their violations in shift, where both scan clocks pulse together and a path from apb_clk reaches
+    a fab_clk register's D, are counted apart: no expected value rests on them, and the strobe
+    comparison shows if an unknown from them reaches an observed flip-flop."""
+    if not path:
+        return frozenset()
+    names = set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[1] == "X":
+            names.add(fields[0])
+    return frozenset(names)
 
 
 def main():
