@@ -643,6 +643,13 @@ the APB inputs and ``pwr_fab_ack``. The registers that capture them are masked i
 The clamp pattern drops ``test_mode`` for one fab_clk pulse, so ``pwr_fab_req`` may fall for 10 ns;
 the test then waits 99 vectors with the clocks stopped before it unloads chain 8.
 
+With both clocks pulsed together in shift, paths from apb_clk registers into fab_clk registers race.
+The timed runs of the apb_clk set's first pattern (runs/test.rst) show them at the D inputs of the
+power controller's scan flip-flops, which ``scan_en`` keeps out of the shift path, and at FF at seven of
+the power controller's non-scan registers (band resets, clamps and tile resets), which the patterns hold
+unknown and whose outputs ``test_mode`` overrides. Those registers may hold any value after a load; no expected value rests on
+them.
+
 Test time
 ~~~~~~~~~
 

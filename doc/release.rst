@@ -812,7 +812,7 @@ section Release 2.4).
    * - the testbench that reads the STIL files, and its drivers
      - ``tests/dft/stil_tb.sv``, ``dft/patsim.py``, ``dft/patsim_timed.py``
    * - the flush and the SDF
-     - ``tests/dft/flush_tb.sv``, ``dft/flush.py``, ``flow/dft/sdf.tcl``
+     - ``tests/dft/flush_tb.sv``, ``dft/flush.py``, ``flow/dft/sdf.tcl``, ``dft/sdf_scan_checks.py``
    * - make targets
      - ``dft/*.mk``
    * - run record
@@ -852,5 +852,9 @@ Release 2.4's limitations are release 2.3's and these:
 * The patterns test stuck-at faults at 100 MHz only: no transition faults, no non-scan register and
   not the power switch.
 * The SDF runs cover the flush and the first patterns of each set, at SS with late and at FF with early
-  values, without the sign-off's derates.
+  values, without the sign-off's derates. The pattern runs leave out the scan flip-flops' unconditional
+  checks on D, SI and SE, which fired in shift on a path from apb_clk into the power controller, and
+  count apart the violations on seven of its registers that the patterns hold unknown.
+* In shift both clocks pulse together, and paths from apb_clk into fab_clk registers race; the
+  integration notes list the registers that may hold any value after a load.
 * ``make ci`` runs the tile's test checks on release 2.1's placed tile, not on the routed one.

@@ -469,15 +469,19 @@ runs these checks, each seen to fail on its planted fault:
        unannotated wrapper cells, a raised setup limit, 9.9 ns of setup uncertainty
    * - ``dft-timed``
      - The first 3 patterns of the tile's set and the first pattern of each cluster set with SDF at SS
-       and FF, no mismatch and no timing-check violation.
-     - (the flush's plants run with the same SDF)
+       and FF, no mismatch and no timing-check violation but on the seven power controller registers
+       that the test model holds unknown. The SDF drops the scan flip-flops' unconditional checks on
+       D, SI and SE where conditional ones stand (runs/test.rst, section Timed pattern runs).
+     - the apb_clk set's runs on the unfiltered SDF (2 and 5 violations on scan flip-flops, seen in
+       the release run of 6a21b62); the flush's plants run with the full SDF
    * - ``dft-patsim-clamp``
      - The clamp pattern on the routed cluster (review T-3).
      - ``dft-patsim-clamp-open``: one clamp gate tied open, which must fail at its own band register
    * - ``dft-patsim-inject-tile-fab_clk``, ``-cluster-fab_clk``, ``-cluster-apb_clk``
      - 300 detected faults at random (seed 2024) and one a cell master, pin and stuck value, for the
-       tile and for the top, each forced into the routed netlist, loaded by force, one capture: each
-       must make an observed flip-flop differ (review T-4).
+       tile in its own set, and for the top and for the tiles inside the cluster in the cluster's sets,
+       each forced into the routed netlist, loaded by force, one capture: each must make an observed
+       flip-flop differ (review T-4).
      - ``dft-patsim-faults``: an undetectable fault in the list
    * - ``dft-patsim-plant-tile``, ``-cluster``
      - A stuck-at on a D input in a copy of the netlist fails the pattern run first at the pattern and

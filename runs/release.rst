@@ -485,3 +485,62 @@ Its lock check had nothing to judge in that checkout, which sat outside the proj
 final DEFs were identical to release 2.3's release run: the tile d565e29e and the cluster 2d1d20cc. The
 test part passed its steps up to the injected-fault lists; the machine was then shut down, and its
 simulations did not finish. The run is therefore not the release run.
+
+The release run (run ``release-2.4``) is ``make release-2.4`` on a clean checkout of 6a21b62 with an
+empty home folder, placed in the project's usual folder so that the lock check runs, beside a clean
+checkout of the same commit running ``make release-2.2`` and a clean-clone CI run. Release 2.3's part
+took 1 h 47 min:
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cluster_recovery: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    18 passed, 0 failed
+    17 passed, 0 failed
+
+The final DEFs are identical to release 2.3's release run (md5): the tile d565e29e and the cluster
+2d1d20cc; release 2.1's cluster (c9487121) and release 2.2's (3679be6d), built for release 2.3's own
+checks, are identical to theirs too. The test part, ``make dft-release``, took 2 h 26 min:
+
+.. code-block:: text
+
+    PASS dft-engine-test (60 s)
+    PASS dft-coverage (592 s)
+    PASS dft-class-sums (12 s)
+    PASS dft-class-sums-fault (5 s)
+    PASS dft-stil (126 s)
+    PASS dft-inject-lists (14 s)
+    PASS dft-zero-delay (1352 s)
+    PASS dft-planted (940 s)
+    PASS dft-flush-all (2388 s)
+    FAIL dft-timed-all (3290 s)
+    PASS dft-handoff (0 s)
+    10 passed, 1 failed
+
+Coverage, pattern counts, vectors and shift margins equal the working runs' (runs/test.rst). The
+injected faults: 609 of 609 in the tile's set and 1,472 of 1,472 in the cluster's sets (1,437 fab_clk,
+35 apb_clk) failed their patterns. The planted stuck-at fails the tile's set first at pattern 4, chain 0
+bit 326 (``u_control.pointer_p0[2]``), and the cluster's at pattern 0, chain 6 bit 326, each where the
+fault simulation predicts; the open clamp fails at chain 8 bit 542, its own band register.
+
+``dft-timed-all`` failed in the cluster's apb_clk set at SS and FF, on the kit model's unconditional
+check of a scan flip-flop's D during shift (runs/test.rst, section Timed pattern runs). 498fe17 changes
+the timed runs alone (``dft/sdf_scan_checks.py``, the timed rule in ``dft/dft.mk``, the check of the
+violations in ``dft/flush.py`` and ``dft/patsim_timed.py``). The same checkout was moved to 498fe17,
+and ``make dft-timed-all`` and ``make dft-handoff`` were run there: it rebuilt the four SDF files, since
+``dft/flush.py`` is their input, with filtered copies identical to one made before from 6a21b62's SDF,
+ran the six timed runs in 31 min, all passing, and wrote the test hand-off. No file that release 2.3's
+part or the other test steps build from differs between 6a21b62 and 498fe17 except ``dft/flush.py``,
+whose change the flush does not use (its violations are judged with no register set apart); the flush
+and the other steps were not repeated on 498fe17, and no full release run was made on 498fe17.
+
+On a second clean checkout of 6a21b62 (run ``rebuild-2.4``), ``make release-2.2`` gave SIGNOFF PASS
+at tile_spares (28 checks) and cluster_metal (31 checks, goals 8 of 8), 21 and 10 own checks passing,
+and the final DEFs of release 2.1's tile and cluster and release 2.2's cluster identical to their release
+runs' (d565e29e, c9487121, 3679be6d), in 1 h 47 min. The files that releases 1.0 to 2.1 build from are
+unchanged since 4365e32: between 4365e32 and 498fe17, outside ``dft/``, ``tests/dft/``, ``tests/cases/dft/``
+(52 files, all new), ``doc/``, ``runs/`` and the README, ``Makefile`` gains only ``include dft/dft.mk`` and ``ci-dft``
+in the ``ci`` target, and ``flow/dft/sdf.tcl`` and ``tools/sdf.mk``, ``tools/sdf_messages.txt`` and
+``tools/README.rst`` are added or extended for the test (``git diff --stat 4365e32 498fe17``).

@@ -538,3 +538,53 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - 4365e32 from a clean clone, .ci/run with an empty home: 17 steps passed (ci-recovery among them), 18 min 7 s beside the release run; b403550 passed alike in 15 min 44 s alone; the landing run of cfa07b9 failed from its second step on a full disk (No space left on device: the machine's cache held old build folders), and cfa07b9 passed alike from a clean clone in 14 min 40 s once they were removed
+   * - test-dev
+     - tile_spares, cluster_recovery
+     - test
+     -
+     -
+     -
+     -
+     -
+     -
+     - ca19c51 to 6a21b62 in the working tree, on release 2.3's final views: test models, generator, coverage (cluster 99.80%, tiles 100.00%, top 95.08% after three attempts), STIL, zero-delay runs, flush, the tile's timed run at SS, injected faults (605 of 609 in the tile before 6a21b62, 609 of 609 after) (runs/test.rst)
+   * - release-2.4-cut
+     - tile_spares, cluster_recovery
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean checkout of ca19c51, moved to 6a21b62 before the test part, make release-2.4 with an empty home: SIGNOFF PASS (27 and 29 checks; lock not applicable outside the project's folder), goals 5 of 5, 18 and 17 own checks, final DEFs identical; test steps passed up to the injected-fault lists, then the machine was shut down (runs/release.rst, Release 2.4)
+   * - release-2.4
+     - tile_spares, cluster_recovery
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6a21b62 from a clean checkout, make release-2.4 with an empty home: SIGNOFF PASS (28 and 30 checks, goals 5 of 5), 18 and 17 own checks, final DEFs identical to release 2.3's (d565e29e, 2d1d20cc), 1 h 47 min; test part 10 of 11 steps passed in 2 h 26 min, dft-timed-all failed (apb_clk set at SS and FF, unconditional D checks in shift); on 498fe17 in the same checkout the six timed runs passed in 31 min and the test hand-off was written (runs/release.rst, Release 2.4; runs/test.rst)
+   * - rebuild-2.4
+     - tile_spares, cluster_spares, cluster_metal
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6a21b62 from a clean checkout, make release-2.2 with an empty home: SIGNOFF PASS (28 and 31 checks, goals 8 of 8), 21 and 10 own checks, final DEFs identical to their release runs' (d565e29e, c9487121, 3679be6d), 1 h 47 min beside release-2.4 (runs/release.rst, Release 2.4)
+   * - ci-2.4
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clones, .ci/run with an empty home: 76b27d3 passed 18 steps (ci-dft among them) in 67 min 55 s beside two release runs (ci-dft 1,587 s); 498fe17 passed 18 steps in 28 min 35 s beside the six timed runs (ci-dft 524 s)

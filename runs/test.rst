@@ -4,8 +4,9 @@ Release 2.4: manufacturing test of release 2.3
 Release 2.4 adds stuck-at patterns, chain descriptions, the protocol and their checks to release 2.3,
 whose final netlists and parasitics are the inputs of every run below: ``tile_spares`` (12,521 cells)
 and ``cluster_recovery`` (9,828 cells at the top, 109,996 with the eight tiles). The figures come from
-the working runs on those views (``test-dev``) that chose the settings, unless a run is named; the
-release run is in runs/release.rst, section Release 2.4.
+the release run ``release-2.4`` (runs/release.rst, section Release 2.4), which gave the same coverage,
+pattern counts, vectors and margins as the working runs on the same views (``test-dev``) that chose the
+settings.
 
 Generator
 ---------
@@ -281,15 +282,94 @@ Timed pattern runs
 
 The first 3 patterns of the tile's set and the first pattern of each of the cluster's sets run with SDF
 at SS (late values) and at FF (early values), shift at 100 MHz with the clock tree's arrivals from the
-SDF (``make dft-timed``). The tile's three patterns at SS took 4 min; the cluster's runs take about 20
-vectors a second, so one pattern (9,600 vectors with setup and unload) is what fits a release run.
+SDF (``make dft-timed``). The cluster's runs take about 20 vectors a second, so one pattern (9,574
+vectors with setup and unload) is what fits a release run.
+
+In the release run (runs/release.rst, section Release 2.4) on 6a21b62, four of the six runs passed and
+both runs of the cluster's apb_clk set failed. At SS two setup violations on ``u_power.state[0]``, 26
+and 3 ps inside limits of 37.6 and 25.4 ps, made the flip-flop unknown during the load, and the unload
+read it and chain 8's bit 112 as unknown. At FF 23 violations made five bits of chain 8 unknown. The
+limits were those of the kit model's unconditional check on D. Its D cone holds
+``u_command_crossing.standby_held``, which apb_clk clocks, and in shift both clocks pulse together, so
+the apb_clk edge's new value reaches D just before fab_clk's edge. With ``scan_en`` high the flip-flop
+takes SI and D cannot change it; the model checks D a second time under ``scan_en`` low, and that
+check did not fire. 498fe17 gives the timed runs a copy of the SDF without the unconditional checks on
+D, SI and SE of the scan flip-flops, wherever the same cell has conditional checks for that pin, edge
+and kind (``dft/sdf_scan_checks.py``: 479,376 entries of 39,948 flip-flops in the cluster, 56,844 of
+4,737 in the tile); the flush keeps them all. Eighteen of the 23 violations at FF fell on seven of the
+power controller's non-scan registers (``band_reset_on[4,5,9]``, ``clamp_on[0,8]``, ``reset_on[4,5]``),
+which the test model holds unknown after ``test_setup``; since 498fe17 violations on those registers are
+counted and named apart, and any other fails the run. The new rule, applied to the two failed runs'
+reports of 6a21b62, still fails them (2 and 5 violations on scan flip-flops). The six runs were
+repeated on 498fe17 in the same checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Vectors
+     - Strobes
+     - Timing checks annotated
+     - Violations
+     - Result
+     - Time
+   * - tile, fab_clk, 3 patterns, SS
+     - 18,959
+     - 14,066
+     - 154,206
+     - 0
+     - pass
+     - 451 s
+   * - tile, fab_clk, 3 patterns, FF
+     - 18,959
+     - 14,066
+     - 154,206
+     - 0
+     - pass
+     - 443 s
+   * - cluster, fab_clk, 1 pattern, SS
+     - 9,574
+     - 39,659
+     - 1,299,380
+     - 0
+     - pass
+     - 1,789 s
+   * - cluster, fab_clk, 1 pattern, FF
+     - 9,574
+     - 39,659
+     - 1,299,380
+     - 0
+     - pass
+     - 1,684 s
+   * - cluster, apb_clk, 1 pattern, SS
+     - 9,574
+     - 39,942
+     - 1,299,380
+     - 0
+     - pass
+     - 1,745 s
+   * - cluster, apb_clk, 1 pattern, FF
+     - 9,574
+     - 39,942
+     - 1,299,380
+     - 18, all on the seven registers held unknown
+     - pass
+     - 1,670 s
+
+Every run annotated every cell, path and wire, and every strobe of the scan outputs matched, the 21
+non-scan flip-flops with a constant in the model included. The SDF files rebuilt on 498fe17 (its
+``dft/flush.py`` is an input of theirs) gave filtered copies identical to the one made from 6a21b62's SDF
+for a trial run, and the same shift margins.
 
 Injected faults
 ---------------
 
 ``dft/inject_select.py`` draws 300 faults that a capture pattern detects, at random with seed 2024, and
-one for each cell master, pin and stuck value that has such a fault: from the tile's own set for the
-tile, and from the cluster's sets for the top. Each is forced on its pin in the routed netlist, its
+one for each cell master, pin and stuck value that has such a fault: for the tile from the tile's own
+set (609 faults), and in the cluster one sample of the top's faults (845) and one of the tiles' faults
+inside the cluster (627), both from the cluster's sets. The cluster's runs inject both samples, 1,437
+faults with the fab_clk set and 35 with the apb_clk set; the assignment in ``dft/dft.mk`` that names the
+top's sample alone comes after the rules are written and has no effect. Each is forced on its pin in the routed netlist, its
 pattern is loaded by force, one capture pulse is simulated, and at least one observed flip-flop must
 differ from the good response. A fault that no pattern can detect, planted in the list, fails the run.
 Cell masters, pins and stuck values without any fault that a capture pattern detects (clock pins, SI,
@@ -314,7 +394,14 @@ Unchecked
 * The SDF runs use SS with the late values and FF with the early values, without the sign-off's 5%
   derate or clock uncertainty, which only the static shift margins above include.
 * The simulator reports, for every scan flip-flop, negative setup and hold limits that cannot all hold
-  at once, and resolves them in a way that was not examined.
+  at once, and resolves them in a way that was not examined; it does so with the unconditional checks
+  dropped too.
+* The timed runs drop the scan flip-flops' unconditional checks on D, SI and SE, and count violations
+  on the seven power controller registers apart. A race into D while ``scan_en`` is high, or into one of
+  those registers, then shows only where it changes an observed value; the conditional checks still
+  judge D while ``scan_en`` is low.
+* No check compares the kit model's conditions with the cell's Liberty; the filter takes them as the
+  model gives them.
 * With SDF the stuck test enable makes chain 8 unknown rather than wrong; why was not traced.
 * The timed runs cover the first patterns of each set, not all of them.
 * The chain test class is credited from the flush alone: a fault in it is taken as detected because it

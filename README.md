@@ -16,7 +16,8 @@ Release 1.1's figures come from `make eco-release` on a clean checkout of 60e1a0
 release 1.0's (`make release` on 8124c22). Release 2.3's come from its sign-off record run
 (runs/recovery.rst) and from `make release-2.3` on a clean checkout of 4365e32 (runs/release.rst,
 section Release 2.3); its tile is release 2.1's. Release 2.4's test figures come from `make release-2.4`
-on a clean checkout of 6a21b62 (runs/release.rst, section Release 2.4, and runs/test.rst). Setup is timed at SS (0.63 V, 100 C) with 5% OCV and
+on a clean checkout of 6a21b62, whose timed pattern runs were repeated on 498fe17 in the same checkout
+(runs/release.rst, section Release 2.4, and runs/test.rst). Setup is timed at SS (0.63 V, 100 C) with 5% OCV and
 27 ps of uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
 
 | Target | Release 1.1 (1.1 GHz) | Release 2.3 (1.2 GHz) |
@@ -50,7 +51,7 @@ on a clean checkout of 6a21b62 (runs/release.rst, section Release 2.4, and runs/
 | 2.1 | 2497890 | `make release-2.1` | runs/release.rst, section Release 2.1, and runs/spares.rst | release 2.0 with spare cells in both levels |
 | 2.2 | 6df72f6 | `make release-2.2` | runs/release.rst, section Release 2.2, and runs/metal.rst | release 2.1 with R11-5 fixed in the cluster's metal and via layers alone |
 | 2.3 | 4365e32 | `make release-2.3` | runs/release.rst, section Release 2.3, and runs/recovery.rst | release 2.2's function on a new top whose incoming band registers are clocked ahead of the tiles, 87 hold buffers instead of 1,400, `ID` version 0x03, and timing views that bound the sign-off |
-| 2.4 | 6a21b62 | `make release-2.4` | runs/release.rst, section Release 2.4, and runs/test.rst | release 2.3 unchanged, with stuck-at patterns in STIL for the ten chains, the chain descriptions, the coverage by class and the test protocol |
+| 2.4 | 498fe17 | `make release-2.4` | runs/release.rst, section Release 2.4, and runs/test.rst | release 2.3 unchanged, with stuck-at patterns in STIL for the ten chains, the chain descriptions, the coverage by class and the test protocol |
 
 On a clean checkout of 4365e32, releases 1.0 to 2.2 were rebuilt with the final DEFs of their release
 runs, and their hand-off views equal those built on release 2.2's commit, GDS files compared layer by
@@ -72,7 +73,9 @@ views and their checks, figures, pictures and limitations.
   reset overrides need a known track input, and 553 sit behind the power controller's non-scan
   registers (runs/test.rst). The patterns test no transition fault, non-scan register or power switch.
 - Only the chain flush and the first patterns of each set are simulated with SDF; every pattern runs at
-  zero delay, with both scan clocks in phase.
+  zero delay, with both scan clocks in phase. The timed pattern runs leave out the scan flip-flops'
+  unconditional checks on D, SI and SE, and count apart the violations on seven power controller
+  registers that the patterns hold unknown (runs/test.rst). No full release run was made on 498fe17.
 - The kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2
   must be timed at FF by other means.
 
