@@ -587,4 +587,4 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      -
-     - clean clones, .ci/run with an empty home: 76b27d3 passed 18 steps (ci-dft among them) in 67 min 55 s beside two release runs (ci-dft 1,587 s); 498fe17 passed 18 steps in 28 min 35 s beside the six timed runs (ci-dft 524 s)
+     - clean clones, .ci/run with an empty home: 76b27d3 passed 18 steps (ci-dft among them) in 67 min 55 s beside two release runs (ci-dft 1,587 s); 498fe17 passed 18 steps in 28 min 35 s beside the six timed runs (ci-dft 524 s); 15ea36b passed 18 steps in 24 min 59 s alone (ci-dft 456 s)
