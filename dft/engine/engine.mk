@@ -6,7 +6,7 @@ DFT_ENGINE_HEADERS = $(wildcard dft/engine/*.h)
 DFT_ENGINE_CXX ?= g++
 DFT_ENGINE_FLAGS = -std=c++17 -O2 -Wall -Wextra -pthread
 
-.PHONY: dft-engine dft-engine-test dft-engine-timing
+.PHONY: dft-engine dft-engine-test dft-engine-timing dft-engine-plant
 
 dft-engine: $(DFT_ENGINE)
 
@@ -16,6 +16,17 @@ $(DFT_ENGINE): $(DFT_ENGINE_SOURCES) $(DFT_ENGINE_HEADERS) dft/engine/engine.mk
 
 dft-engine-test: $(DFT_ENGINE) dft/engine/test_engine.py
 	python3 dft/engine/test_engine.py --engine $(DFT_ENGINE) --cases tests/cases/dft/engine --work $(DFT_ENGINE_TEST)
+
+# copies of the engine with a fault planted in the frame link or the transition rule must fail the
+# two-frame checks
+DFT_ENGINE_PLANTS = frame-link transition-rule fsim-condition
+
+dft-engine-plant: $(DFT_ENGINE_SOURCES) $(DFT_ENGINE_HEADERS) dft/engine/test_engine.py
+	for plant in $(DFT_ENGINE_PLANTS); do \
+	  python3 dft/engine/test_engine.py --plant $$plant --cxx "$(DFT_ENGINE_CXX)" --flags "$(DFT_ENGINE_FLAGS)" \
+	    --two-frame-models 60 --work $(DFT_ENGINE_TEST)/plant | tail -n 1 | tee $(DFT_ENGINE_TEST)/plant-$$plant.txt; \
+	  grep -q '^PASS' $(DFT_ENGINE_TEST)/plant-$$plant.txt || exit 1; \
+	done
 
 # a random model of the cluster's size, generated and run on four threads
 DFT_ENGINE_LARGE = $(DFT_ENGINE_TEST)/large

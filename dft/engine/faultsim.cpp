@@ -69,12 +69,16 @@ void FaultSimulator::observe(const GoodBlock& good, int node, uint64_t one, uint
   }
 }
 
-Detection FaultSimulator::run(const GoodBlock& good, int site, int value) {
+Detection FaultSimulator::run(const GoodBlock& good, const Fault& fault) {
   Detection result;
   const Model& model = circuit_.model;
   const uint64_t all = ~uint64_t(0);
-  uint64_t site_one = value ? all : 0;
-  uint64_t site_zero = ~site_one;
+  int site = fault.node;
+  // where the condition is not known to hold, the site keeps its good value
+  uint64_t acting = all;
+  if (fault.cond >= 0) acting = fault.cond_value ? good.one[fault.cond] : good.zero[fault.cond];
+  uint64_t site_one = (fault.value ? acting : 0) | (good.one[site] & ~acting);
+  uint64_t site_zero = (fault.value ? 0 : acting) | (good.zero[site] & ~acting);
   if (!(((site_one ^ good.one[site]) | (site_zero ^ good.zero[site])) & good.valid)) return result;
 
   if (++stamp_ == 0) {

@@ -25,7 +25,7 @@ struct Detection {
 class FaultSimulator {
  public:
   explicit FaultSimulator(const Circuit& circuit);
-  Detection run(const GoodBlock& good, int site, int value);
+  Detection run(const GoodBlock& good, const Fault& fault);
 
  private:
   void schedule(int node);

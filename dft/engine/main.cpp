@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <fstream>
 #include <iostream>
 #include <map>
 #include <memory>
@@ -107,18 +108,20 @@ const char* USAGE =
     "                    [--patterns-in P0] [--no-compact] [--no-merge] [--merge-attempts M]\n"
     "  atpg_engine fsim  --model M --faults F --patterns P --status-out S [--threads T] [--free KINDS]\n"
     "                    [--observe KINDS]\n"
-    "  atpg_engine sim   --model M --patterns P --responses-out R [--threads T]\n"
+    "  atpg_engine sim   --model M --patterns P --responses-out R [--threads T] [--toggles-out G]\n"
+    "                    [--probe NODES --probe-out V]\n"
     "  atpg_engine prove --model M --faults F --status-out S [--backtracks B] [--free KINDS]\n"
-    "                    [--observe KINDS] [--threads T]\n";
+    "                    [--observe KINDS] [--threads T]\n"
+    "every command takes --frames 2: launch and capture frames, with transition faults\n";
 
 Command parse_command(int argc, char** argv) {
   static const std::map<std::string, std::set<std::string>> allowed = {
       {"atpg",
        {"model", "faults", "patterns-out", "status-out", "seed", "threads", "random-blocks", "backtracks", "free",
-        "observe", "patterns-in", "merge-attempts"}},
-      {"fsim", {"model", "faults", "patterns", "status-out", "threads", "free", "observe"}},
-      {"sim", {"model", "patterns", "responses-out", "threads"}},
-      {"prove", {"model", "faults", "status-out", "backtracks", "free", "observe", "threads"}},
+        "observe", "patterns-in", "merge-attempts", "frames"}},
+      {"fsim", {"model", "faults", "patterns", "status-out", "threads", "free", "observe", "frames"}},
+      {"sim", {"model", "patterns", "responses-out", "threads", "frames", "toggles-out", "probe", "probe-out"}},
+      {"prove", {"model", "faults", "status-out", "backtracks", "free", "observe", "threads", "frames"}},
   };
   if (argc < 2) throw InputError("no command given");
   Command command;
@@ -235,7 +238,7 @@ void simulate_faults(Pool& pool, Workers& workers, const GoodBlock& block, const
     FaultSimulator& simulator = *workers.simulators[worker];
     for (size_t k = begin; k < end; ++k) {
       const Fault& fault = faults[list[k]];
-      results[k] = simulator.run(block, fault.node, fault.value);
+      results[k] = simulator.run(block, fault);
     }
   });
 }
@@ -306,6 +309,27 @@ std::vector<int> kind_s_columns(const Circuit& circuit) {
   return columns;
 }
 
+// the model and its faults, in one frame or in two with transition faults
+
+struct Design {
+  Model model;
+  std::vector<Fault> faults;
+  int frame_nodes = 0;
+};
+
+Design read_design(const Command& command, bool with_faults) {
+  int frames = int(command.number("frames", 1, 1, 2));
+  Design design;
+  design.model = read_model(command.need("model"));
+  design.frame_nodes = design.model.node_count;
+  if (with_faults) design.faults = read_faults(command.need("faults"), design.model);
+  if (frames == 2) {
+    design.model = two_frames(design.model);
+    to_transition(design.faults, design.frame_nodes);
+  }
+  return design;
+}
+
 // commands
 
 int run_atpg(const Command& command) {
@@ -326,8 +350,9 @@ int run_atpg(const Command& command) {
   long merge_attempts = long(command.number("merge-attempts", 4000, 0, INT32_MAX));
   std::string status_path = command.need("status-out");
 
-  Model model = read_model(command.need("model"));
-  std::vector<Fault> faults = read_faults(command.need("faults"), model);
+  Design design = read_design(command, true);
+  const Model& model = design.model;
+  const std::vector<Fault>& faults = design.faults;
   PatternStore first_patterns;
   if (command.has("patterns-in")) first_patterns = read_patterns(command.get("patterns-in"), model);
   Circuit circuit(model, kinds);
@@ -394,6 +419,8 @@ int run_atpg(const Command& command) {
   }
   size_t random_count = kept.count();
   phases.emplace_back("random", clock.lap());
+  Clock progress;
+  std::fprintf(stderr, "atpg: random phase kept %zu patterns, %zu faults left\n", random_count, undetected().size());
 
   // deterministic tests, targeted in fault order and graded in groups of 64. Tests are generated
   // ahead for a window of faults, because most faults left after the random phase are untestable
@@ -428,7 +455,7 @@ int run_atpg(const Command& command) {
         Podem& generator = *workers.generators[worker];
         for (size_t k = begin; k < end; ++k) {
           const Fault& fault = faults[targets[k]];
-          outcomes[k] = generator.run(fault.node, fault.value, limit, tests[targets[k]]);
+          outcomes[k] = generator.run(fault, limit, tests[targets[k]]);
         }
       });
       for (size_t k = 0; k < targets.size(); ++k) {
@@ -480,7 +507,7 @@ int run_atpg(const Command& command) {
           if (state[other] != 'T') continue;
           ++attempts;
           const Fault& fault = faults[other];
-          if (generator.extend(fault.node, fault.value, MERGE_BACKTRACKS, addition) != Outcome::DETECTED) continue;
+          if (generator.extend(fault, MERGE_BACKTRACKS, addition) != Outcome::DETECTED) continue;
           for (const auto& [input, value] : addition) {
             if (fixed[input]) throw InternalError("merging set input " + std::to_string(input) + " twice");
             fixed[input] = 1;
@@ -526,6 +553,8 @@ int run_atpg(const Command& command) {
       if (state[index] != 'D')
         throw InternalError("the test generated for fault " + std::to_string(faults[index].id) + " does not detect it");
     for (const auto& row : rows) std::copy(row.begin(), row.end(), kept.append());
+    std::fprintf(stderr, "atpg: %zu patterns, %zu faults tried, %zu merged, %zu live, %.0f s\n", kept.count(), cursor,
+                 merged_total, live.size(), progress.lap());
   }
   phases.emplace_back("deterministic", clock.lap());
   size_t generated = kept.count();
@@ -589,8 +618,9 @@ int run_fsim(const Command& command) {
   Kinds kinds = parse_kinds(command.get("free"), command.get("observe"));
   int threads = int(command.number("threads", 1, 1, 256));
   std::string status_path = command.need("status-out");
-  Model model = read_model(command.need("model"));
-  std::vector<Fault> faults = read_faults(command.need("faults"), model);
+  Design design = read_design(command, true);
+  const Model& model = design.model;
+  const std::vector<Fault>& faults = design.faults;
   PatternStore patterns = read_patterns(command.need("patterns"), model);
   Circuit circuit(model, kinds);
   Pool pool(threads);
@@ -611,12 +641,54 @@ int run_sim(const Command& command) {
   std::vector<std::pair<std::string, double>> phases;
   command.number("threads", 1, 1, 256);
   std::string responses_path = command.need("responses-out");
-  Model model = read_model(command.need("model"));
+  Design design = read_design(command, false);
+  const Model& model = design.model;
   PatternStore patterns = read_patterns(command.need("patterns"), model);
   Circuit circuit(model, Kinds());
   std::vector<int> observed;
   for (const auto& output : model.outputs)
     if (output.kind == 's') observed.push_back(output.node);
+  bool two = model.node_count != design.frame_nodes;
+  if (command.has("toggles-out") && !two) throw InputError("sim: --toggles-out needs --frames 2");
+
+  // each flip-flop's state node in both frames, and the second frame's state of each observed one
+  std::vector<std::pair<int, int>> states;
+  std::vector<std::pair<int, int>> captures;
+  if (two) {
+    std::map<std::string, int> state_of;
+    for (const auto& input : model.inputs)
+      if (input.kind == 's') {
+        states.emplace_back(input.node, input.node + design.frame_nodes);
+        state_of[input.name] = input.node + design.frame_nodes;
+      }
+    for (const auto& output : model.outputs)
+      if (output.kind == 's') captures.emplace_back(state_of.at(output.name), output.node);
+  }
+  // capture-frame values of listed one-frame nodes
+  std::vector<int> probes;
+  std::unique_ptr<Writer> probed;
+  if (command.has("probe") != command.has("probe-out")) throw InputError("sim: --probe and --probe-out go together");
+  if (command.has("probe")) {
+    if (!two) throw InputError("sim: --probe needs --frames 2");
+    std::ifstream list(command.get("probe"));
+    if (!list) throw InputError(command.get("probe") + ": cannot open file");
+    std::string word;
+    while (list >> word) {
+      char* end = nullptr;
+      long node = std::strtol(word.c_str(), &end, 10);
+      if (*end || node < 0 || node >= design.frame_nodes)
+        throw InputError(command.get("probe") + ": '" + word + "' is not a node of the model");
+      probes.push_back(int(node) + design.frame_nodes);
+    }
+    probed.reset(new Writer(command.get("probe-out")));
+    probed->text("probe " + model.name + " " + std::to_string(patterns.count()) + " " +
+                 std::to_string(probes.size()) + "\n");
+  }
+  std::unique_ptr<Writer> toggles;
+  if (command.has("toggles-out")) {
+    toggles.reset(new Writer(command.get("toggles-out")));
+    toggles->text("toggles " + model.name + " " + std::to_string(patterns.count()) + "\n");
+  }
   phases.emplace_back("read", clock.lap());
 
   Writer out(responses_path);
@@ -642,8 +714,33 @@ int run_sim(const Command& command) {
       line += '\n';
       out.text(line);
     }
+    if (probed) {
+      for (int k = 0; k < count; ++k) {
+        line = "v " + std::to_string(start + k) + " ";
+        for (int node : probes) line += (block.one[node] >> k) & 1 ? '1' : (block.zero[node] >> k) & 1 ? '0' : 'X';
+        line += '\n';
+        probed->text(line);
+      }
+    }
+    // known values that change at the launch edge (flip-flops and every node) and at the capture edge
+    if (toggles) {
+      auto changed = [&](int first, int second, int k) {
+        uint64_t bit = uint64_t(1) << k;
+        return ((block.one[first] & block.zero[second]) | (block.zero[first] & block.one[second])) & bit ? 1 : 0;
+      };
+      for (int k = 0; k < count; ++k) {
+        long launch_flops = 0, capture_flops = 0, launch_nodes = 0;
+        for (const auto& [first, second] : states) launch_flops += changed(first, second, k);
+        for (const auto& [state, capture] : captures) capture_flops += changed(state, capture, k);
+        for (int node = 0; node < design.frame_nodes; ++node) launch_nodes += changed(node, node + design.frame_nodes, k);
+        toggles->text("t " + std::to_string(start + k) + " " + std::to_string(launch_flops) + " " +
+                      std::to_string(capture_flops) + " " + std::to_string(launch_nodes) + "\n");
+      }
+    }
   }
   out.close();
+  if (toggles) toggles->close();
+  if (probed) probed->close();
   phases.emplace_back("simulate", clock.lap());
   std::printf("sim: patterns %zu outputs %zu\n", patterns.count(), observed.size());
   std::printf("sim: seconds read %.2f simulate %.2f\n", phases[0].second, phases[1].second);
@@ -657,8 +754,9 @@ int run_prove(const Command& command) {
   int threads = int(command.number("threads", 1, 1, 256));
   long limit = long(command.number("backtracks", 100000, 0, INT64_MAX));
   std::string status_path = command.need("status-out");
-  Model model = read_model(command.need("model"));
-  std::vector<Fault> faults = read_faults(command.need("faults"), model);
+  Design design = read_design(command, true);
+  const Model& model = design.model;
+  const std::vector<Fault>& faults = design.faults;
   Circuit circuit(model, kinds);
   Pool pool(threads);
   Workers workers(circuit, 0);
@@ -670,7 +768,7 @@ int run_prove(const Command& command) {
     Podem& generator = *workers.generators[worker];
     std::vector<std::pair<int, int>> test;
     for (size_t k = begin; k < end; ++k) {
-      Outcome outcome = generator.run(faults[k].node, faults[k].value, limit, test);
+      Outcome outcome = generator.run(faults[k], limit, test);
       grades[k].state = outcome == Outcome::DETECTED ? 'D' : outcome == Outcome::UNTESTABLE ? 'U' : 'A';
     }
   });

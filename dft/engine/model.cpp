@@ -1,6 +1,7 @@
 #include "model.h"
 
 #include <fstream>
+#include <unordered_map>
 #include <limits>
 #include <unordered_set>
 
@@ -259,4 +260,57 @@ PatternStore read_patterns(const std::string& path, const Model& model) {
     reader.fail_at(header_line, "header gives " + std::to_string(expected) + " patterns, the file has " +
                                     std::to_string(store.count()));
   return store;
+}
+
+Model two_frames(const Model& one) {
+  int count = one.node_count;
+  if (count > std::numeric_limits<int>::max() / 2 - 1) throw InputError(one.path + ": too many nodes for two frames");
+  std::unordered_map<std::string, int> captured;
+  for (const auto& output : one.outputs)
+    if (output.kind == 's' && !captured.emplace(output.name, output.node).second)
+      throw InputError(one.path + ": flip-flop '" + output.name + "' is observed twice");
+  Model two;
+  two.name = one.name;
+  two.path = one.path;
+  two.node_count = 2 * count;
+  two.type = one.type;
+  two.fanins = one.fanins;
+  two.fanin_start = one.fanin_start;
+  two.inputs = one.inputs;
+  two.input_of_node = one.input_of_node;
+  two.input_of_node.resize(two.node_count, -1);
+  size_t linked = 0;
+  for (int node = 0; node < count; ++node) {
+    if (one.type[node] == INPUT) {
+      const InputRecord& input = one.inputs[one.input_of_node[node]];
+      int source = node;
+      if (input.kind == 's') {
+        auto found = captured.find(input.name);
+        if (found != captured.end()) {
+          source = found->second;
+          ++linked;
+        }
+      }
+      two.type.push_back(BUF);
+      two.fanins.push_back(source);
+    } else {
+      two.type.push_back(one.type[node]);
+      const int* list = one.fanin_list(node);
+      for (int k = 0; k < one.fanin_count(node); ++k) two.fanins.push_back(list[k] + count);
+    }
+    two.fanin_start.push_back(int(two.fanins.size()));
+  }
+  if (linked != captured.size())
+    throw InputError(one.path + ": " + std::to_string(captured.size() - linked) +
+                     " observed flip-flops have no kind-s input of the same name");
+  for (const auto& output : one.outputs) two.outputs.push_back({output.node + count, output.kind, output.name});
+  return two;
+}
+
+void to_transition(std::vector<Fault>& faults, int frame_nodes) {
+  for (auto& fault : faults) {
+    fault.cond = fault.node;
+    fault.cond_value = fault.value;
+    fault.node += frame_nodes;
+  }
 }

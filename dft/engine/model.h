@@ -47,10 +47,13 @@ struct Model {
   const int* fanin_list(int node) const { return fanins.data() + fanin_start[node]; }
 };
 
+// a stuck value at node, which acts only in patterns where the good machine holds cond_value at cond
 struct Fault {
   long long id;
   int node;
   int value;
+  int cond = -1;
+  int cond_value = 0;
 };
 
 class PatternStore {
@@ -86,3 +89,11 @@ Model read_model(const std::string& path);
 std::vector<Fault> read_faults(const std::string& path, const Model& model);
 // columns are the kind-s inputs in record order
 PatternStore read_patterns(const std::string& path, const Model& model);
+
+// Launch and capture frames of a one-frame model: the first frame's nodes, then a copy whose scan
+// inputs take the first frame's captures where the model observes that flip-flop and keep their load
+// where it does not. Other inputs hold their value, and only the second frame is observed.
+Model two_frames(const Model& model);
+
+// a transition fault on a one-frame node: the value before the launch, kept past the capture edge
+void to_transition(std::vector<Fault>& faults, int frame_nodes);

@@ -27,9 +27,9 @@ void Podem::next_stamp(uint32_t& stamp, std::vector<uint32_t>& marks) {
   }
 }
 
-Outcome Podem::run(int site, int value, long limit, std::vector<std::pair<int, int>>& test) {
+Outcome Podem::run(const Fault& fault, long limit, std::vector<std::pair<int, int>>& test) {
   clear_cube();
-  return search(site, value, limit, test);
+  return search(fault, limit, test);
 }
 
 void Podem::clear_cube() {
@@ -45,26 +45,32 @@ void Podem::add_to_cube(const std::vector<std::pair<int, int>>& test) {
   }
 }
 
-Outcome Podem::extend(int site, int value, long limit, std::vector<std::pair<int, int>>& test) {
-  Outcome outcome = search(site, value, limit, test);
+Outcome Podem::extend(const Fault& fault, long limit, std::vector<std::pair<int, int>>& test) {
+  Outcome outcome = search(fault, limit, test);
   site_ = -1;
   return outcome;
 }
 
 // the search starts from the values in place and leaves them as it found them
-Outcome Podem::search(int site, int value, long limit, std::vector<std::pair<int, int>>& test) {
+Outcome Podem::search(const Fault& fault, long limit, std::vector<std::pair<int, int>>& test) {
   test.clear();
   size_t start = trail_.size();
   backtracks_ = 0;
+  int site = fault.node;
+  int value = fault.value;
   site_ = site;
   value_ = value;
   site_code_ = code_of(value);
+  cond_ = fault.cond;
+  cond_value_ = fault.cond_value;
+  cond_code_ = cond_ >= 0 ? code_of(cond_value_) : VX;
   bool use_blocking = circuit_.reaches_assignable[site];
   distance_ = use_blocking ? &circuit_.distance_blocked : &circuit_.distance_plain;
 
-  // no path to an observed point, or a value the site can never take
+  // no path to an observed point, or a value the site or the condition can never take
   if (circuit_.site_distance(site, use_blocking) == UNREACHABLE) return Outcome::UNTESTABLE;
   if (cost(site, !value) == COST_INFINITE) return Outcome::UNTESTABLE;
+  if (cond_ >= 0 && cost(cond_, cond_value_) == COST_INFINITE) return Outcome::UNTESTABLE;
 
   set(site, good_[site], site_code_);
   propagate();
@@ -115,10 +121,12 @@ Podem::Step Podem::analyze(int& input, int& input_value) {
   }
   uint8_t site_good = good_[site_];
   if (site_good == site_code_) return Step::FAIL;
+  if (cond_ >= 0 && good_[cond_] != VX && good_[cond_] != cond_code_) return Step::FAIL;
   if (site_good == VX) {
     if (!path_from_site()) return Step::FAIL;
     return backtrace(site_, !value_, input, input_value) ? Step::DECIDE : Step::FAIL;
   }
+  if (cond_ >= 0 && good_[cond_] == VX) return backtrace(cond_, cond_value_, input, input_value) ? Step::DECIDE : Step::FAIL;
 
   // the nodes that carry the difference, and the gates at their edge
   next_stamp(region_stamp_, region_);

@@ -13,12 +13,12 @@ class Podem {
   explicit Podem(const Circuit& circuit);
 
   // on DETECTED, test holds (assignable index, value) for the inputs that the test sets
-  Outcome run(int site, int value, long limit, std::vector<std::pair<int, int>>& test);
+  Outcome run(const Fault& fault, long limit, std::vector<std::pair<int, int>>& test);
 
   // a cube of fixed inputs that extend() builds on; test then holds only the inputs it adds
   void clear_cube();
   void add_to_cube(const std::vector<std::pair<int, int>>& test);
-  Outcome extend(int site, int value, long limit, std::vector<std::pair<int, int>>& test);
+  Outcome extend(const Fault& fault, long limit, std::vector<std::pair<int, int>>& test);
   long backtracks() const { return backtracks_; }
 
  private:
@@ -36,7 +36,7 @@ class Podem {
     size_t mark;
   };
 
-  Outcome search(int site, int value, long limit, std::vector<std::pair<int, int>>& test);
+  Outcome search(const Fault& fault, long limit, std::vector<std::pair<int, int>>& test);
   Step analyze(int& input, int& input_value);
   bool objective(int gate, int& input, int& input_value);
   bool backtrace(int node, int value, int& input, int& input_value);
@@ -61,6 +61,9 @@ class Podem {
   int site_ = -1;
   int value_ = 0;
   uint8_t site_code_ = VX;
+  int cond_ = -1;
+  int cond_value_ = 0;
+  uint8_t cond_code_ = VX;
   long backtracks_ = 0;
 
   std::vector<uint8_t> good_;

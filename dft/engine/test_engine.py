@@ -652,6 +652,358 @@ def cross_check(engine, count, seed, verdicts):
     print(f"NOTE random models: {aborted} faults aborted by atpg (left unchecked)")
 
 
+# two frames: the launch frame from the load, the capture frame from its captures, transition faults
+
+def pair_gate(kind, ins, full):
+    if kind == "C0":
+        return (0, full)
+    if kind == "C1":
+        return (full, 0)
+    if kind in ("B", "N"):
+        return ins[0] if kind == "B" else (ins[0][1], ins[0][0])
+    if kind in ("A", "NA"):
+        one, zero = full, 0
+        for a, b in ins:
+            one &= a
+            zero |= b
+        return (one, zero) if kind == "A" else (zero, one)
+    if kind in ("O", "NO"):
+        one, zero = 0, full
+        for a, b in ins:
+            one |= a
+            zero &= b
+        return (one, zero) if kind == "O" else (zero, one)
+    if kind in ("X", "XN"):
+        known, parity = full, 0
+        for a, b in ins:
+            known &= a | b
+            parity ^= a
+        one, zero = known & parity, known & ~parity & full
+        return (one, zero) if kind == "X" else (zero, one)
+    (s1, s0), (l1, l0), (h1, h0) = ins
+    return ((s0 & l1) | (s1 & h1) | (l1 & h1), (s0 & l0) | (s1 & h0) | (l0 & h0))
+
+
+def frame_values(model, inputs, full, site=None, change=None):
+    values = []
+    for node, (kind, fanins) in enumerate(model.nodes):
+        pair = inputs[node] if kind == "I" else pair_gate(kind, [values[f] for f in fanins], full)
+        if node == site:
+            pair = change(pair)
+        values.append(pair)
+    return values
+
+
+def second_inputs(model, inputs, first):
+    """Each input's value in the capture frame: an observed flip-flop takes its capture, the rest hold."""
+    captured = {name: node for node, kind, name in model.outputs if kind == "s"}
+    result = {}
+    for node, kind, _, name in model.inputs:
+        result[node] = first[captured[name]] if kind == "s" and name in captured else inputs[node]
+    return result
+
+
+def two_frame_run(model, inputs, full, faults, observe):
+    """Good values of both frames, and for each transition fault the patterns that detect it."""
+    first = frame_values(model, inputs, full)
+    inputs2 = second_inputs(model, inputs, first)
+    good = frame_values(model, inputs2, full)
+    nodes = [model.outputs[k][0] for k in active_outputs(model, observe)]
+    detect = {}
+    for fid, node, value in faults:
+        # the pin keeps its launch-frame value where that value is known to be the faulty one
+        acting = first[node][0] if value else first[node][1]
+        stuck = (full, 0) if value else (0, full)
+
+        def change(pair, acting=acting, stuck=stuck):
+            return ((stuck[0] & acting) | (pair[0] & ~acting & full), (stuck[1] & acting) | (pair[1] & ~acting & full))
+
+        bad = frame_values(model, inputs2, full, node, change)
+        mask = 0
+        for out in nodes:
+            mask |= (good[out][0] & bad[out][1]) | (good[out][1] & bad[out][0])
+        detect[fid] = mask
+    return first, good, detect
+
+
+def pattern_inputs(model, bits, freed):
+    values = {}
+    column = 0
+    for node, kind, value, _ in model.inputs:
+        if kind == "s":
+            values[node] = (1, 0) if bits[column] == "1" else (0, 1)
+            column += 1
+        elif kind in freed or value == "X":
+            values[node] = (0, 0)
+        else:
+            values[node] = (1, 0) if value == "1" else (0, 1)
+    return values
+
+
+def exhaustive_inputs(model, freed):
+    assignable = [node for node, kind, _, _ in model.inputs if kind == "s" or kind in freed]
+    size = 1 << len(assignable)
+    full = (1 << size) - 1
+    inputs = {}
+    for node, kind, value, _ in model.inputs:
+        if node in assignable:
+            j = assignable.index(node)
+            ones = sum(1 << a for a in range(size) if (a >> j) & 1)
+            inputs[node] = (ones, full ^ ones)
+        else:
+            inputs[node] = (full, 0) if value == "1" else (0, full) if value == "0" else (0, 0)
+    return inputs, full
+
+
+def first_detection2(model, patterns, fault, freed, observe):
+    for index, bits in enumerate(patterns):
+        output = first_output2(model, bits, fault, freed, observe)
+        if output is not None:
+            return index, output
+    return None
+
+
+def first_output2(model, bits, fault, freed, observe):
+    """The first observed point at which one pattern detects a transition fault."""
+    inputs = pattern_inputs(model, bits, freed)
+    first = frame_values(model, inputs, 1)
+    inputs2 = second_inputs(model, inputs, first)
+    good = frame_values(model, inputs2, 1)
+    _, node, value = fault
+    acting = first[node][0] if value else first[node][1]
+    stuck = (1, 0) if value else (0, 1)
+
+    def change(pair):
+        return ((stuck[0] & acting) | (pair[0] & ~acting & 1), (stuck[1] & acting) | (pair[1] & ~acting & 1))
+
+    bad = frame_values(model, inputs2, 1, node, change)
+    for output in active_outputs(model, observe):
+        out = model.outputs[output][0]
+        if (good[out][0] & bad[out][1]) | (good[out][1] & bad[out][0]):
+            return output
+    return None
+
+
+def verify_two_frames(model, faults, status, command, freed, observe, patterns):
+    problems = []
+    inputs, full = exhaustive_inputs(model, freed)
+    _, _, detect = two_frame_run(model, inputs, full, faults, observe)
+    for fault, (state, pattern, output) in zip(faults, status):
+        fid = fault[0]
+        if state == "U" and detect[fid]:
+            problems.append(f"fault {fid} is U but an assignment detects it")
+        elif state == "D":
+            if not detect[fid]:
+                problems.append(f"fault {fid} is D but no assignment detects it")
+            elif patterns is not None:
+                first = first_detection2(model, patterns, fault, freed, observe)
+                if first != (pattern, output):
+                    problems.append(f"fault {fid} is D at pattern {pattern} output {output}, brute force gives {first}")
+        elif state == "A" and command in ("fsim", "prove"):
+            problems.append(f"fault {fid} is A after {command}")
+        elif state == "N":
+            if command != "fsim":
+                problems.append(f"fault {fid} is N after {command}")
+            elif first_detection2(model, patterns, fault, freed, observe) is not None:
+                problems.append(f"fault {fid} is N but a pattern detects it")
+        elif state not in "UDAN":
+            problems.append(f"fault {fid} has state {state}")
+    return problems
+
+
+def random_two_frame_model(rng, name):
+    """A random model whose observed flip-flops are named after its kind-s inputs, some of them held."""
+    model = random_model(rng, name)
+    scan = [node for node, kind, _, _ in model.inputs if kind == "s"]
+    names = {node: f"q{k}" for k, node in enumerate(scan)}
+    model.inputs = [(node, kind, value, names.get(node, label)) for node, kind, value, label in model.inputs]
+    chosen = rng.sample(scan, rng.randint(1, len(scan)))
+    outputs = [(rng.randrange(len(model.nodes)) if rng.random() < 0.4 else rng.randrange(len(model.nodes) // 2,
+                                                                                          len(model.nodes)),
+                "s", names[node]) for node in chosen]
+    outputs += [output for output in model.outputs if output[1] != "s"]
+    rng.shuffle(outputs)
+    model.outputs = outputs
+    return model
+
+
+def cross_check_two_frames(engine, count, seed, verdicts):
+    rng = random.Random(seed)
+    work = engine.work / "two-frames"
+    work.mkdir(parents=True, exist_ok=True)
+    failures = {}
+    totals = {"sim": 0, "toggles": 0, "fsim": 0, "atpg": 0, "prove": 0, "threads": 0}
+    aborted = 0
+
+    def fail(kind, index, text):
+        failures.setdefault(kind, []).append(f"model {index}: {text}")
+
+    for index in range(count):
+        model = random_two_frame_model(rng, f"frames{index}")
+        faults = random_faults(rng, model)
+        stem = work / f"m{index}"
+        model_path, faults_path = stem.with_suffix(".model"), stem.with_suffix(".faults")
+        model_path.write_text(model.text())
+        write_faults(faults, faults_path)
+        width = sum(1 for _, kind, _, _ in model.inputs if kind == "s")
+        patterns = ["".join(rng.choice("01") for _ in range(width)) for _ in range(rng.randint(1, 70))]
+        patterns_path = stem.with_suffix(".patterns")
+        write_patterns(model, patterns, patterns_path)
+
+        # capture-frame responses and the switching at each edge
+        totals["sim"] += 1
+        totals["toggles"] += 1
+        responses_path, toggles_path = stem.with_suffix(".responses"), stem.with_suffix(".toggles")
+        probe_nodes = rng.sample(range(len(model.nodes)), rng.randint(1, len(model.nodes)))
+        probe_path, probed_path = stem.with_suffix(".probe"), stem.with_suffix(".probed")
+        probe_path.write_text(" ".join(str(n) for n in probe_nodes) + "\n")
+        code, _, err = engine.run("sim", "--frames", 2, "--model", model_path, "--patterns", patterns_path,
+                                  "--responses-out", responses_path, "--toggles-out", toggles_path,
+                                  "--probe", probe_path, "--probe-out", probed_path)
+        if code != 0:
+            fail("sim", index, f"exit {code}: {err.strip()}")
+        else:
+            observed = [(node, label) for node, kind, label in model.outputs if kind == "s"]
+            state = {label: node for node, kind, _, label in model.inputs if kind == "s"}
+            expected, switching, probed = [], [], []
+            for k, bits in enumerate(patterns):
+                inputs = pattern_inputs(model, bits, "")
+                first = frame_values(model, inputs, 1)
+                inputs2 = second_inputs(model, inputs, first)
+                second = frame_values(model, inputs2, 1)
+                expected.append("".join("1" if second[n][0] else "0" if second[n][1] else "X" for n, _ in observed))
+                probed.append(f"v {k} " + "".join("1" if second[n][0] else "0" if second[n][1] else "X"
+                                                  for n in probe_nodes))
+
+                def differ(a, b):
+                    return 1 if (a[0] and b[1]) or (a[1] and b[0]) else 0
+
+                launch = sum(differ(inputs[node], inputs2[node]) for node in state.values())
+                capture = sum(differ(inputs2[state[label]], second[node]) for node, label in observed)
+                nodes = sum(differ(first[node], second[node]) for node in range(len(model.nodes)))
+                switching.append(f"t {k} {launch} {capture} {nodes}")
+            rows = list(records(responses_path))
+            got = [row[2] if len(row) > 2 else "" for row in rows[1:]]
+            if rows[0] != ["responses", model.name, str(len(patterns)), str(len(observed))] or got != expected:
+                fail("sim", index, "capture-frame responses differ from brute force")
+            lines = [" ".join(row) for row in records(toggles_path)]
+            if lines != [f"toggles {model.name} {len(patterns)}"] + switching:
+                fail("toggles", index, "switching counts differ from brute force")
+            lines = [" ".join(row) for row in records(probed_path)]
+            if lines != [f"probe {model.name} {len(patterns)} {len(probe_nodes)}"] + probed:
+                fail("sim", index, "probed capture-frame values differ from brute force")
+
+        totals["fsim"] += 1
+        status_path = stem.with_suffix(".fsim")
+        code, _, err = engine.run("fsim", "--frames", 2, "--model", model_path, "--faults", faults_path,
+                                  "--patterns", patterns_path, "--status-out", status_path,
+                                  "--threads", rng.choice([1, 2, 4]))
+        if code != 0:
+            fail("fsim", index, f"exit {code}: {err.strip()}")
+        else:
+            problems = verify_two_frames(model, faults, read_status(status_path, faults), "fsim", [], [], patterns)
+            if problems:
+                fail("fsim", index, problems[0])
+
+        totals["atpg"] += 1
+        options = ["--seed", rng.randrange(1, 1000), "--random-blocks", rng.choice([0, 0, 1, 64])]
+        if rng.random() < 0.3:
+            options.append("--no-compact")
+        if rng.random() < 0.2:
+            options.append("--no-merge")
+        out_patterns, status_path = stem.with_suffix(".atpg.patterns"), stem.with_suffix(".atpg")
+        code, _, err = engine.run("atpg", "--frames", 2, "--model", model_path, "--faults", faults_path,
+                                  "--patterns-out", out_patterns, "--status-out", status_path, *options)
+        if code != 0:
+            fail("atpg", index, f"exit {code}: {err.strip()}")
+        else:
+            status = read_status(status_path, faults)
+            aborted += sum(1 for state in status if state[0] == "A")
+            problems = verify_two_frames(model, faults, status, "atpg", [], [], read_patterns(out_patterns))
+            if problems:
+                fail("atpg", index, f"{' '.join(map(str, options))}: {problems[0]}")
+            if index % 5 == 0:
+                totals["threads"] += 1
+                other_patterns, other_status = stem.with_suffix(".t3.patterns"), stem.with_suffix(".t3")
+                code, _, err = engine.run("atpg", "--frames", 2, "--model", model_path, "--faults", faults_path,
+                                          "--patterns-out", other_patterns, "--status-out", other_status,
+                                          "--threads", 3, *options)
+                if code != 0 or other_patterns.read_text() != out_patterns.read_text() or \
+                        other_status.read_text() != status_path.read_text():
+                    fail("threads", index, "three threads give other results than one")
+
+        totals["prove"] += 1
+        freed, observe = random_kinds(rng, model)
+        status_path = stem.with_suffix(".prove")
+        code, _, err = engine.run("prove", "--frames", 2, "--model", model_path, "--faults", faults_path,
+                                  "--status-out", status_path, *kinds_options(freed, observe))
+        if code != 0:
+            fail("prove", index, f"exit {code}: {err.strip()}")
+        else:
+            problems = verify_two_frames(model, faults, read_status(status_path, faults), "prove", freed, observe,
+                                         None)
+            if problems:
+                fail("prove", index, f"{' '.join(kinds_options(freed, observe))}: {problems[0]}")
+
+    meaning = {
+        "sim": "capture-frame responses equal brute force",
+        "toggles": "switching at the launch and capture edges equals brute force",
+        "fsim": "first transition detections equal brute force",
+        "atpg": "D confirmed on the written pattern and output, U by exhaustion",
+        "prove": "D and U confirmed by exhaustion, freed and observed kinds at random, no A",
+        "threads": "three threads write the same files as one",
+    }
+    for kind, total in totals.items():
+        bad = failures.get(kind, [])
+        for text in bad[:10]:
+            verdicts.record(False, f"two frames {kind}: {text}")
+        if len(bad) > 10:
+            print(f"NOTE two frames {kind}: {len(bad) - 10} more failures")
+        if not bad:
+            verdicts.record(True, f"two frames {kind}: {total} runs, {meaning[kind]}")
+    print(f"NOTE two-frame models: {aborted} faults aborted by atpg (left unchecked)")
+
+
+# planted engine faults: each is a one-line change to a copy of the sources, which the two-frame
+# checks must catch
+PLANTS = {
+    "frame-link": ("model.cpp", "          source = found->second;\n", "          source = node;\n",
+                   "a captured flip-flop keeps its load in the capture frame"),
+    "transition-rule": ("model.cpp", "    fault.cond_value = fault.value;\n", "    fault.cond_value = !fault.value;\n",
+                        "the launch condition takes the final value instead of the initial one"),
+    "fsim-condition": ("faultsim.cpp", "  if (fault.cond >= 0) acting = fault.cond_value ? good.one[fault.cond] : good.zero[fault.cond];\n",
+                       "", "the fault simulator ignores the launch condition"),
+}
+
+
+def check_plant(name, sources, compiler, flags, work, count, seed):
+    file, old, new, meaning = PLANTS[name]
+    folder = Path(work) / f"plant-{name}"
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in Path(sources).iterdir():
+        if path.suffix in (".cpp", ".h"):
+            (folder / path.name).write_text(path.read_text())
+    text = (folder / file).read_text()
+    if text.count(old) != 1:
+        print(f"FAIL planted {name}: the line to change is not in {file} once")
+        return 1
+    (folder / file).write_text(text.replace(old, new))
+    binary = folder / "atpg_engine"
+    done = subprocess.run(compiler.split() + flags.split() + ["-o", str(binary)] +
+                          sorted(str(p) for p in folder.glob("*.cpp")), capture_output=True, text=True)
+    if done.returncode != 0:
+        print(f"FAIL planted {name}: the changed engine does not build: {done.stderr.strip()[-300:]}")
+        return 1
+    engine = Engine(binary, folder / "work")
+    verdicts = Verdicts()
+    cross_check_two_frames(engine, count, seed, verdicts)
+    if verdicts.failed:
+        print(f"PASS planted {name} ({meaning}) fails {verdicts.failed} of the two-frame checks")
+        return 0
+    print(f"FAIL planted {name} ({meaning}) passed every two-frame check")
+    return 1
+
+
 # a large random model for timing, with local cones as in a scan design: the unknown functional
 # inputs reach the logic through input stages (a multiplexer or an and gate before a captured node),
 # as the inputs of a design reach its input registers
@@ -747,6 +1099,13 @@ def main():
     parser.add_argument("--cases", default="tests/cases/dft/engine")
     parser.add_argument("--work", required=True)
     parser.add_argument("--models", type=int, default=300)
+    parser.add_argument("--two-frame-models", type=int, default=300)
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="build a copy of the engine with this fault")
+    parser.add_argument("--sources", default="dft/engine")
+    parser.add_argument("--cxx", default="g++")
+    parser.add_argument("--flags", default="-std=c++17 -O2 -pthread")
+    parser.add_argument("--only-two-frames", action="store_true",
+                        help="run the two-frame checks alone, as for a planted engine fault")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--write-large", action="store_true",
                         help="write a large random model and faults into --work and stop")
@@ -757,6 +1116,8 @@ def main():
     if args.write_large:
         write_large(args.work, args.nodes, args.faults, args.seed)
         return 0
+    if args.plant:
+        return check_plant(args.plant, args.sources, args.cxx, args.flags, args.work, args.two_frame_models, args.seed)
     engine_path = Path(args.engine or "")
     if not args.engine or not engine_path.is_file():
         print(f"FAIL engine {engine_path} is missing")
@@ -768,6 +1129,12 @@ def main():
         return 1
     engine = Engine(engine_path.resolve(), args.work)
     verdicts = Verdicts()
+    if args.only_two_frames:
+        try:
+            cross_check_two_frames(engine, args.two_frame_models, args.seed, verdicts)
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            verdicts.record(False, f"two-frame models: {error}")
+        return verdicts.finish()
     for path in expects:
         try:
             check_expect(engine, cases, path, verdicts)
@@ -782,6 +1149,10 @@ def main():
         cross_check(engine, args.models, args.seed, verdicts)
     except (OSError, ValueError, IndexError) as error:
         verdicts.record(False, f"random models: {error}")
+    try:
+        cross_check_two_frames(engine, args.two_frame_models, args.seed, verdicts)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        verdicts.record(False, f"two-frame models: {error}")
     return verdicts.finish()
 
 
