@@ -1,0 +1,70 @@
+# at-speed transition patterns of the final netlists: fault tables, patterns and coverage by class
+
+# effort of the generator for the at-speed sets (runs/test.rst gives the attempts)
+DFT_TR_SEED_tile = 1
+DFT_TR_SEED_cluster = 1
+DFT_TR_BACKTRACKS = 50
+DFT_TR_PROVE_BACKTRACKS = 2000
+DFT_TR_MERGE_ATTEMPTS = 100
+DFT_TR_SOURCES = dft/transition_faults.py $(DFT_MODEL_SOURCES)
+DFT_TR_COVERAGE_SOURCES = dft/transition_coverage.py dft/coverage.py
+
+.PHONY: dft-transition-faults dft-transition-coverage
+
+# transition fault tables, with the stuck-at table's ids
+$(DFT_WORK)/tile/transition/faults.tsv: $(DFT_WORK)/tile/model/fab_clk.model $(DFT_TR_SOURCES)
+	mkdir -p $(dir $@)
+	python3 dft/transition_faults.py --level tile --tile $(DFT_TILE_NETLIST) --models $(DFT_WORK)/tile/model \
+	  --out $(dir $@) > $(dir $@)faults.log 2>&1 || { tail -n 5 $(dir $@)faults.log; exit 1; }
+
+$(DFT_WORK)/cluster/transition/faults.tsv: $(DFT_WORK)/cluster/model/fab_clk.model $(DFT_TR_SOURCES)
+	mkdir -p $(dir $@)
+	python3 dft/transition_faults.py --level cluster --tile $(DFT_TILE_NETLIST) --cluster $(DFT_CLUSTER_NETLIST) \
+	  --models $(DFT_WORK)/cluster/model --out $(dir $@) > $(dir $@)faults.log 2>&1 \
+	  || { tail -n 5 $(dir $@)faults.log; exit 1; }
+
+dft-transition-faults: $(DFT_WORK)/tile/transition/faults.tsv $(DFT_WORK)/cluster/transition/faults.tsv
+
+# The cluster's fab_clk set starts from the tile's set loaded into all eight tiles, and the generator
+# adds patterns for what that leaves.
+$(DFT_WORK)/cluster/transition/given.patterns: $(DFT_WORK)/tile/transition/coverage.json dft/retarget.py \
+    $(DFT_WORK)/cluster/model/fab_clk.model
+	python3 dft/retarget.py --tile-model $(DFT_WORK)/tile/model/fab_clk.model \
+	  --tile-patterns $(DFT_WORK)/tile/transition/fab_clk.patterns --cluster-model $(DFT_WORK)/cluster/model/fab_clk.model \
+	  --seed $(DFT_TR_SEED_cluster) --out $@
+
+DFT_TR_GIVEN_cluster = --given fab_clk $(DFT_WORK)/cluster/transition/given.patterns
+
+# slow rises on the scan enable tree that the stuck-at set's first unload edge shows
+DFT_TR_ENABLE = dft/enable_rise.py dft/stil.py
+$(DFT_WORK)/%/transition/enable_rise.credited: $(DFT_WORK)/%/transition/faults.tsv $(DFT_WORK)/%/atpg/coverage.json \
+    $(DFT_WORK)/%/chains.json $(DFT_ENGINE) $(DFT_TR_ENABLE)
+	python3 dft/enable_rise.py --sinks $(dir $@)enable_rise.txt --model $(DFT_WORK)/$*/model/fab_clk.model \
+	  --chains $(DFT_WORK)/$*/chains.json --patterns $(DFT_WORK)/$*/atpg/fab_clk.patterns \
+	  --responses $(DFT_WORK)/$*/atpg/fab_clk.responses --engine $(DFT_ENGINE) --work $(dir $@)enable_rise --out $@
+
+$(DFT_WORK)/%/transition/coverage.json: $(DFT_WORK)/%/transition/faults.tsv $(DFT_WORK)/%/atpg/coverage.json \
+    $(DFT_WORK)/%/transition/enable_rise.credited $(DFT_ENGINE) $(DFT_TR_COVERAGE_SOURCES) \
+    $$(word 3,$$(DFT_TR_GIVEN_$$*))
+	python3 dft/transition_coverage.py --level $* --models $(DFT_WORK)/$*/model --faults $(dir $<) \
+	  --stuck-classes $(DFT_WORK)/$*/atpg/classes.tsv --enable-rise $(dir $@)enable_rise.credited \
+	  --engine $(DFT_ENGINE) --work $(dir $@) \
+	  --seed $(DFT_TR_SEED_$*) --threads $(DFT_THREADS) --backtracks $(DFT_TR_BACKTRACKS) \
+	  --prove-backtracks $(DFT_TR_PROVE_BACKTRACKS) --merge-attempts $(DFT_TR_MERGE_ATTEMPTS) $(DFT_TR_GIVEN_$*) \
+	  > $(dir $@)coverage.log 2>&1 || { tail -n 5 $(dir $@)coverage.log; exit 1; }
+	cat $(dir $@)coverage.txt
+
+dft-transition-coverage: $(DFT_WORK)/tile/transition/coverage.json $(DFT_WORK)/cluster/transition/coverage.json
+
+# release 2.4's STIL files, regenerated, must equal those of release 2.4's release run
+.PHONY: dft-stil-identity dft-transition-class-sums
+dft-stil-identity: $(foreach set,$(DFT_STIL_SETS),$(DFT_WORK)/$(set).stil) $(DFT_WORK)/cluster/clamp.stil \
+    $(DFT_WORK)/tile/flush.stil $(DFT_WORK)/cluster/flush.stil
+	grep -v '^#' tests/cases/dft/stil_release_2.4.md5 | (cd $(DFT_WORK) && md5sum -c -)
+
+# each level's transition classes add up to two faults a cell pin of its netlist
+dft-transition-class-sums: $(DFT_WORK)/tile/transition/coverage.json $(DFT_WORK)/cluster/transition/coverage.json \
+    dft/class_sums.py
+	python3 dft/class_sums.py --level tile --tile $(DFT_TILE_NETLIST) --coverage $(DFT_WORK)/tile/transition/coverage.json
+	python3 dft/class_sums.py --level cluster --tile $(DFT_TILE_NETLIST) --cluster $(DFT_CLUSTER_NETLIST) \
+	  --coverage $(DFT_WORK)/cluster/transition/coverage.json
