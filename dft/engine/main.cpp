@@ -105,7 +105,7 @@ const char* USAGE =
     "usage:\n"
     "  atpg_engine atpg  --model M --faults F --patterns-out P --status-out S [--seed N] [--threads T]\n"
     "                    [--random-blocks R] [--backtracks B] [--free KINDS] [--observe KINDS]\n"
-    "                    [--patterns-in P0] [--no-compact] [--no-merge] [--merge-attempts M]\n"
+    "                    [--patterns-in P0] [--no-compact] [--no-merge] [--merge-attempts M] [--fill F]\n"
     "  atpg_engine fsim  --model M --faults F --patterns P --status-out S [--threads T] [--free KINDS]\n"
     "                    [--observe KINDS]\n"
     "  atpg_engine sim   --model M --patterns P --responses-out R [--threads T] [--toggles-out G]\n"
@@ -118,7 +118,7 @@ Command parse_command(int argc, char** argv) {
   static const std::map<std::string, std::set<std::string>> allowed = {
       {"atpg",
        {"model", "faults", "patterns-out", "status-out", "seed", "threads", "random-blocks", "backtracks", "free",
-        "observe", "patterns-in", "merge-attempts", "frames"}},
+        "observe", "patterns-in", "merge-attempts", "frames", "fill"}},
       {"fsim", {"model", "faults", "patterns", "status-out", "threads", "free", "observe", "frames"}},
       {"sim", {"model", "patterns", "responses-out", "threads", "frames", "toggles-out", "probe", "probe-out"}},
       {"prove", {"model", "faults", "status-out", "backtracks", "free", "observe", "threads", "frames"}},
@@ -348,6 +348,11 @@ int run_atpg(const Command& command) {
   bool compact = !command.flags.count("no-compact");
   bool merge = !command.flags.count("no-merge");
   long merge_attempts = long(command.number("merge-attempts", 4000, 0, INT32_MAX));
+  // the bits that no test sets: at random, or all 0 or all 1 for fewer flip-flops switching
+  std::string fill_name = command.get("fill", "random");
+  if (fill_name != "random" && fill_name != "0" && fill_name != "1")
+    throw InputError("atpg: --fill takes random, 0 or 1, not '" + fill_name + "'");
+  char fill_mode = fill_name == "random" ? 'r' : fill_name[0];
   std::string status_path = command.need("status-out");
 
   Design design = read_design(command, true);
@@ -524,7 +529,7 @@ int run_atpg(const Command& command) {
 
       Rng fill(Rng::mix(seed ^ Rng::mix(uint64_t(target) + 1)));
       std::vector<uint64_t> row(kept.words());
-      for (auto& word : row) word = fill.next();
+      for (auto& word : row) word = fill_mode == 'r' ? fill.next() : fill_mode == '1' ? ~uint64_t(0) : 0;
       if (!row.empty()) row.back() &= last_word;
       for (int input = 0; input < width; ++input) {
         if (!fixed[input]) continue;

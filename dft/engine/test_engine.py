@@ -911,6 +911,8 @@ def cross_check_two_frames(engine, count, seed, verdicts):
             options.append("--no-compact")
         if rng.random() < 0.2:
             options.append("--no-merge")
+        if rng.random() < 0.4:
+            options += ["--fill", rng.choice(["0", "1"])]
         out_patterns, status_path = stem.with_suffix(".atpg.patterns"), stem.with_suffix(".atpg")
         code, _, err = engine.run("atpg", "--frames", 2, "--model", model_path, "--faults", faults_path,
                                   "--patterns-out", out_patterns, "--status-out", status_path, *options)
