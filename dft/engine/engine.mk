@@ -19,7 +19,7 @@ dft-engine-test: $(DFT_ENGINE) dft/engine/test_engine.py
 
 # copies of the engine with a fault planted in the frame link or the transition rule must fail the
 # two-frame checks
-DFT_ENGINE_PLANTS = frame-link transition-rule fsim-condition
+DFT_ENGINE_PLANTS = frame-link transition-rule fsim-condition held-state
 
 dft-engine-plant: $(DFT_ENGINE_SOURCES) $(DFT_ENGINE_HEADERS) dft/engine/test_engine.py
 	for plant in $(DFT_ENGINE_PLANTS); do \

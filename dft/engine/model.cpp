@@ -279,6 +279,18 @@ Model two_frames(const Model& one) {
   two.inputs = one.inputs;
   two.input_of_node = one.input_of_node;
   two.input_of_node.resize(two.node_count, -1);
+  // A captured flip-flop whose clock gate is off keeps its state: its capture is a multiplexer whose
+  // low input is its own state node. In the capture frame that input reads the stored state from the
+  // link, not the output pin, so that a delay on the pin is not seen long after it has passed.
+  std::unordered_map<int, int> held;
+  std::unordered_map<std::string, int> state_of;
+  for (const auto& input : one.inputs)
+    if (input.kind == 's') state_of[input.name] = input.node;
+  for (const auto& output : one.outputs) {
+    if (output.kind != 's' || one.type[output.node] != MUX) continue;
+    auto state = state_of.find(output.name);
+    if (state != state_of.end() && one.fanin_list(output.node)[1] == state->second) held[output.node] = output.node;
+  }
   size_t linked = 0;
   for (int node = 0; node < count; ++node) {
     if (one.type[node] == INPUT) {
@@ -296,7 +308,8 @@ Model two_frames(const Model& one) {
     } else {
       two.type.push_back(one.type[node]);
       const int* list = one.fanin_list(node);
-      for (int k = 0; k < one.fanin_count(node); ++k) two.fanins.push_back(list[k] + count);
+      for (int k = 0; k < one.fanin_count(node); ++k)
+        two.fanins.push_back(k == 1 && held.count(node) ? node : list[k] + count);
     }
     two.fanin_start.push_back(int(two.fanins.size()));
   }

@@ -684,14 +684,32 @@ def pair_gate(kind, ins, full):
     return ((s0 & l1) | (s1 & h1) | (l1 & h1), (s0 & l0) | (s1 & h0) | (l0 & h0))
 
 
-def frame_values(model, inputs, full, site=None, change=None):
+def frame_values(model, inputs, full, site=None, change=None, hold=None):
+    """hold gives, for a gated flip-flop's capture, the stored state that its low input reads."""
     values = []
+    hold = hold or {}
     for node, (kind, fanins) in enumerate(model.nodes):
-        pair = inputs[node] if kind == "I" else pair_gate(kind, [values[f] for f in fanins], full)
+        if kind == "I":
+            pair = inputs[node]
+        else:
+            ins = [values[f] for f in fanins]
+            if node in hold:
+                ins[1] = hold[node]
+            pair = pair_gate(kind, ins, full)
         if node == site:
             pair = change(pair)
         values.append(pair)
     return values
+
+
+def held_captures(model, inputs2):
+    """Captures that are a multiplexer whose low input is the flip-flop's own state node."""
+    state = {name: node for node, kind, _, name in model.inputs if kind == "s"}
+    hold = {}
+    for node, kind, name in model.outputs:
+        if kind == "s" and model.nodes[node][0] == "M" and model.nodes[node][1][1] == state.get(name):
+            hold[node] = inputs2[state[name]]
+    return hold
 
 
 def second_inputs(model, inputs, first):
@@ -707,7 +725,8 @@ def two_frame_run(model, inputs, full, faults, observe):
     """Good values of both frames, and for each transition fault the patterns that detect it."""
     first = frame_values(model, inputs, full)
     inputs2 = second_inputs(model, inputs, first)
-    good = frame_values(model, inputs2, full)
+    hold = held_captures(model, inputs2)
+    good = frame_values(model, inputs2, full, hold=hold)
     nodes = [model.outputs[k][0] for k in active_outputs(model, observe)]
     detect = {}
     for fid, node, value in faults:
@@ -718,7 +737,7 @@ def two_frame_run(model, inputs, full, faults, observe):
         def change(pair, acting=acting, stuck=stuck):
             return ((stuck[0] & acting) | (pair[0] & ~acting & full), (stuck[1] & acting) | (pair[1] & ~acting & full))
 
-        bad = frame_values(model, inputs2, full, node, change)
+        bad = frame_values(model, inputs2, full, node, change, hold)
         mask = 0
         for out in nodes:
             mask |= (good[out][0] & bad[out][1]) | (good[out][1] & bad[out][0])
@@ -768,7 +787,8 @@ def first_output2(model, bits, fault, freed, observe):
     inputs = pattern_inputs(model, bits, freed)
     first = frame_values(model, inputs, 1)
     inputs2 = second_inputs(model, inputs, first)
-    good = frame_values(model, inputs2, 1)
+    hold = held_captures(model, inputs2)
+    good = frame_values(model, inputs2, 1, hold=hold)
     _, node, value = fault
     acting = first[node][0] if value else first[node][1]
     stuck = (1, 0) if value else (0, 1)
@@ -776,7 +796,7 @@ def first_output2(model, bits, fault, freed, observe):
     def change(pair):
         return ((stuck[0] & acting) | (pair[0] & ~acting & 1), (stuck[1] & acting) | (pair[1] & ~acting & 1))
 
-    bad = frame_values(model, inputs2, 1, node, change)
+    bad = frame_values(model, inputs2, 1, node, change, hold)
     for output in active_outputs(model, observe):
         out = model.outputs[output][0]
         if (good[out][0] & bad[out][1]) | (good[out][1] & bad[out][0]):
@@ -818,9 +838,15 @@ def random_two_frame_model(rng, name):
     names = {node: f"q{k}" for k, node in enumerate(scan)}
     model.inputs = [(node, kind, value, names.get(node, label)) for node, kind, value, label in model.inputs]
     chosen = rng.sample(scan, rng.randint(1, len(scan)))
-    outputs = [(rng.randrange(len(model.nodes)) if rng.random() < 0.4 else rng.randrange(len(model.nodes) // 2,
-                                                                                          len(model.nodes)),
-                "s", names[node]) for node in chosen]
+    outputs = []
+    for node in chosen:
+        data = rng.randrange(len(model.nodes)) if rng.random() < 0.4 else rng.randrange(len(model.nodes) // 2,
+                                                                                      len(model.nodes))
+        if rng.random() < 0.4:
+            # a flip-flop behind a clock gate: it holds its state where the enable is low
+            model.nodes.append(("M", [rng.randrange(len(model.nodes)), node, data]))
+            data = len(model.nodes) - 1
+        outputs.append((data, "s", names[node]))
     outputs += [output for output in model.outputs if output[1] != "s"]
     rng.shuffle(outputs)
     model.outputs = outputs
@@ -870,7 +896,7 @@ def cross_check_two_frames(engine, count, seed, verdicts):
                 inputs = pattern_inputs(model, bits, "")
                 first = frame_values(model, inputs, 1)
                 inputs2 = second_inputs(model, inputs, first)
-                second = frame_values(model, inputs2, 1)
+                second = frame_values(model, inputs2, 1, hold=held_captures(model, inputs2))
                 expected.append("".join("1" if second[n][0] else "0" if second[n][1] else "X" for n, _ in observed))
                 probed.append(f"v {k} " + "".join("1" if second[n][0] else "0" if second[n][1] else "X"
                                                   for n in probe_nodes))
@@ -973,6 +999,9 @@ PLANTS = {
                    "a captured flip-flop keeps its load in the capture frame"),
     "transition-rule": ("model.cpp", "    fault.cond_value = fault.value;\n", "    fault.cond_value = !fault.value;\n",
                         "the launch condition takes the final value instead of the initial one"),
+    "held-state": ("model.cpp", "        two.fanins.push_back(k == 1 && held.count(node) ? node : list[k] + count);\n",
+                   "        two.fanins.push_back(list[k] + count);\n",
+                   "a gated flip-flop's held state is read from its delayed output pin"),
     "fsim-condition": ("faultsim.cpp", "  if (fault.cond >= 0) acting = fault.cond_value ? good.one[fault.cond] : good.zero[fault.cond];\n",
                        "", "the fault simulator ignores the launch condition"),
 }
