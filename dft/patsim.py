@@ -239,7 +239,7 @@ class Bench:
         return len(entries), checked
 
     # every chain flip-flop's QN and the injected faults' forces
-    def write_flops(self, chains, faults=()):
+    def write_flops(self, chains, faults=(), transition=False):
         # the load is forced, and every flip-flop read, on the net of its QN
         paths = [cell["path"] for chain in chains["chains"] for cell in chain["cells"]]
         refs = [self.net_reference(p, "QN") for p in paths]
@@ -267,10 +267,19 @@ class Bench:
         lines.append("  return value;")
         lines.append("endfunction")
         lines.append(f"localparam int FAULTS = {len(faults)};")
+        if transition:
+            lines.append("bit fault_launched;")
         lines.append("task automatic fault_on(int k);")
         lines.append("  case (k)")
         for k, fault in enumerate(faults):
-            lines.append(f"    {k}: force {self.fault_reference(fault)} = 1'b{fault['value']};")
+            net, value = self.fault_reference(fault), fault["value"]
+            if transition:
+                # held AND live for a slow-to-rise and held OR live for a slow-to-fall come down to holding
+                # the pin at its old value where that value is the fault's, and leaving it alone otherwise
+                lines.append(f"    {k}: begin fault_launched = {net} === 1'b{value}; "
+                             f"if (fault_launched) force {net} = 1'b{value}; end")
+            else:
+                lines.append(f"    {k}: force {net} = 1'b{value};")
         lines.append("    default: ;")
         lines.append("  endcase")
         lines.append("endtask")
@@ -285,28 +294,46 @@ class Bench:
         lines.append("    default: ;")
         lines.append("  endcase")
         lines.append("endtask")
-        names = [sv_string(f"{f['id']} {f['path']}/{f['pin']} stuck at {f['value']}") for f in faults] or ['"none"']
+        kinds = {"0": "slow to rise", "1": "slow to fall"} if transition else {"0": "stuck at 0", "1": "stuck at 1"}
+        names = [sv_string(f"{f['id']} {f['path']}/{f['pin']} {kinds[f['value']]}") for f in faults] or ['"none"']
         lines.append(f"localparam string FAULT_NAME [{max(len(faults), 1)}] = '{{{', '.join(names)}}};")
         (self.work / "stil_force.svh").write_text("\n".join(lines) + "\n")
         return paths
 
-    # a copy of the netlists with one cell pin tied
-    def plant(self, spec):
+    # a copy of the netlists with one cell pin tied, or made slow to leave its old value
+    def plant(self, spec, slow=False):
         match = PLANT.match(spec)
         if not match:
             raise PatsimError(f"plant {spec} is not INSTANCE/PIN=VALUE")
         path, pin, value = match.groups()
         self.reference(path, pin)
         instance, parts = self.instance(path)
+        _, outputs = self.pins(instance.cell)
+        if slow and pin in outputs:
+            raise PatsimError(f"a slow pin is planted on a cell input, and {pin} of {path} is an output")
         texts = {n: self.design.texts[n] for n in self.netlists}
         owner = self.design.modules[self.level] if len(parts) == 1 else \
             self.design.modules[self.instance(parts[0])[0].cell]
         source = owner.path
         text = texts[source]
         statement = text[instance.start:instance.end]
-        tied = tie_pin(statement, pin, value)
+        tied = tie_pin(statement, pin, None, "stil_slow_pin") if slow else tie_pin(statement, pin, value)
+        if slow:
+            # The pin follows its net 5 ns late in the direction that the fault slows and at once in the
+            # other. That misses either clock's capture edge and still settles inside a shift period.
+            gate = "&" if value == "0" else "|"
+            declarations = "\n  wire stil_slow_live, stil_slow_late, stil_slow_pin;"
+            assigns = (f"  assign stil_slow_live = {pin_connection(statement, pin)};\n"
+                       "  assign #5 stil_slow_late = stil_slow_live;\n"
+                       f"  assign stil_slow_pin = stil_slow_live {gate} stil_slow_late;\n")
         if len(parts) == 1:
             texts[source] = text[:instance.start] + tied + text[instance.end:]
+            if slow:
+                found = re.search(rf"^module {re.escape(owner.name)}\b.*?^endmodule\b", texts[source], re.M | re.S)
+                if not found:
+                    raise PatsimError(f"module {owner.name} not found in {source}")
+                body = extend_module(found.group(0), declarations, assigns)
+                texts[source] = texts[source][:found.start()] + body + texts[source][found.end():]
         else:
             # only this copy of the hierarchical block gets the fault
             if len(parts) != 2:
@@ -317,6 +344,8 @@ class Bench:
                 raise PatsimError(f"module {block} not found around {path}")
             copy = text[found.start():instance.start] + tied + text[instance.end:found.end()]
             copy = re.sub(rf"^module {re.escape(block)}\b", f"module {block}_planted", copy, count=1)
+            if slow:
+                copy = extend_module(copy, declarations, assigns)
             texts[source] = text + "\n" + copy + "\n"
             top = self.design.modules[self.level]
             parent, _ = self.instance(parts[0])
@@ -333,7 +362,7 @@ class Bench:
             planted.append(str(copy))
         self.netlists = planted
 
-    def simulate(self, stil_file, seed, flops=False, force=False, plusargs=(), log_name="sim.log"):
+    def simulate(self, stil_file, seed, flops=False, force=False, plusargs=(), log_name="sim.log", transition=False):
         """Runs the bench; returns the output lines, or None if the run itself failed."""
         need(stil_file)
         cell_file = self.work / "cells.v"
@@ -342,11 +371,14 @@ class Bench:
         files += [str(cell_file)] + self.netlists + [str(BENCH / "stil_tb.sv")]
         defines = (["STIL_TILE"] if self.level == "tile" else []) + (["STIL_FLOPS"] if flops or force else [])
         defines += ["STIL_FORCE"] if force else []
+        defines += ["STIL_TRANSITION"] if transition else []
         file_list = self.work / "files.f"
         file_list.write_text(f"+incdir+{self.work}\n" + "".join(f"+define+{d}\n" for d in defines)
                              + "".join(f"{f}\n" for f in files))
         command = shlex.split(self.args.sim) + ["-f", str(file_list), "--top", TOP, "--seed", str(seed),
                                                 f"+stil={stil_file}"] + list(plusargs)
+        if getattr(self.args, "at_speed", None):
+            command.append(f"+pair_ps={stil.pulse_period(self.args.at_speed)}")
         log = self.work / log_name
         start = time.time()
         try:
@@ -426,6 +458,14 @@ def pin_connection(statement, pin):
     return statement[start:end] if text.startswith("\\") else text
 
 
+def extend_module(body, declarations, assigns):
+    """A module's text with wires declared after its header and assigns ahead of endmodule."""
+    header = body.index(";") + 1
+    body = body[:header] + declarations + body[header:]
+    end = body.rindex("endmodule")
+    return body[:end] + assigns + body[end:]
+
+
 def tie_pin(statement, pin, value, wire=None):
     """An instance statement with one pin's connection replaced by a constant or a wire."""
     start, end = connection_span(statement, pin)
@@ -468,7 +508,7 @@ def run_plant(args, verdicts):
     if (args.expect_flop is None) != (args.expect_pattern is None):
         raise PatsimError("--expect-pattern and --expect-flop go together")
     bench.write_nonscan(args.nonscan)
-    bench.plant(args.plant)
+    bench.plant(args.plant, args.transition)
     if args.expect_flop:
         chain, bit = locate(chains, args.expect_flop)
         label = f"pattern {args.expect_pattern}" if args.expect_pattern.isdigit() else args.expect_pattern
@@ -601,6 +641,8 @@ def run_inject(args, verdicts):
     if len(observed) != 1 or None in observed:
         raise PatsimError(f"{args.model} does not observe the flip-flops of one clock")
     clock = observed.pop()
+    if args.transition and not args.at_speed:
+        raise PatsimError("transition faults need --at-speed")
     faults, others = [], 0
     for path in args.faults:
         listed, skipped = read_faults(path, clock)
@@ -626,7 +668,7 @@ def run_inject(args, verdicts):
         bench.netlists = netlists
         bench.write_nonscan(args.nonscan)
         bench.split(batch)
-        order = bench.write_flops(chains, batch)
+        order = bench.write_flops(chains, batch, args.transition)
         position = {path: k for k, path in enumerate(order)}
         lines = [f"clock {clock}"]
         for pattern in sorted({f["pattern"] for f in batch}):
@@ -646,9 +688,14 @@ def run_inject(args, verdicts):
         (bench.work / "inject.txt").write_text("\n".join(lines) + "\n")
         print(f"NOTE batch {first // args.batch}: {len(batch)} faults over {len(lines) - 1 - len(batch)} patterns, "
               f"{clock} pulsed", flush=True)
-        result = bench.simulate(args.stil, args.seed, force=True, plusargs=[f"+inject={bench.work / 'inject.txt'}"])
+        result = bench.simulate(args.stil, args.seed, force=True, plusargs=[f"+inject={bench.work / 'inject.txt'}"],
+                                transition=args.transition)
         if result is not None:
             bench.verdict_lines(result)
+
+
+def frames(args):
+    return ["--frames", str(args.frames)] if args.frames else []
 
 
 def select(args):
@@ -661,7 +708,7 @@ def select(args):
     status = work / "select.status"
     command = shlex.split(args.engine) + ["fsim", "--model", args.model, "--faults", args.model_faults,
                                           "--patterns", args.patterns, "--status-out", str(status),
-                                          "--threads", "4"]
+                                          "--threads", "4"] + frames(args)
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         raise PatsimError(f"fault simulation failed: {result.stdout.strip()[-300:]}")
@@ -685,6 +732,8 @@ def select(args):
         fields = line.split("\t")
         if len(fields) < 8:
             raise PatsimError(f"{args.fault_table}: line not understood: {line[:80]}")
+        if args.fault_class and fields[6] not in args.fault_class:
+            continue
         if fields[0] == fields[7] and fields[0] in detected:
             rows.append((fields[0], fields[1], fields[3], fields[4]) + detected[fields[0]])
     if not rows:
@@ -721,7 +770,7 @@ def predict(args):
     (work / "plant.faults").write_text(records[0] + "\n")
     status = work / "plant.status"
     command = shlex.split(args.engine) + ["fsim", "--model", args.model, "--faults", str(work / "plant.faults"),
-                                          "--patterns", args.patterns, "--status-out", str(status)]
+                                          "--patterns", args.patterns, "--status-out", str(status)] + frames(args)
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
         raise PatsimError(f"fault simulation failed: {result.stdout.strip()[-300:]}")
@@ -734,6 +783,24 @@ def predict(args):
             print(f"{fields[2]} {observed[int(fields[3])]}")
             return
     raise PatsimError(f"{status} has no line for fault {representative}")
+
+
+def flip(args):
+    """A copy of a responses file with the first known bit of one pattern inverted; prints its flip-flop."""
+    model = stil.Model(args.model)
+    rows = stil.read_bits(args.responses, "responses", model, len(model.outputs), "01X")
+    if not 0 <= args.pattern < len(rows):
+        raise PatsimError(f"pattern {args.pattern} is not in {args.responses}")
+    row = rows[args.pattern]
+    known = [k for k, bit in enumerate(row) if bit != "X"]
+    if not known:
+        raise PatsimError(f"pattern {args.pattern} of {args.responses} has no known bit")
+    bit = known[0]
+    rows[args.pattern] = row[:bit] + "10"[int(row[bit])] + row[bit + 1:]
+    Path(args.out).write_text(f"# {args.responses} with {model.outputs[bit]} inverted in pattern {args.pattern}\n"
+                              f"responses {model.name} {len(rows)} {len(model.outputs)}\n"
+                              + "".join(f"r {k} {r}\n" for k, r in enumerate(rows)))
+    print(model.outputs[bit])
 
 
 def main():
@@ -757,6 +824,11 @@ def main():
         mode.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
     for name in ("run", "plant", "inject"):
         modes[name].add_argument("--stil", required=True)
+        modes[name].add_argument("--at-speed", type=float, metavar="PERIOD_NS",
+                                 help="every capture is a pair of pulses this far apart")
+    for name in ("plant", "inject"):
+        modes[name].add_argument("--transition", action="store_true",
+                                 help="VALUE is the pin's value before the launch: 0 slow to rise, 1 slow to fall")
     modes["plant"].add_argument("--chains", required=True)
     modes["plant"].add_argument("--plant", required=True, help="INSTANCE/PIN=VALUE")
     modes["plant"].add_argument("--expect-pattern",
@@ -787,15 +859,26 @@ def main():
         command.add_argument("--fault-table", required=True, help="faults.tsv: id, instance, cell, pin, value, ...")
         command.add_argument("--patterns", required=True)
         command.add_argument("--work", required=True)
+    for command in (guess, pick):
+        command.add_argument("--frames", type=int, choices=[1, 2], help="frames of the fault simulation")
+    pick.add_argument("--class", dest="fault_class", action="append",
+                      help="draw only from this class of the fault table; may be given more than once")
     pick.add_argument("--count", type=int, default=300)
     pick.add_argument("--seed", type=int, default=1)
     pick.add_argument("--out", required=True)
+    invert = commands.add_parser("flip", help="a responses file with one known bit inverted")
+    invert.add_argument("--model", required=True)
+    invert.add_argument("--responses", required=True)
+    invert.add_argument("--pattern", type=int, default=0)
+    invert.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    if args.mode in ("predict", "select", "random"):
+    if args.mode in ("predict", "select", "random", "flip"):
         try:
             if args.mode == "random":
                 random_patterns(stil.Model(args.model), args.count, args.seed, args.out)
+            elif args.mode == "flip":
+                flip(args)
             else:
                 (predict if args.mode == "predict" else select)(args)
         except (PatsimError, ChainError, stil.StilError, OSError) as error:

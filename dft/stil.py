@@ -26,6 +26,7 @@ PROTOCOL = {
     },
 }
 PERIOD_NS = 10
+PULSE_TABLE = "at_speed"
 STROBE_NS = 6
 CLOCK_RISE_NS = 8
 FLUSH = "0011"
@@ -179,8 +180,9 @@ def read_bits(path, header, model, width, symbols):
 
 
 class Writer:
-    def __init__(self, chains):
+    def __init__(self, chains, at_speed=None):
         self.chains = chains
+        self.at_speed = at_speed
         self.level = chains["design"]
         if self.level not in PROTOCOL:
             raise StilError(f"no protocol for {self.level}")
@@ -280,6 +282,8 @@ class Writer:
         self.emit("      \"_fo\" { X { '0ns' X; } }")
         self.emit("    }")
         self.emit("  }")
+        if self.at_speed:
+            self.pulse_table()
         self.emit("}")
         self.emit()
 
@@ -304,6 +308,26 @@ class Writer:
         self.emit("}")
         self.emit()
 
+    def pulse_table(self):
+        period = self.at_speed
+        rise = period - period // 2
+        self.emit(f"  // A vector of this table lasts one functional period, and a pulsed clock rises {rise} ps into")
+        self.emit("  // it and falls as the next vector starts, so that two pulsed vectors in a row put the launch")
+        self.emit("  // and capture edges exactly one period apart. Nothing is strobed here.")
+        self.emit(f'  WaveformTable "{PULSE_TABLE}" {{')
+        self.emit(f"    Period '{period}ps';")
+        self.emit("    Waveforms {")
+        self.emit("      \"_clocks\" { 0 { '0ps' D; } }")
+        self.emit(f"      \"_clocks\" {{ P {{ '0ps' D; '{rise}ps' U; }} }}")
+        for name in self.test:
+            self.emit(f"      {quoted(name)} {{ 01 {{ '0ps' D/U; }} }}")
+        self.emit("      \"_si\" { 01 { '0ps' D/U; } }")
+        self.emit("      \"_fi\" { N { '0ps' N; } }")
+        self.emit("      \"_so\" { X { '0ps' X; } }")
+        self.emit("      \"_fo\" { X { '0ps' X; } }")
+        self.emit("    }")
+        self.emit("  }")
+
     def burst(self, name):
         self.emit(f'PatternBurst "{name}_burst" {{')
         self.emit("  PatList {")
@@ -320,7 +344,7 @@ class Writer:
     def assignments(self, values):
         return " ".join(f"{quoted(name)} = {value};" for name, value in values)
 
-    def procedures(self):
+    def procedures(self, capture=None):
         held = self.protocol["held"]
         scan_enable = self.protocol["scan_enable"]
         quiet = "0" * len(self.clocks)
@@ -338,11 +362,21 @@ class Writer:
         self.emit("    }")
         self.emit("  }")
         for clock in self.clocks:
+            if self.at_speed and clock != capture:
+                continue
             pulse = "".join("P" if c == clock else "0" for c in self.clocks)
             self.emit(f'  "capture_{clock}" {{')
             self.emit('    W "shift";')
             self.emit(f"    C {{ {self.assignments([('_so', 'X' * len(self.scan_out))])} }}")
-            self.emit(f"    V {{ {self.assignments([(scan_enable, 0), ('_clocks', pulse)])} }}")
+            if self.at_speed:
+                self.emit(f"    V {{ {self.assignments([(scan_enable, 0), ('_clocks', quiet)])} }}")
+                self.emit(f'    W "{PULSE_TABLE}";')
+                self.emit(f"    V {{ {self.assignments([('_clocks', pulse)])} }}")
+                self.emit(f"    V {{ {self.assignments([('_clocks', pulse)])} }}")
+                self.emit('    W "shift";')
+                self.emit(f"    V {{ {self.assignments([('_clocks', quiet)])} }}")
+            else:
+                self.emit(f"    V {{ {self.assignments([(scan_enable, 0), ('_clocks', pulse)])} }}")
             self.emit("  }")
         self.emit("}")
         self.emit()
@@ -390,8 +424,8 @@ class Writer:
         return "\n".join(self.lines) + "\n"
 
 
-def write_patterns(chains, model, patterns, responses, flush, title):
-    writer = Writer(chains)
+def write_patterns(chains, model, patterns, responses, flush, title, at_speed=None, start=0):
+    writer = Writer(chains, at_speed)
     level = writer.level
     if model.name is not None:
         unplaced = [name for name in model.inputs if name not in writer.position]
@@ -417,6 +451,8 @@ def write_patterns(chains, model, patterns, responses, flush, title):
     if patterns and not observed:
         raise StilError(f"{model.path} observes no scan flip-flop, so its capture clock is not known")
     capture = observed.pop() if observed else None
+    if at_speed and capture is None:
+        raise StilError("an at-speed file needs patterns, which give its capture clock")
     if capture is not None:
         outputs = set(model.outputs)
         unobserved = [p for p, c in clock_of.items() if c == capture and p not in outputs]
@@ -427,7 +463,7 @@ def write_patterns(chains, model, patterns, responses, flush, title):
     writer.head(title)
     name = re.sub(r"\W", "_", title)
     writer.burst(name)
-    writer.procedures()
+    writer.procedures(capture)
     writer.macros()
     writer.emit(f'Pattern "{name}" {{')
     writer.emit('  W "shift";')
@@ -437,7 +473,8 @@ def write_patterns(chains, model, patterns, responses, flush, title):
         loads = writer.flush_values()
         writer.load_unload("flush", loads, previous)
         previous = loads
-    for index, bits in enumerate(patterns):
+    for offset, bits in enumerate(patterns):
+        index = start + offset
         assigned = dict(zip(model.inputs, bits))
         loads = writer.values(assigned, None)
         writer.load_unload(f"pattern {index}", loads, previous)
@@ -448,7 +485,7 @@ def write_patterns(chains, model, patterns, responses, flush, title):
             if clock == capture:
                 expected[path] = "X"
         if responses is not None:
-            expected.update(zip(model.outputs, responses[index]))
+            expected.update(zip(model.outputs, responses[offset]))
         previous = writer.values(expected, "X")
     writer.load_unload("unload", writer.values({}, "0"), previous)
     writer.emit("}")
@@ -516,6 +553,15 @@ def write_clamp(chains, description, title):
     return writer.text()
 
 
+def pulse_period(period_ns):
+    """The pulse pair's spacing in whole picoseconds, inside one shift period."""
+    picoseconds = round(period_ns * 1000)
+    if abs(picoseconds - period_ns * 1000) > 1e-6 or not 0 < picoseconds < PERIOD_NS * 1000:
+        raise StilError(f"an at-speed period of {period_ns} ns is not a whole number of picoseconds below "
+                        f"{PERIOD_NS} ns")
+    return picoseconds
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -524,6 +570,10 @@ def main():
     patterns.add_argument("--patterns", required=True)
     patterns.add_argument("--responses", help="good-machine responses; without them every unload is X")
     patterns.add_argument("--flush", action="store_true", help="a chain flush ahead of the patterns")
+    patterns.add_argument("--at-speed", type=float, metavar="PERIOD_NS",
+                          help="launch on capture: two pulses of the set's clock this far apart")
+    patterns.add_argument("--first", type=int, metavar="N", help="only the first N patterns")
+    patterns.add_argument("--start", type=int, default=0, metavar="K", help="from pattern K on, labelled as in the set")
     flush = commands.add_parser("flush", help="the chain flush alone")
     clamp = commands.add_parser("clamp", help="the clamp pattern from its description")
     clamp.add_argument("--description", required=True)
@@ -544,8 +594,18 @@ def main():
                 responses = read_bits(args.responses, "responses", model, len(model.outputs), "01X")
                 if len(responses) != len(rows):
                     raise StilError(f"{args.responses} has {len(responses)} responses for {len(rows)} patterns")
-            text = write_patterns(chains, model, rows, responses, args.flush, args.title or model.name)
+            if args.first is not None or args.start:
+                end = len(rows) if args.first is None else args.start + args.first
+                if not 0 <= args.start < end <= len(rows):
+                    raise StilError(f"{args.patterns} has {len(rows)} patterns, not {args.start} to {end - 1}")
+                rows = rows[args.start:end]
+                responses = responses[args.start:end] if responses is not None else None
+            at_speed = pulse_period(args.at_speed) if args.at_speed is not None else None
+            text = write_patterns(chains, model, rows, responses, args.flush, args.title or model.name, at_speed,
+                                  args.start)
             summary = f"{len(rows)} patterns of {model.name}{' after the flush' if args.flush else ''}"
+            if at_speed:
+                summary += f", launch and capture {at_speed} ps apart"
         elif args.command == "flush":
             text = write_patterns(chains, EmptyModel(), [], None, True, args.title or f"{level}_flush")
             summary = "the chain flush"

@@ -6,6 +6,10 @@ DFT_TR_SEED_cluster = 1
 DFT_TR_BACKTRACKS = 50
 DFT_TR_PROVE_BACKTRACKS = 2000
 DFT_TR_MERGE_ATTEMPTS = 100
+# Bits that no test sets load QN 1, since random fill took the tile's static drop over its share in
+# capture; no random phase for the same reason
+DFT_TR_FILL = 1
+DFT_TR_RANDOM_BLOCKS = 0
 DFT_TR_SOURCES = dft/transition_faults.py $(DFT_MODEL_SOURCES)
 DFT_TR_COVERAGE_SOURCES = dft/transition_coverage.py dft/coverage.py
 
@@ -31,7 +35,7 @@ $(DFT_WORK)/cluster/transition/given.patterns: $(DFT_WORK)/tile/transition/cover
     $(DFT_WORK)/cluster/model/fab_clk.model
 	python3 dft/retarget.py --tile-model $(DFT_WORK)/tile/model/fab_clk.model \
 	  --tile-patterns $(DFT_WORK)/tile/transition/fab_clk.patterns --cluster-model $(DFT_WORK)/cluster/model/fab_clk.model \
-	  --seed $(DFT_TR_SEED_cluster) --out $@
+	  --seed $(DFT_TR_SEED_cluster) --fill $(DFT_TR_FILL) --out $@
 
 DFT_TR_GIVEN_cluster = --given fab_clk $(DFT_WORK)/cluster/transition/given.patterns
 
@@ -50,7 +54,8 @@ $(DFT_WORK)/%/transition/coverage.json: $(DFT_WORK)/%/transition/faults.tsv $(DF
 	  --stuck-classes $(DFT_WORK)/$*/atpg/classes.tsv --enable-rise $(dir $@)enable_rise.credited \
 	  --engine $(DFT_ENGINE) --work $(dir $@) \
 	  --seed $(DFT_TR_SEED_$*) --threads $(DFT_THREADS) --backtracks $(DFT_TR_BACKTRACKS) \
-	  --prove-backtracks $(DFT_TR_PROVE_BACKTRACKS) --merge-attempts $(DFT_TR_MERGE_ATTEMPTS) $(DFT_TR_GIVEN_$*) \
+	  --prove-backtracks $(DFT_TR_PROVE_BACKTRACKS) --merge-attempts $(DFT_TR_MERGE_ATTEMPTS) --shuffle \
+	  --fill $(DFT_TR_FILL) --random-blocks $(DFT_TR_RANDOM_BLOCKS) $(DFT_TR_GIVEN_$*) \
 	  > $(dir $@)coverage.log 2>&1 || { tail -n 5 $(dir $@)coverage.log; exit 1; }
 	cat $(dir $@)coverage.txt
 
@@ -68,3 +73,20 @@ dft-transition-class-sums: $(DFT_WORK)/tile/transition/coverage.json $(DFT_WORK)
 	python3 dft/class_sums.py --level tile --tile $(DFT_TILE_NETLIST) --coverage $(DFT_WORK)/tile/transition/coverage.json
 	python3 dft/class_sums.py --level cluster --tile $(DFT_TILE_NETLIST) --cluster $(DFT_CLUSTER_NETLIST) \
 	  --coverage $(DFT_WORK)/cluster/transition/coverage.json
+
+# kept for the records, though only the coverage runs read them
+.SECONDARY: $(DFT_WORK)/tile/transition/enable_rise.credited $(DFT_WORK)/cluster/transition/enable_rise.credited
+
+# transition faults for the injected-fault runs: 300 at random and one a cell master, pin and value
+# before the launch
+$(DFT_WORK)/tile/transition/inject.txt: $(DFT_WORK)/tile/transition/coverage.json dft/inject_select.py
+	python3 dft/inject_select.py --faults $(dir $@)faults.tsv --classes $(dir $@)classes.tsv \
+	  --models $(DFT_WORK)/tile/model --level tile --random $(DFT_INJECT_RANDOM) --seed $(DFT_INJECT_SEED) --out $@
+
+$(DFT_WORK)/cluster/transition/inject_%.txt: $(DFT_WORK)/cluster/transition/coverage.json dft/inject_select.py
+	python3 dft/inject_select.py --faults $(dir $@)faults.tsv --classes $(dir $@)classes.tsv \
+	  --models $(DFT_WORK)/cluster/model --level $* --random $(DFT_INJECT_RANDOM) --seed $(DFT_INJECT_SEED) --out $@
+
+.PHONY: dft-transition-inject-lists
+dft-transition-inject-lists: $(DFT_WORK)/tile/transition/inject.txt $(DFT_WORK)/cluster/transition/inject_tile.txt \
+  $(DFT_WORK)/cluster/transition/inject_top.txt

@@ -254,8 +254,10 @@ module stil_tb;
   int    wave_count [int];
   int    event_ps [$];
   byte   event_kind [$];
-  int    period_ps = 0;
-  string table_name = "";
+  int    table_of [string];
+  int    table_period [$];
+  int    wave_table = 0;
+  int    shift_table = 0;
 
   // scan chains, by the index of their scan_out signal
   int    chain_of_out [int];
@@ -270,6 +272,11 @@ module stil_tb;
     parse_error = 1;
     fail($sformatf("STIL line %0d: %s", number, message));
   endtask
+
+  // a waveform of one table, signal and character
+  function automatic int wave_key(int number, int s, byte c);
+    return (number << 24) + s * 256 + c;
+  endfunction
 
   function automatic int signal(string name);
     return sig_index.exists(name) ? sig_index[name] : -1;
@@ -330,7 +337,7 @@ module stil_tb;
     for (int w = 0; w < wfcs.len(); w++) begin
       foreach (targets[t]) begin
         int key;
-        key = targets[t] * 256 + wfcs.getc(w);
+        key = wave_key(table_period.size() - 1, targets[t], wfcs.getc(w));
         wave_first[key] = event_ps.size();
         wave_count[key] = times.size();
         foreach (times[e]) begin
@@ -425,11 +432,14 @@ module stil_tb;
         else
           parse_group(tok[0], tok[2]);
       end else if (block == "Timing") begin
-        if (tok[0] == "WaveformTable")
-          table_name = tok[1];
-        else if (tok[0] == "Period")
-          period_ps = time_ps(tok[1]);
-        else if (tok_kind[0] == "s" && depth == 3)
+        if (tok[0] == "WaveformTable") begin
+          if (table_of.exists(tok[1]))
+            parse_fail(line_number, $sformatf("WaveformTable %s defined twice", tok[1]));
+          table_of[tok[1]] = table_period.size();
+          table_period.push_back(0);
+        end else if (tok[0] == "Period" && table_period.size() > 0)
+          table_period[$] = time_ps(tok[1]);
+        else if (tok_kind[0] == "s" && depth == 3 && table_period.size() > 0)
           parse_waveform(line_number);
         else if (tok[0] != "Waveforms" && tok[0] != "}")
           parse_fail(line_number, "timing statement not understood");
@@ -536,8 +546,13 @@ module stil_tb;
     for (int i = 0; i < SENSED; i++)
       if (signal(SENSED_NAME[i]) >= 0)
         sig_sense[signal(SENSED_NAME[i])] = i;
-    if (table_name != "shift" || period_ps <= 0)
-      fail($sformatf("WaveformTable %s with a period of %0d ps, not \"shift\"", table_name, period_ps));
+    if (!table_of.exists("shift"))
+      fail("the STIL has no WaveformTable \"shift\"");
+    else
+      shift_table = table_of["shift"];
+    foreach (table_of[name])
+      if (table_period[table_of[name]] <= 0)
+        fail($sformatf("WaveformTable %s has no period", name));
     if (chain_count != SENSED)
       fail($sformatf("the STIL has %0d scan chains for %0d scan outputs", chain_count, SENSED));
     if (!body_first.exists("load_unload") || !body_first.exists("test_setup"))
@@ -556,6 +571,31 @@ module stil_tb;
   string vector_label = "";
   longint vectors = 0;
   longint strobes = 0;
+  longint masked = 0;
+
+  // +pair_ps=N: every capture procedure must pulse one clock twice, N ps apart
+  int    pair_ps = 0;
+  int    pairs = 0;
+  bit    in_capture = 0;
+  int    rise_clock [$];
+  longint rise_ps [$];
+
+  function automatic void note_rise(int index);
+    if (DRIVEN_NAME[index] == "fab_clk" || DRIVEN_NAME[index] == "apb_clk") begin
+      rise_clock.push_back(index);
+      rise_ps.push_back(longint'($realtime * 1000.0));
+    end
+  endfunction
+
+  task automatic check_pair(string label);
+    if (rise_clock.size() == 2 && rise_clock[0] == rise_clock[1] && rise_ps[1] - rise_ps[0] == pair_ps)
+      pairs++;
+    else if (rise_clock.size() == 2)
+      fail($sformatf("%s: rising edges of %s and %s %0d ps apart, not one clock %0d ps apart", label,
+                     DRIVEN_NAME[rise_clock[0]], DRIVEN_NAME[rise_clock[1]], rise_ps[1] - rise_ps[0], pair_ps));
+    else
+      fail($sformatf("%s: %0d rising clock edges, not a pair", label, rise_clock.size()));
+  endtask
 
   // assignments of a V or C statement from token first on: "NAME" = CHARS; ...
   task automatic assign_statement(int first, int number, output bit ok);
@@ -611,7 +651,7 @@ module stil_tb;
     for (int s = 0; s < sig_name.size(); s++) begin
       if (sig_drive[s] < 0 && sig_sense[s] < 0)
         continue;
-      key = s * 256 + wfc[s];
+      key = wave_key(wave_table, s, wfc[s]);
       if (!wave_first.exists(key)) begin
         if (!waveform_warned)
           fail($sformatf("no waveform for character %c of %s", wfc[s], sig_name[s]));
@@ -630,7 +670,13 @@ module stil_tb;
       end
     end
     vectors++;
-    shake_inputs();
+    if (shift_cycle >= 0 && unload_of != "")
+      foreach (chain_of_out[s])
+        if (wfc[s] == "X" && shift_cycle < chain_length[chain_of_out[s]])
+          masked++;
+    // functional inputs stay put through the vectors of the pulse pair
+    if (wave_table == shift_table)
+      shake_inputs();
     now = 0;
     foreach (times[e]) begin
       if (times[e] > now) begin
@@ -639,7 +685,11 @@ module stil_tb;
       end
       case (kinds[e])
         "D": drive[sig_drive[sigs[e]]] = 1'b0;
-        "U": drive[sig_drive[sigs[e]]] = 1'b1;
+        "U": begin
+          drive[sig_drive[sigs[e]]] = 1'b1;
+          if (in_capture)
+            note_rise(sig_drive[sigs[e]]);
+        end
         "N": drive[sig_drive[sigs[e]]] = 1'bx;
         "Z": drive[sig_drive[sigs[e]]] = 1'bz;
         "L", "H": begin
@@ -652,8 +702,8 @@ module stil_tb;
         default: fail($sformatf("event %c is not applied by this bench", kinds[e]));
       endcase
     end
-    if (period_ps > now)
-      #((period_ps - now) * 1ps);
+    if (table_period[wave_table] > now)
+      #((table_period[wave_table] - now) * 1ps);
   endtask
 
   task automatic report_strobe(int s, byte expected, logic seen);
@@ -714,8 +764,10 @@ module stil_tb;
         if (ok && tok[0] == "V")
           cycle();
       end else if (tok[0] == "W") begin
-        if (tok.size() < 2 || tok[1] != table_name)
+        if (tok.size() < 2 || !table_of.exists(tok[1]))
           parse_fail(number, "WaveformTable not defined");
+        else
+          wave_table = table_of[tok[1]];
       end else begin
         parse_fail(number, $sformatf("statement %s is not run by this bench", tok[0]));
       end
@@ -779,7 +831,13 @@ module stil_tb;
     if (name == "load_unload")
       unload_of = last_load;
     vector_label = label;
+    in_capture = name.len() > 8 && name.substr(0, 7) == "capture_";
+    rise_clock.delete();
+    rise_ps.delete();
     run_lines(body_line, body_first[name], body_count[name], number);
+    in_capture = 0;
+    if (pair_ps > 0 && name.len() > 8 && name.substr(0, 7) == "capture_")
+      check_pair(label);
     if (name == "load_unload") begin
       last_load = label;
       loads++;
@@ -918,6 +976,10 @@ module stil_tb;
     forced_qn = load;
     held = '1;
     shake_inputs();
+    if (pair_ps > 0) begin
+      forced_pair(clock, fault, seen);
+      return;
+    end
     if (fault >= 0)
       fault_on(fault);
     #8;
@@ -932,6 +994,52 @@ module stil_tb;
     seen = flop_qn();
     if (fault >= 0)
       fault_off(fault);
+    held = '1;
+    #7;
+  endtask
+
+  // With +pair_ps the launch edge comes 8 ns after the load and the capture edge pair_ps later, each
+  // clock high for half the period as in the STIL. A flip-flop takes its own state from the first
+  // edge that reaches its clock pin. A transition fault samples its pin 100 ps before the launch edge
+  // and, where that is its old value, holds it through the capture edge. It is released before the
+  // flip-flops are read, because the tester's unload comes long after a gross delay has passed, and a
+  // fault held on a QN net would otherwise show as that flip-flop's capture.
+  task automatic forced_pair(int clock, int fault, output logic [FLOPS-1:0] seen);
+    logic [FLOPS-1:0] clocked;
+    int high_ps;
+    high_ps = pair_ps / 2;
+`ifdef STIL_TRANSITION
+    #7.9;
+    if (fault >= 0)
+      fault_on(fault);
+    #0.1;
+`else
+    if (fault >= 0)
+      fault_on(fault);
+    #8;
+`endif
+    repeat (2) begin
+      drive[clock] = 1'b1;
+      #0.1;
+      clocked = flop_clock();
+      for (int i = 0; i < FLOPS; i++)
+        if (clocked[i] === 1'b1)
+          held[i] = 1'b0;
+      #((high_ps - 100) * 1ps);
+      drive[clock] = 1'b0;
+      #((pair_ps - high_ps) * 1ps);
+    end
+`ifdef STIL_TRANSITION
+    if (fault >= 0)
+      fault_off(fault);
+    #1;
+    seen = flop_qn();
+`else
+    #1;
+    seen = flop_qn();
+    if (fault >= 0)
+      fault_off(fault);
+`endif
     held = '1;
     #7;
   endtask
@@ -1007,7 +1115,10 @@ module stil_tb;
         zero = ~seen;
         differ = care & ~((one & value) | (zero & ~value));
         bad = $countones(differ);
-        if (bad == 0)
+        if (bad == 0 && pair_ps > 0)
+          $display("PASS pattern %0d loaded by force, two %s pulses %0d ps apart: all %0d expected flip-flops right",
+                   pattern, clock_name, pair_ps, $countones(care));
+        else if (bad == 0)
           $display("PASS pattern %0d loaded by force, %s pulsed: all %0d expected flip-flops as the responses say",
                    pattern, clock_name, $countones(care));
         else
@@ -1030,6 +1141,15 @@ module stil_tb;
         zero = ~seen;
         // a difference is the opposite known value where the response is known
         differ = care & ((one & ~value) | (zero & value));
+`ifdef STIL_TRANSITION
+        // a transition fault must show at the flip-flop that its list names
+        if (flop >= 0 && $countones(differ) > 0 && !differ[FLOPS - 1 - flop]) begin
+          missed++;
+          fail($sformatf("fault %0d %s, pattern %0d: %0d flip-flops differ, not the expected flip-flop %0d%s", fault,
+                         FAULT_NAME[fault], pattern, $countones(differ), flop, fault_launched ? "" :
+                         " (its pin did not hold the old value before the launch)"));
+        end else
+`endif
         if ($countones(differ) > 0) begin
           detected++;
           $display("PASS fault %0d %s, pattern %0d: %0d flip-flops differ%s", fault, FAULT_NAME[fault], pattern,
@@ -1037,8 +1157,13 @@ module stil_tb;
                    $sformatf(", not the expected flip-flop %0d", flop));
         end else begin
           missed++;
+`ifdef STIL_TRANSITION
+          fail($sformatf("fault %0d %s, pattern %0d: no observed flip-flop differs%s", fault, FAULT_NAME[fault],
+                         pattern, fault_launched ? "" : " (its pin did not hold the old value before the launch)"));
+`else
           fail($sformatf("fault %0d %s, pattern %0d: no observed flip-flop differs", fault, FAULT_NAME[fault],
                          pattern));
+`endif
         end
       end else begin
         fail($sformatf("line not understood in %s: %s", path, line.substr(0, line.len() > 80 ? 79 : line.len() - 1)));
@@ -1055,6 +1180,7 @@ module stil_tb;
     bit reached;
     $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("report=%d", report_limit));
+    void'($value$plusargs("pair_ps=%d", pair_ps));
     if (!$value$plusargs("stil=%s", path)) begin
       $display("FAIL no +stil file");
       $display("END 1 failures");
@@ -1092,6 +1218,11 @@ module stil_tb;
                  captures, vectors, strobes);
       else
         $display("NOTE %0d loads, %0d captures, %0d vectors, %0d strobes", loads, captures, vectors, strobes);
+      if (pair_ps > 0 && pairs == captures && captures > 0)
+        $display("PASS %0d captures, each a pair of rising edges %0d ps apart; %0d unload bits masked", captures,
+                 pair_ps, masked);
+      else if (pair_ps > 0)
+        fail($sformatf("%0d of %0d captures with a pair %0d ps apart", pairs, captures, pair_ps));
 `endif
     end
     $fclose(file);
