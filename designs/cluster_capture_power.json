@@ -1,0 +1,85 @@
+{
+  "top": "cluster",
+  "files": [
+    "build/grade_recovery/src/rtl/common/rtc_pkg.sv",
+    "build/grade_recovery/src/rtl/common/clock_gate.sv",
+    "build/grade_recovery/src/rtl/common/reset_sync.sv",
+    "build/grade_recovery/src/rtl/common/sync_2ff.sv",
+    "build/grade_recovery/src/rtl/common/sync_2ff_no_reset.sv",
+    "build/grade_recovery/src/rtl/tile/tile_control.sv",
+    "build/grade_recovery/src/rtl/tile/tile_mux.sv",
+    "build/grade_recovery/src/rtl/tile/tile.sv",
+    "build/grade_recovery/src/rtl/cluster/apb_slave.sv",
+    "build/grade_recovery/src/rtl/cluster/boundary_band.sv",
+    "build/grade_recovery/src/rtl/cluster/cfg_loader.sv",
+    "build/grade_recovery/src/rtl/cluster/command_crossing.sv",
+    "build/grade_recovery/src/rtl/cluster/power_ctrl.sv",
+    "build/grade_recovery/src/rtl/cluster/sequencer.sv",
+    "build/grade_recovery/src/rtl/cluster/status_crossing.sv",
+    "build/grade_recovery/src/rtl/cluster/tile_port.sv",
+    "build/grade_recovery/src/rtl/cluster/cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "fab_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "fab_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "capture_power_tb",
+    "files": [
+      "tests/dft/capture_power_tb.sv"
+    ],
+    "inc": [
+      "build/dft/capture_power/cluster/bench"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=capture",
+      "+test=single"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "CAPTURE_CLUSTER"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/grade_recovery/src/tb/cluster_model.sv",
+  "macros": [
+    "tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cluster/cluster.mk",
+    "sdc": [
+      "constraints/cluster_1200/capture.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
