@@ -122,9 +122,6 @@ $(foreach level,tile cluster,dft-model-fault-$(level)): dft-model-fault-%: $(DFT
 	grep -m 3 '^FAIL' $(DFT_WORK)/$*/sim/model-fault/run.log
 	echo "PASS the patterns of a model with one pin read inverted fail on the netlist"
 
-# the tile's faults are injected into the tile's own set, the top's into the cluster's sets
-DFT_STIL_INJECT_cluster = $(DFT_WORK)/cluster/inject_top.txt
-
 # the first patterns of each set with SDF at SS (late values) and FF (early ones)
 DFT_TIMED_COUNT_tile = 3
 DFT_TIMED_COUNT_cluster = 1
@@ -191,7 +188,7 @@ dft-timed-all:
 
 # In CI the tile's checks run on the placed tile of release 2.1's layout, scan chain stitched and
 # before the clock tree, since CI lays out no level to the end.
-DFT_CI_STEPS = dft-engine-test dft-ci-tile-coverage dft-class-sums-tile dft-class-sums-fault dft-ci-tile-stil \
+DFT_CI_STEPS = dft-engine-test dft-engine-plant dft-ci-tile-coverage dft-class-sums-tile dft-class-sums-fault dft-ci-tile-stil \
   dft-patsim-flush-tile dft-patsim-tile-fab_clk dft-patsim-inject-tile-fab_clk dft-patsim-plant-tile \
   dft-model-fault-tile dft-flush-tile-zero
 .PHONY: ci-dft dft-ci-tile-coverage dft-ci-tile-stil
@@ -209,3 +206,9 @@ dft-ci-tile-stil: $(DFT_WORK)/tile/flush.stil $(DFT_WORK)/tile/fab_clk.stil
 release-2.4:
 	$(MAKE) release-2.3
 	$(MAKE) dft-release
+
+include dft/transition.mk
+include dft/capture.mk
+include dft/dft_transition_sim.mk
+include dft/dft_atspeed_timed.mk
+include dft/capture_power.mk
