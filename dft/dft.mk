@@ -207,8 +207,8 @@ release-2.4:
 	$(MAKE) release-2.3
 	$(MAKE) dft-release
 
-include dft/transition.mk
 include dft/capture.mk
 include dft/dft_transition_sim.mk
 include dft/dft_atspeed_timed.mk
 include dft/capture_power.mk
+include dft/transition.mk

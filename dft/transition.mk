@@ -90,3 +90,38 @@ $(DFT_WORK)/cluster/transition/inject_%.txt: $(DFT_WORK)/cluster/transition/cove
 .PHONY: dft-transition-inject-lists
 dft-transition-inject-lists: $(DFT_WORK)/tile/transition/inject.txt $(DFT_WORK)/cluster/transition/inject_tile.txt \
   $(DFT_WORK)/cluster/transition/inject_top.txt
+
+# release 2.5's test views beside release 2.4's
+.PHONY: dft-atspeed-handoff
+dft-atspeed-handoff: $(foreach set,$(DFT_TRANSITION_SETS),\
+    $(call dft_transition_stil,$(call dft_transition_level,$(set)),$(notdir $(set)))) \
+    $(DFT_WORK)/tile/transition/coverage.json $(DFT_WORK)/cluster/transition/coverage.json
+	test -f $(CAPTURE_POWER_WORK)/summary.md || { echo "FAIL no capture power summary"; exit 1; }
+	mkdir -p $(DFT_HANDOFF)/tile/test $(DFT_HANDOFF)/cluster/test
+	cp $(call dft_transition_stil,tile,fab_clk) $(DFT_HANDOFF)/tile/test/tile_fab_clk_atspeed.stil
+	cp $(DFT_WORK)/tile/transition/coverage.txt $(DFT_HANDOFF)/tile/test/tile_atspeed_coverage.txt
+	for name in fab_clk apb_clk; do \
+	  cp $(call dft_transition_stil,cluster,$$name) $(DFT_HANDOFF)/cluster/test/cluster_$${name}_atspeed.stil; done
+	cp $(DFT_WORK)/cluster/transition/coverage.txt $(DFT_HANDOFF)/cluster/test/cluster_atspeed_coverage.txt
+	cp $(CAPTURE_POWER_WORK)/summary.md $(DFT_HANDOFF)/cluster/test/cluster_capture_power.txt
+	ls -l $(DFT_HANDOFF)/tile/test $(DFT_HANDOFF)/cluster/test
+
+# Release 2.5: release 2.3 built and signed off with the release bars, release 2.4's test steps with
+# its STIL files compared, then the at-speed set and its checks. The patterns and coverage come first,
+# one step after another; the simulations, the capture mode's timing and the capture power then run
+# in four groups side by side.
+DFT_R25_FIRST = dft-engine-test dft-engine-plant dft-coverage dft-class-sums dft-class-sums-fault dft-stil \
+  dft-stil-identity dft-inject-lists dft-transition-coverage dft-transition-class-sums dft-transition-inject-lists \
+  dft-transition-stil
+DFT_R25_GROUPS = dft-zero-delay dft-planted dft-flush-all -- dft-timed-all dft-atspeed-timed-all -- \
+  dft-transition-sim dft-transition-planted -- dft-capture-sta dft-capture-sta-plant dft-capture-power
+DFT_R25_LAST = dft-handoff dft-atspeed-handoff
+.PHONY: release-2.5 dft-release-2.5
+dft-release-2.5:
+	STEP_LOGS=$(DFT_WORK)/steps scripts/run_steps.sh $(DFT_R25_FIRST)
+	STEP_LOGS=$(DFT_WORK)/steps scripts/run_groups.sh $(DFT_R25_GROUPS)
+	STEP_LOGS=$(DFT_WORK)/steps scripts/run_steps.sh $(DFT_R25_LAST)
+
+release-2.5:
+	$(MAKE) release-2.3
+	$(MAKE) dft-release-2.5
