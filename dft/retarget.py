@@ -28,7 +28,8 @@ def main():
     parser.add_argument("--tile-model", required=True)
     parser.add_argument("--tile-patterns", required=True)
     parser.add_argument("--cluster-model", required=True)
-    parser.add_argument("--seed", type=int, default=1, help="fill of the top's flip-flops")
+    parser.add_argument("--seed", type=int, default=1, help="for a random fill of the top's flip-flops")
+    parser.add_argument("--fill", default="random", choices=["random", "0", "1"])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -62,10 +63,11 @@ def main():
     with open(args.out, "w") as out:
         out.write(f"patterns {name} {len(rows)} {len(cluster_names)}\n")
         for index, bits in enumerate(rows):
-            line = "".join(bits[k] if k >= 0 else fill.choice("01") for k in source)
+            line = "".join(bits[k] if k >= 0 else fill.choice("01") if args.fill == "random" else args.fill
+                           for k in source)
             out.write(f"p {index} {line}\n")
     print(f"{len(rows)} tile patterns loaded into {len(tiles)} tiles, "
-          f"{sum(1 for k in source if k < 0)} top flip-flops filled at random (seed {args.seed})")
+          f"{sum(1 for k in source if k < 0)} top flip-flops filled with {args.fill} (seed {args.seed})")
 
 
 if __name__ == "__main__":

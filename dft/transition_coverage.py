@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import random
 import re
 import sys
 from collections import Counter, defaultdict
@@ -73,6 +74,8 @@ def run(args):
         fault_file, idents = runner.subset(folder / f"{clock}.faults", remaining, f"{clock}.targets")
         if not idents:
             raise CoverageError(f"no fault to target in the {clock} set")
+        if args.shuffle:
+            shuffle_lines(fault_file, args.seed)
         patterns = runner.work / f"{clock}.patterns"
         status = runner.work / f"{clock}.status"
         given = ["--patterns-in", args.given[1]] if args.given and args.given[0] == clock else []
@@ -80,7 +83,8 @@ def run(args):
                                         "--faults", str(fault_file), "--patterns-out", str(patterns),
                                         "--status-out", str(status), "--seed", str(seed),
                                         "--backtracks", str(args.backtracks),
-                                        "--merge-attempts", str(args.merge_attempts), *given])
+                                        "--merge-attempts", str(args.merge_attempts), "--fill", args.fill,
+                                        "--random-blocks", str(args.random_blocks), *given])
         # a second pass with more search effort, from the first pass's patterns, where it aborted faults
         if args.topup_backtracks and any(s[0] == "A" for s in read_status(status, idents).values()):
             first = runner.work / f"{clock}.first.patterns"
@@ -90,7 +94,7 @@ def run(args):
                                                   "--faults", str(fault_file), "--patterns-out", str(patterns),
                                                   "--status-out", str(status), "--seed", str(seed),
                                                   "--backtracks", str(args.topup_backtracks), "--random-blocks", "0",
-                                                  "--merge-attempts", str(args.merge_attempts),
+                                                  "--merge-attempts", str(args.merge_attempts), "--fill", args.fill,
                                                   "--patterns-in", str(first)])
         runner.engine(f"sim_{clock}", ["sim", *frames, "--model", str(models / f"{clock}.model"),
                                        "--patterns", str(patterns), "--responses-out",
@@ -128,47 +132,81 @@ def run(args):
         else:
             left.add(ident)
 
-    # the rest by freeing inputs and observing more in both frames, one step at a time, in each
-    # clock's model; then in one frame, where a test with a free launch state exists
-    steps = [("external", "f", "f", frames), ("nonscan", "f,n", "f,n", frames), ("blocked", "f,n,t", "f,n", frames),
-             ("no_loc", "f,n,t", "f,n", [])]
+    # The rest by freeing inputs and observing more in both frames, one step at a time, in each
+    # clock's model. Then in one frame, on the stuck-at fault at the value before the launch, which
+    # the capture frame must detect: with no test even with a test pin freed, no two patterns detect
+    # the transition; with a test only so freed, it is blocked. Where it has a test in test mode, only
+    # the launch is missing, unless both frames with a test pin freed give a test (blocked).
     placed = set()
-    for name, free, observe, extra in steps:
-        if not left:
-            break
+
+    def step(name, free, observe, extra, faults_left, backtracks):
         found, aborted = set(), set()
         for clock in CLOCKS[args.level]:
-            fault_file, idents = runner.subset(folder / f"{clock}_all.faults", left - found,
+            fault_file, idents = runner.subset(folder / f"{clock}_all.faults", faults_left - found,
                                                f"prove_{name}_{clock}.targets")
-            placed |= set(idents)
+            placed.update(idents)
             if not idents:
                 continue
             status = runner.work / f"prove_{name}_{clock}.status"
             runner.engine(f"prove_{name}_{clock}", ["prove", *extra, "--model", str(models / f"{clock}.model"),
                                                     "--faults", str(fault_file), "--status-out", str(status),
                                                     "--free", free, "--observe", observe,
-                                                    "--backtracks", str(args.prove_backtracks)])
+                                                    "--backtracks", str(backtracks)])
             for ident, (state, _, _) in read_status(status, idents).items():
                 if state == "D":
                     found.add(ident)
                 elif state == "A":
                     aborted.add(ident)
+        return found, aborted - found
+
+    for name, free, observe in (("external", "f", "f"), ("nonscan", "f,n", "f,n")):
+        if not left:
+            break
+        found, aborted = step(name, free, observe, frames, left, args.prove_backtracks)
         for ident in left - placed:
             klass[ident] = "unused"
         left &= placed
         for ident in found:
             klass[ident] = name
-        for ident in aborted - found:
+        for ident in aborted:
             klass[ident] = "aborted"
         left -= found | aborted
         if name == "external":
             for ident in [i for i in left if records[i][7]]:
                 klass[ident] = "override"
                 left.discard(ident)
+    candidates = set()
+    if left:
+        found, aborted = step("one_frame", "f,n", "f,n", [], left, args.prove_backtracks)
+        candidates = found
+        for ident in aborted:
+            klass[ident] = "aborted"
+        left -= found | aborted
+    if left:
+        found, aborted = step("one_frame_free", "f,n,t", "f,n", [], left, args.prove_backtracks)
+        for ident in found:
+            klass[ident] = "blocked"
+        for ident in aborted:
+            klass[ident] = "aborted"
+        left -= found | aborted
+    if candidates:
+        found, _ = step("blocked", "f,n,t", "f,n", frames, candidates, args.blocked_backtracks)
+        for ident in candidates:
+            klass[ident] = "blocked" if ident in found else "no_loc"
     for ident in left:
         klass[ident] = "redundant"
 
     report(args, runner, records, klass, detail, sets)
+
+
+def shuffle_lines(path, seed):
+    """The generator targets faults in file order and merges tests of faults close in that order, so
+    faults of independent logic (other tracks, other tiles) are spread through the list."""
+    lines = Path(path).read_text().splitlines(keepends=True)
+    head = [line for line in lines if line.startswith("#")]
+    body = [line for line in lines if not line.startswith("#")]
+    random.Random(seed).shuffle(body)
+    Path(path).write_text("".join(head + body))
 
 
 def toggle_summary(path):
@@ -279,6 +317,12 @@ def main():
     parser.add_argument("--backtracks", type=int, default=200)
     parser.add_argument("--prove-backtracks", type=int, default=20000)
     parser.add_argument("--merge-attempts", type=int, default=100)
+    parser.add_argument("--shuffle", action="store_true", help="target the faults in a seeded random order")
+    parser.add_argument("--blocked-backtracks", type=int, default=200,
+                        help="limit of the two-frame search with test pins free; where it stops, the fault "
+                             "counts as having no launch-on-capture test")
+    parser.add_argument("--fill", default="random", choices=["random", "0", "1"])
+    parser.add_argument("--random-blocks", type=int, default=64)
     parser.add_argument("--topup-backtracks", type=int, default=0,
                         help="a second pass at this limit on what the first pass aborted")
     parser.add_argument("--given", nargs=2, metavar=("CLOCK", "PATTERNS"),
