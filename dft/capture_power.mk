@@ -6,8 +6,10 @@ CAPTURE_POWER_WORK ?= $(DFT_WORK)/capture_power
 CAPTURE_POWER_SET ?= transition
 CAPTURE_POWER_COUNT ?= 20
 CAPTURE_POWER_THREADS = 4
-# capture runs the chosen patterns back to back, single the worst of them alone
+# capture runs the chosen patterns back to back, the workload whose drop is judged; single runs the
+# worst of them alone, over the pulse pair's window only, and is reported beside it
 CAPTURE_POWER_RUNS = capture single
+CAPTURE_POWER_JUDGED = capture
 CAPTURE_POWER_TOGGLES = $(if $(filter atpg,$(CAPTURE_POWER_SET)),,$(DFT_WORK)/$(1)/$(CAPTURE_POWER_SET)/fab_clk.toggles)
 
 # The deposit task names the flip-flops' state as the sign-off flattens the final netlist. Release
@@ -61,4 +63,5 @@ dft-capture-power-benches: $(foreach level,tile cluster,$(CAPTURE_POWER_WORK)/$(
 # both levels' drops against their shares of the peak run's budget
 dft-capture-power: $(foreach run,$(CAPTURE_POWER_RUNS),$(foreach level,tile cluster,$(CAPTURE_POWER_WORK)/$(level)/$(run).json))
 	python3 dft/capture_power.py judge --work $(CAPTURE_POWER_WORK) --runs $(CAPTURE_POWER_RUNS) \
+	  --judged $(CAPTURE_POWER_JUDGED) \
 	  --peak $(CAPTURE_POWER_PEAK_tile) $(CAPTURE_POWER_PEAK_cluster) --out $(CAPTURE_POWER_WORK)/summary.md

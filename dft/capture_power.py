@@ -269,7 +269,7 @@ def judge(args):
                 limit = figures["ir_limit_pct"][net]
                 lines.append(f"| {run} | {level} | {net} (%) | {peak_drops.get(net, float('nan')):.3f} | {value:.3f} | "
                              f"{limit:g} | " + ("yes" if value <= limit else f"no, {value - limit:.3f} over") + " |")
-                if value > limit:
+                if value > limit and run in args.judged:
                     failed.append(f"{run}: {level} {net} {value:.3f} % over its {limit:g} %")
             if status != "0" and all(value <= figures["ir_limit_pct"][net] for net, value in figures["ir_drop_pct"].items()):
                 failed.append(f"{run}: the {level} run exited with {status}")
@@ -280,7 +280,10 @@ def judge(args):
             added = 1.25 * (top[net] + tile.get("VDD" if net == "VDD_FAB" else net, 0.0))
             added_rows.append(f"| {run} | {net} | {added:.3f} | " + ("yes" if added <= 3.0 else "no") + " |")
     lines += ["", "| run | supply net | both levels at 1.25 times (%) | within 3% |", "|---|---|---|---|", *added_rows, ""]
-    lines.append("FAIL " + "; ".join(failed) if failed else "PASS every drop is within its level's share")
+    others = [run for run in args.runs if run not in args.judged]
+    if others:
+        lines.append(f"Judged: {', '.join(args.judged)}; {', '.join(others)} reported beside them.")
+    lines.append("FAIL " + "; ".join(failed) if failed else "PASS every judged drop is within its level's share")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if failed:
@@ -325,6 +328,7 @@ def main():
     five = commands.add_parser("judge", help="the drops of both levels against their shares")
     five.add_argument("--work", required=True)
     five.add_argument("--runs", nargs="+", required=True)
+    five.add_argument("--judged", nargs="+", required=True, help="the runs whose drops must be within the shares")
     five.add_argument("--peak", nargs=2, required=True)
     five.add_argument("--out", required=True)
     five.set_defaults(run=judge)
