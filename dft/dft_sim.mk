@@ -35,8 +35,10 @@ DFT_STIL_FLUSH_PLANT ?= u_tile_0_2.g_side[1].g_track[3].u_mux.track[4]$$_SDFF_PP
 DFT_STIL_SOURCES = dft/stil.py dft/chains.py scripts/netlist.py scripts/scan_chains.py scripts/sim_cells.py
 DFT_PATSIM_SOURCES = dft/patsim.py $(DFT_STIL_SOURCES) tests/dft/stil_tb.sv
 DFT_PATSIM = python3 dft/patsim.py
+# an hour a simulation did not suffice for the at-speed tile set beside other runs
+DFT_PATSIM_TIMEOUT = 7200
 DFT_PATSIM_SIM = $(if $(SIM_GATE_OPTIONS),,$(error SIM_GATE_OPTIONS is not set in tools/tools.mk)) \
-  --sim "$(SIM) $(SIM_GATE_OPTIONS)"
+  --sim "$(SIM) $(SIM_GATE_OPTIONS)" --timeout $(DFT_PATSIM_TIMEOUT)
 DFT_PATSIM_tile = $(DFT_PATSIM_SIM) --level tile --tile $(DFT_STIL_TILE)
 DFT_PATSIM_cluster = $(DFT_PATSIM_SIM) --level cluster --tile $(DFT_STIL_TILE) --cluster $(DFT_STIL_CLUSTER) \
   --nonscan $(DFT_STIL_NONSCAN)

@@ -14,7 +14,7 @@ DFT_TRANSITION_SAMPLE_COUNT ?= 300
 
 # The cluster's fab_clk set is simulated in parts side by side, each with its own setup and final
 # unload, since one run of it takes hours.
-DFT_TRANSITION_PARTS_tile_fab_clk ?= 1
+DFT_TRANSITION_PARTS_tile_fab_clk ?= 2
 DFT_TRANSITION_PARTS_cluster_fab_clk ?= 3
 DFT_TRANSITION_PARTS_cluster_apb_clk ?= 1
 
