@@ -714,3 +714,78 @@ capturing clock's set, and a load of 47.37 us.
      - low
      - The cluster's figure decides. The tiles must reach 98% and the top 97%.
      - The coverage report by level.
+
+Release 2.5 review
+------------------
+
+The plan for release 2.5's at-speed patterns was reviewed once by reading, against the requirements,
+the whole plan for ordinary operation, limits and mode changes, and budgets together, before any
+at-speed pattern was made. It found sound launch on capture for a ``scan_en`` tree timed at 10 ns, one
+clock a pattern with the other stopped, which keeps the crossings out of the at-speed capture, a
+``capture`` mode of its own with a planted slow path, the class sums, the planted faults, and a
+low-power fill with regrading where the capture power needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - At the launch pulse the 768 incoming band registers, the ``cfg_sync`` and stream input registers
+       and the APB input registers load unknown port values. At the capture pulse every register behind
+       them captures an unknown: in tile (0,0) all 32 outgoing tracks can select a boundary input, and so
+       can 24 of 32 in each middle tile, the sequencer behind ``cfg_sync``, the write-port registers and
+       the APB slave. Masking only the registers that capture an input, as release 2.4 does, leaves
+       expected values that the run with random inputs contradicts.
+     - high
+     - Both frames are simulated with three values, and each pattern's unknown captures are masked in
+       its unload. Faults that need a launch from a register that captures an input are external and
+       counted by level before a target is judged. A test-mode hold of the input registers is listed as a
+       later design change.
+     - The zero-delay run of every at-speed pattern with random functional inputs, and the class table
+       by level with its external count.
+   * - A-2
+     - The worst setup paths at the top run from the power controller's asynchronously reset
+       flip-flops, which are off the chains, into logic that test mode overrides, so no pattern launches
+       along them. A pattern picked by its launch point usually propagates through other side inputs,
+       and a capture pulse moved before the ordinary hops (about 0.47 ns of data path) fails on any
+       path, so a failure shows speed but not the path.
+     - medium
+     - Paths are picked among the ``capture`` mode's worst that test mode sensitizes, with scan
+       flip-flops at both ends, each with the pattern that gives the latest SDF arrival at its endpoint.
+       The early-pulse run moves the capture edge to about 20 ps before that arrival and must fail at
+       exactly that endpoint's bit.
+     - The early-pulse runs at each level, with the failing bit in the run record.
+   * - A-3
+     - A tile takes one pair write a cycle and each multiplexer reads one context in a capture, so a
+       pattern launches a transition on at most 7 context-store outputs of a tile. The 2,688
+       context-store flip-flops of a tile have 5,376 output transition faults, which need at least 768
+       patterns, more than the stuck-at set's 667, and at least 36.4 ms of test time. Left untested with
+       the keep store, they cost about 6% of the tile against its 90%.
+     - medium
+     - The floor is stated, the faults are targeted, and the test time of the fab_clk set is reported
+       with its pattern count.
+     - The generator's record: pattern count and the context stores' faults by class.
+   * - A-4
+     - The release 2.4 record gives about 20 vectors a second for the timed runs, but its table shows
+       1,684 to 1,789 s for 9,574 vectors, about 5 a second. At 30 minutes a timed run, release 2.4's six
+       timed runs and release 2.5's six at-speed runs and early-pulse runs take about 6.5 hours one after
+       another, beside the sign-off.
+     - low
+     - The at-speed timed runs load and read the chains by force, because release 2.4's timed flush
+       covers the shift, and simulate about a hundred vectors a pattern. Independent steps run side by
+       side. Release 2.4's record is corrected.
+     - The release run's time by step in the run record.
+   * - A-5
+     - The plan said that the configuration registers hold in the peak run, but the peak run (a new
+       context every microcycle with no keep, every slot written) loads every configuration register each
+       microcycle; only the context stores hold. Read literally, the premise would question the peak run
+       on which the locked IR figures rest.
+     - low
+     - The wording names the context stores. The peak run's definition (Verification, no keep, a new
+       context each cycle) was checked, so the peak power and IR figures stand.
+     - The capture-power run alone.

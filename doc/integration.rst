@@ -693,6 +693,111 @@ What the patterns do not cover
   a known track input. Applied to every cluster of the chip at once, with the chip's edge track inputs
   held at 1, the clamp pattern would show 806 of them.
 
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 with a second pattern set that tests transition delay faults at the grade's
+clock (Specification, section At-speed patterns). Layout, views, hand-off and the stuck-at set are
+release 2.4's, and ``make release-2.5`` adds under ``build/grade_recovery/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cluster/test/cluster_fab_clk_atspeed.stil``
+     - the at-speed fab_clk set: test setup, then each pattern's load and unload and a launch and
+       capture pulse pair of fab_clk 0.833 ns apart
+   * - ``cluster/test/cluster_apb_clk_atspeed.stil``
+     - the at-speed apb_clk set, pulse pair 4.0 ns apart
+   * - ``cluster/test/cluster_atspeed_coverage.txt``, ``tile/test/tile_atspeed_coverage.txt``
+     - transition faults by class and level, test and fault coverage, the context stores' faults by
+       class
+   * - ``cluster/test/cluster_capture_power.txt``
+     - the capture power and static IR drop of both levels
+   * - ``tile/test/tile_fab_clk_atspeed.stil``
+     - the tile's own at-speed set
+
+At-speed protocol
+~~~~~~~~~~~~~~~~~
+
+The at-speed sets use the setup, load and unload of section Test protocol. In each pattern, after the
+load, ``scan_en`` falls and both clocks stay low for at least one shift period. Then the set's clock
+pulses twice at its functional period, the launch and the capture, and after at least one more shift
+period ``scan_en`` rises and the next load begins. The other clock stays low. Functional inputs are
+unknown and must stay constant from the end of the load to the start of the unload, and functional
+outputs are not strobed.
+
+The pulse pair comes from the chip's clock controller, which must deliver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - fab_clk set
+     - apb_clk set
+   * - rising edge to rising edge of the pair
+     - 0.833 ns
+     - 4.0 ns
+   * - duty cycle and jitter
+     - as in functional mode, within the 27 ps of setup uncertainty that the capture mode's timing keeps
+     - as in functional mode
+   * - quiet time before the first and after the second pulse
+     - at least 10 ns, no edge of either clock, ``scan_en`` settled
+     - at least 10 ns
+   * - the other clock
+     - low throughout
+     - low throughout
+
+The launch-to-capture paths in test mode are timed as the mode ``capture`` (fab_clk 0.833 ns, apb_clk
+4.0 ns, ``test_mode`` 1, ``scan_en`` 0, ports held) at SS for setup and at SS and FF for hold, with
+the sign-off's limits. Test mode times no path that ``func`` does not.
+
+Test time of both sets
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Patterns
+     - Vectors
+     - Time
+   * - stuck-at, fab_clk, apb_clk and clamp (release 2.4)
+     - 667
+     - 3,174,856
+     - 31.75 ms
+   * - at-speed fab_clk
+     - 5,665
+     - 26,862,601
+     - 268.52 ms
+   * - at-speed apb_clk
+     - 12
+     - 61,728
+     - 0.62 ms
+   * - cluster, both sets
+     - 6,344
+     - 30,099,185
+     - 300.89 ms
+
+Each at-speed pattern adds to its load two shift vectors and two vectors of one functional period. The
+pulse pair draws more current than the functional peak: the 20 patterns with the most switching, back
+to back at 0.833 ns, draw 52.34 mW in the cluster against the peak run's 34.17 mW. The static drop at
+that power stays within the peak run's shares (0.372% in the tile, 0.736% on VDD_FAB at the top).
+
+What the at-speed set does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Paths through the functional ports, and transitions launched from the registers that capture them
+  (the band's incoming registers, the stream and APB input registers). They are external, and the
+  chip's tests between clusters must launch them from the neighbouring cluster.
+* The non-scan registers and the logic behind them, as in the stuck-at set.
+* Delay defects smaller than a gross delay: a pattern shows a slow pin only where it keeps its old
+  value past the capture edge, and no path is chosen for its length.
+* Dynamic supply drop within the launch cycle, which is not analysed. The static drop at the capture
+  power is in ``cluster_capture_power.txt``.
+* Clock-domain crossings at speed, since one clock pulses in each pattern.
+
 Open items
 ----------
 
@@ -706,5 +811,6 @@ Open items
   fab_clk to run for 8 cycles after the fab_clk domain leaves reset: a command written while fab_clk
   stands still in that window stays pending until the next reset.
 * The chip's test program must wait 0.91 us after ``test_mode`` rises before the first shift (section
-  Scan). Release 2.4's patterns are stuck-at patterns at the shift rate: transition faults, the
-  non-scan registers and the power switch are not tested (section Release 2.4).
+  Scan). Release 2.4's patterns are stuck-at patterns at the shift rate, and release 2.5's at-speed
+  set tests gross transition delays: the non-scan registers and the power switch are not tested
+  (sections Release 2.4 and Release 2.5).

@@ -858,3 +858,87 @@ Release 2.4's limitations are release 2.3's and these:
 * In shift both clocks pulse together, and paths from apb_clk into fab_clk registers race; the
   integration notes list the registers that may hold any value after a load.
 * ``make ci`` runs the tile's test checks on release 2.1's placed tile, not on the routed one.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 with a second pattern set, launch-on-capture transition patterns at the
+grade's clock, and the timing of test mode at speed (Specification, sections At-speed patterns and
+At-speed timing of test mode). The design, layout, views and stuck-at set are release 2.4's; the
+stuck-at STIL files that its commit writes equal release 2.4's byte for byte. ``make release-2.5``
+builds and signs off release 2.3 with the release bars, runs release 2.4's test steps, then generates
+the at-speed sets, runs their checks (Verification, section Release 2.5), times the ``capture`` mode,
+runs the capture power through the sign-off's power and IR checks, and adds the at-speed views to the
+hand-off (Integration notes, section Release 2.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - two-frame generator and fault simulator, their tests and planted faults
+     - ``dft/engine/``
+   * - transition fault tables, classes and coverage, scan enable credit, the cluster's start set
+     - ``dft/transition_faults.py``, ``dft/transition_coverage.py``, ``dft/enable_rise.py``,
+       ``dft/retarget.py``
+   * - at-speed STIL and its simulations
+     - ``dft/stil.py``, ``tests/dft/stil_tb.sv``, ``dft/patsim.py``
+   * - timed at-speed runs and the choice of paths
+     - ``tests/dft/atspeed_tb.sv``, ``dft/patsim_atspeed.py``, ``dft/pick_paths.py``
+   * - capture mode
+     - ``constraints/*_1200/capture.sdc``, ``signoff/*_capture.toml``, ``dft/capture_sta.tcl``,
+       ``dft/capture_report.py``
+   * - capture power
+     - ``tests/dft/capture_power_tb.sv``, ``dft/capture_power.py``, ``signoff/*_capture_power.toml``,
+       ``designs/*_capture_power.json``
+   * - make targets and run record
+     - ``dft/*.mk``, ``runs/test.rst``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tiles
+     - Top
+     - Cluster
+   * - transition test coverage (targets 90%, 85%, 90%)
+     - 94.90%
+     - 59.53%
+     - 93.42%
+   * - transition fault coverage
+     - 87.48%
+     - 48.09%
+     - 85.61%
+   * - transition faults, collapsed (uncollapsed)
+     - 837,810 (957,792)
+     - 41,680 (60,122)
+     - 879,490 (1,017,914)
+
+The cluster's at-speed sets are 5,665 fab_clk and 12 apb_clk patterns, 268.52 ms and 0.62 ms at
+100 MHz, so both sets together take 300.89 ms a cluster with release 2.4's 31.75 ms. The tile's own
+at-speed set, with the tile's ports unknown, has 4,474 patterns and 90.04% transition test coverage.
+The capture mode meets setup and hold at both levels, and times no path that func does not. The 20
+fab_clk patterns with the most switching, back to back at 0.833 ns, draw 6.21 mW in the tile and
+52.34 mW in the cluster (the peak run's 3.54 and 34.17 mW), with static drops of 0.372% (tile VDD, share
+0.4%), 0.736% (VDD_FAB), 0.205% (VDD_AON) and 0.652% (VSS) at the top (share 2.0%). The figures come
+from working runs on release 2.4's views (runs/test.rst, section Release 2.5); no release run of
+release 2.5 has been made.
+
+Release 2.5's limitations are release 2.4's and these:
+
+* No release run: ``make release-2.5`` has not run from a clean checkout, so the one-commit run of
+  release 2.3's sign-off, release 2.4's steps and the at-speed steps, and the rebuilds of releases 2.3
+  and 2.2, are still to be made.
+* The top's transition test coverage is 59.53%, short of 85%, after one completed classing of the top
+  rather than three attempts: 4,930 faults behind the clamp and band reset overrides, 4,479 without a
+  launch-on-capture test, 4,080 aborted and 139 behind the non-scan registers.
+* The fab_clk set has 5,665 patterns against the plan's 1,000 to 1,500, because the low-power fill that
+  the tile's capture drop needed detects few faults beyond each pattern's targets.
+* The early-capture check fails at the cluster: the chosen top path is not the latest in the tile
+  patterns that all eight tiles share (runs/test.rst).
+* Scan enable slow rises are credited from the test model's values at the stuck-at set's first unload
+  edge, without a netlist injection.
+* A delay between the functional period and a shift period on a QN pin that no at-speed pattern
+  detects is credited to the chain test by rule, not by a simulation.
+* Dynamic drop within the launch cycle is not analysed, and the worst pattern alone over its pulse pair
+  gives 0.422% at the tile's VDD, above its 0.4% share (reported beside the judged back-to-back run).

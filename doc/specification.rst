@@ -1622,3 +1622,166 @@ Test time
 A load takes 4,737 shifts at 10 ns (47.37 us), the longest chain's. A set of N patterns takes the
 setup (99 vectors), N + 1 loads and N capture vectors. The clamp pattern takes its setup, two loads and
 103 vectors of its own. The Integration notes give the release's figures.
+
+At-speed patterns
+~~~~~~~~~~~~~~~~~
+
+Release 2.5 is release 2.3's design and layout, unchanged at both levels, with release 2.4's stuck-at
+set regenerated identically and a second set that tests transition delay faults at the grade's clock.
+The stuck-at set finds opens and shorts. The at-speed set finds resistive vias and slow cells that
+fail only at speed.
+
+Transition faults
+^^^^^^^^^^^^^^^^^
+
+Every pin of every cell of the final netlists carries a slow-to-rise and a slow-to-fall fault, as a
+gross delay: the pin keeps the value that it had before the launch edge until after the capture edge.
+The faults use the stuck-at table's pins and numbers, with the value before the launch in place of the
+stuck value (0 for slow-to-rise, 1 for slow-to-fall). They are collapsed only where the equivalence
+holds for transitions: the driver and the load of a net with one load, and the input and output of a
+buffer or inverter (an inverter swaps rise and fall). An input whose stuck value fixes its cell's
+output is not merged with that output, because a transition there need not reach the output.
+
+The classes are the stuck-at classes of section Fault model, less the clamp pattern's, plus two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Faults
+   * - detected by the stuck-at set
+     - a slow fall or rise on the scan enable tree, a scan flip-flop's SE pin or a clock gate's test
+       enable, which the stuck-at set shows (rule below)
+   * - ATPG untestable: no launch-on-capture test
+     - the pin's stuck-at fault at the value before the launch has a test in one frame, but no load
+       followed by one capture launches the transition; and the scan enable faults that the stuck-at
+       set does not show
+
+Test coverage and fault coverage are counted as for the stuck-at set. Transition test coverage must be
+at least 90% for the cluster, which decides, at least 90% for the faults of the eight tiles and at
+least 85% for those of the top.
+
+Scan path, scan enable and clock faults are classed by this rule, because the chain runs at 100 MHz and
+a flush at that rate shows only a gross delay:
+
+* Scan path and clocks. The faults of the scan path (SI pins, chain links) and of the clock networks
+  (clock pins, clock-tree cells, the clock gates' clock pins) are detected by the chain test. The flush
+  drives both transitions through each of these pins in every shift cycle, and a pin that keeps its
+  value past the next shift edge corrupts the flush. The scan path carries data only in shift, where
+  its timing is the shift's, so a delay below a shift period there affects no mode. On a clock pin a
+  smaller delay is clock latency, which the sign-off timing covers.
+* QN pins and cells shared by the chain and the function are targeted by the at-speed sets first, and
+  only where no at-speed pattern detects them credited to the chain test. A delay between the
+  functional period and a shift period on such a pin is then not covered.
+* Scan enable. ``scan_en`` holds through the pulse pair, so no launch-on-capture pattern launches a
+  transition on its tree, and both of its transitions are credited to the stuck-at set, whose STIL
+  drops ``scan_en`` 8 ns before the capture pulse and raises it 8 ns before the first unload edge. A
+  pin that is still high at the capture pulse makes its flip-flop shift instead of capture, which is
+  the response of the pin stuck at 1 there: a slow fall counts where the stuck-at set detects that
+  stuck-at fault by a capture pattern. A pin that is still low at the first unload edge makes its
+  flip-flop take D instead of the chain's bit, and a clock gate's test enable that is still low stops
+  its flip-flops where the gate's enable is low: a slow rise counts where, in some pattern of the
+  stuck-at fab_clk set, the test model gives a known D (or a known stopped value) that differs from
+  the known bit that the chain would have shifted in (``dft/enable_rise.py``). The others count as
+  having no launch-on-capture test.
+
+Two-frame model
+^^^^^^^^^^^^^^^
+
+The at-speed sets are generated on two copies of the stuck-at test model. The launch frame holds the
+loaded state. In the capture frame each flip-flop of the pulsed clock holds what it captured at the
+launch pulse, and every other flip-flop keeps its load, because its clock is stopped. Clock gates are
+evaluated from their enables in each frame, so a flip-flop whose gate is off at the launch edge holds
+its load, and one whose gate is off at the capture edge keeps its stored state, which the unload reads
+long after a delay on its output pin has passed. Non-scan registers hold the values of the stuck-at model. Functional inputs are unknown and
+the same in both frames, test pins are as in capture, and only the capture frame's flip-flops are
+observed.
+
+Both frames are three-valued. A register that captures a functional input at the launch pulse is
+unknown in the capture frame, and so is every capture that depends on it: a tile's boundary multiplexer
+branch behind an incoming band register, the sequencer behind ``cfg_sync``, and the loader's and APB
+slave's registers behind their input registers. Each pattern's unknown captures are masked in its
+unload. A fault acts only in a pattern whose launch frame holds the fault's value before the launch at
+its pin, and its effect is propagated through the capture frame alone.
+
+The generator works as for the stuck-at set, on both frames. Bits that no test sets load QN 1, which
+holds most registers' data at 0 and keeps the switching at the launch low (section At-speed protocol,
+capture power), and there is no random phase. Faults are targeted in a seeded random order, so that the
+tests merged into one pattern come from independent logic. The cluster's fab_clk set starts from the
+tile's set loaded into all eight tiles, and the generator adds patterns for what it leaves.
+
+A fault whose test needs a transition launched from a register that captures a functional input is
+external, as in the stuck-at set, because the chip's tests between clusters launch it from the
+neighbouring cluster. A test-mode hold of those input registers, which would let the cluster launch
+them itself, is a design change for a later release.
+
+The faults left after both sets are classed in steps. In both frames, as for the stuck-at set, a fault
+that a test detects with the functional inputs free and the functional outputs observed is external,
+and one that needs a non-scan register too is behind a non-scan register. The rest are checked in one
+frame, on the stuck-at fault at the pin's value before the launch, which is what the capture frame must
+detect: where it has a test in test mode, only the launch is missing and the fault has no
+launch-on-capture test; where it has one only with a test pin at another value, it is blocked; where it
+has none, no two patterns can detect the transition and it is redundant. A fault whose search stops at
+the backtrack limit in any step is aborted.
+
+At-speed protocol
+^^^^^^^^^^^^^^^^^
+
+Launch on capture, one clock a pattern, the fab_clk and apb_clk sets apart, ``test_mode`` high and the
+setup of section Protocol.
+
+1. Load with ``scan_en`` high at 100 MHz, both clocks in phase.
+2. ``scan_en`` falls and settles for one shift period (10 ns) with both clocks low.
+3. Two pulses of the set's clock at its functional period launch and capture: rising edges 0.833 ns
+   apart for fab_clk and 4.0 ns apart for apb_clk. The other clock stays low.
+4. After one shift period ``scan_en`` rises, and the chains unload while the next pattern loads.
+
+Functional inputs are held constant and unknown across both pulses, and functional outputs are not
+strobed. Launch on shift is not used, because ``scan_en`` is a slow tree timed at 10 ns. Crossings
+between the clocks are not tested at speed, since one clock pulses in each pattern.
+
+The context stores set a floor on the fab_clk set. A tile takes one pair write a cycle and each
+multiplexer reads one context in a capture, so a pattern launches a transition on at most 7
+context-store outputs of a tile. The 2,688 context-store flip-flops of a tile have 5,376 output
+transition faults, so they need at least 768 patterns. They are targeted like any other fault.
+
+The pulse pair draws more current than the functional peak run, in which every configuration register
+loads a new context each microcycle but the context stores hold. The 20 patterns with the most
+flip-flops switching at the launch and capture edges, back to back at 0.833 ns, are run through the
+sign-off's power and IR checks, and the static drop at that power must stay within the peak run's
+shares: 0.4% in the tile and 2.0% at the top.
+
+The two pulses come from the chip's clock controller, which must deliver:
+
+* two rising edges at the functional period (0.833 ns for fab_clk, 4.0 ns for apb_clk) with the duty
+  cycle and jitter of functional mode, within the 27 ps setup uncertainty that the capture mode's
+  timing allows;
+* no edge of either clock for one shift period before the first pulse and after the second;
+* the other clock held low throughout.
+
+At-speed timing of test mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The launch-to-capture paths in test mode are the functional ones with ``test_mode`` high and
+``scan_en`` low. They are timed as the mode ``capture`` of both levels: fab_clk at 0.833 ns and apb_clk
+at 4.0 ns, 27 ps of setup and 10 ps of hold uncertainty, 5% OCV, setup at SS, hold at SS and FF, with
+``test_mode`` at 1 and ``scan_en`` at 0 (``constraints/cluster_1200/capture.sdc``,
+``constraints/tile_1200/capture.sdc``). Functional inputs are held and outputs not strobed, so port
+paths and the scan ports are false paths in this mode, and each direction between the clocks keeps
+func's bound without a hold check, since one clock pulses in a capture. The sign-off command times the
+mode in configurations that add it to the grade's limits (``signoff/tile_capture.toml``,
+``signoff/cluster_capture.toml``), with the same limits as func.
+
+Every path that ``capture`` times and ``func`` does not is listed from the difference of their
+constant pins: the pins that func holds constant and capture frees, and the endpoints that they reach.
+Test mode overrides the clamps, band resets, tile resets and clock-gate enables to constants, so capture
+times fewer paths than func, not more. The only points that func holds and capture frees are the
+``test_mode`` gates ahead of the ten ``scan_out`` ports, which capture cuts.
+
+Test time
+^^^^^^^^^
+
+An at-speed pattern takes a load of 4,737 shifts at 10 ns and three vectors of capture: a shift vector
+with ``scan_en`` low and the clocks stopped, two vectors of one functional period with one pulse each,
+and a shift vector with the clocks stopped. A set of N patterns takes the setup (99 vectors), N + 1
+loads and N captures.

@@ -497,6 +497,69 @@ faults, the planted stuck-at and the planted model error, and the flush at zero 
 has its scan chain but no clock tree or hold buffers, and CI builds no routed netlist. The run record is
 runs/test.rst.
 
+Release 2.5
+-----------
+
+Release 2.5 changes no RTL, bench, constraint of a signed-off mode or layout. ``make dft-release-2.5``,
+which ``make release-2.5`` runs after release 2.3's sign-off, runs release 2.4's checks above, compares
+the stuck-at STIL files with those of release 2.4's release run (``dft-stil-identity``), and runs these,
+each seen to fail on its planted fault or bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - What it holds
+     - Fails on
+   * - ``dft-engine-test``
+     - Also the generator's two frames (sim, switching counts, probed nodes, fsim, atpg with each fill,
+       prove) against a brute-force evaluator of two frames on 300 seeded random models, some of whose
+       flip-flops sit behind a clock gate.
+     - ``dft-engine-plant``: copies of the engine with a fault in the frame link, the transition rule, the
+       fault simulator's launch condition or a gated flip-flop's held state
+   * - ``dft-transition-patsim-tile-fab_clk``, ``-cluster-fab_clk``, ``-cluster-apb_clk``
+     - Every at-speed pattern on the routed netlist at zero delay, read from its STIL file, with random
+       functional inputs held through each pulse pair, every pulse pair at the set's period, and no
+       expected bit contradicted (review A-1). The cluster's fab_clk set runs in three parts.
+     - ``dft-transition-sim-faults``: one expected bit inverted, a pulse pair checked against another
+       period
+   * - ``dft-transition-inject-tile-fab_clk``, ``-cluster-fab_clk``, ``-cluster-apb_clk``
+     - 300 detected transition faults at random (seed 2024) and one a cell master, pin and transition,
+       for the tile in its own set and for the top and the tiles inside the cluster in the cluster's sets:
+       each pin holds its value from before the launch edge until after the capture edge, and each must
+       make the named flip-flop differ.
+     - ``dft-transition-sim-faults``: an undetectable fault, a detected one given the other direction,
+       one named at a flip-flop whose capture is unknown
+   * - ``dft-transition-plant-tile``, ``-cluster``
+     - A slow-to-rise on a D input in a copy of the netlist fails the run first at the pattern and chain
+       bit that the two-frame fault simulation predicts.
+     - (the check is itself a planted fault)
+   * - ``dft-transition-class-sums``
+     - Each level's transition classes add up to two faults a cell pin of its netlist.
+     - ``dft-class-sums-fault`` (the same script)
+   * - ``dft-atspeed-timed``
+     - At least 20 patterns of each set, chosen along the capture mode's worst paths between scan
+       flip-flops, with SDF at SS and FF: chains loaded and read by force, the ``scan_en`` fall, the pulse
+       pair and the capture simulated, no mismatch and no timing-check violation but on the power
+       controller's registers that the model holds unknown (review A-4).
+     - a run given the responses of one pulse instead of two (seen when written)
+   * - ``dft-atspeed-early``
+     - On one chosen path of each level, the capture edge moved to 20 ps before its endpoint's data, which
+       must fail at that endpoint's bit, and every other failing flip-flop only where its own data comes
+       later than the moved edge (review A-2).
+     - (the check is itself a planted fault)
+   * - ``dft-capture-sta``
+     - The ``capture`` mode's setup and hold at both levels by the sign-off command, and the list of
+       paths that it times and func does not.
+     - ``dft-capture-sta-plant``: 900 ps on one cell of the worst capture path; the scan-out exception
+       taken out
+   * - ``dft-capture-power``
+     - The 20 at-speed patterns with the most switching at both edges, back to back at 0.833 ns, through
+       the sign-off's power and IR checks at both levels: the static drop within 0.4% in the tile and 2.0%
+       at the top, both added at 1.25 times within 3%.
+     - a mapping of the deposited states altered by hand (seen when written)
+
 Figures
 -------
 

@@ -544,3 +544,62 @@ unchanged since 4365e32: between 4365e32 and 498fe17, outside ``dft/``, ``tests/
 (52 files, all new), ``doc/``, ``runs/`` and the README, ``Makefile`` gains only ``include dft/dft.mk`` and ``ci-dft``
 in the ``ci`` target, and ``flow/dft/sdf.tcl`` and ``tools/sdf.mk``, ``tools/sdf_messages.txt`` and
 ``tools/README.rst`` are added or extended for the test (``git diff --stat 4365e32 498fe17``).
+
+Release 2.5
+-----------
+
+No release run of release 2.5 was made. ``make release-2.5`` (release 2.3's build and sign-off, about
+1 h 47 min in release 2.4's run, then ``make dft-release-2.5``) was written but not run from a clean
+checkout, since the at-speed sets were settled too late in the session for a run of about four hours.
+The at-speed steps ran one by one in the working tree on the views of release 2.4's release run, with
+their upstream files taken as up to date (run ``atspeed-dev``, runs/test.rst, section Release 2.5).
+Release 2.4's stuck-at steps up to the STIL files were rerun there in a folder of their own
+(``DFT_WORK=build/dft-regen``): the models, coverage and patterns of both levels from the new
+generator, and the six STIL files, which equal release 2.4's release run's byte for byte (``make
+dft-stil-identity``). Release 2.4's simulations were not rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (working tree)
+     - Result
+     - Time
+   * - ``dft-engine-test``, ``dft-engine-plant``
+     - 60 of 60 checks; the four planted engines fail 20 to 50 checks each
+     - 75 s, 60 s
+   * - stuck-at models, coverage and STIL, ``dft-stil-identity``
+     - 6 of 6 files identical to release 2.4's
+     - about 25 min
+   * - ``dft-transition-coverage``, tile then cluster (attempt 3)
+     - tile alone 90.04%; cluster 93.42%, tiles 94.90%, top 59.53%
+     - about 22 min and about 55 min
+   * - ``dft-transition-class-sums``
+     - pass at every level
+     - seconds
+   * - ``dft-transition-patsim`` (zero delay), tile / cluster fab_clk in three parts / cluster apb_clk
+     - tile 4,474 patterns pass (in two parts, after one run in one part timed out); cluster 5,665 and 12
+       patterns pass
+     - 1,263 and 1,265 s; 3,352 to 3,411 s each, side by side; 78 s
+   * - ``dft-transition-inject``, tile / cluster
+     - 550 of 550; 1,221 of 1,221 and 48 of 48
+     - 130 s; 991 s and 32 s
+   * - ``dft-transition-plant``, tile / cluster; ``dft-transition-sim-faults``
+     - each fails where predicted; five bad inputs fail
+     - 1,293 s, 1,548 s; 63 s
+   * - ``dft-atspeed-timed``, tile SS and FF, cluster fab_clk and apb_clk SS and FF
+     - 77, 77, 26, 26, 12, 12 patterns, no mismatch, no violation
+     - 40 s, 32 s, 583 s, 364 s, 768 s, 334 s
+   * - ``dft-atspeed-early``, tile / cluster
+     - pass / FAIL (runs/test.rst, section Timed runs)
+     - 12 s / 352 s
+   * - ``dft-capture-sta``, ``dft-capture-sta-plant``
+     - pass, no path beyond func; the plants fail as they must
+     - 37 min of sign-off runs, 4 min 45 s; 1 min 27 s
+   * - ``dft-capture-power``
+     - pass: tile VDD 0.372%, top VDD_FAB 0.736%
+     - about 36 min
+
+The steps ran beside each other and beside a clean-clone CI run, with a load of 10 to 25 on 15 cores,
+so their times are longer than alone. The first zero-delay run of the tile's set, in one part, timed
+out at the patsim limit of 3,600 s; c43bdaf raises the limit to two hours and runs the tile's set in
+two parts.

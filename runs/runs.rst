@@ -588,3 +588,23 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - clean clones, .ci/run with an empty home: 76b27d3 passed 18 steps (ci-dft among them) in 67 min 55 s beside two release runs (ci-dft 1,587 s); 498fe17 passed 18 steps in 28 min 35 s beside the six timed runs (ci-dft 524 s); 15ea36b passed 18 steps in 24 min 59 s alone (ci-dft 456 s)
+   * - atspeed-dev
+     - tile_spares, cluster_recovery (release 2.4's views)
+     - at-speed test
+     -
+     -
+     -
+     -
+     -
+     -
+     - working tree at 67363be and c43bdaf on release 2.4's views: transition test coverage cluster 93.42%, tiles 94.90%, top 59.53% (missed), tile alone 90.04%; 5,665 + 12 patterns, 4,474 for the tile alone; zero delay, injection (550, 1,221, 48), plants, timed runs pass; early capture passes in the tile and fails at the cluster; capture mode meets timing, no path beyond func; capture power 6.21 / 52.34 mW within the IR shares (runs/test.rst, Release 2.5)
+   * - ci-2.5
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of f3edbc0, .ci/run with an empty home: 18 steps passed in 54 min 26 s beside the at-speed runs (ci-dft 1,186 s)

@@ -282,8 +282,9 @@ Timed pattern runs
 
 The first 3 patterns of the tile's set and the first pattern of each of the cluster's sets run with SDF
 at SS (late values) and at FF (early values), shift at 100 MHz with the clock tree's arrivals from the
-SDF (``make dft-timed``). The cluster's runs take about 20 vectors a second, so one pattern (9,574
-vectors with setup and unload) is what fits a release run.
+SDF (``make dft-timed``). The cluster's runs take 1,684 to 1,789 s for one pattern (9,574 vectors with
+setup and unload), 5.4 to 5.7 vectors a second, so one pattern is what fits a release run. (Release
+2.4's record gave about 20 vectors a second here, which its own table contradicts.)
 
 In the release run (runs/release.rst, section Release 2.4) on 6a21b62, four of the six runs passed and
 both runs of the cluster's apb_clk set failed. At SS two setup violations on ``u_power.state[0]``, 26
@@ -408,3 +409,414 @@ Unchecked
   breaks the shift path, not by a simulation of each fault.
 * The test model's three-valued simulation is pessimistic where a cell's sum-of-products function
   reconverges, which can only leave faults undetected, never credit one falsely.
+
+Release 2.5: at-speed patterns
+==============================
+
+Release 2.5 adds launch-on-capture transition patterns to release 2.4 on the same final netlists and
+parasitics. The figures below come from the working runs on the views of release 2.4's release run
+(run ``atspeed-dev``), on the commits named with each. No release run of release 2.5 was made in that
+session (runs/release.rst, section Release 2.5).
+
+Generator
+---------
+
+``dft/engine`` gained two frames (``--frames 2``): the launch frame is the loaded state, and in the
+capture frame each flip-flop of the pulsed clock holds its launch-frame capture while every other one
+keeps its load. A transition fault is the stuck-at fault of its pin's capture-frame copy at the value
+before the launch, acting only in patterns whose launch frame holds that value at the pin. Clock gates
+are evaluated from their enables in each frame. ``make dft-engine-test`` compares sim, fsim, atpg and
+prove in two frames with a brute-force evaluator written from the same rules on 300 seeded models, with
+freed and observed kinds at random and the same files from 1 and 3 threads, and ``make
+dft-engine-plant`` builds four copies of the engine with one line changed, each of which must fail those
+checks: the frame link (a captured flip-flop keeps its load), the transition rule (the launch condition
+takes the final value), the fault simulator's launch condition, and a gated flip-flop's held state read
+from its pin. Each fails 20 to 50 of the checks.
+
+The netlist injection of the first at-speed set showed QN faults of gated flip-flops credited at their
+own flip-flop: with its clock gate off, the model showed the flip-flop's delayed QN pin as the held
+state, but on the tester the unload comes long after a gross delay has passed. From f63418f the capture
+frame reads a gated flip-flop's held state from the launch frame's capture, and the fourth plant above
+covers it.
+
+Capture mode
+------------
+
+The sign-off command accepted the ``capture`` mode in the project's configurations and timed it with
+its timing checks (``--only timing``, SIGNOFF PARTIAL, 8 of 8 timing checks passed at each level; tile
+17 min 20 s, cluster 19 min 37 s). The project's own sessions on the same layouts give the same worst
+slacks to the picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup at SS (ns)
+     - Hold at SS (ns)
+     - Hold at FF (ns)
+   * - tile, func
+     - +0.0328 (track register to ``trk_s_out[49]``)
+     - +0.0297
+     -
+   * - tile, capture
+     - +0.0328, between scan flip-flops +0.1121
+     - +0.0438
+     - +0.0112
+   * - cluster, func
+     - +0.0889 (``cfg_valid`` to ``u_loader.word_valid``)
+     - +0.0075
+     - +0.0039
+   * - cluster, capture
+     - +0.0944 (``u_power.timer[0]`` to ``u_power.timer[6]``)
+     - +0.0075
+     - +0.0039
+
+No path is timed in capture and not in func, at either level. Func holds neither ``scan_en`` nor
+``rst_n`` in the tile, so capture times a subset of func there. At the cluster, 50 pins and 50 arcs are
+constant in func and free in capture: the ``test_mode`` gates ahead of the ten ``scan_out`` ports, which
+capture cuts because the chains unload at the shift rate. The other way round, 1,870 pins of the top
+(5,916 of the tile) are constant in capture and free in func, since test mode forces the clamps, band
+resets, tile resets and clock-gate enables. With the scan-out exception taken out of a copy of the
+cluster's constraints the list shows exactly those ten paths (+0.111 to +2.521 ns), and a 900 ps delay
+assigned to ``_11492_`` on the worst capture path makes the report fail at -0.8131 ns (``make
+dft-capture-sta-plant``). The 50 worst setup paths between scan flip-flops run from +0.1121 to +0.1400
+ns in the tile and from +0.0944 to +0.1974 ns at the top, where 36 of them start at ``u_loader.word[18]``
+or ``word[30]``, which load ``cfg_data`` each cycle and so launch an unknown (review A-1).
+
+ATPG runs and attempts
+----------------------
+
+Each attempt changed one cause that the previous run showed, and each was graded on both levels where
+it was run. The cluster's fab_clk set starts from the tile's set loaded into all eight tiles (the top's
+flip-flops filled as the set's fill), and the generator adds patterns for what that leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change and cause
+     - Tile patterns, time (4 threads)
+     - Tile test coverage
+     - Cluster patterns, time
+   * - 1 (b99bd26)
+     - random fill, 64 random blocks, faults in file order, 50 backtracks, merging 100 attempts
+     - 2,097, 303 s
+     - 83.86%; 90.48% with the scan enable slow rises that the stuck-at set shows
+     - 6,892 (2,097 given, 47 random, 4,824 generated), 1,005 s; its classing stopped after 30 min in the
+       two-frame search with test pins free, on 51,560 faults
+   * - 2 (f3edbc0's parent)
+     - faults in a seeded random order, since merging tries the faults that follow the target in file
+       order and those lie in the same cells; the one-frame steps ahead of the two-frame blocked search
+     - 1,706, 519 s
+     - 89.12%
+     - not run: the capture power of attempt 1's sets was over the tile's share
+   * - 3 (f63418f)
+     - bits that no test sets load QN 1, no random phase, since random fill took the tile's drop to
+       0.500% of VDD; the held-state fix; the blocked search in both frames on the one-frame candidates at
+       200 backtracks
+     - 4,474, 1,204 s
+     - 90.04%
+     - 5,665 (4,474 given, 1,197 generated), 1,381 s; cluster 93.42%, tiles 94.90%, top 59.53%
+
+Three fills were compared on the tile before attempt 3, each without a random phase: flip-flops that
+switch at the launch and capture edges, per pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill
+     - Patterns
+     - Largest launch plus capture switching
+     - Mean
+   * - random (attempt 2)
+     - 1,706
+     - 1,938
+     - 922
+   * - QN 0
+     - 3,764
+     - 3,049
+     - 1,166
+   * - QN 1
+     - 3,474
+     - 922
+     - 91
+   * - QN 1 with the held-state fix (attempt 3)
+     - 4,474
+     - 272
+     - 26
+
+A load of QN 1 holds most registers' data at 0, where their next-state logic keeps it, so few
+flip-flops switch. The price is the pattern count, because a pattern with a constant fill detects few
+faults beyond the ones it was made for.
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (collapsed faults)
+     - Tile alone
+     - Tiles in the cluster
+     - Top
+     - Cluster
+   * - detected by an at-speed capture pattern
+     - 41,424
+     - 470,489
+     - 4,568
+     - 475,057
+   * - detected by the chain test
+     - 22,843
+     - 172,853
+     - 12,453
+     - 185,306
+   * - detected by the stuck-at set (scan enable)
+     - 11,146
+     - 89,584
+     - 3,025
+     - 92,609
+   * - undetectable, unused
+     - 480
+     - 3,840
+     - 700
+     - 4,540
+   * - undetectable, tied
+     - 1,024
+     - 8,192
+     - 1,626
+     - 9,818
+   * - undetectable, redundant
+     - 6,674
+     - 34,032
+     - 572
+     - 34,604
+   * - undetectable, blocked by a test-mode constant
+     - 1,294
+     - 7,152
+     - 321
+     - 7,473
+   * - external
+     - 12,249
+     - 12,304
+     - 4,787
+     - 17,091
+   * - ATPG untestable, aborted
+     - 3,086
+     - 32,668
+     - 4,080
+     - 36,748
+   * - ATPG untestable, behind a non-scan register
+     - 0
+     - 0
+     - 139
+     - 139
+   * - ATPG untestable, no launch-on-capture test
+     - 5,252
+     - 6,696
+     - 4,479
+     - 11,175
+   * - not detected, behind the clamp and band reset overrides
+     - 0
+     - 0
+     - 4,930
+     - 4,930
+   * - not detected
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 105,472
+     - 837,810
+     - 41,680
+     - 879,490
+   * - transition test coverage (targets 90%, 90%, 85%, 90%)
+     - 90.04%
+     - 94.90%
+     - 59.53%
+     - 93.42%
+   * - fault coverage
+     - 71.50%
+     - 87.48%
+     - 48.09%
+     - 85.61%
+
+Attempt 3 (f63418f's sets, seed 1). The cluster's fab_clk set has 5,665 patterns (the tile's 4,474 in
+all eight tiles and 1,197 generated, 60,455 faults merged into them; 1,381 s on four threads) and its
+apb_clk set 12 (2 s). The top's 85% is missed at 59.53%. Its faults that count against it are 4,930
+behind the clamp and band reset overrides (not detected, as in the stuck-at set, and the clamp pattern
+is not at speed), 4,479 with no launch-on-capture test, 4,080 aborted at 50 backtracks in the set and
+2,000 in the classing, and 139 behind the non-scan registers. Only this one classing of the top was
+completed: attempt 1's stopped in the two-frame search and attempt 2 was not run at the cluster, so the
+three attempts that the rule asks for at the top were not made. The top's aborted faults and its faults
+without a launch-on-capture test are where a further attempt would start; the overrides need the design
+change listed for release 2.4. The context stores' 215,040 faults in the cluster are all in detected
+classes (85,984 at speed, 86,048 by the chain test, 43,008 by the stuck-at set), and so are the keep
+stores' 30,720.
+
+The scan enable faults are credited by the rule of the Specification (section At-speed patterns): a
+slow fall where the stuck-at set detects the same pin stuck at 1, and a slow rise where the stuck-at
+fab_clk set's first unload edge shows it (``dft/enable_rise.py``). In the tile 5,547 of 5,600 slow rises
+are shown, each at a stated pattern and flip-flop (``enable_rise.credited``); without them the tile's
+first attempt gave 83.86%. The credit rests on the test model's values; no slow rise was injected into
+the netlist.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (attempt 3's sets)
+     - Result
+     - Time
+   * - zero delay, tile fab_clk set, random functional inputs (seed 1), in two parts
+     - pass: 4,474 captures, each a pair of rising edges 833 ps apart, 18,833,672 strobes compared,
+       2,359,666 unload bits masked (the tile's ports are unknown). The first run, in one part, timed out
+       at 3,600 s beside the other runs and failed.
+     - 1,263 and 1,265 s, side by side
+   * - zero delay, cluster fab_clk set in three parts
+     - pass: 5,665 captures, each a pair of rising edges 833 ps apart, 226,079,547 strobes compared,
+       225,873 unload bits masked, 21 non-scan flip-flops as the model gives them after setup (41
+       unknown)
+     - 3,352 to 3,411 s each, side by side
+   * - zero delay, cluster apb_clk set
+     - pass: 12 captures, each a pair of rising edges 4,000 ps apart, 479,290 strobes compared, 86
+       unload bits masked
+     - 78 s
+   * - injected transition faults, tile (300 at random of the capture class, seed 2024, and one a master,
+       pin and transition)
+     - 550 of 550 make their named flip-flop differ
+     - 130 s
+   * - injected transition faults, cluster (300 at random and one a master, pin and transition, for the
+       top and for the tiles inside the cluster)
+     - 1,221 of 1,221 in the fab_clk set and 48 of 48 in the apb_clk set make their named flip-flop differ
+     - 991 s, 32 s
+   * - planted slow-to-rise, tile, ``g_side[1].g_track[6].u_mux.track[2]$_SDFF_PP0_/D``
+     - first mismatch at pattern 2473, chain 0, bit 2845, as the two-frame fault simulation predicts
+     - 1,293 s
+   * - planted slow-to-rise, cluster, the same pin in ``u_tile_1_2``
+     - first mismatch at pattern 483, chain 6, bit 2845, as predicted
+     - 1,548 s
+   * - bad inputs (``dft-transition-sim-faults``)
+     - each fails as it must: one expected bit inverted fails at that flip-flop alone, the fab_clk pair
+       against the apb_clk period, an undetectable fault, a detected fault given the other direction, a
+       fault named at a flip-flop whose capture is unknown
+     - 63 s
+   * - class sums
+     - tile alone 119,724, tiles in the cluster 957,792, top 60,122, cluster 1,017,914: each equal to two
+       faults a cell pin of its netlist, collapsed sums equal to the totals
+     - seconds
+
+Timed runs
+----------
+
+The chains are loaded and read by force, and only the ``scan_en`` fall, the pulse pair and the capture
+are simulated, with the SDF of release 2.4's timed runs (SS with late values, FF with early ones,
+unconditional scan checks dropped as there). Patterns are chosen along the capture mode's 50 worst
+setup paths between scan flip-flops: a pattern counts for a path where its start switches at the
+launch and the two-frame fault simulation shows a transition fault of the path's pins at its end, up to
+6 patterns a path, at least 20 a set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patterns
+     - Result
+     - Time
+   * - tile fab_clk, SS / FF
+     - 77 / 77
+     - no mismatch, no timing-check violation; 26 of 50 paths with a measured arrival at their end
+     - 40 s / 32 s
+   * - cluster fab_clk, SS / FF
+     - 26 / 26
+     - no mismatch, no timing-check violation; 21 non-scan flip-flops as the model gives them after setup
+     - 583 s / 364 s
+   * - cluster apb_clk, SS / FF
+     - 12 / 12 (the whole set)
+     - no mismatch, no timing-check violation
+     - 768 s / 334 s
+
+Early capture (review A-2), at SS with the capture edge moved to 20 ps before the endpoint's measured
+data:
+
+* Tile: path ``u_control.pointer_p1[14]`` to ``g_side[3].g_track[1].u_mux.select[0]`` (pattern 1,875),
+  data 769.0 ps after the launch edge, margin 272.6 ps at full speed, the next flip-flop 161.3 ps later;
+  with the edge at 749.0 ps that flip-flop fails, alone, and the run fails at its bit.
+* Cluster: path ``u_power.timer[0]`` to ``u_power.timer[10]`` (pattern 4,741), data 916.5 ps, margin
+  329.1 ps. With the edge at 896.5 ps, 29 flip-flops fail, the endpoint among them, and 110 timing
+  checks fire on tile flip-flops and clock gates. The check FAILS: in the tile patterns loaded into all
+  eight tiles, tile flip-flops have less margin (from 261.7 ps) than the top's worst paths in STA, which
+  are the only paths that the cluster's capture mode lists, since it times the tiles as macros. No top
+  path leads the tiles' flip-flops in any chosen pattern (the best lead is -74.4 ps). A path inside a
+  tile would fail in all eight tiles at once in these patterns; a path from the generator's added
+  patterns, which differ by tile, was not tried.
+
+Capture power
+-------------
+
+The 20 patterns of the fab_clk set with the most flip-flops switching at the launch and capture edges
+run back to back as pulse pairs at 0.833 ns, with each pattern's state deposited into the flip-flops
+just before its launch edge, through the sign-off command's power and IR checks (``signoff run
+signoff/tile_capture_power.toml`` and ``cluster_capture_power.toml``, ``--only power,ir``). Each tile
+counts at the top with its own capture run's power. The deposit's own switching is counted too, about
+half of the flip-flop switching, so the figures are conservative. The worst pattern alone is run as
+well, with its figures taken over its pulse pair only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile power, VDD / VSS drop
+     - Cluster power, VDD_FAB / VDD_AON / VSS drop
+     - Both at 1.25 times, VDD_FAB
+   * - peak run (release 2.3)
+     - 3.54 mW, 0.250% / 0.220%
+     - 34.17 mW, 0.420% / 0.357% / 0.460%
+     - 0.84% (at 1.25 times the peak power)
+   * - attempt 1's sets (random fill), 20 worst back to back
+     - 16.55 mW, 0.500% / 0.451% (over the 0.4% share)
+     - 138.65 mW, 1.960% / 0.346% / 1.737%
+     - 3.075% (over 3%)
+   * - attempt 1's sets, worst alone
+     - 12.97 mW, 0.453% / 0.404%
+     - 109.21 mW, 1.536% / 0.361% / 1.364%
+     - 2.486%
+   * - attempt 3's sets (QN 1 fill), 20 worst back to back
+     - 6.21 mW, 0.372% / 0.330%
+     - 52.34 mW, 0.736% / 0.205% / 0.652%
+     - 1.385%
+   * - attempt 3's sets, worst alone
+     - 5.62 mW, 0.422% (over the 0.4% share) / 0.348%
+     - 47.44 mW, 0.665% / 0.205% / 0.590%
+     - 1.359%
+
+The tile's drop peaks at the clock leaf buffer ``clkbuf_leaf_21_fab_clk``, as in the peak run, so it
+falls less than the power. Attempt 3's fill brought the judged run within the shares at both levels.
+With only the pulse pair of the worst pattern counted, the tile's VDD drop stays above 0.4%, because
+the clock tree's share of that window is larger; that run is reported, not judged.
+
+Test time
+---------
+
+The cluster's at-speed fab_clk set takes 5,666 loads, 5,665 captures of four vectors and the setup:
+26,862,601 vectors, 268.52 ms at 100 MHz. The apb_clk set takes 61,728 vectors, 0.62 ms. With release
+2.4's stuck-at set (31.75 ms) a cluster's test takes 300.89 ms. The plan's 1,000 to 1,500 at-speed
+patterns (47 to 71 ms) were not reached: with random fill the cluster's set had 6,892 patterns, and
+with the fill of QN 1 that the capture power needed, the tile's set alone has 4,474.
+
+Unchecked
+---------
+
+* ``make release-2.5`` was not run from a clean checkout; the steps above ran one by one in the
+  working tree on release 2.4's views, with their upstream files taken as up to date.
+* The top's target (85%) was missed after one completed classing, not three attempts.
+* The early-capture check fails at the cluster (section Timed runs).
+* The scan enable slow rises credited from the stuck-at set rest on the test model; none was injected
+  into the netlist.
+* A delay between the functional period and a shift period on a QN pin that no at-speed pattern
+  detects is credited to the chain test by rule.
+* The timed runs use SS with the late values and FF with the early values, without the sign-off's
+  derates or clock uncertainty; small delay defects below a gross delay are not modelled.
+* Dynamic drop within the launch cycle is not analysed.

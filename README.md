@@ -17,8 +17,10 @@ release 1.0's (`make release` on 8124c22). Release 2.3's come from its sign-off 
 (runs/recovery.rst) and from `make release-2.3` on a clean checkout of 4365e32 (runs/release.rst,
 section Release 2.3); its tile is release 2.1's. Release 2.4's test figures come from `make release-2.4`
 on a clean checkout of 6a21b62, whose timed pattern runs were repeated on 498fe17 in the same checkout
-(runs/release.rst, section Release 2.4, and runs/test.rst). Setup is timed at SS (0.63 V, 100 C) with 5% OCV and
-27 ps of uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
+(runs/release.rst, section Release 2.4, and runs/test.rst). Release 2.5's at-speed figures come from
+working runs on release 2.4's views with the code of 67363be (runs/test.rst, section Release 2.5); no
+release run of release 2.5 has been made yet. Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 27 ps
+of uncertainty, hold at SS and FF with 10 ps, all with extracted parasitics.
 
 | Target | Release 1.1 (1.1 GHz) | Release 2.3 (1.2 GHz) |
 |---|---|---|
@@ -40,6 +42,11 @@ on a clean checkout of 6a21b62, whose timed pattern runs were repeated on 498fe1
 | stuck-at test coverage (release 2.4), cluster / tiles / top, at least 98% / 98% / 97% | no ATPG | 99.80% / 100.00% / 95.08% (missed at the top) |
 | fault coverage (release 2.4), cluster / tiles / top | no ATPG | 89.66% / 90.37% / 74.75% |
 | test time of one cluster at 100 MHz (release 2.4) | | 31.75 ms: 649 fab_clk and 17 apb_clk patterns and the clamp pattern |
+| transition test coverage (release 2.5), cluster / tiles / top, at least 90% / 90% / 85% | no at-speed patterns | 93.42% / 94.90% / 59.53% (missed at the top) |
+| transition fault coverage (release 2.5), cluster / tiles / top | | 85.61% / 87.48% / 48.09% |
+| capture mode (release 2.5): setup at SS, hold at SS and FF, tile / top; paths beyond func | | +112.1 / +94.4 ps, +11.2 / +3.9 ps; none |
+| static IR drop at the capture power (release 2.5), tile VDD at most 0.4%, top at most 2.0% | | tile VDD 0.372%, top VDD_FAB 0.736%, VDD_AON 0.205%, VSS 0.652% (6.21 / 52.34 mW) |
+| test time of one cluster, both sets (release 2.5) | | 300.89 ms: 5,665 fab_clk and 12 apb_clk at-speed patterns beside release 2.4's set |
 
 ## Releases
 
@@ -52,6 +59,7 @@ on a clean checkout of 6a21b62, whose timed pattern runs were repeated on 498fe1
 | 2.2 | 6df72f6 | `make release-2.2` | runs/release.rst, section Release 2.2, and runs/metal.rst | release 2.1 with R11-5 fixed in the cluster's metal and via layers alone |
 | 2.3 | 4365e32 | `make release-2.3` | runs/release.rst, section Release 2.3, and runs/recovery.rst | release 2.2's function on a new top whose incoming band registers are clocked ahead of the tiles, 87 hold buffers instead of 1,400, `ID` version 0x03, and timing views that bound the sign-off |
 | 2.4 | 498fe17 | `make release-2.4` | runs/release.rst, section Release 2.4, and runs/test.rst | release 2.3 unchanged, with stuck-at patterns in STIL for the ten chains, the chain descriptions, the coverage by class and the test protocol |
+| 2.5 | not released | `make release-2.5` | runs/test.rst, section Release 2.5 | release 2.4 with launch-on-capture transition patterns at 0.833 ns, the capture mode's timing and the capture power; its release run is still to be made |
 
 On a clean checkout of 4365e32, releases 1.0 to 2.2 were rebuilt with the final DEFs of their release
 runs, and their hand-off views equal those built on release 2.2's commit, GDS files compared layer by
@@ -71,11 +79,15 @@ views and their checks, figures, pictures and limitations.
   simulated.
 - The top's stuck-at test coverage is 95.08%, short of its 97%: 854 faults behind the clamp and band
   reset overrides need a known track input, and 553 sit behind the power controller's non-scan
-  registers (runs/test.rst). The patterns test no transition fault, non-scan register or power switch.
+  registers (runs/test.rst). Neither set tests a non-scan register or the power switch.
 - Only the chain flush and the first patterns of each set are simulated with SDF; every pattern runs at
   zero delay, with both scan clocks in phase. The timed pattern runs leave out the scan flip-flops'
   unconditional checks on D, SI and SE, and count apart the violations on seven power controller
   registers that the patterns hold unknown (runs/test.rst). No full release run was made on 498fe17.
+- Release 2.5 has no release run yet. Its top's transition test coverage is 59.53%, short of 85%, after
+  one completed classing of the top: 4,930 faults behind the overrides, 4,479 without a
+  launch-on-capture test and 4,080 aborted. Its fab_clk set has 5,665 patterns against the plan's 1,000
+  to 1,500, and its early-capture check fails at the cluster (runs/test.rst, section Release 2.5).
 - The kit's FF Liberty passes by the A to Y arc of the XOR2 cells, so a change that uses a spare XOR2
   must be timed at FF by other means.
 
@@ -91,7 +103,7 @@ unchecked.
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | releases 1.0 to 2.4 with their views, checks, figures, pictures and limitations |
+| doc/release.rst | releases 1.0 to 2.5 with their views, checks, figures, pictures and limitations |
 | runs/ | a record of each run that decided something, and runs/runs.rst with one row a run |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -119,6 +131,7 @@ release 2.3's runs): a run that finds the disk full fails.
 | `make bench-eco`, `make bench-eco-faults` | release 1.1's bench on the patched sources, and its run `apb_held` on planted faults and on release 1.0's RTL, which must fail |
 | `make release-2.0`, `make release-2.1`, `make release-2.2`, `make release-2.3` | each release from synthesis (release 2.2 from release 2.1's cluster), signed off with the release bars, with its hand-off and own checks |
 | `make release-2.4` | release 2.3 as above, then `make dft-release`: the test models, patterns and coverage, their simulations and checks, and the test views in release 2.3's hand-off |
+| `make release-2.5` | release 2.3 as above, then `make dft-release-2.5`: release 2.4's test steps with its STIL files compared, the at-speed sets and their checks, the capture mode's timing, the capture power, and the test views |
 | `make GRADE=1200 TARGET` | any layout target for release 2.0, with the grade's own `grade`, `grade-checks`, `grade-handoff`, `grade-pictures`, `bench-grade` and `bench-grade-faults` |
 | `make VARIANT=spares TARGET` | any layout or grade target for release 2.1, with its own `spare-check`, `spare-check-faults`, `spares-pictures` and `spare-trial-frozen` (the metal-only trial in build/spare_trial) |
 | `make VARIANT=metal TARGET` | the change's stages (`metal-connect`, `metal-route`, `metal-final`, `metal-before`) and any view or check target for release 2.2, with its own `bench-metal`, `bench-metal-faults`, `bench-metal-gates`, `metal-spare-check`, `gds-compare` and `metal-checks` |
