@@ -504,13 +504,13 @@ flip-flops filled as the set's fill), and the generator adds patterns for what t
      - 83.86%; 90.48% with the scan enable slow rises that the stuck-at set shows
      - 6,892 (2,097 given, 47 random, 4,824 generated), 1,005 s; its classing stopped after 30 min in the
        two-frame search with test pins free, on 51,560 faults
-   * - 2 (f3edbc0's parent)
+   * - 2 (working tree between b99bd26 and f3edbc0)
      - faults in a seeded random order, since merging tries the faults that follow the target in file
        order and those lie in the same cells; the one-frame steps ahead of the two-frame blocked search
      - 1,706, 519 s
      - 89.12%
      - not run: the capture power of attempt 1's sets was over the tile's share
-   * - 3 (f63418f)
+   * - 3 (f3edbc0)
      - bits that no test sets load QN 1, no random phase, since random fill took the tile's drop to
        0.500% of VDD; the held-state fix; the blocked search in both frames on the one-frame candidates at
        200 backtracks
@@ -641,7 +641,7 @@ Coverage
      - 48.09%
      - 85.61%
 
-Attempt 3 (f63418f's sets, seed 1). The cluster's fab_clk set has 5,665 patterns (the tile's 4,474 in
+Attempt 3 (f3edbc0's sets, seed 1). The cluster's fab_clk set has 5,665 patterns (the tile's 4,474 in
 all eight tiles and 1,197 generated, 60,455 faults merged into them; 1,381 s on four threads) and its
 apb_clk set 12 (2 s). The top's 85% is missed at 59.53%. Its faults that count against it are 4,930
 behind the clamp and band reset overrides (not detected, as in the stuck-at set, and the clamp pattern
