@@ -598,6 +598,10 @@ dft-stil-identity``). Release 2.4's simulations were not rerun.
    * - ``dft-capture-power``
      - pass: tile VDD 0.372%, top VDD_FAB 0.736%
      - about 36 min
+   * - ``dft-atspeed-handoff``
+     - the at-speed STIL files (tile 43.3 MB, cluster fab_clk 542.9 MB, apb_clk), both coverage reports
+       and the capture power summary under ``build/grade_recovery/handoff``
+     - about 10 min, most of it writing the cluster's STIL
 
 The steps ran beside each other and beside a clean-clone CI run, with a load of 10 to 25 on 15 cores,
 so their times are longer than alone. The first zero-delay run of the tile's set, in one part, timed

@@ -607,4 +607,4 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      -
-     - clean clone of f3edbc0, .ci/run with an empty home: 18 steps passed in 54 min 26 s beside the at-speed runs (ci-dft 1,186 s)
+     - clean clone of f3edbc0, .ci/run with an empty home: 18 steps passed in 54 min 26 s beside the at-speed runs (ci-dft 1,186 s); clean clone of 4052cf5, make ci-dft alone with an empty home: 12 steps passed in 13 min 48 s
