@@ -501,7 +501,8 @@ Sync pulses while locked. A pulse in a cycle ``s'`` that is not one of the marke
 off the wrap. If the user cycle decided last, counting a decision made at the end of cycle ``s'+1``,
 is priming or running, the pulse sets the sync error flag
 (at the end of cycle ``s'+1``) and is otherwise ignored. If it is idle, the pulse relocks the sequencer
-to ``s'`` from cycle ``s'+2``, with no error. A pulse on the wrap changes nothing.
+to ``s'`` from cycle ``s'+2``, with no error. A pulse on the wrap changes nothing. A pulse in the
+cycle after a pulse that locks or relocks the sequencer is judged against the phase that pulse set.
 
 Power-state control
 ~~~~~~~~~~~~~~~~~~~
@@ -509,7 +510,8 @@ Power-state control
 The power controller sits in the always-on logic on fab_clk. ``pwr_fab_ack`` passes a two-stage
 synchronizer. Its filtered value follows the synchronizer's output at the eighth successive rising edge
 at which the two differ. A change of ``pwr_fab_ack`` that is sampled at the end of cycle ``e``
-therefore reaches the filtered value at the end of cycle ``e+9``. In test mode the synchronizer's input
+therefore reaches the filtered value at the end of cycle ``e+9``. The synchronizer and the filtered
+value are 0 while the fab_clk domain is in reset. In test mode the synchronizer's input
 is held high.
 
 The controller's outputs come from flip-flops with asynchronous reset, which take the values of the
@@ -638,9 +640,10 @@ The slave has no wait states. ``apb_pready`` is high except while the apb_clk do
 it is low. It falls at once, without a clock edge, when ``apb_rst_n`` is asserted. A transfer completes
 at the end of an access cycle (``apb_psel``, ``apb_penable`` and ``apb_pready`` high). The address, the
 direction and the write data's validity are decoded at the end of the setup cycle (``apb_psel`` high,
-``apb_penable`` low), so a transfer must follow the protocol's setup and access order. In the access
-cycle of a read without error, ``apb_prdata`` carries the register's value in that cycle. It is 0 in
-every other cycle. Whether a ``CMD`` write fails because a command is pending or because the fab_clk
+``apb_penable`` low), so a transfer must follow the protocol's setup and access order. A transfer
+whose setup cycle falls while the domain is in reset waits in its access phase and completes once
+``apb_pready`` is high. In the access cycle of a read without error, ``apb_prdata`` carries the
+register's value in that cycle. It is 0 in every other cycle. Whether a ``CMD`` write fails because a command is pending or because the fab_clk
 domain is in reset is decided in the access cycle.
 ``apb_pslverr`` is high in the access cycle of a transfer that fails, and low otherwise.
 
@@ -663,8 +666,9 @@ domain is in reset is decided in the access cycle.
    * - 0x008
      - ``STATUS``
      - read
-     - 2:0 power state code, 3 command pending, 4 fab_clk domain in reset, 6:5 sequencer (0 idle,
-       1 armed, 2 priming, 3 running), 7 ``cfg_reload``, 8 sync error, 9 ack error, 10 command
+     - 2:0 power state code, 3 command pending, 4 fab_clk domain in reset, 6:5 sequencer: kind of
+       the user cycle decided last (0 idle, 2 priming, 3 running), or 1 armed while it is idle and the
+       run request is 1, 7 ``cfg_reload``, 8 sync error, 9 ack error, 10 command
        dropped (from release 1.1; reads 0 in release 1.0)
    * - 0x00C
      - ``LOAD_ERRORS``
@@ -686,7 +690,9 @@ side drops its acknowledge once the fallen request has passed its own two-stage 
 command stops being pending once the fallen acknowledge has passed back. ``STATUS`` bit 3 is high while
 the request is up or a raised acknowledge is out of the apb_clk side's synchronizer, which in a
 handshake is from the end of the write until then. The fab_clk side applies the command on the edge on which it raises
-the acknowledge, as the power-state section says.
+the acknowledge, as the power-state section says. With both clocks running, a command that finds the
+controller in on or off is applied on the third or fourth fab_clk edge after the end of its access
+cycle.
 
 Status crossing. ``STATUS`` bits other than 3, 4 and 10, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
 copy in the apb_clk domain. The copy is refreshed over and over by a four-phase handshake: the apb_clk
@@ -695,8 +701,7 @@ the fab_clk side takes a snapshot of all these fields on one edge and raises its
 acknowledge passes the apb_clk side's two-stage synchronizer, the apb_clk side copies the snapshot
 into its copy and lowers the request. The fab_clk side lowers the acknowledge once the fallen request
 arrives, and the apb_clk side raises the next request once the fallen acknowledge arrives. All fields
-of one read come from one snapshot, so a read is never torn. The sequencer field reads armed when the
-run request is 1 and the last decided user cycle is idle.
+of one read come from one snapshot, so a read is never torn.
 
 The sync error and ack error flags, the load error counter and the word counter are cleared only by a
 fab_clk reset.
@@ -758,8 +763,8 @@ this so:
   write that does not fail, at the end of its access cycle, and by an apb_clk reset. Command pending
   (bit 3) falls with the request, but an acknowledge that was on its way raises it again while it
   passes the synchronizer, so bit 3 can read 0, then 1 for up to two cycles. It is 0 from the third
-  apb_clk edge after the request falls, and bit 4 still reads 1 until then, so no new command can be
-  written before it.
+  apb_clk edge after the request falls, or from the edge on which bit 4 falls if that is earlier, so
+  no new command is accepted while it is 1.
 * The fab_clk side leaves its reset with its request synchronizer reading high, and takes a request
   only after it has sampled the request low. A request that is still up when the fab_clk domain
   leaves reset is therefore not taken, and is never acknowledged. No acknowledge is needed: the
