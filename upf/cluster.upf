@@ -43,6 +43,9 @@ proc clamp_strategy {name ports enable} {
     -isolation_power_net VDD_AON -isolation_ground_net VSS -clamp_value 0 \
     -isolation_signal $enable -isolation_sense high -location parent
 }
+
+# boundary bands
+# row 1 is placed mirrored, so its trk_n_out faces the south band
 foreach column {0 1 2 3} {
   clamp_strategy clamp_north_$column u_tile_0_${column}/trk_n_out clamp\[$column\]
   clamp_strategy clamp_south_$column u_tile_1_${column}/trk_n_out clamp\[[expr {4 + $column}]\]
@@ -50,5 +53,12 @@ foreach column {0 1 2 3} {
 foreach row {0 1} {
   clamp_strategy clamp_west_$row u_tile_${row}_0/trk_w_out clamp\[[expr {8 + $row}]\]
   clamp_strategy clamp_east_$row u_tile_${row}_3/trk_e_out clamp\[[expr {10 + $row}]\]
-  clamp_strategy clamp_scan_$row u_tile_${row}_3/scan_out clamp\[[expr {8 + $row}]\]
+}
+
+# tile chains
+# each tile chain is clamped with the west segment bit of its row
+foreach row {0 1} {
+  foreach column {0 1 2 3} {
+    clamp_strategy clamp_scan_${row}_${column} u_tile_${row}_${column}/scan_out clamp\[[expr {8 + $row}]\]
+  }
 }
