@@ -24,7 +24,8 @@ VARIANT ?=
 # grade; VARIANT=metal is release 2.2, release 2.1's routed cluster changed in its metal and via
 # layers alone (build/cluster_metal), over release 2.1's tile (build/tile_spares), untouched;
 # VARIANT=recovery is release 2.3, release 2.2's function on a new layout of the top
-# (build/cluster_recovery) over the same tile
+# (build/cluster_recovery) over the same tile; VARIANT=crossing is release 2.6, release 2.3's routed
+# cluster with the status crossing mended in its metal and via layers alone (build/cluster_crossing)
 ifeq ($(VARIANT),spares)
 override GRADE := 1200
 LEVEL_SUFFIX = spares
@@ -34,15 +35,18 @@ LEVEL_SUFFIX = metal
 else ifeq ($(VARIANT),recovery)
 override GRADE := 1200
 LEVEL_SUFFIX = recovery
+else ifeq ($(VARIANT),crossing)
+override GRADE := 1200
+LEVEL_SUFFIX = crossing
 else ifeq ($(VARIANT),)
 LEVEL_SUFFIX = $(GRADE)
 else
-$(error VARIANT is spares, metal, recovery or empty, not $(VARIANT))
+$(error VARIANT is spares, metal, recovery, crossing or empty, not $(VARIANT))
 endif
-# the layouts with spare cells, and the tile's level and sources: releases 2.2 and 2.3 keep release
-# 2.1's tile
-SPARE_LAYOUT = $(filter spares metal recovery,$(VARIANT))
-ifneq ($(filter metal recovery,$(VARIANT)),)
+# the layouts with spare cells, and the tile's level and sources: releases 2.2, 2.3 and 2.6 keep
+# release 2.1's tile
+SPARE_LAYOUT = $(filter spares metal recovery crossing,$(VARIANT))
+ifneq ($(filter metal recovery crossing,$(VARIANT)),)
 TILE_SUFFIX = spares
 GRADE_SRC = build/grade_$(VARIANT)/src
 TILE_SRC = build/grade_$(GRADE)/src
@@ -54,9 +58,11 @@ endif
 # release 2.2's patches over the grade's sources (RTL with the bench's model, then the bench's cases),
 # and the file that its RTL patch adds
 METAL_PATCHES = metal/rtl.patch $(wildcard metal/tb.patch)
-METAL_RTL_ADDED = $(if $(filter metal recovery,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
+METAL_RTL_ADDED = $(if $(filter metal recovery crossing,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
 # release 2.3's over release 2.2's: the band's incoming clock gates, ID, and the bench's ID
 RECOVERY_PATCHES = recovery/rtl.patch recovery/id.patch recovery/tb.patch
+# release 2.6's over release 2.3's: the status crossing, ID, and the bench's model and cases
+CROSSING_PATCHES = crossing/rtl.patch crossing/id.patch $(wildcard crossing/tb.patch)
 
 include tools/tools.mk
 include flow/tile/tile.mk
@@ -79,6 +85,8 @@ include flow/recovery/power.mk
 include flow/recovery/equiv.mk
 include flow/recovery/checks.mk
 include flow/recovery/bench.mk
+include flow/crossing/checks.mk
+include flow/crossing/upf.mk
 include dft/dft.mk
 
 # every stage writes its DEF beside its database
@@ -199,7 +207,7 @@ eco-release:
 ci:
 	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 bench-eco tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults ci-1200 \
-	  ci-spares ci-metal ci-recovery ci-dft
+	  ci-spares ci-metal ci-recovery ci-crossing ci-dft
 
 # layout pictures for the documents, drawn from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

@@ -657,8 +657,8 @@ domain is in reset is decided in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 31:16 0x5254, 15:8 version (0x03 from release 2.3, 0x02 in releases 1.1 to 2.2, 0x01 in release
-       1.0), 7:0 ``C``
+     - 31:16 0x5254, 15:8 version (0x04 from release 2.6, 0x03 in releases 2.3 to 2.5, 0x02 in
+       releases 1.1 to 2.2, 0x01 in release 1.0), 7:0 ``C``
    * - 0x004
      - ``CMD``
      - write (reads 0)
@@ -703,6 +703,26 @@ into its copy and lowers the request. The fab_clk side lowers the acknowledge on
 arrives, and the apb_clk side raises the next request once the fallen acknowledge arrives. All fields
 of one read come from one snapshot, so a read is never torn.
 
+From release 2.6 three rules keep the two sides in step across a reset of either one:
+
+* The apb_clk side's synchronizer of the acknowledge has no reset. The request rises on an edge on
+  which the synchronized acknowledge reads low. A high acknowledge answers the request only after the
+  synchronizer has given a low one that its first stage sampled on or after the edge on which the
+  request rose. If the first such sample is high, the request falls without a copy, and a new
+  handshake starts once the acknowledge reads low.
+* The request is low on every edge on which ``STATUS`` bit 4, taken through two apb_clk flip-flops,
+  reads 1. An answer that arrives on that edge is still copied.
+* The fab_clk side leaves its reset with its request synchronizer reading high, and takes a snapshot
+  only after it has sampled the request low since the reset. The snapshot has no reset.
+
+So the snapshot never loads while it can be copied, provided that fab_clk, after any stop, runs for at
+least three cycles at its period before it stops again. After an apb_clk reset, ``STATUS`` bits 2:0
+and 9:5, ``LOAD_ERRORS`` and ``LOAD_WORDS`` read 0 until a snapshot taken for a request raised after
+the reset has been copied, which with fab_clk stopped waits until fab_clk runs. In releases 1.0 to 2.5
+the acknowledge's synchronizer is cleared by the apb_clk reset, and the copy can take a snapshot from
+before the reset. Their fab_clk side also answers a request left high across its own reset, and can
+then load the snapshot while the apb_clk side copies it.
+
 The sync error and ack error flags, the load error counter and the word counter are cleared only by a
 fab_clk reset.
 
@@ -745,8 +765,9 @@ the run request is 0, the counters and flags are 0 and every boundary register i
 in reset until the wake sequence.
 
 While the fab_clk domain is in reset, as seen by the apb_clk side through a synchronizer that asserts
-at once, ``STATUS`` bit 4 reads 1 and a write to ``CMD`` fails. The status copy keeps its last value
-until the handshake resumes.
+at once, ``STATUS`` bit 4 reads 1 and a write to ``CMD`` fails. The status copy keeps values from
+before the reset until the first snapshot taken after it is copied. A handshake under way when the
+reset is asserted can still complete, with a snapshot taken before the reset.
 
 Commands across a fab_clk reset. A command pending when the fab_clk reset is asserted is dropped,
 whatever the order in which the two clocks run. It is never applied after the reset, and the power
@@ -840,12 +861,12 @@ until the request falls; it is then neither applied nor acknowledged, and stays 
 or apb_clk reset. Release 1.0 applied such a command.
 
 After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
-then reads 0 until the first snapshot arrives. An apb_clk reset during a pending command lowers the
-request at once. A command that the fab_clk side has already applied stays
-applied. A command that has not been applied yet, because its request is still in the synchronizer or
-because it waits for a power sequence to end, is dropped. Which of the two happens when the reset
-meets a command in flight depends on the phase of the two clocks and is free. A command is never
-applied twice, and never applied that no write made.
+then reads 0 until a snapshot taken for a request raised after the reset arrives (Status crossing).
+An apb_clk reset during a pending command lowers the request at once. A command that the fab_clk side
+has already applied stays applied. A command that has not been applied yet, because its request is
+still in the synchronizer or because it waits for a power sequence to end, is dropped. Which of the
+two happens when the reset meets a command in flight depends on the phase of the two clocks and is
+free. A command is never applied twice, and never applied that no write made.
 
 Commands across an apb_clk reset. From release 2.2 the apb_clk side's synchronizer of the command
 acknowledge has no reset, and it goes on sampling the acknowledge through an apb_clk reset. Command

@@ -1785,3 +1785,48 @@ An at-speed pattern takes a load of 4,737 shifts at 10 ns and three vectors of c
 with ``scan_en`` low and the clocks stopped, two vectors of one functional period with one pulse each,
 and a shift vector with the clocks stopped. A set of N patterns takes the setup (99 vectors), N + 1
 loads and N captures.
+
+Release 2.6
+-----------
+
+Release 2.6 is release 2.3 with the status crossing mended across a reset of either clock domain. The
+change is made on release 2.3's routed cluster in the metal and via layers alone, with the spare cells of
+the groups beside the two crossings and the loader, over release 2.1's tile (``tile_spares``). The
+outline, pins, placement, clock trees, port budgets, bump map, supply grid, clock contract and goals are
+release 2.3's. ``ID`` reads version 0x04. The level is ``cluster_crossing``, built with ``make
+VARIANT=crossing``.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The copy behind ``STATUS``, ``LOAD_ERRORS`` and ``LOAD_WORDS`` follows the Interface, section APB slave
+(Status crossing), and its section Resets. The apb_clk side gains four flip-flops: the request one edge
+late, the flag that a low acknowledge has been sampled since the request rose, and the two stages that
+bring ``STATUS`` bit 4 into the request's logic. Its acknowledge synchronizer loses its reset. The
+fab_clk side gains one flip-flop, the flag that a low request has been sampled since its reset, and its
+request synchronizer leaves reset reading high. The copy's enable is formed from apb_clk registers alone,
+so the asynchronous assertion of bit 4 reaches one flip-flop and no enable of the copy.
+
+The handshake's other timing is release 2.3's. The snapshot's path into the copy keeps its bound of one
+fab_clk period, which rests on the snapshot being steady while the copy can load it.
+
+The change
+~~~~~~~~~~
+
+``crossing/status.map`` lists every connection in the format of release 2.2's map. The five new
+flip-flops are the scan flip-flops of the ``command`` and ``status`` groups (apb_clk) and one of the
+``loader`` group (fab_clk), which stay on their chains. Eighteen spare gates of the same groups form
+the crossing's new logic. Six gates that the change frees (the reset gates of both request and
+acknowledge synchronizer stages, the request's inverter and the dropped flag's read gate) are tied to
+their group's tie-low and become spares of that group.
+
+``ID``'s version field is read through the same spares. Bits 8 and 9 lose the term that reads ``ID``,
+and bit 10, which ``STATUS`` fills with the command dropped flag, gains it through an inverter and an
+OAI22 of the ``apb`` group, below ``STATUS`` in priority as in the RTL.
+
+Power intent
+~~~~~~~~~~~~
+
+The UPF has an isolation strategy for each of the eight tile scan outputs, enabled by ``clamp[8 +
+row]`` as the RTL's gates are. The strategies for the track outputs are unchanged. The hand-off of every
+release is written with this UPF.

@@ -196,6 +196,7 @@ class Change:
             else:
                 self.freed[words[1]] = (words[2], number)
         self.mapped = {(inst, pin): after for _, inst, pin, _, after in self.connects}
+        self.opened = {inst for _, inst, _, _, after in self.connects if after == "-"}
 
     @classmethod
     def read(cls, path, before):
@@ -317,6 +318,11 @@ def check_ties(layout, level, item, change=None):
                 allowed[zero].add((inst, pin))
                 if net != zero:
                     item.problems.append(f"freed {inst}/{pin} is on {net or 'no net'}, not {zero}")
+        # a constant that the change's map connects to a used spare or to a gate that stays in the logic;
+        # a gate whose output the map opens is freed, and must be listed so
+        for (inst, pin), after in (change.mapped.items() if change else []):
+            if after in allowed and inst not in change.opened:
+                allowed[after].add((inst, pin))
         for tie, pins in allowed.items():
             for inst, pin in layout.nets.get(tie, []):
                 if (inst, pin) not in pins:
@@ -363,7 +369,8 @@ def check_outputs(layout, level, item, change=None):
                     continue
                 if layout.function(inst) == "SDFH":
                     links, strays = chain_link(layout, net, CHAINS[level])
-                    if strays:
+                    # a spare flip-flop that the change uses drives its logic as well as its chain link
+                    if strays and not (change and inst in change.used):
                         item.problems.append(f"{inst}/{pin} also loads {', '.join(strays[:4])}")
                     if len(links) > 1:
                         item.problems.append(f"{inst}/{pin} reaches {len(links)} chain links: {', '.join(links[:4])}")

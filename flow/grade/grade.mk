@@ -8,7 +8,8 @@
 
 GRADE_DIR = grade/$(GRADE)
 GRADE_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard $(GRADE_DIR)/rtl/*.patch)) $(wildcard $(GRADE_DIR)/tb.patch) \
-  $(if $(filter metal recovery,$(VARIANT)),$(METAL_PATCHES)) $(if $(filter recovery,$(VARIANT)),$(RECOVERY_PATCHES))
+  $(if $(filter metal recovery crossing,$(VARIANT)),$(METAL_PATCHES)) \
+  $(if $(filter recovery crossing,$(VARIANT)),$(RECOVERY_PATCHES)) $(if $(filter crossing,$(VARIANT)),$(CROSSING_PATCHES))
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/patched
@@ -26,8 +27,8 @@ $(sort $(CLUSTER_RTL) $(CLUSTER_TILE_RTL)): $(GRADE_SRC)/patched ;
 $(filter-out $(CLUSTER_RTL) $(CLUSTER_TILE_RTL),$(TILE_RTL)): $(TILE_SRC)/patched ;
 endif
 
-# the tile of releases 2.2 and 2.3 is release 2.1's, from the grade's own sources
-ifneq ($(filter metal recovery,$(VARIANT)),)
+# the tile of releases 2.2, 2.3 and 2.6 is release 2.1's, from the grade's own sources
+ifneq ($(filter metal recovery crossing,$(VARIANT)),)
 $(TILE_SRC)/patched: FORCE
 	$(MAKE) VARIANT=spares grade-sources
 endif
@@ -52,7 +53,7 @@ grade-constraints-fault:
 
 # the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
 # check reads the tile's run), then the hand-off and the own checks on the same layouts
-.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 release-2.3 bench-grade
+.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 release-2.3 release-2.6 bench-grade
 
 grade:
 	test "$(GRADE)" != 1100
@@ -82,6 +83,11 @@ release-2.2:
 # release 2.3 lays out its own top over release 2.1's tile
 release-2.3:
 	$(MAKE) grade-release VARIANT=recovery
+
+# release 2.6 starts from release 2.3's routed cluster, brought up to date first
+release-2.6:
+	$(MAKE) VARIANT=recovery cluster-final
+	$(MAKE) grade-release VARIANT=crossing
 
 # the grade's bench on its patched sources, as the sign-off command runs it
 bench-grade: $(GRADE_SRC)/patched

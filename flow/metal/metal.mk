@@ -1,15 +1,23 @@
 # Release 2.2 (make VARIANT=metal): release 2.1's routed cluster changed in its metal and via layers
-# alone, as metal/r11_5.map gives the change, in build/cluster_metal. The tile is release 2.1's.
+# alone, as metal/r11_5.map gives the change, in build/cluster_metal. Release 2.6 (make VARIANT=crossing)
+# is release 2.3's routed cluster changed the same way, as crossing/status.map gives it, in
+# build/cluster_crossing. The tile of both is release 2.1's.
 
-METAL_START = build/cluster_spares
+ifeq ($(VARIANT),crossing)
+METAL_START_VARIANT = recovery
+METAL_MAP = crossing/status.map
+else
+METAL_START_VARIANT = spares
 METAL_MAP = metal/r11_5.map
+endif
+METAL_START = build/cluster_$(METAL_START_VARIANT)
 METAL_STAGES = flow/metal/map.tcl flow/metal/wires.tcl
 
 .PHONY: metal-connect metal-route metal-before metal-final
 
-ifneq ($(VARIANT),metal)
+ifeq ($(filter metal crossing,$(VARIANT)),)
 metal-connect metal-route metal-before metal-final:
-	@echo "$@ belongs to release 2.2: make VARIANT=metal $@"
+	@echo "$@ belongs to releases 2.2 and 2.6: make VARIANT=metal $@ or make VARIANT=crossing $@"
 	@exit 1
 else
 metal-connect: $(CLUSTER_BUILD)/1_connect.odb
@@ -17,9 +25,9 @@ metal-route: $(CLUSTER_BUILD)/2_route.odb
 metal-before: $(CLUSTER_BUILD)/before.setup_slow.txt
 metal-final: $(CLUSTER_BUILD)/final.odb
 
-# release 2.1's routed cluster, laid out by its own variant when it is missing
+# the routed cluster that the change starts from, laid out by its own variant when it is missing
 $(METAL_START)/final.odb:
-	$(MAKE) VARIANT=spares cluster-final
+	$(MAKE) VARIANT=$(METAL_START_VARIANT) cluster-final
 
 # the start is a copy, never edited in place, and follows release 2.1's database by content
 $(CLUSTER_BUILD)/start.odb: $(call stamps,$(METAL_START)/final.odb)
