@@ -87,6 +87,7 @@ include flow/recovery/checks.mk
 include flow/recovery/bench.mk
 include flow/crossing/checks.mk
 include flow/crossing/upf.mk
+include flow/crossing/bench.mk
 include dft/dft.mk
 
 # every stage writes its DEF beside its database

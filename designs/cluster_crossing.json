@@ -60,7 +60,8 @@
       "+test=sync +seed=2 +quiet_cycles=1117",
       "+test=resets +seed=3 +quiet_cycles=1117",
       "+test=power +seed=4 +quiet_cycles=1117",
-      "+test=apb_held +seed=5 +quiet_cycles=1117"
+      "+test=apb_held +seed=5 +quiet_cycles=1117",
+      "+test=crossing +seed=6 +quiet_cycles=1117"
     ],
     "timescale": "1ns/1ps"
   },

@@ -710,8 +710,8 @@ From release 2.6 three rules keep the two sides in step across a reset of either
   synchronizer has given a low one that its first stage sampled on or after the edge on which the
   request rose. If the first such sample is high, the request falls without a copy, and a new
   handshake starts once the acknowledge reads low.
-* The request is low on every edge on which ``STATUS`` bit 4, taken through two apb_clk flip-flops,
-  reads 1. An answer that arrives on that edge is still copied.
+* The request falls, or stays low, on every edge on which ``STATUS`` bit 4, taken through two apb_clk
+  flip-flops, reads 1. An answer that arrives on that edge is still copied.
 * The fab_clk side leaves its reset with its request synchronizer reading high, and takes a snapshot
   only after it has sampled the request low since the reset. The snapshot has no reset.
 
