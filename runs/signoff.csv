@@ -31,6 +31,22 @@ cluster_1200,setup_slack_ns,0.033459
 cluster_1200,synth_cells,6463
 cluster_1200,timed_endpoints,18846
 cluster_1200,wire_length_um,77293.6
+cluster_crossing,bench_cycles,3813
+cluster_crossing,bench_reload_cycles,1536
+cluster_crossing,bench_tile_bits_per_cycle,256
+cluster_crossing,cell_area_um2,1438.08
+cluster_crossing,core_area_um2,59395.4
+cluster_crossing,die_area_um2,60000
+cluster_crossing,excepted_endpoints,686
+cluster_crossing,exceptions,30
+cluster_crossing,hold_slack_ns,0.003877
+cluster_crossing,max_delays_ns,0.833
+cluster_crossing,period_ns,0.833
+cluster_crossing,power_mw,34.1686
+cluster_crossing,setup_slack_ns,0.089121
+cluster_crossing,synth_cells,6456
+cluster_crossing,timed_endpoints,19032
+cluster_crossing,wire_length_um,85546.2
 cluster_eco,bench_cycles,3714
 cluster_eco,bench_reload_cycles,1536
 cluster_eco,bench_tile_bits_per_cycle,256

@@ -75,12 +75,16 @@ crossing-checks:
 crossing-steps:
 	scripts/run_steps.sh $(CROSSING_CHECKS_LIST)
 
-# the top's picture for the documents, drawn from the final DEF
-crossing-pictures: $(CLUSTER_BUILD)/final.def $(TILE_BUILD)/views/tile.lef flow/picture.tcl
-	test "$(VARIANT)" = crossing
+# the change on the routed cluster for the documents, release 2.3 and release 2.6 over the same window
+# around the status crossing's spares, drawn from the final DEFs that stand in the two build folders
+CROSSING_PICTURE = $(HANDOFF_PYTHON) scripts/metal_picture.py --titles "Release 2.3" "Release 2.6" \
+  --tech-lef $(METAL_PICTURE_LEF) --lef $(KIT_CELL_LEF) build/tile_spares/views/tile.lef
+CROSSING_PICTURE_WINDOW = 68.0 94.0 84.0 109.0
+
+crossing-pictures:
 	mkdir -p doc/images
-	DEF=$(CLUSTER_BUILD)/final.def PICTURE=$(CURDIR)/doc/images/cluster_crossing.png WIDTH=900 \
-	  LEFS=$(TILE_BUILD)/views/tile.lef $(PICTURE) > $(CLUSTER_BUILD)/picture.log 2>&1
+	$(CROSSING_PICTURE) --map $(CROSSING_MAP) --before $(CROSSING_START)/final.def --after build/cluster_crossing/final.def \
+	  --window $(CROSSING_PICTURE_WINDOW) --png doc/images/cluster_crossing_before.png doc/images/cluster_crossing_after.png
 
 # what every landing runs of release 2.6: its bench as the sign-off command runs it, its run on both
 # RTLs, and the UPF's clamps
