@@ -22,8 +22,8 @@ while [ $# -gt 0 ]; do
     *) sources+=("$1"); shift ;;
   esac
 done
-if [ -z "$top" ] || [ -z "$netlist" ] || [ -z "$work" ] || [ -z "$stages" ] || [ ${#sources[@]} -eq 0 ]; then
-  echo "equiv.sh: --top, --netlist, --work, --stages and RTL files are required" >&2
+if [ -z "$top" ] || [ -z "$netlist" ] || [ -z "$work" ] || [ ${#sources[@]} -eq 0 ]; then
+  echo "equiv.sh: --top, --netlist, --work and RTL files are required" >&2
   exit 4
 fi
 
@@ -84,7 +84,10 @@ text = text[:start] + ",\n    ".join(names) + text[end:]
 open(target, "w").write(text)
 PYTHON
 
-cp -r "$root/$stages" "$work/in/stages"
+# synthesis's inner stages guide the search where the netlist follows them
+if [ -n "$stages" ]; then
+  cp -r "$root/$stages" "$work/in/stages"
+fi
 
 # job file
 quoted() {
@@ -113,7 +116,7 @@ done
   [ -n "$constants" ] && echo "constants: {$constants}"
   # with several clocks eqcheck asks for its pulse rule to be dropped; the crossings are left to timing
   [ ${#clocks[@]} -gt 1 ] && echo "control_rule: off"
-  echo "hints: ['in/stages']"
+  [ -n "$stages" ] && echo "hints: ['in/stages']"
   echo "threads: 4"
   echo "budget_wall_s: 1800"
   echo "report_json: out/report.json"

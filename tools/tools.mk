@@ -15,7 +15,7 @@ SIM = poppy sim
 EQUIV = eqcheck --config
 
 # equivalence of a netlist with its RTL, reference and job written on the way:
-# $(EQUIV_CHECK) --top T --netlist N --work DIR --stages DIR [--clock C] [--hold PORT=0] [--remove-port P] FILES
+# $(EQUIV_CHECK) --top T --netlist N --work DIR [--stages DIR] [--clock C] [--hold PORT=0] [--remove-port P] FILES
 EQUIV_CHECK = tools/equiv.sh
 
 # two netlists of one top, registers paired by name and clock gates read as enables; the golden's RTL
