@@ -101,9 +101,18 @@ grade-lef-check-faults:
 	  --after $(GRADE_HANDOFF)/cluster/cluster.lef --faults tests/cases/lef_footprint_cluster.json \
 	  --work $(GRADE_WORK)/lef_faults/cluster
 
+# Release 2.6's changed netlist is compared with its RTL without synthesis's inner stages as hints: they
+# describe the resynthesized netlist, whose status crossing the change does not follow, and with them
+# the equivalence search ended without an answer (exit 2, no relation between the registers found).
+ifeq ($(VARIANT),crossing)
+GRADE_EQUIV_STAGES =
+else
+GRADE_EQUIV_STAGES = $(CLUSTER_BUILD)/synth_stages
+endif
+
 # the hand-off and gate-level checks of release 1.0 on the grade's netlists, views and sign-off
 GRADE_CHECK_VARIABLES = HANDOFF=$(GRADE_HANDOFF) HANDOFF_CLUSTER=$(CLUSTER_BUILD) HANDOFF_CLUSTER_RTL="$(CLUSTER_RTL)" \
-  HANDOFF_TILE_RTL=$(CLUSTER_TILE_RTL) HANDOFF_CLUSTER_STAGES=$(CLUSTER_BUILD)/synth_stages \
+  HANDOFF_TILE_RTL=$(CLUSTER_TILE_RTL) HANDOFF_CLUSTER_STAGES=$(GRADE_EQUIV_STAGES) \
   HANDOFF_SIGNOFF=build/signoff/cluster_$(LEVEL_SUFFIX) HANDOFF_CONSTRAINTS=$(CLUSTER_CONSTRAINTS) HANDOFF_WORK=$(GRADE_WORK) \
   TILE_SIM_NETLIST=$(TILE_VIEWS)/tile.v CLUSTER_SIM_NETLIST=$(CLUSTER_VIEWS)/cluster.v SIM_BUILD=$(GRADE_WORK)/simcheck \
   SIM_GRADE_OPTIONS="$(GRADE_SIM_OPTIONS)" SIM_FAULT_CASES="tests/cases/sim_faults.json tests/cases/sim_faults_$(GRADE).json $(METAL_SIM_FAULTS)" \

@@ -52,7 +52,8 @@ grade-constraints-fault:
 	  --base tests/cases/grade_base_wrong.toml --check
 
 # the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
-# check reads the tile's run), then the hand-off and the own checks on the same layouts
+# check reads the tile's run), then the hand-off and the own checks on the same layouts, all of which
+# run even where one fails (-k), so that a release run reports every check
 .PHONY: grade grade-release release-2.0 release-2.1 release-2.2 release-2.3 release-2.6 bench-grade
 
 grade:
@@ -63,7 +64,7 @@ grade:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/cluster_$(LEVEL_SUFFIX).toml
 	$(MAKE) grade-handoff
 	$(MAKE) GRADE=1100 VARIANT= handoff
-	$(MAKE) grade-pin-table-check grade-checks $(if $(VARIANT),$(VARIANT)-checks)
+	$(MAKE) -k grade-pin-table-check grade-checks $(if $(VARIANT),$(VARIANT)-checks)
 
 grade-release:
 	$(MAKE) grade SIGNOFF_FLAGS=--release

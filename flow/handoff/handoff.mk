@@ -14,7 +14,7 @@ HANDOFF_CONSTRAINTS ?= $(CLUSTER_CONSTRAINTS)
 
 # netlists against the RTL in functional mode, the tile a black box at the cluster
 HANDOFF_CLUSTER_EQUIV_OPTIONS = --top cluster --clock fab_clk --clock apb_clk --hold scan_en=0 --remove-port scan_out \
-  --stages $(HANDOFF_CLUSTER_STAGES)
+  $(if $(HANDOFF_CLUSTER_STAGES),--stages $(HANDOFF_CLUSTER_STAGES))
 HANDOFF_CLUSTER_STAGES ?= $(CLUSTER_BUILD)/synth_stages
 
 handoff-equiv:
