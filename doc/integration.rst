@@ -798,6 +798,31 @@ What the at-speed set does not cover
   power is in ``cluster_capture_power.txt``.
 * Clock-domain crossings at speed, since one clock pulses in each pattern.
 
+Release 2.6
+-----------
+
+Release 2.6 is release 2.3 with the status crossing mended across a reset of either clock domain,
+changed in the cluster's metal and via layers alone (Specification, section Release 2.6). It drops into
+the same chip as release 2.3, with the same outline, pins, pin order, placement, clock trees, bump map,
+port budgets and timing contract. Its masks differ from release 2.3's in M1 to M7 and V1 to V6 alone,
+and every base layer, M8, M9, V7 and V8 are unchanged. ``ID`` reads version 0x04. The hand-off is
+written under ``build/grade_crossing/handoff``, with the tile's files of release 2.1 and the cluster's
+spare table written from the changed layout, in which 25 spares are used and 6 freed gates are free.
+
+Software sees the change only after a reset. After an apb_clk reset, ``STATUS`` bits 2:0 and 9:5,
+``LOAD_ERRORS`` and ``LOAD_WORDS`` read 0 until a snapshot taken after the reset has been copied, and
+with fab_clk stopped they read 0 until fab_clk runs (Interface, section APB slave). Releases 2.3 to 2.5
+could return values from before the reset there, and could tear a read across a fab_clk reset.
+
+The UPF of every hand-off (``cluster/cluster.upf``) now has an isolation strategy for each of the eight
+tile scan outputs (``clamp_scan_ROW_COLUMN``, enabled by ``clamp[8 + ROW]``). Hand-offs of earlier
+releases written before this change name the scan outputs of ``u_tile_0_3`` and ``u_tile_1_3`` alone,
+and a chip's power-intent check flags the other six there.
+
+The test sets of releases 2.4 and 2.5 are generated for release 2.3's netlist. Release 2.6's changes
+five spare scan flip-flops and 20 spare gates into logic and rewires 11 cells, so those sets are not
+release 2.6's and are not delivered with it.
+
 Open items
 ----------
 

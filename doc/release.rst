@@ -942,3 +942,104 @@ Release 2.5's limitations are release 2.4's and these:
   detects is credited to the chain test by rule, not by a simulation.
 * Dynamic drop within the launch cycle is not analysed, and the worst pattern alone over its pulse pair
   gives 0.422% at the tile's VDD, above its 0.4% share (reported beside the judged back-to-back run).
+
+Release 2.6
+-----------
+
+Release 2.6 is release 2.3 with the status crossing mended across a reset of either clock domain
+(Interface, section APB slave, Status crossing; Specification, section Release 2.6). After an apb_clk
+reset the copied ``STATUS`` fields, ``LOAD_ERRORS`` and ``LOAD_WORDS`` read 0 until a snapshot taken
+after the reset has been copied, also while fab_clk stands still, and a fab_clk reset in mid-handshake
+can no longer reload the snapshot while it is copied. ``ID`` reads version 0x04. The change is made on
+release 2.3's routed database in the metal and via layers alone, with 25 spares, as the level
+``cluster_crossing``, with every cell, place, fill cell, pin and supply mesh shape kept. The tile is
+release 2.1's, with its layout, views and sign-off run. The UPF of the hand-off has an isolation
+strategy for each of the eight tile scan outputs. The release is commit 4cd5c8a, built by ``make
+release-2.6``; its figures come from the record run ``crossing-record`` (runs/crossing.rst) and the
+release run ``release-2.6`` (runs/release.rst, section Release 2.6), which repeated them with the release
+bars and the same final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the RTL change, ``ID``, the bench's model, the run ``crossing`` and its monitor
+     - ``crossing/rtl.patch``, ``crossing/id.patch``, ``crossing/tb.patch``
+   * - the change's map; the stages are release 2.2's
+     - ``crossing/status.map``, ``flow/metal/``
+   * - sign-off configuration, with the frozen keep list and the goals
+     - ``signoff/cluster_crossing.toml``
+   * - the release's own checks
+     - ``flow/crossing/*.mk``, ``scripts/upf_clamps.py``
+   * - run record
+     - ``runs/crossing.rst``
+
+``make release-2.6`` brings release 2.3's cluster up to date, makes the change with ``VARIANT=crossing``
+under ``build/cluster_crossing``, signs off the tile (``tile_spares``) and the changed cluster with the
+release bars, writes the hand-off views under ``build/grade_crossing/handoff`` with the spare tables,
+builds release 1.0's and release 2.3's hand-offs for the abstract checks, and runs the grade's own
+checks and release 2.6's (doc/verification.rst, section Release 2.6) on the changed cluster.
+
+The views are release 2.3's kinds. The cluster's LEF equals release 2.3's in outline, pins and pin
+order, its GDS differs from release 2.3's in M1 to M7 and V1 to V6 alone, and its netlist, Liberty and
+SPEF follow the change. The cluster's spare table marks the 25 used spares and lists the six freed
+gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3
+     - Release 2.6
+     - Run or check
+   * - verdict with the release bars, cluster
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, ``frozen`` and ``goals`` among them
+     - release-2.3, release-2.6
+   * - setup slack at SS, hold slack at FF, cluster
+     - +88.9 ps, +3.9 ps
+     - +89.1 ps, +3.9 ps
+     - crossing-record
+   * - cells added, removed, resized or moved; nets routed again (at most 54)
+     -
+     - 0, 0, 0, 0; 54
+     - crossing-record (``goals``)
+   * - cell area at the top, workload power at TT (at most 1,465 um2 and 34.27 mW)
+     - 1,438.1 um2, 34.17 mW
+     - 1,438.1 um2, 34.17 mW
+     - crossing-record (``goals``)
+   * - wire length, cluster
+     - 85,375 um
+     - 85,546 um
+     - crossing-record
+   * - flat timing, worst hold on the inputs at FF
+     - +4.4 ps (``trk_n_in[196]``)
+     - +3.2 ps (``trk_n_in[196]``)
+     - ``grade-flat-timing``
+   * - masks that differ from release 2.3's
+     -
+     - M1 to M7 and V1 to V6
+     - ``crossing-gds-compare``
+   * - ``ID``
+     - 0x5254, version 0x03
+     - 0x5254, version 0x04
+     - ``bench-crossing``
+
+.. image:: images/cluster_crossing_after.png
+   :alt: release 2.6's change around the status crossing
+
+Release 2.6's change around the status crossing, drawn from the final DEF by ``make VARIANT=crossing
+crossing-pictures`` (``images/cluster_crossing_before.png`` holds release 2.3 over the same window).
+The whole cluster looks as release 2.3's.
+
+Release 2.6's limitations are release 2.3's, except that the status copy follows the Interface across
+resets and the UPF names every tile scan output, and these:
+
+* The stuck-at and at-speed sets of releases 2.4 and 2.5 are release 2.3's. Release 2.6 has no test
+  set of its own.
+* The snapshot is steady while it can be copied only if fab_clk, after a stop, runs for three cycles
+  before it stops again (Interface, Status crossing). Such stops are excluded, not simulated.
+* The bench's crossing cases run one seed at zero delay, and the monitor that watches the snapshot
+  runs in ``make VARIANT=crossing bench-crossing`` alone, not in the sign-off command's bench
+  (doc/verification.rst, section Release 2.6).

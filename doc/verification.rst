@@ -560,6 +560,114 @@ each seen to fail on its planted fault or bad input:
        at the top, both added at 1.25 times within 3%.
      - a mapping of the deposited states altered by hand (seen when written)
 
+Release 2.6
+-----------
+
+Release 2.6's bench is release 2.3's with one more patch (``crossing/tb.patch``). The reference model's
+status crossing follows the Interface's three rules for resets (section APB slave, Status crossing):
+the acknowledge synchronizer without reset, the low acknowledge that must be sampled on or after the
+request's rise before a high one answers it, the request held low by ``STATUS`` bit 4 through two
+flip-flops, and the fab_clk side's flag that a low request has been sampled since its reset. ``ID``
+reads version 0x04. The run ``crossing`` (seed 6) keeps the cluster on and running with a word
+accepted on every fab_clk cycle, one in 16 of them an error word, so that ``LOAD_WORDS`` and
+``LOAD_ERRORS`` change on every edge, and then runs these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Checks
+   * - fab_clk stopped 0 to 8 cycles after the status acknowledge rises, ``apb_rst_n`` low for 4 and for
+       8 ns, fab_clk restarted 2, 6, 10, 20 and 48 ns and at three random phases after the apb_clk
+       domain leaves reset (16 cases)
+     - ``STATUS``, ``LOAD_WORDS`` and ``LOAD_ERRORS`` read back to back from the first access cycle after
+       the reset: every copied field 0 while fab_clk stands still; after the restart ``LOAD_WORDS``
+       reads 0 until the first count above the one at the stop, never a count from before the reset,
+       and a fresh count within 80 ns; every read against the model
+   * - fab_clk stopped two edges after the request falls, with the acknowledge still high, and the same
+       resets and restarts (16 cases)
+     - the same
+   * - both clocks running, ``fab_rst_n`` low for 1, 3 and 5 fab_clk cycles from each of the 29 fab_clk
+       edges of one handshake (87 cases; ``+all_lengths`` adds 2 and 4)
+     - every read against the model
+   * - every case, with ``tb/crossing_monitor.sv`` beside the bench
+     - no snapshot load (a rise of the fab_clk side's acknowledge or a change of the snapshot) from the
+       apb_clk edge on which the high samples that a copy uses began to enter the synchronizer to the
+       edge after the copy; after each fab_clk reset, the first snapshot taken after it copied within 12
+       apb_clk cycles of bit 4 falling
+
+The monitor reads signals inside ``u_status_crossing`` (``acknowledge``, ``request``, ``snapshot``,
+``copy``, the first synchronizer stage and the reset inputs), which both releases have, and times the
+stops on the design's own acknowledge and request. The sign-off command's bench keeps to the design's
+ports, so it runs ``crossing`` without the monitor, with the stops timed on the model's handshake and
+the first two kinds of case checked at the ports alone. ``make VARIANT=crossing bench-crossing`` runs
+it with the monitor on release 2.6's RTL, where it passes, and ``bench-crossing-before`` runs the same
+bench on release 2.3's RTL, where it must fail on the status crossing's own checks and not on ``ID``
+alone.
+
+.. code-block:: text
+
+    release 2.6: run crossing seed 6: 112989 cycles, 4367 directed checks, 0 failures, 0 mismatches
+    release 2.3: 1190.425 ns cycle 1412: FAIL fab_clk stopped with the acknowledge high, apb_rst_n for 4 ns,
+      fab_clk restarted 2000 ps after the reset: snapshot loaded 5897 ps before the copy edge at 1186425 ps
+    release 2.3: ... restarted 6000 ps after the reset: copy read LOAD_WORDS 415 after an apb_clk reset and
+      the restart, a count from before the reset (423 at the stop)
+    release 2.3: FAIL fab_rst_n for 1 fab_clk cycle from edge 4 of the handshake: snapshot loaded 3219 ps
+      before the copy edge
+    release 2.3: run crossing seed 6: 113263 cycles, 5045 directed checks, 45 failures, 2270 mismatches
+
+With the monitor, release 2.3 fails 29 of the 32 stopped cases, 15 of the 87 fab_clk reset cases and
+``ID``. Without the monitor, it fails 12 stopped cases at the ports, and ``ID``.
+
+The change itself is checked as release 2.2's was. The sign-off command's ``equiv`` and ``rtl`` checks
+prove the changed netlist equal to release 2.6's RTL register by register, with the spare flip-flops
+paired with the new registers, and its ``frozen`` check holds every cell, place and base layer to
+release 2.3's layout. The hand-off equivalence (``handoff-equiv``) proves the changed netlist equal to
+the RTL without synthesis's inner stages as hints, since the change does not follow the resynthesized
+netlist's status crossing: with them the search ends without an answer. The project's own checks on
+the changed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - What it holds
+     - Fails on
+   * - ``crossing-spare-check``
+     - Every spare tied or chained as release 2.1's plan gives it, except the pins that
+       ``crossing/status.map`` connects; the map's connections, used spares and freed gates as the
+       layout has them, against release 2.3's layout.
+     - eight planted faults (a used flip-flop's input left on its tie, a used gate's output open, a
+       tie-high on a gate that the map leaves, a freed input on its old net, a freed output driving a
+       synchronizer stage, a map without a used or a freed line, a map naming an unknown net)
+   * - ``crossing-connect-fault``
+     - The connection stage checks every pin's net before the change and stops on a mismatch.
+     - a map with one wrong net before the change
+   * - ``crossing-gds-compare``
+     - Only metal and via layers differ from release 2.3's GDS.
+     - release 2.2's planted shapes, added to release 2.6's GDS
+   * - ``upf-clamp-check``
+     - Every tile output that enters the top has one isolation strategy in the UPF, with the RTL's clamp
+       bit, sense, clamp value, domain, location and supply; no strategy names an output that stays in
+       PD_FAB.
+     - the UPF before release 2.6 (six scan outputs without a strategy), a wrong east enable, a scan
+       clamp value of 1
+
+Release 2.3's checks of the top's layout (hold buffer count, band arrivals, views against sign-off,
+two-cluster boundary, power by part, abstract) run again on the changed top, since its rerouted nets
+can move them. Release 2.3's and release 2.2's layouts, which the band arrival check must fail on, are
+not rebuilt for release 2.6.
+
+Not covered: resets of 2 and 4 fab_clk cycles unless ``+all_lengths`` is given; fab_clk restarts on
+its own grid, so a restart "2 ns" after the reset comes 1.4 to 2.7 ns later; no apb_clk reset with
+fab_clk running inside ``crossing`` (``resets`` and ``apb_held`` cover it against the model), no fab_clk
+reset while fab_clk is stopped, no apb_clk stop and no reset of both domains together; one seed; the
+ack error bit is 0 before every apb_clk reset; after a fab_clk reset the fields stay constant, so the
+monitor finds copies there only by the request's fall; zero-delay RTL, with no metastability; and
+fab_clk stopping again within three cycles of a restart, which the Interface excludes, is not run.
+
 Figures
 -------
 

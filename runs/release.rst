@@ -607,3 +607,55 @@ The steps ran beside each other and beside a clean-clone CI run, with a load of 
 so their times are longer than alone. The first zero-delay run of the tile's set, in one part, timed
 out at the patsim limit of 3,600 s; c43bdaf raises the limit to two hours and runs the tile's set in
 two parts.
+
+Release 2.6
+-----------
+
+The first release run was made on a clean checkout of 1c8e61e with an empty home folder (run
+``release-2.6-first``): release 2.1's tile and release 2.3's cluster were laid out from synthesis, the
+change made on the cluster, both levels signed off with the release bars, and the hand-offs of release
+2.6 and release 1.0 written.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_crossing: 31 passed; not applicable: antenna, rebuilt, faults
+    FAIL build/grade_crossing/handoff/cluster/cluster.v: exit 2, INCONCLUSIVE, 805 outputs and 2320 box pins
+      compared, 0 differences
+      why: no proof and no difference was found: no relation between the registers was found
+    17 passed, 1 failed
+
+The grade's other 17 own and hand-off checks passed. The failing check stopped the run before the
+release's own checks (rc 2 after 36 min). The final DEFs are identical to the record runs': release
+2.1's tile (d565e29e), release 2.3's cluster (2d1d20cc) and release 2.6's (2679408d). In the same
+checkout ``make VARIANT=crossing crossing-checks`` then ran the release's own checks: 21 passed in 7
+min, with ``bench-crossing``, ``bench-crossing-before``, ``upf-clamp-check`` and its faults among them.
+
+The equivalence search had been given synthesis's inner stages as hints, which describe the
+resynthesized netlist and not the change. Without them the same job proves the changed netlist equal to
+the RTL (exit 0). 4cd5c8a runs the check without them for release 2.6, and runs the own checks of a
+release run with ``make -k``, so that one failing check no longer keeps the others from running.
+
+Release 2.6 is commit 4cd5c8a. ``make release-2.6`` was run on a clean checkout of it with an empty
+home folder (run ``release-2.6``), beside a clean-clone CI run of the same commit:
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_crossing: 31 passed; not applicable: antenna, rebuilt, faults
+    pass build/grade_crossing/handoff/cluster/cluster.v: exit 0, EQUIVALENT, 805 outputs and 2320 box pins
+      compared, 0 differences
+    18 passed, 0 failed
+    PASS bench-crossing (25 s)
+    PASS bench-crossing-before (26 s)
+    PASS upf-clamp-check (1 s)
+    PASS crossing-spare-check (15 s)
+    PASS crossing-gds-compare (17 s)
+    21 passed, 0 failed
+    rc=0 elapsed=2435
+
+Nothing is open: both levels are signed off with the release bars, and the grade's 18 own and hand-off
+checks and the release's 21 own checks pass, in 40 min 35 s. The final DEFs are identical to the first
+run's and the record runs': release 2.1's tile (d565e29e), release 2.3's cluster (2d1d20cc), release
+2.6's (2679408d), and release 1.0's tile and cluster (c330140d, ba655a36), built for the abstract
+checks. The hand-off holds 25 views.

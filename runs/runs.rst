@@ -608,3 +608,83 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - clean clone of f3edbc0, .ci/run with an empty home: 18 steps passed in 54 min 26 s beside the at-speed runs (ci-dft 1,186 s); clean clone of 4052cf5, make ci-dft alone with an empty home: 12 steps passed in 13 min 48 s
+   * - crossing-new-top
+     - cluster_crossing
+     - final
+     - +47.6
+     - 0
+     - +5.1
+     -
+     - 0
+     -
+     - working tree on 918df0c with release 2.6's RTL, a new top with release 2.3's flow from synthesis (about a minute); release 2.3's band arrivals and spare reach fail, not kept (runs/crossing.rst)
+   * - crossing-region
+     - cluster_crossing
+     - final
+     - +2.1
+     - 0
+     - +5.1
+     -
+     - 0
+     -
+     - the same with the power controller held in the spine by a region; worse, not kept (runs/crossing.rst)
+   * - crossing-record
+     - cluster_crossing
+     - sign-off
+     - +89.1
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - release 2.3's routed top changed by crossing/status.map (be30222), bench of 8c01525, signoff/cluster_crossing.toml with --record (1c8e61e), SIGNOFF PASS, 30 checks, frozen 11 of 11, goals 10 of 10, 54 nets routed again (runs/crossing.rst)
+   * - crossing-checks
+     - cluster_crossing
+     - checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - layout of be30222, release 2.6's spare, connection, GDS, abstract, hold, band, boundary checks with their faults, 13 passed (runs/crossing.rst)
+   * - ci-2.6-first
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of 1c8e61e, .ci/run with an empty home: 19 steps passed in 25 min 27 s beside the first release run (ci-crossing 207 s)
+   * - release-2.6-first
+     - tile_spares, cluster_crossing
+     - release
+     - +89.1
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - clean clone of 1c8e61e, make release-2.6 with an empty home: SIGNOFF PASS tile_spares 28 and cluster_crossing 31 checks, 17 of 18 grade checks (handoff-equiv without an answer), stopped before the release's own checks, rc 2 in 36 min; then make VARIANT=crossing crossing-checks in the same checkout: 21 passed in 7 min (runs/release.rst, Release 2.6)
+   * - release-2.6
+     - tile_spares, cluster_crossing
+     - release
+     - +89.1
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - clean clone of 4cd5c8a, make release-2.6 with an empty home: SIGNOFF PASS tile_spares 28 and cluster_crossing 31 checks, 18 grade and 21 own checks passed, final DEFs identical to the record runs', rc 0 in 40 min 35 s (runs/release.rst, Release 2.6)
+   * - ci-2.6
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery, cluster_crossing
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of 4cd5c8a, .ci/run with an empty home: 19 steps passed in 23 min 44 s beside the release run (ci-crossing 170 s)
