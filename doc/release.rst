@@ -979,7 +979,7 @@ bars and the same final DEF.
 under ``build/cluster_crossing``, signs off the tile (``tile_spares``) and the changed cluster with the
 release bars, writes the hand-off views under ``build/grade_crossing/handoff`` with the spare tables,
 builds release 1.0's and release 2.3's hand-offs for the abstract checks, and runs the grade's own
-checks and release 2.6's (doc/verification.rst, section Release 2.6) on the changed cluster.
+checks and release 2.6's (Verification, section Release 2.6) on the changed cluster.
 
 The views are release 2.3's kinds. The cluster's LEF equals release 2.3's in outline, pins and pin
 order, its GDS differs from release 2.3's in M1 to M7 and V1 to V6 alone, and its netlist, Liberty and
@@ -1042,4 +1042,4 @@ resets and the UPF names every tile scan output, and these:
   before it stops again (Interface, Status crossing). Such stops are excluded, not simulated.
 * The bench's crossing cases run one seed at zero delay, and the monitor that watches the snapshot
   runs in ``make VARIANT=crossing bench-crossing`` alone, not in the sign-off command's bench
-  (doc/verification.rst, section Release 2.6).
+  (Verification, section Release 2.6).
