@@ -657,8 +657,8 @@ domain is in reset is decided in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 31:16 0x5254, 15:8 version (0x04 from release 2.6, 0x03 in releases 2.3 to 2.5, 0x02 in
-       releases 1.1 to 2.2, 0x01 in release 1.0), 7:0 ``C``
+     - 31:16 0x5254, 15:8 version (0x05 from release 2.7, 0x04 in release 2.6, 0x03 in releases 2.3
+       to 2.5, 0x02 in releases 1.1 to 2.2, 0x01 in release 1.0), 7:0 ``C``
    * - 0x004
      - ``CMD``
      - write (reads 0)
@@ -694,6 +694,10 @@ the acknowledge, as the power-state section says. With both clocks running, a co
 controller in on or off is applied on the third or fourth fab_clk edge after the end of its access
 cycle.
 
+From release 2.7 the request rises only while the fab_clk side reads ready (below). A command written
+while it reads not ready is stored and pending (bit 3 reads 1), and its request rises on the first
+apb_clk edge on which it reads ready. The command is then taken as any other.
+
 Status crossing. ``STATUS`` bits other than 3, 4 and 10, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
 copy in the apb_clk domain. The copy is refreshed over and over by a four-phase handshake: the apb_clk
 side raises a snapshot request. After the request passes the fab_clk side's two-stage synchronizer,
@@ -703,25 +707,36 @@ into its copy and lowers the request. The fab_clk side lowers the acknowledge on
 arrives, and the apb_clk side raises the next request once the fallen acknowledge arrives. All fields
 of one read come from one snapshot, so a read is never torn.
 
-From release 2.6 three rules keep the two sides in step across a reset of either one:
+Four rules keep the two sides in step across a reset of either one:
 
 * The apb_clk side's synchronizer of the acknowledge has no reset. The request rises on an edge on
   which the synchronized acknowledge reads low. A high acknowledge answers the request only after the
   synchronizer has given a low one that its first stage sampled on or after the edge on which the
   request rose. If the first such sample is high, the request falls without a copy, and a new
   handshake starts once the acknowledge reads low.
-* The request falls, or stays low, on every edge on which ``STATUS`` bit 4, taken through two apb_clk
-  flip-flops, reads 1. An answer that arrives on that edge is still copied.
+* The request falls, or stays low, on every edge on which the fab_clk side reads not ready (below).
+  An answer that arrives on that edge is still copied.
 * The fab_clk side leaves its reset with its request synchronizer reading high, and takes a snapshot
   only after it has sampled the request low since the reset. The snapshot has no reset.
+* The fab_clk side is ready once the fab_clk sides of both crossings have each sampled their request
+  low since the fab_clk domain left reset. A fab_clk register records this one edge later and is
+  cleared by the fab_clk reset. The apb_clk side reads the fab_clk side as not ready while ``STATUS``
+  bit 4 reads 1 or that register reads 0, through two apb_clk flip-flops of its own without reset, so
+  it changes two apb_clk edges after either input. Neither crossing raises its request while the
+  fab_clk side reads not ready. A request that falls while fab_clk stands still therefore does not
+  rise again before fab_clk has run and sampled it low.
 
 So the snapshot never loads while it can be copied, provided that fab_clk, after any stop, runs for at
 least three cycles at its period before it stops again. After an apb_clk reset, ``STATUS`` bits 2:0
 and 9:5, ``LOAD_ERRORS`` and ``LOAD_WORDS`` read 0 until a snapshot taken for a request raised after
-the reset has been copied, which with fab_clk stopped waits until fab_clk runs. In releases 1.0 to 2.5
-the acknowledge's synchronizer is cleared by the apb_clk reset, and the copy can take a snapshot from
-before the reset. Their fab_clk side also answers a request left high across its own reset, and can
-then load the snapshot while the apb_clk side copies it.
+the reset has been copied, which with fab_clk stopped waits until fab_clk runs. After a fab_clk reset
+the copy is refreshed by a snapshot taken after the reset in the first handshake that finds both
+clocks running. In releases 1.0 to 2.5 the acknowledge's synchronizer is cleared by the apb_clk reset,
+and the copy can take a snapshot from before the reset. Their fab_clk side also answers a request left
+high across its own reset, and can then load the snapshot while the apb_clk side copies it. Release
+2.6 lacks the readiness rule: if fab_clk stops before the fab_clk side has sampled the request low
+after its reset, and the apb_clk side lowers and raises the request while fab_clk stands still, the
+fab_clk side never answers and the copy is never refreshed again until a reset of either domain.
 
 The sync error and ack error flags, the load error counter and the word counter are cleared only by a
 fab_clk reset.
@@ -789,7 +804,9 @@ this so:
 * The fab_clk side leaves its reset with its request synchronizer reading high, and takes a request
   only after it has sampled the request low. A request that is still up when the fab_clk domain
   leaves reset is therefore not taken, and is never acknowledged. No acknowledge is needed: the
-  apb_clk side ends the handshake itself by the second rule.
+  apb_clk side ends the handshake itself by the second rule. From release 2.7 the next request rises
+  only once the fab_clk side reads ready (section APB slave, Status crossing), so the fab_clk side has
+  sampled the low before it, whenever fab_clk runs.
 
 Bit 10 therefore means that the fab_clk reset was seen before the command's acknowledge came back.
 Whatever the command did before the reset, the reset puts the controller in the table's first row.
@@ -815,7 +832,8 @@ The outcomes, for a ``CMD`` write ``W`` that does not fail, the fall and rise of
    * - ``W``, apb_clk stopped, ``R``, ``F``, apb_clk restarts before the wake ends
      - The fab_clk side leaves reset with the request high and does not take it. The controller runs its
        sequence from the first row. The first apb_clk edge lowers the request and the second sets bit
-       10; the fab_clk side samples the low two fab_clk edges after the first.
+       10; the fab_clk side samples the low two fab_clk edges after the first, or, if fab_clk is
+       stopped then, two edges after it runs again.
    * - ``W``, apb_clk stopped, ``R``, ``F``, the wake ends, then apb_clk restarts
      - As the row above; the power state stays on, and the dropped command (standby, say) is never
        applied.
@@ -826,10 +844,10 @@ The outcomes, for a ``CMD`` write ``W`` that does not fail, the fall and rise of
    * - A ``CMD`` write in the first access cycle after the fab_clk reset ends
      - It fails while bit 4 reads 1, up to the second apb_clk edge after the fab_clk domain has left
        reset (the second fab_clk edge after ``F``). The first write whose access cycle ends after that
-       is accepted and clears bit 10. By then the request has been low for at least two apb_clk
-       cycles (at least 8 fab_clk cycles), so the fab_clk side has sampled it low and takes the new
-       request. A command that arrives before the wake ends waits and is applied when the sequence
-       ends in on, as the power-state section says.
+       is accepted and clears bit 10. Its request rises once the fab_clk side reads ready, that is,
+       once it has sampled the request low since the reset, so it is taken and applied once, however
+       long fab_clk stands still in between. A command that arrives before the wake ends waits and is
+       applied when the sequence ends in on, as the power-state section says.
    * - A ``CMD`` write in the first access cycle after the apb_clk reset ends
      - With fab_clk running it is accepted, unless the fab_clk domain is in reset. The request was low
        from the apb_clk reset to this write, for at least two apb_clk cycles, so the fab_clk side has
@@ -855,10 +873,12 @@ With fab_clk running, the first snapshot taken after the reset is copied within 
 bit 4 falling, so software that needs the values after the reset waits that long before it reads.
 
 These rules need fab_clk to run while ``fab_rst_n`` is low and for at least 8 cycles after the fab_clk
-domain leaves reset, and apb_clk at its specified period of 4 ns or longer. With fab_clk stopped in
-that window, a command written afterwards may be sampled only while still high and then not be taken
-until the request falls; it is then neither applied nor acknowledged, and stays pending until a fab_clk
-or apb_clk reset. Release 1.0 applied such a command.
+domain leaves reset, and apb_clk at its specified period of 4 ns or longer. In releases 1.1 to 2.6 the
+apb_clk side raises a new request without knowing that the fab_clk side has sampled the old one low.
+With fab_clk stopped after the reset, before it has sampled the low, a command written afterwards is
+then never taken, and stays pending, with every later ``CMD`` write failing, until a fab_clk or
+apb_clk reset. Release 1.0 applied such a command. From release 2.7 the command waits, pending, until
+fab_clk runs, and is then applied once.
 
 After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk edge. The status copy
 then reads 0 until a snapshot taken for a request raised after the reset arrives (Status crossing).
@@ -955,8 +975,9 @@ grade. All other cycle counts are the same in both grades.
      - 4 ns or longer
      - 4 ns or longer
 
-The fab_clk side needs the request low for 8 of its cycles before it has sampled it low, which two
-apb_clk cycles give in both grades (8.8 and 9.6 cycles).
+In releases 1.1 to 2.6 the fab_clk side needs the request low for 8 of its cycles before it has
+sampled it low, which two apb_clk cycles give in both grades (8.8 and 9.6 cycles). From release 2.7 the
+request rises only after that sample, whatever the two periods.
 
 Scan
 ~~~~
