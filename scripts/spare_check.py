@@ -165,10 +165,11 @@ class Change:
 
     SHAPES = {"connect": 5, "new": 2, "used": 2, "freed": 3}
 
-    def __init__(self, path, lines, before):
+    def __init__(self, path, lines, before, earlier=()):
         self.path = path
         self.lines = lines
         self.before = before
+        self.earlier = list(earlier)
         self.connects = []
         self.new = {}
         self.used = {}
@@ -199,9 +200,24 @@ class Change:
         self.opened = {inst for _, inst, _, _, after in self.connects if after == "-"}
 
     @classmethod
-    def read(cls, path, before):
+    def read(cls, path, before, earlier=()):
         with open(path) as handle:
-            return cls(path, list(enumerate(handle.read().splitlines(), 1)), before)
+            return cls(path, list(enumerate(handle.read().splitlines(), 1)), before, earlier)
+
+    def combined(self):
+        """This change over the ones that its start already carries, later connections first, as every
+        item but the change's own reads the spares."""
+        if not self.earlier:
+            return self
+        view = copy.copy(self)
+        view.used, view.freed, view.mapped = {}, {}, {}
+        for change in self.earlier + [self]:
+            view.used.update(change.used)
+            view.freed.update(change.freed)
+            view.mapped.update(change.mapped)
+        view.opened = {inst for (inst, _), after in view.mapped.items() if after == "-"}
+        view.path = " and ".join(change.path for change in self.earlier + [self])
+        return view
 
     def altered(self, fault):
         lines = list(self.lines)
@@ -213,7 +229,7 @@ class Change:
             lines = kept
         if "add" in fault:
             lines.append((len(self.lines) + 1, fault["add"]))
-        return Change(self.path, lines, self.before)
+        return Change(self.path, lines, self.before, self.earlier)
 
     def takes(self, inst, pin):
         return inst in self.used and (inst, pin) in self.mapped
@@ -703,13 +719,14 @@ def check_change(layout, level, change, item):
 def run_checks(layout, level, table, source, change=None):
     items = [Item("a", "groups"), Item("b", "ties"), Item("c", "outputs"), Item("d", "chains"),
              Item("e", "clocks"), Item("f", "reach"), Item("g", "table")]
-    check_groups(layout, level, items[0], change)
-    check_ties(layout, level, items[1], change)
-    check_outputs(layout, level, items[2], change)
-    on_chain = check_chains(layout, level, items[3], change)
+    spares = change.combined() if change else None
+    check_groups(layout, level, items[0], spares)
+    check_ties(layout, level, items[1], spares)
+    check_outputs(layout, level, items[2], spares)
+    on_chain = check_chains(layout, level, items[3], spares)
     clocks = check_clocks(layout, level, items[4])
     check_reach(layout, level, items[5])
-    write_table(layout, level, items[6], on_chain, clocks, table, source, change)
+    write_table(layout, level, items[6], on_chain, clocks, table, source, spares)
     if change:
         items.append(Item("h", "change"))
         check_change(layout, level, change, items[7])
@@ -866,20 +883,24 @@ def main():
     parser.add_argument("--work", default="build/spare_faults")
     parser.add_argument("--change", help="the map of a metal-only change that the layout carries")
     parser.add_argument("--before", help="the final layout that the change starts from")
+    parser.add_argument("--earlier", nargs="+", default=[], help="maps of the changes that the start carries")
     args = parser.parse_args()
     if not args.faults and not args.table:
         parser.error("--table is needed without --faults")
     if bool(args.change) != bool(args.before):
         parser.error("--change and --before go together")
+    if args.earlier and not args.change:
+        parser.error("--earlier needs --change")
 
     try:
-        extra = [path for path in (args.faults, args.change, args.before) if path]
+        extra = [path for path in (args.faults, args.change, args.before) if path] + args.earlier
         for path in [args.layout] + args.lef + extra:
             if not os.path.isfile(path):
                 raise LayoutError(f"{path} is missing")
         masters = read_lefs(args.lef)
         layout = Layout(args.layout, masters)
-        change = Change.read(args.change, Layout(args.before, masters)) if args.change else None
+        earlier = [Change.read(path, None) for path in args.earlier]
+        change = Change.read(args.change, Layout(args.before, masters), earlier) if args.change else None
         if args.faults:
             return 0 if run_faults(layout, args.level, args.faults, args.work, args.layout, change) else 1
         return 0 if show(run_checks(layout, args.level, args.table, args.layout, change), args.level) else 1
