@@ -1830,3 +1830,47 @@ Power intent
 The UPF has an isolation strategy for each of the eight tile scan outputs, enabled by ``clamp[8 +
 row]`` as the RTL's gates are. The strategies for the track outputs are unchanged. The hand-off of every
 release is written with this UPF.
+
+Release 2.7
+-----------
+
+Release 2.7 is release 2.6 with both crossings waiting, after a fab_clk reset, until the fab_clk side
+has sampled their requests low. The change is made on release 2.6's routed cluster in the metal and
+via layers alone, with spare cells of the ``command``, ``status`` and ``loader`` groups, over release
+2.1's tile (``tile_spares``). The outline, pins, placement, clock trees, port budgets, bump map, supply
+grid, UPF, clock contract and goals are release 2.6's. ``ID`` reads version 0x05. The level is
+``cluster_handshake``, built with ``make VARIANT=handshake``.
+
+Readiness of the fab_clk side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings follow the Interface, section APB slave (Command crossing and Status crossing). Each
+fab_clk side already records, since release 2.2 for the command crossing and 2.6 for the status
+crossing, that it has sampled its request low since its reset. A fab_clk flip-flop (``fab_ready``)
+takes the AND of the two. The two apb_clk flip-flops that brought ``STATUS`` bit 4 into the status
+request's logic in release 2.6 now take bit 4 OR the inverse of ``fab_ready``, and their output
+(``fab_waiting``) keeps the status request low as bit 4 did. The command request leaves the apb_clk side
+as the AND of the held request, the inverse of ``fab_waiting`` and the apb_clk reset, so a command
+written while ``fab_waiting`` is 1 stays held and pending until it falls.
+
+The synchronizer's input mixes bit 4, an apb_clk register that asserts without a clock edge, with
+``fab_ready``. Bit 4 rises only when a fab_clk reset asserts, and ``fab_ready`` falls only in one, so
+the input can glitch only when a reset asserts on the fab_clk edge on which ``fab_ready`` rises. A
+request that such a glitch lets rise for one apb_clk cycle meets a fab_clk side held in reset. The
+command request's AND can change in both directions on one edge only while the fab_clk side is in reset
+for the same reason.
+
+With both clocks running, ``fab_ready`` rises a few fab_clk cycles after the fab_clk domain leaves
+reset, well before bit 4 falls in most cases, so the first snapshot after the reset is still copied
+within 12 apb_clk cycles of bit 4 falling (Interface, section Resets).
+
+The change
+~~~~~~~~~~
+
+``handshake/ready.map`` lists every connection in the format of release 2.2's map. The ``fab_ready``
+flip-flop is the second scan flip-flop of the ``loader`` group (fab_clk), which stays on its chain. A
+NOR2 of the same group forms its input from the two crossings' inverted flags, an AOI22 and an inverter
+of the ``command`` group form the view's input, and the OAI22 of the ``status`` group forms the
+command request's enable. Release 2.6's view flip-flop ``spare_command_dff0`` takes the new input in
+place of bit 4. ``ID``'s bit 8 takes back the term that reads ``ID``, which release 2.6 tied off, so the
+version field reads 0x05.

@@ -1,11 +1,16 @@
 # Release 2.2 (make VARIANT=metal): release 2.1's routed cluster changed in its metal and via layers
 # alone, as metal/r11_5.map gives the change, in build/cluster_metal. Release 2.6 (make VARIANT=crossing)
 # is release 2.3's routed cluster changed the same way, as crossing/status.map gives it, in
-# build/cluster_crossing. The tile of both is release 2.1's.
+# build/cluster_crossing. Release 2.7 (make VARIANT=handshake) is release 2.6's routed cluster changed
+# again, as handshake/ready.map gives it, in build/cluster_handshake. The tile of all three is release
+# 2.1's.
 
 ifeq ($(VARIANT),crossing)
 METAL_START_VARIANT = recovery
 METAL_MAP = crossing/status.map
+else ifeq ($(VARIANT),handshake)
+METAL_START_VARIANT = crossing
+METAL_MAP = handshake/ready.map
 else
 METAL_START_VARIANT = spares
 METAL_MAP = metal/r11_5.map
@@ -15,9 +20,9 @@ METAL_STAGES = flow/metal/map.tcl flow/metal/wires.tcl
 
 .PHONY: metal-connect metal-route metal-before metal-final
 
-ifeq ($(filter metal crossing,$(VARIANT)),)
+ifeq ($(filter metal crossing handshake,$(VARIANT)),)
 metal-connect metal-route metal-before metal-final:
-	@echo "$@ belongs to releases 2.2 and 2.6: make VARIANT=metal $@ or make VARIANT=crossing $@"
+	@echo "$@ belongs to releases 2.2, 2.6 and 2.7: make VARIANT=metal, crossing or handshake $@"
 	@exit 1
 else
 metal-connect: $(CLUSTER_BUILD)/1_connect.odb
