@@ -17,9 +17,10 @@ bench-handshake: $(GRADE_SRC)/patched
 	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(HANDSHAKE_BENCH_WORK)/release-2.7/
 	cd $(HANDSHAKE_BENCH_WORK)/release-2.7 && $(SIM) -f tb/cluster_tb.f $(HANDSHAKE_BENCH_RUN) > handshake.log 2>&1; \
 	  tail -n 1 handshake.log | grep -qx "BENCH PASS" && \
-	  grep -q 'HANDSHAKE_CASE_STATUS_A' handshake.log && \
-	  grep -q 'HANDSHAKE_CASE_STATUS_B' handshake.log && \
-	  grep -q 'HANDSHAKE_CASE_COMMAND' handshake.log && \
+	  grep -q '^handshake status A: fab_rst_n 2.0 ns, fab_clk stopped on cycle 10$$' handshake.log && \
+	  grep -q '^handshake status B: request high at the apb_clk stop, ' handshake.log && \
+	  grep -q '^handshake command: standby not applied before fab_rst_n, ' handshake.log && \
+	  grep -q '^handshake command: standby applied before fab_rst_n, ' handshake.log && \
 	  echo "pass release 2.7: $$(tail -n 2 handshake.log | head -n 1)"
 
 # release 2.6's RTL under release 2.7's bench
@@ -31,9 +32,12 @@ bench-handshake-before: $(GRADE_SRC)/patched
 	cp -r $(HANDSHAKE_BENCH_BEFORE)/rtl $(GRADE_SRC)/tb $(HANDSHAKE_BENCH_WORK)/release-2.6/
 	cd $(HANDSHAKE_BENCH_WORK)/release-2.6 && $(SIM) -f tb/cluster_tb.f $(HANDSHAKE_BENCH_RUN) > handshake.log 2>&1; \
 	  tail -n 1 handshake.log | grep -qx "BENCH FAIL" && \
-	  grep -q 'HANDSHAKE_FAIL_STATUS' handshake.log && \
-	  grep -q 'HANDSHAKE_FAIL_COMMAND' handshake.log && \
-	  echo "pass release 2.6 fails on both crossings: $$(grep -m 1 ': FAIL ' handshake.log)"
+	  grep -q ': FAIL handshake status A: .*: LOAD_WORDS reads [0-9]*, 16 apb_clk cycles after the count reached [0-9]*, copy not refreshed$$' handshake.log && \
+	  grep -q ': FAIL handshake status B: .*: LOAD_WORDS reads [0-9]*, 16 apb_clk cycles after the count reached [0-9]*, copy not refreshed$$' handshake.log && \
+	  grep -q ': FAIL handshake command: standby not applied before fab_rst_n, .*: CMD write of wake in off refused$$' handshake.log && \
+	  grep -q ': FAIL handshake command: standby applied before fab_rst_n, .*: CMD write of wake in off refused$$' handshake.log && \
+	  echo "pass release 2.6 fails on both crossings: $$(grep -m 1 ': FAIL ' handshake.log)" && \
+	  echo "$$(grep -m 1 ': FAIL handshake command' handshake.log)"
 
 # the status crossing watched from inside: no snapshot load beside a copy, and the first snapshot after
 # a fab_clk reset copied within 12 apb_clk cycles of bit 4 falling
