@@ -63,6 +63,22 @@ cluster_eco,setup_slack_ns,0.063194
 cluster_eco,synth_cells,6421
 cluster_eco,timed_endpoints,18840
 cluster_eco,wire_length_um,78598.8
+cluster_handshake,bench_cycles,3813
+cluster_handshake,bench_reload_cycles,1536
+cluster_handshake,bench_tile_bits_per_cycle,256
+cluster_handshake,cell_area_um2,1438.08
+cluster_handshake,core_area_um2,59395.4
+cluster_handshake,die_area_um2,60000
+cluster_handshake,excepted_endpoints,692
+cluster_handshake,exceptions,30
+cluster_handshake,hold_slack_ns,0.003877
+cluster_handshake,max_delays_ns,0.833
+cluster_handshake,period_ns,0.833
+cluster_handshake,power_mw,34.1689
+cluster_handshake,setup_slack_ns,0.089336
+cluster_handshake,synth_cells,6471
+cluster_handshake,timed_endpoints,19035
+cluster_handshake,wire_length_um,85613.6
 cluster_metal,bench_cycles,3813
 cluster_metal,bench_reload_cycles,1536
 cluster_metal,bench_tile_bits_per_cycle,256
