@@ -69,6 +69,7 @@ HANDSHAKE_CHECKS_LIST = bench-handshake bench-handshake-before bench-crossing-mo
 handshake-checks:
 	test "$(VARIANT)" = handshake
 	$(MAKE) VARIANT=recovery grade-handoff
+	$(MAKE) VARIANT=crossing cluster-gds
 	STEP_LOGS=$(GRADE_WORK)/handshake-steps $(MAKE) --no-print-directory $(HANDSHAKE_LAYOUT_FOLDERS) handshake-steps
 
 handshake-steps:
