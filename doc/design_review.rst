@@ -321,8 +321,13 @@ part of it. The fixes below were made to the patch and the Interface before the 
      - None in the RTL. The Interface and the Integration notes require fab_clk to run for 8 cycles
        after the fab_clk domain leaves reset, and say what happens otherwise. The fix proposed (release
        the reset view only once the fab_clk side is armed) puts logic on an asynchronous reset path
-       between the domains, which was not taken into a late change.
-     - Not covered: outside the stated requirements. Listed as open.
+       between the domains, which was not taken into a late change. Release 2.7 mends it without that
+       path: neither crossing raises its request before the fab_clk side has sampled it low since the
+       reset, so the command waits, pending, and is applied once fab_clk runs (Specification, section
+       Release 2.7).
+     - Release 2.7: run ``handshake``, with fab_clk stopped after the 8 cycles in the command cases and
+       on the 3rd, 5th and 7th cycle in three status cases. A command case with the stop inside the 8
+       cycles is not run.
    * - R11-3
      - The ``ID`` version stays 0x01, and bit 10 reads 0 in release 1.0 too, so software cannot tell
        "not dropped" from "not implemented".

@@ -823,6 +823,27 @@ The test sets of releases 2.4 and 2.5 are generated for release 2.3's netlist. R
 five spare scan flip-flops and 20 spare gates into logic and rewires 11 cells, so those sets are not
 release 2.6's and are not delivered with it.
 
+Release 2.7
+-----------
+
+Release 2.7 is release 2.6 with both crossings waiting, after a fab_clk reset, until the fab_clk side
+has sampled their requests low, changed in the cluster's metal and via layers alone (Specification,
+section Release 2.7). It drops into the same chip as release 2.6, with the same outline, pins, pin
+order, placement, clock trees, bump map, port budgets, UPF and timing contract. Its masks differ from
+release 2.6's in M1 to M5 and V1 to V4 alone. ``ID`` reads version 0x05. The hand-off is written under
+``build/grade_handshake/handoff``, with the tile's files of release 2.1 and the cluster's spare table
+written from the changed layout.
+
+Software sees the change only when fab_clk stops after a fab_clk reset. In releases 1.1 to 2.6 a
+``CMD`` write accepted while fab_clk stood still after the reset, before the fab_clk side had sampled
+the request low, was never applied, and every later ``CMD`` write failed until a reset of either
+domain. In release 2.6 the status copy could likewise stop being refreshed. From release 2.7 the
+command stays pending until fab_clk runs and is then applied once, and the copy is refreshed by the
+first handshake that finds both clocks running (Interface, sections APB slave and Resets).
+
+The test sets of releases 2.4 and 2.5 are generated for release 2.3's netlist and are not release
+2.7's, as for release 2.6.
+
 Open items
 ----------
 
@@ -832,9 +853,11 @@ Open items
 * The 50 um channel between east-west neighbours, and the chip's routes of the control ports in it, are
   the chip's to build and check.
 * In release 1.0 a power command pending when ``fab_rst_n`` falls is dropped only if apb_clk runs
-  during the reset (section Reset and power-up). Release 1.1 drops it in every order, but needs
-  fab_clk to run for 8 cycles after the fab_clk domain leaves reset: a command written while fab_clk
-  stands still in that window stays pending until the next reset.
+  during the reset (section Reset and power-up). Releases 1.1 to 2.6 drop it in every order, but a
+  command written while fab_clk stands still after the reset, before the fab_clk side has sampled the
+  request low, stays pending until the next reset. Release 2.7 applies it once fab_clk runs; the
+  contract still asks fab_clk to run for 8 cycles after the fab_clk domain leaves reset, since the
+  bench stops fab_clk from the third cycle on only in a few cases.
 * The chip's test program must wait 0.91 us after ``test_mode`` rises before the first shift (section
   Scan). Release 2.4's patterns are stuck-at patterns at the shift rate, and release 2.5's at-speed
   set tests gross transition delays: the non-scan registers and the power switch are not tested

@@ -696,7 +696,8 @@ cycle.
 
 From release 2.7 the request rises only while the fab_clk side reads ready (below). A command written
 while it reads not ready is stored and pending (bit 3 reads 1), and its request rises on the first
-apb_clk edge on which it reads ready. The command is then taken as any other.
+apb_clk edge on which it reads ready. The command is then taken as any other. A fab_clk reset drops a
+stored command whose request has not risen yet as it drops one whose request is up, and sets bit 10.
 
 Status crossing. ``STATUS`` bits other than 3, 4 and 10, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
 copy in the apb_clk domain. The copy is refreshed over and over by a four-phase handshake: the apb_clk

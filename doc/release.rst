@@ -1043,3 +1043,97 @@ resets and the UPF names every tile scan output, and these:
 * The bench's crossing cases run one seed at zero delay, and the monitor that watches the snapshot
   runs in ``make VARIANT=crossing bench-crossing`` alone, not in the sign-off command's bench
   (Verification, section Release 2.6).
+
+Release 2.7
+-----------
+
+Release 2.7 is release 2.6 with both crossings waiting, after a fab_clk reset, until the fab_clk side
+has sampled their requests low (Interface, section APB slave, Status crossing; Specification, section
+Release 2.7). A ``CMD`` write accepted while fab_clk stands still after a fab_clk reset is applied once
+fab_clk runs, and the status copy is refreshed again by the first handshake that finds both clocks
+running. ``ID`` reads version 0x05. The change is made on release 2.6's routed database in the metal and
+via layers alone, with five more spares, as the level ``cluster_handshake``, with every cell, place, fill
+cell, pin and supply mesh shape kept. The tile is release 2.1's, with its layout, views and sign-off
+run. The release is commit 0aa4cc9, built by ``make release-2.7``; its figures come from the record
+run ``handshake-record`` (runs/handshake.rst) and the release run ``release-2.7`` (runs/release.rst,
+section Release 2.7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the RTL change, ``ID``, the bench's model and the run ``handshake``
+     - ``handshake/rtl.patch``, ``handshake/id.patch``, ``handshake/tb.patch``
+   * - the change's map; the stages are release 2.2's
+     - ``handshake/ready.map``, ``flow/metal/``
+   * - sign-off configuration, with the frozen keep list, the goals and the new crossing entries
+     - ``signoff/cluster_handshake.toml``
+   * - the release's own checks
+     - ``flow/handshake/*.mk``
+   * - run record
+     - ``runs/handshake.rst``
+
+``make release-2.7`` brings release 2.3's and release 2.6's clusters up to date, makes the change with
+``VARIANT=handshake`` under ``build/cluster_handshake``, signs off the tile (``tile_spares``) and the
+changed cluster with the release bars, writes the hand-off views under ``build/grade_handshake/handoff``
+with the spare tables, builds release 1.0's and release 2.3's hand-offs for the abstract checks, and runs
+the grade's own checks and release 2.7's (Verification, section Release 2.7) on the changed cluster.
+
+The views are release 2.6's kinds. The cluster's LEF equals release 2.3's in outline, pins and pin
+order, its GDS differs from release 2.6's in M1 to M5 and V1 to V4 alone, and its netlist, Liberty and SPEF
+follow the change. The cluster's spare table marks the 30 used spares and lists release 2.6's six
+freed gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.6
+     - Release 2.7
+     - Run or check
+   * - verdict with the release bars, cluster
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks, ``frozen``, ``crossings`` and ``goals`` among them
+     - release-2.6, release-2.7
+   * - setup slack at SS, hold slack at FF, cluster
+     - +89.1 ps, +3.9 ps
+     - +89.3 ps, +3.9 ps
+     - handshake-record
+   * - cells added, removed, resized or moved; nets routed again (at most 18)
+     - 0, 0, 0, 0; 54
+     - 0, 0, 0, 0; 18
+     - handshake-record (``goals``)
+   * - cell area at the top, workload power at TT (at most 1,465 um2 and 34.27 mW)
+     - 1,438.1 um2, 34.17 mW
+     - 1,438.1 um2, 34.17 mW
+     - handshake-record (``goals``)
+   * - wire length, cluster
+     - 85,546 um
+     - 85,614 um
+     - handshake-record
+   * - masks that differ from the release before
+     - M1 to M7 and V1 to V6 (against release 2.3)
+     - M1 to M5 and V1 to V4 (against release 2.6)
+     - ``handshake-gds-compare``
+   * - ``ID``
+     - 0x5254, version 0x04
+     - 0x5254, version 0x05
+     - ``bench-handshake``
+
+.. image:: images/cluster_handshake_after.png
+   :alt: release 2.7's change around the crossings' spares
+
+Release 2.7's change around the spares it uses, drawn from the final DEF by ``make VARIANT=handshake
+handshake-pictures`` (``images/cluster_handshake_before.png`` holds release 2.6 over the same window).
+The whole cluster looks as release 2.3's.
+
+Release 2.7's limitations are release 2.6's, except that a fab_clk stop after a fab_clk reset no
+longer loses a command or freezes the status copy, and these:
+
+* The stuck-at and at-speed sets of releases 2.4 and 2.5 are release 2.3's. Release 2.7 has no test
+  set of its own.
+* The run ``handshake`` has one seed at zero delay. It stops fab_clk before the 8th cycle after the
+  domain leaves reset in three status cases only, and the contract still asks for the 8 cycles.
+* The readiness view's input can glitch when a fab_clk reset asserts on the fab_clk edge on which
+  ``fab_ready`` rises; that this is harmless is argued in the Specification, not simulated.

@@ -1860,9 +1860,10 @@ request that such a glitch lets rise for one apb_clk cycle meets a fab_clk side 
 command request's AND can change in both directions on one edge only while the fab_clk side is in reset
 for the same reason.
 
-With both clocks running, ``fab_ready`` rises a few fab_clk cycles after the fab_clk domain leaves
-reset, well before bit 4 falls in most cases, so the first snapshot after the reset is still copied
-within 12 apb_clk cycles of bit 4 falling (Interface, section Resets).
+With both clocks running, ``fab_ready`` rises four fab_clk cycles after the fab_clk domain leaves reset
+if both requests are low by then, and otherwise a few fab_clk cycles after the later one falls. In the
+87 fab_clk resets of the bench's run ``crossing`` the first snapshot after the reset was copied 6 or 7
+apb_clk cycles after bit 4 fell, within the Interface's bound of 12 (section Resets).
 
 The change
 ~~~~~~~~~~

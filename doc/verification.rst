@@ -668,6 +668,92 @@ ack error bit is 0 before every apb_clk reset; after a fab_clk reset the fields 
 monitor finds copies there only by the request's fall; zero-delay RTL, with no metastability; and
 fab_clk stopping again within three cycles of a restart, which the Interface excludes, is not run.
 
+Release 2.7
+-----------
+
+Release 2.7's bench is release 2.6's with one more patch (``handshake/tb.patch``). The reference model
+follows the Interface's readiness rule (section APB slave, Status crossing): a fab_clk register that
+rises one edge after both crossings' fab_clk sides have sampled their request low since the reset, an
+apb_clk view of bit 4 or its 0 through two flip-flops without reset, neither request raised while the
+view reads not ready, and a command kept stored and pending until its request can rise. ``ID`` reads
+version 0x05. The run ``handshake`` (seed 7) stops fab_clk after a fab_clk reset in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Checks
+   * - status, apb_clk running: the cluster on and loading, ``fab_rst_n`` falling 0.35 ns after the
+       fab_clk edge that raises the status acknowledge, low for 0.5, 0.8, 1.1, 1.4, 1.7 and 2.0 ns,
+       fab_clk stopped on the 8th, 9th or 10th cycle after the domain leaves reset and restarted 17 ns
+       later (18 cases), and stops on the 3rd, 5th and 7th cycle (3 cases)
+     - 300 fab_clk cycles after the restart ``STATUS``, ``LOAD_WORDS`` and ``LOAD_ERRORS`` read the state
+       after a fab_clk reset (code 1, counts and flags 0, bits 3 and 4 at 0); then two reads of
+       ``LOAD_WORDS``, each 16 apb_clk cycles after the count has moved, show the new count; every
+       read against the model
+   * - status, apb_clk stopped: ``fab_rst_n`` low for 2 to 5 fab_clk cycles at four phases, fab_clk
+       running 10 to 39 cycles after the domain leaves reset, apb_clk restarted for 8 to 16 cycles
+       while fab_clk stands still, then both running (8 cases, 6 with the request high at the apb_clk
+       stop)
+     - the same
+   * - command: a standby written and apb_clk stopped after its access cycle, ``fab_rst_n`` within one
+       fab_clk cycle of the write (2 cases) or 20 cycles after it once applied (2 cases), low for 3 to 6
+       cycles, fab_clk running 10 to 39 cycles and stopping, apb_clk restarted, a new standby written,
+       fab_clk restarted
+     - bits 3 and 4 read 0 and bit 10 reads 1 once bit 4 has fallen; the new standby is accepted and
+       reads pending through the quiet wait; ``cfg_ready`` rises after the wake and falls exactly once,
+       the controller reaches off, bit 3 falls, and a wake is accepted and applied
+
+``make VARIANT=handshake bench-handshake`` runs it on release 2.7's RTL, where it passes, and
+``bench-handshake-before`` runs the same bench on release 2.6's RTL, where it must fail in both kinds
+of status case and in both kinds of command case:
+
+.. code-block:: text
+
+    release 2.7: run handshake seed 7: 50682 cycles, 974 directed checks, 0 failures, 0 mismatches
+    release 2.6: FAIL handshake status A: fab_rst_n 0.5 ns, fab_clk stopped on cycle 8: LOAD_WORDS 300
+      fab_clk cycles after the restart is 000000af, expected 00000000
+    release 2.6: FAIL handshake command: standby not applied before fab_rst_n, fab_rst_n 3 cycles, fab_clk
+      10 cycles: CMD write of wake in off refused
+    release 2.6: run handshake seed 7: 60619 cycles, 1130 directed checks, 77 failures, 13185 mismatches
+
+Release 2.6 fails one of the 21 status cases with apb_clk running, four of the eight with apb_clk
+stopped, and all four command cases. The run ``crossing`` with its monitor (``bench-crossing-monitor``)
+passes on release 2.7, so the snapshot stays steady while it can be copied and the first snapshot after
+each fab_clk reset is copied within 12 apb_clk cycles of bit 4 falling.
+
+The change is checked as release 2.6's was: the sign-off command's ``equiv``, ``rtl``, ``frozen`` and
+``crossings`` checks, the hand-off equivalence without synthesis's inner stages, and these own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Check
+     - What it holds
+     - Fails on
+   * - ``handshake-spare-check``
+     - As ``crossing-spare-check``, with release 2.6's map read as a change that the start carries
+       (``--earlier``), and ``handshake/ready.map`` against release 2.6's layout.
+     - six planted faults (a used flip-flop's input left on its tie, a used gate's output open, a
+       tie-high on a gate that the map leaves, a moved pin left on its old net, a map without a used
+       line, a map naming an unknown net)
+   * - ``handshake-connect-fault``
+     - The connection stage stops on a pin whose net differs from the map's.
+     - a map with one wrong net before the change
+   * - ``handshake-gds-compare``
+     - Only metal and via layers differ from release 2.6's GDS.
+     - release 2.2's planted shapes, added to release 2.7's GDS
+
+Release 2.3's checks of the top's layout run again on the changed top, as for release 2.6.
+
+Not covered: one seed, zero-delay RTL with no metastability; a stop of fab_clk before the 8th cycle
+after the domain leaves reset in three status cases only, and none in the command cases; no apb_clk
+reset inside ``handshake``; a command stored while the view reads not ready and then dropped by a second
+fab_clk reset is in the model but not run; the glitch of the view's input when a fab_clk reset asserts
+on the edge on which ``fab_ready`` rises is argued, not simulated.
+
 Figures
 -------
 

@@ -659,3 +659,54 @@ checks and the release's 21 own checks pass, in 40 min 35 s. The final DEFs are 
 run's and the record runs': release 2.1's tile (d565e29e), release 2.3's cluster (2d1d20cc), release
 2.6's (2679408d), and release 1.0's tile and cluster (c330140d, ba655a36), built for the abstract
 checks. The hand-off holds 25 views.
+
+Release 2.7
+-----------
+
+The first release run was made on a clean checkout of c23cb7b with an empty home folder, in a folder
+where the sign-off command had no locked copies to compare, so its ``lock`` check was not applicable
+(run ``release-2.7-first``). Release 2.1's tile and release 2.3's cluster were laid out from synthesis,
+release 2.6's change and release 2.7's made on the cluster, both levels signed off with the release
+bars, and the hand-offs of release 2.7, release 2.3 and release 1.0 written.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_handshake: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    18 passed, 0 failed
+    FAIL: no GDS build/cluster_crossing/final.gds
+    21 passed, 1 failed
+
+The grade's 18 own and hand-off checks passed, with the hand-off equivalence proved without synthesis's
+inner stages. Of the release's 22 own checks, ``handshake-gds-compare`` failed: the run had brought
+release 2.6's cluster up to date only to its final DEF, and the comparison needs its GDS (rc 2 after 44
+min 48 s). In the same checkout, with release 2.6's GDS built, the comparison passed:
+
+.. code-block:: text
+
+    PASS: 9 layers differ, all in the routing stack
+
+M1 to M5 and V1 to V4 differ from release 2.6's. 0aa4cc9 builds release 2.6's GDS before the release's
+own checks.
+
+Release 2.7 is commit 0aa4cc9. ``make release-2.7`` was run on a clean checkout of it with an empty
+home folder (run ``release-2.7``):
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_handshake: 31 passed; not applicable: antenna, rebuilt, faults
+    18 passed, 0 failed
+    PASS bench-handshake (10 s)
+    PASS bench-handshake-before (11 s)
+    PASS bench-crossing-monitor (26 s)
+    PASS handshake-spare-check (14 s)
+    PASS handshake-gds-compare (16 s)
+    22 passed, 0 failed
+    rc=0 seconds=2341
+
+Nothing is open: both levels are signed off with the release bars, and the grade's 18 own and hand-off
+checks and the release's 22 own checks pass, in 39 min 1 s. The final DEFs are identical to the first
+run's and the record runs': release 2.1's tile (d565e29e), release 2.3's cluster (2d1d20cc), release
+2.6's (2679408d), release 2.7's (9a760739), and release 1.0's tile and cluster (c330140d, ba655a36),
+built for the abstract checks.

@@ -688,3 +688,53 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - clean clone of 4cd5c8a, .ci/run with an empty home: 19 steps passed in 23 min 44 s beside the release run (ci-crossing 170 s)
+   * - handshake-try
+     - cluster_handshake
+     - sign-off, without the bench
+     - +89.3
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - release 2.6's routed top changed by handshake/ready.map (working tree on bc04b5d, before the bench's model): equiv, rtl, frozen, slack, routing, lvs, drc pass; crossings fails on the readiness view's second stage into the command request's synchronizer, which had no entry; power and ir fail on the old model's ID (runs/handshake.rst)
+   * - handshake-record
+     - cluster_handshake
+     - sign-off
+     - +89.3
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - layout of 304adee, bench of 496763d, signoff/cluster_handshake.toml with --record (c23cb7b), SIGNOFF PASS, 30 checks, frozen 11 of 11, crossings 15 of 15, goals 10 of 10, 18 nets routed again (runs/handshake.rst)
+   * - ci-2.7-first
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery, cluster_crossing, cluster_handshake
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of c23cb7b, .ci/run with an empty home: 20 steps passed in 26 min 51 s beside the first release run (ci-handshake 126 s)
+   * - release-2.7-first
+     - tile_spares, cluster_handshake
+     - release
+     - +89.3
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - clean clone of c23cb7b in a folder without the locked copies, make release-2.7 with an empty home: SIGNOFF PASS tile_spares 27 and cluster_handshake 30 checks (lock not applicable), 18 grade checks and 21 of 22 own checks passed, handshake-gds-compare failed for want of release 2.6's GDS, rc 2 in 44 min 48 s; the comparison then passed in the same checkout (runs/release.rst, Release 2.7)
+   * - release-2.7
+     - tile_spares, cluster_handshake
+     - release
+     - +89.3
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - clean clone of 0aa4cc9, make release-2.7 with an empty home: SIGNOFF PASS tile_spares 28 and cluster_handshake 31 checks, 18 grade and 22 own checks passed, final DEFs identical to the record runs', rc 0 in 39 min 1 s (runs/release.rst, Release 2.7)
