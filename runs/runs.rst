@@ -738,3 +738,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 1,438.1
      - clean clone of 0aa4cc9, make release-2.7 with an empty home: SIGNOFF PASS tile_spares 28 and cluster_handshake 31 checks, 18 grade and 22 own checks passed, final DEFs identical to the record runs', rc 0 in 39 min 1 s (runs/release.rst, Release 2.7)
+   * - ci-2.7
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery, cluster_crossing, cluster_handshake
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of 3cba1a3, .ci/run with an empty home: 20 steps passed in 21 min 55 s (ci-handshake 114 s)
