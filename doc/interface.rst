@@ -657,8 +657,8 @@ domain is in reset is decided in the access cycle.
    * - 0x000
      - ``ID``
      - read
-     - 31:16 0x5254, 15:8 version (0x05 from release 2.7, 0x04 in release 2.6, 0x03 in releases 2.3
-       to 2.5, 0x02 in releases 1.1 to 2.2, 0x01 in release 1.0), 7:0 ``C``
+     - 31:16 0x5254, 15:8 version (0x06 from release 2.8, 0x05 in release 2.7, 0x04 in release 2.6,
+       0x03 in releases 2.3 to 2.5, 0x02 in releases 1.1 to 2.2, 0x01 in release 1.0), 7:0 ``C``
    * - 0x004
      - ``CMD``
      - write (reads 0)
@@ -691,13 +691,14 @@ command stops being pending once the fallen acknowledge has passed back. ``STATU
 the request is up or a raised acknowledge is out of the apb_clk side's synchronizer, which in a
 handshake is from the end of the write until then. The fab_clk side applies the command on the edge on which it raises
 the acknowledge, as the power-state section says. With both clocks running, a command that finds the
-controller in on or off is applied on the third or fourth fab_clk edge after the end of its access
-cycle.
+controller in on or off is applied on the third or fourth fab_clk edge after its request rises, which
+is at the end of its access cycle unless the command waits as the next paragraph says.
 
-From release 2.7 the request rises only while the fab_clk side reads ready (below). A command written
-while it reads not ready is stored and pending (bit 3 reads 1), and its request rises on the first
-apb_clk edge on which it reads ready. The command is then taken as any other. A fab_clk reset drops a
-stored command whose request has not risen yet as it drops one whose request is up, and sets bit 10.
+From release 2.7 the request rises only while the fab_clk side reads ready, and from release 2.8 only
+while the apb_clk side's hold is down (below). A command written while either keeps the request low is
+stored and pending (bit 3 reads 1), and its request rises on the first apb_clk edge on which neither
+does. The command is then taken as any other. A fab_clk reset drops a stored command whose request has
+not risen yet as it drops one whose request is up, and sets bit 10.
 
 Status crossing. ``STATUS`` bits other than 3, 4 and 10, ``LOAD_ERRORS`` and ``LOAD_WORDS`` are read from a
 copy in the apb_clk domain. The copy is refreshed over and over by a four-phase handshake: the apb_clk
@@ -708,24 +709,32 @@ into its copy and lowers the request. The fab_clk side lowers the acknowledge on
 arrives, and the apb_clk side raises the next request once the fallen acknowledge arrives. All fields
 of one read come from one snapshot, so a read is never torn.
 
-Four rules keep the two sides in step across a reset of either one:
+Five rules keep the two sides in step across a reset of either one:
 
 * The apb_clk side's synchronizer of the acknowledge has no reset. The request rises on an edge on
   which the synchronized acknowledge reads low. A high acknowledge answers the request only after the
   synchronizer has given a low one that its first stage sampled on or after the edge on which the
   request rose. If the first such sample is high, the request falls without a copy, and a new
   handshake starts once the acknowledge reads low.
-* The request falls, or stays low, on every edge on which the fab_clk side reads not ready (below).
-  An answer that arrives on that edge is still copied.
+* The request falls, or stays low, on every edge on which the fab_clk side reads not ready or the hold
+  is up (below). An answer that arrives on that edge is still copied.
 * The fab_clk side leaves its reset with its request synchronizer reading high, and takes a snapshot
   only after it has sampled the request low since the reset. The snapshot has no reset.
 * The fab_clk side is ready once the fab_clk sides of both crossings have each sampled their request
-  low since the fab_clk domain left reset. A fab_clk register records this one edge later and is
-  cleared by the fab_clk reset. The apb_clk side reads the fab_clk side as not ready while ``STATUS``
-  bit 4 reads 1 or that register reads 0, through two apb_clk flip-flops of its own without reset, so
-  it changes two apb_clk edges after either input. Neither crossing raises its request while the
-  fab_clk side reads not ready. A request that falls while fab_clk stands still therefore does not
-  rise again before fab_clk has run and sampled it low.
+  low since the fab_clk domain left reset. A fab_clk register records this one edge later. It is
+  cleared by the fab_clk reset, and reads 0 while the fab_clk side reads the hold. The apb_clk side
+  reads the fab_clk side as not ready while ``STATUS`` bit 4 reads 1 or that register reads 0, through
+  two apb_clk flip-flops of its own without reset, so it changes two apb_clk edges after either input. Neither crossing raises its request while the
+  fab_clk side reads not ready.
+* The apb_clk reset raises a hold on every apb_clk edge on which the apb_clk domain is in reset. Once
+  the domain has left reset, the hold falls on the first apb_clk edge on which the apb_clk side reads
+  the fab_clk side not ready. Neither crossing raises its request while the hold is up. The fab_clk
+  side reads the hold through two fab_clk flip-flops of its own without reset, and the readiness
+  register reads 0 while they read it. Unless the fab_clk side already reads not ready for another
+  reason, the hold therefore falls only once fab_clk has run after the reset.
+
+A request that falls while fab_clk stands still, at a reset of either domain, therefore does not rise
+again before fab_clk has run and sampled it low.
 
 So the snapshot never loads while it can be copied, provided that fab_clk, after any stop, runs for at
 least three cycles at its period before it stops again. After an apb_clk reset, ``STATUS`` bits 2:0
@@ -885,9 +894,20 @@ After ``apb_rst_n`` rises, the apb_clk domain leaves reset on the second apb_clk
 then reads 0 until a snapshot taken for a request raised after the reset arrives (Status crossing).
 An apb_clk reset during a pending command lowers the request at once. A command that the fab_clk side
 has already applied stays applied. A command that has not been applied yet, because its request is
-still in the synchronizer or because it waits for a power sequence to end, is dropped. Which of the
-two happens when the reset meets a command in flight depends on the phase of the two clocks and is
-free. A command is never applied twice, and never applied that no write made.
+still in the synchronizer or because it waits for a power sequence to end, is dropped. One whose
+request the fab_clk side has taken in when fab_clk stops can instead be applied, with its own command,
+once fab_clk runs again. Which of these happens when the reset meets a command in flight depends on the
+phase of the two clocks and is free. A command is never applied twice, and never applied that no write
+made.
+
+A ``CMD`` write after the reset is accepted as the table below says, and its request waits, held,
+until the hold has fallen and the fab_clk side reads ready (Status crossing, fifth rule). Until the
+hold falls, the command that the fab_clk side reads stays that of the last write before the reset, and
+an acknowledge that passes the apb_clk side's synchronizer ends no command, since it can only answer a
+request from before the reset. In releases 2.2 to 2.7 the request rises at once. With fab_clk stopped
+just after its side took in a request that the reset lowered, the fab_clk side then applies that
+request with the new command when fab_clk runs, lowers its acknowledge after one cycle, and applies the
+new command a second time, which can be a whole power sequence later.
 
 Commands across an apb_clk reset. From release 2.2 the apb_clk side's synchronizer of the command
 acknowledge has no reset, and it goes on sampling the acknowledge through an apb_clk reset. Command
@@ -902,10 +922,11 @@ fab_clk side still holds an acknowledge high:
      - A ``CMD`` write in that cycle
    * - fab_clk running
      - 0, as in release 2.1
-     - Accepted and applied
+     - Accepted, and applied once the hold has fallen and the fab_clk side reads ready again
    * - fab_clk stopped, no acknowledge high
      - 0
-     - Accepted, and taken when fab_clk runs
+     - Accepted, and applied once fab_clk has run, the hold has fallen and the fab_clk side reads ready
+       again
    * - fab_clk stopped, an acknowledge left high
      - 1
      - Ends with ``apb_pslverr``, as does every ``CMD`` write until bit 3 falls
