@@ -27,7 +27,9 @@ VARIANT ?=
 # (build/cluster_recovery) over the same tile; VARIANT=crossing is release 2.6, release 2.3's routed
 # cluster with the status crossing mended in its metal and via layers alone (build/cluster_crossing);
 # VARIANT=handshake is release 2.7, release 2.6's routed cluster with both crossings waiting for the
-# fab_clk side's readiness, changed the same way (build/cluster_handshake)
+# fab_clk side's readiness, changed the same way (build/cluster_handshake); VARIANT=hold is release 2.8,
+# release 2.7's routed cluster with both crossings held after an apb_clk reset until the fab_clk side
+# has been seen not ready, changed the same way (build/cluster_hold)
 ifeq ($(VARIANT),spares)
 override GRADE := 1200
 LEVEL_SUFFIX = spares
@@ -43,15 +45,18 @@ LEVEL_SUFFIX = crossing
 else ifeq ($(VARIANT),handshake)
 override GRADE := 1200
 LEVEL_SUFFIX = handshake
+else ifeq ($(VARIANT),hold)
+override GRADE := 1200
+LEVEL_SUFFIX = hold
 else ifeq ($(VARIANT),)
 LEVEL_SUFFIX = $(GRADE)
 else
-$(error VARIANT is spares, metal, recovery, crossing, handshake or empty, not $(VARIANT))
+$(error VARIANT is spares, metal, recovery, crossing, handshake, hold or empty, not $(VARIANT))
 endif
-# the layouts with spare cells, and the tile's level and sources: releases 2.2, 2.3, 2.6 and 2.7 keep
+# the layouts with spare cells, and the tile's level and sources: releases 2.2, 2.3, 2.6 to 2.8 keep
 # release 2.1's tile
-SPARE_LAYOUT = $(filter spares metal recovery crossing handshake,$(VARIANT))
-ifneq ($(filter metal recovery crossing handshake,$(VARIANT)),)
+SPARE_LAYOUT = $(filter spares metal recovery crossing handshake hold,$(VARIANT))
+ifneq ($(filter metal recovery crossing handshake hold,$(VARIANT)),)
 TILE_SUFFIX = spares
 GRADE_SRC = build/grade_$(VARIANT)/src
 TILE_SRC = build/grade_$(GRADE)/src
@@ -63,13 +68,15 @@ endif
 # release 2.2's patches over the grade's sources (RTL with the bench's model, then the bench's cases),
 # and the file that its RTL patch adds
 METAL_PATCHES = metal/rtl.patch $(wildcard metal/tb.patch)
-METAL_RTL_ADDED = $(if $(filter metal recovery crossing handshake,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
+METAL_RTL_ADDED = $(if $(filter metal recovery crossing handshake hold,$(VARIANT)),rtl/common/sync_2ff_no_reset.sv)
 # release 2.3's over release 2.2's: the band's incoming clock gates, ID, and the bench's ID
 RECOVERY_PATCHES = recovery/rtl.patch recovery/id.patch recovery/tb.patch
 # release 2.6's over release 2.3's: the status crossing, ID, and the bench's model and cases
 CROSSING_PATCHES = crossing/rtl.patch crossing/id.patch $(wildcard crossing/tb.patch)
 # release 2.7's over release 2.6's: both crossings' readiness, ID, and the bench's model and cases
 HANDSHAKE_PATCHES = handshake/rtl.patch handshake/id.patch $(wildcard handshake/tb.patch)
+# release 2.8's over release 2.7's: the apb_clk reset's hold, ID, and the bench's model and cases
+HOLD_PATCHES = hold/rtl.patch hold/id.patch $(wildcard hold/tb.patch)
 
 include tools/tools.mk
 include flow/tile/tile.mk
@@ -97,6 +104,8 @@ include flow/crossing/upf.mk
 include flow/crossing/bench.mk
 include flow/handshake/checks.mk
 include flow/handshake/bench.mk
+include flow/hold/checks.mk
+include flow/hold/bench.mk
 include dft/dft.mk
 
 # every stage writes its DEF beside its database
@@ -217,7 +226,7 @@ eco-release:
 ci:
 	scripts/run_steps.sh lock function-tile function-cluster bench-contexts-7 bench-eco tile-place tile-equiv-place early-tile \
 	  check-floorplan-tile cluster-place early-cluster check-floorplan-cluster check-floorplan-faults ci-1200 \
-	  ci-spares ci-metal ci-recovery ci-crossing ci-handshake ci-dft
+	  ci-spares ci-metal ci-recovery ci-crossing ci-handshake ci-hold ci-dft
 
 # layout pictures for the documents, drawn from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl

@@ -1875,3 +1875,54 @@ of the ``command`` group form the view's input, and the OAI22 of the ``status`` 
 command request's enable. Release 2.6's view flip-flop ``spare_command_dff0`` takes the new input in
 place of bit 4. ``ID``'s bit 8 takes back the term that reads ``ID``, which release 2.6 tied off, so the
 version field reads 0x05.
+
+Release 2.8
+-----------
+
+Release 2.8 is release 2.7 with both crossings held after an apb_clk reset until the fab_clk side has
+been seen not ready. The change is made on release 2.7's routed cluster in the metal and via layers
+alone, with spare cells of the ``apb``, ``status``, ``spine02`` and ``loader`` groups, over release 2.1's
+tile (``tile_spares``). The outline, pins, placement, clock trees, port budgets, bump map, supply grid,
+UPF, clock contract and goals are release 2.7's. ``ID`` reads version 0x06. The level is
+``cluster_hold``, built with ``make VARIANT=hold``.
+
+The apb_clk reset's hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings follow the Interface, section APB slave (Status crossing, fifth rule) and section Resets.
+An apb_clk reset lowers both requests while fab_clk may stand still, and a request that the fab_clk side
+had just taken in may still wait in its synchronizer. An apb_clk flip-flop (``apb_hold``) is set on
+every apb_clk edge of the reset and cleared on the first edge after it that reads ``fab_waiting`` high.
+``fab_waiting OR apb_hold`` takes the place of ``fab_waiting`` in both requests' logic. Two fab_clk
+flip-flops without reset bring ``apb_hold`` to the fab_clk side, and ``fab_ready`` takes the AND of the
+two armed flags and the inverse of their output. ``fab_ready`` therefore falls only once fab_clk has run
+after the reset, and the hold falls only once that has been seen, so a request that the reset lowered
+rises again only after the fab_clk side has sampled it low.
+
+Two registers of the command crossing change with it. The command that the fab_clk side reads is a
+register of its own (``standby_sent``), which follows the written command but stays steady while the
+hold is up and ``fab_waiting`` reads 0, so a request from before the reset that the fab_clk side still
+applies is applied with its own command. The held request (``request_held``) ignores the synchronized
+acknowledge while the hold is up, since the only acknowledge that can arrive then answers a request
+from before the reset.
+
+The hold changes the command request's AND only while another input keeps it low. It rises on an apb_clk
+edge of the reset, which has already lowered the request, and falls on an edge that reads
+``fab_waiting`` high, which holds the request low. If ``fab_waiting`` falls on the same edge, both
+inputs release the request together. ``standby_sent`` changes only with a write that raises the request
+or on the edge on which the hold falls, which reads ``fab_waiting`` high while the fab_clk side reads
+the hold and applies nothing.
+
+The change
+~~~~~~~~~~
+
+``hold/hold.map`` lists every connection in the format of release 2.2's map. ``apb_hold`` and
+``standby_sent`` are the two scan flip-flops of the ``apb`` group (apb_clk), with their next-state logic
+from the same group's NOR2, NAND2, AOI22 and inverters. The hold's two fab_clk flip-flops are those of
+the ``spine02`` group, with its inverter between them, and the same group's AOI22 and inverter give the
+held request's next state its new term. The ``loader`` group's NAND2 and inverter put the hold into
+``fab_ready``'s input, and a NAND2 of the ``status`` group forms the requests' new enable, which the
+spare NOR2 and OAI22 of releases 2.6 and 2.7 that enable the two requests now read. The three gates of
+the power controller that read the command take ``standby_sent`` in place of the written command.
+``ID``'s bit 8 loses the term that reads ``ID`` again and bit 9 gains it, so the version field reads
+0x06.

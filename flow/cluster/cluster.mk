@@ -21,7 +21,7 @@ endif
 export CLUSTER_BUILD CLUSTER_CONSTRAINTS
 # the incoming band registers of release 2.3, clocked ahead of the tiles, whose layout releases 2.6 and
 # 2.7 change
-ifneq ($(filter recovery crossing handshake,$(VARIANT)),)
+ifneq ($(filter recovery crossing handshake hold,$(VARIANT)),)
 CLUSTER_BAND = flow/recovery/band.tcl
 export CLUSTER_BAND
 else
@@ -65,9 +65,10 @@ $(CLUSTER_BUMPS) &: $(call stamps,flow/cluster/bumps.tcl flow/kit.tcl flow/plan.
 	tclsh flow/cluster/bumps.tcl
 
 # the layout from the floorplan on; releases 2.2 (VARIANT=metal), 2.6 (VARIANT=crossing) and 2.7
-# (VARIANT=handshake) take release 2.1's, 2.3's and 2.6's routed cluster and change it in
+# (VARIANT=handshake) and 2.8 (VARIANT=hold) take release 2.1's, 2.3's, 2.6's and 2.7's routed
+# cluster and change it in
 # flow/metal/metal.mk instead
-ifeq ($(filter metal crossing handshake,$(VARIANT)),)
+ifeq ($(filter metal crossing handshake hold,$(VARIANT)),)
 $(CLUSTER_BUILD)/1_floorplan.odb: $(CLUSTER_BUILD)/synth.v $(CLUSTER_BUMPS) $(CLUSTER_TILE_VIEWS) \
     $(call stamps,$(CLUSTER_SETUP) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl \
     flow/cluster/mesh.tcl flow/cluster/scan_swap.tcl $(CLUSTER_PIN_TABLE))
@@ -139,7 +140,7 @@ $(CLUSTER_VIEWS)/cluster_%.lib $(CLUSTER_VIEWS)/cluster_%.spef &: $(CLUSTER_BUIL
 	mkdir -p $(CLUSTER_VIEWS)
 	CLUSTER_CORNER=$* $(PNR) flow/cluster/view_corner.tcl > $(CLUSTER_VIEWS)/cluster_$*.log 2>&1
 
-ifeq ($(filter metal crossing handshake,$(VARIANT)),)
+ifeq ($(filter metal crossing handshake hold,$(VARIANT)),)
 # static drop on the floorplan, with each tile at its planned power
 $(CLUSTER_BUILD)/drop.log: $(CLUSTER_BUILD)/1_floorplan.odb $(CLUSTER_BUMPS) \
     $(call stamps,$(CLUSTER_SETUP) flow/cluster/drop.tcl)

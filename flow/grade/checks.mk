@@ -13,10 +13,10 @@ REGULATOR_RESPONSE_PS = 910000
 GRADE_RESPONSE_CYCLES = $(shell echo $$(( ($(REGULATOR_RESPONSE_PS) + $(GRADE_PERIOD_PS) - 1) / $(GRADE_PERIOD_PS) )))
 QUIET_CYCLES_1200 = 1117
 GRADE_SIM_OPTIONS = --period-ps $(GRADE_PERIOD_PS) --response-cycles $(GRADE_RESPONSE_CYCLES) \
-  --quiet-cycles $(QUIET_CYCLES_$(GRADE)) $(if $(filter metal recovery crossing handshake,$(VARIANT)),--stale-acknowledge-pending 1)
+  --quiet-cycles $(QUIET_CYCLES_$(GRADE)) $(if $(filter metal recovery crossing handshake hold,$(VARIANT)),--stale-acknowledge-pending 1)
 
 # release 2.2's synchronizer keeps a held acknowledge through an apb_clk reset, and its planted faults
-METAL_SIM_FAULTS = $(if $(filter metal recovery crossing handshake,$(VARIANT)),tests/cases/sim_faults_metal.json)
+METAL_SIM_FAULTS = $(if $(filter metal recovery crossing handshake hold,$(VARIANT)),tests/cases/sim_faults_metal.json)
 
 # the benches run the grade's own models, from its patched copy of the sources
 $(addprefix $(GRADE_SRC)/,$(SIM_MODELS)): $(GRADE_SRC)/patched
@@ -37,7 +37,7 @@ grade-check-floorplan-tile:
 	  --floorplan $(TILE_BUILD)/1_floorplan.def --settings $(wildcard flow/tile/*.tcl)
 
 # releases 2.2, 2.6 and 2.7 have no placement of their own: their final layouts keep release 2.1's and 2.3's
-ifneq ($(filter metal crossing handshake,$(VARIANT)),)
+ifneq ($(filter metal crossing handshake hold,$(VARIANT)),)
 CLUSTER_PLACED = $(CLUSTER_BUILD)/final.def
 CLUSTER_SETTINGS = $(wildcard flow/cluster/*.tcl flow/metal/*.tcl)
 else
@@ -105,7 +105,7 @@ grade-lef-check-faults:
 # stages as hints: they describe the resynthesized netlist, whose crossings the change does not follow,
 # and with them release 2.6's equivalence search ended without an answer (exit 2, no relation between
 # the registers found).
-ifneq ($(filter crossing handshake,$(VARIANT)),)
+ifneq ($(filter crossing handshake hold,$(VARIANT)),)
 GRADE_EQUIV_STAGES =
 else
 GRADE_EQUIV_STAGES = $(CLUSTER_BUILD)/synth_stages
@@ -124,7 +124,7 @@ GRADE_CHECKS = grade-check-floorplan-tile grade-check-floorplan-cluster grade-fl
   handoff-equiv-fault handoff-liberty handoff-liberty-fault grade-lef-check grade-lef-check-faults
 # the views of releases 2.3, 2.6 and 2.7 bound their sign-off, so their boundary checks keep no reserve
 # for them (recovery-checks)
-ifneq ($(filter recovery crossing handshake,$(VARIANT)),)
+ifneq ($(filter recovery crossing handshake hold,$(VARIANT)),)
 GRADE_CHECKS := $(filter-out grade-boundary-check grade-boundary-check-fault handoff-boundary,$(GRADE_CHECKS))
 endif
 

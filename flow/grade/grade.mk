@@ -8,9 +8,10 @@
 
 GRADE_DIR = grade/$(GRADE)
 GRADE_PATCHES = eco/rtl.patch eco/tb.patch $(sort $(wildcard $(GRADE_DIR)/rtl/*.patch)) $(wildcard $(GRADE_DIR)/tb.patch) \
-  $(if $(filter metal recovery crossing handshake,$(VARIANT)),$(METAL_PATCHES)) \
-  $(if $(filter recovery crossing handshake,$(VARIANT)),$(RECOVERY_PATCHES)) \
-  $(if $(filter crossing handshake,$(VARIANT)),$(CROSSING_PATCHES)) $(if $(filter handshake,$(VARIANT)),$(HANDSHAKE_PATCHES))
+  $(if $(filter metal recovery crossing handshake hold,$(VARIANT)),$(METAL_PATCHES)) \
+  $(if $(filter recovery crossing handshake hold,$(VARIANT)),$(RECOVERY_PATCHES)) \
+  $(if $(filter crossing handshake hold,$(VARIANT)),$(CROSSING_PATCHES)) \
+  $(if $(filter handshake hold,$(VARIANT)),$(HANDSHAKE_PATCHES)) $(if $(filter hold,$(VARIANT)),$(HOLD_PATCHES))
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SRC)/patched
@@ -28,8 +29,8 @@ $(sort $(CLUSTER_RTL) $(CLUSTER_TILE_RTL)): $(GRADE_SRC)/patched ;
 $(filter-out $(CLUSTER_RTL) $(CLUSTER_TILE_RTL),$(TILE_RTL)): $(TILE_SRC)/patched ;
 endif
 
-# the tile of releases 2.2, 2.3, 2.6 and 2.7 is release 2.1's, from the grade's own sources
-ifneq ($(filter metal recovery crossing handshake,$(VARIANT)),)
+# the tile of releases 2.2, 2.3, 2.6 to 2.8 is release 2.1's, from the grade's own sources
+ifneq ($(filter metal recovery crossing handshake hold,$(VARIANT)),)
 $(TILE_SRC)/patched: FORCE
 	$(MAKE) VARIANT=spares grade-sources
 endif
@@ -55,7 +56,8 @@ grade-constraints-fault:
 # the grade from a clean checkout: both levels laid out afresh, each signed off (the cluster's levels
 # check reads the tile's run), then the hand-off and the own checks on the same layouts, all of which
 # run even where one fails (-k), so that a release run reports every check
-.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 release-2.3 release-2.6 release-2.7 bench-grade
+.PHONY: grade grade-release release-2.0 release-2.1 release-2.2 release-2.3 release-2.6 release-2.7 release-2.8 \
+  bench-grade
 
 grade:
 	test "$(GRADE)" != 1100
@@ -96,6 +98,13 @@ release-2.7:
 	$(MAKE) VARIANT=recovery cluster-final
 	$(MAKE) VARIANT=crossing cluster-final
 	$(MAKE) grade-release VARIANT=handshake
+
+# release 2.8 starts from release 2.7's routed cluster, which starts from release 2.6's and 2.3's
+release-2.8:
+	$(MAKE) VARIANT=recovery cluster-final
+	$(MAKE) VARIANT=crossing cluster-final
+	$(MAKE) VARIANT=handshake cluster-final
+	$(MAKE) grade-release VARIANT=hold
 
 # the grade's bench on its patched sources, as the sign-off command runs it
 bench-grade: $(GRADE_SRC)/patched

@@ -2,8 +2,9 @@
 # alone, as metal/r11_5.map gives the change, in build/cluster_metal. Release 2.6 (make VARIANT=crossing)
 # is release 2.3's routed cluster changed the same way, as crossing/status.map gives it, in
 # build/cluster_crossing. Release 2.7 (make VARIANT=handshake) is release 2.6's routed cluster changed
-# again, as handshake/ready.map gives it, in build/cluster_handshake. The tile of all three is release
-# 2.1's.
+# again, as handshake/ready.map gives it, in build/cluster_handshake, and release 2.8 (make VARIANT=hold)
+# is release 2.7's, changed as hold/hold.map gives it, in build/cluster_hold. The tile of all four is
+# release 2.1's.
 
 ifeq ($(VARIANT),crossing)
 METAL_START_VARIANT = recovery
@@ -11,6 +12,9 @@ METAL_MAP = crossing/status.map
 else ifeq ($(VARIANT),handshake)
 METAL_START_VARIANT = crossing
 METAL_MAP = handshake/ready.map
+else ifeq ($(VARIANT),hold)
+METAL_START_VARIANT = handshake
+METAL_MAP = hold/hold.map
 else
 METAL_START_VARIANT = spares
 METAL_MAP = metal/r11_5.map
@@ -20,9 +24,9 @@ METAL_STAGES = flow/metal/map.tcl flow/metal/wires.tcl
 
 .PHONY: metal-connect metal-route metal-before metal-final
 
-ifeq ($(filter metal crossing handshake,$(VARIANT)),)
+ifeq ($(filter metal crossing handshake hold,$(VARIANT)),)
 metal-connect metal-route metal-before metal-final:
-	@echo "$@ belongs to releases 2.2, 2.6 and 2.7: make VARIANT=metal, crossing or handshake $@"
+	@echo "$@ belongs to releases 2.2, 2.6, 2.7 and 2.8: make VARIANT=metal, crossing, handshake or hold $@"
 	@exit 1
 else
 metal-connect: $(CLUSTER_BUILD)/1_connect.odb

@@ -46,7 +46,7 @@ recovery_band_fault = \
   then echo "FAIL $(1) at $(2) is not caught as $($(1)_expect) alone"; exit 1; fi;
 
 recovery-band-arrivals-fault:
-	test -n "$(filter recovery crossing handshake,$(VARIANT))"
+	test -n "$(filter recovery crossing handshake hold,$(VARIANT))"
 	mkdir -p $(RECOVERY_BAND_FAULT_WORK)
 	failed=0; for corner in $(CLUSTER_CORNERS); do \
 	  before=$(RECOVERY_BAND_FAULT_WORK)/before_$$corner; \

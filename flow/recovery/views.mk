@@ -4,7 +4,7 @@
 # Nothing here builds a view: a missing file fails the check.
 
 # the views of releases 2.3, 2.6 and 2.7 are written with derates, whose reason the SDC gives
-ifneq ($(filter recovery crossing handshake,$(VARIANT)),)
+ifneq ($(filter recovery crossing handshake hold,$(VARIANT)),)
 CLUSTER_VIEWS_SDC = constraints/cluster_recovery/views.sdc
 export CLUSTER_VIEWS_SDC
 $(foreach corner,$(CLUSTER_CORNERS),$(CLUSTER_VIEWS)/cluster_$(corner).lib): $(call stamps,$(CLUSTER_VIEWS_SDC))
