@@ -16,6 +16,9 @@ bench-hold: $(GRADE_SRC)/patched
 	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(HOLD_BENCH_WORK)/release-2.8/
 	cd $(HOLD_BENCH_WORK)/release-2.8 && $(SIM) -f tb/cluster_tb.f $(HOLD_BENCH_RUN) > hold.log 2>&1; \
 	  tail -n 1 hold.log | grep -qx "BENCH PASS" && \
+	  grep -q '^hold command: .*, fab_clk stopped after e2, restart [0-9] apb_clk cycles* later at ' hold.log && \
+	  grep -q '^hold command: .*, fab_clk stopped after e1, restart [0-9] apb_clk cycles* later at ' hold.log && \
+	  grep -q '^hold command: .*, fab_clk running$$' hold.log && \
 	  echo "pass release 2.8: $$(tail -n 2 hold.log | head -n 1)"
 
 # release 2.7's RTL under release 2.8's bench
@@ -27,7 +30,10 @@ bench-hold-before: $(GRADE_SRC)/patched
 	cp -r $(HOLD_BENCH_BEFORE)/rtl $(GRADE_SRC)/tb $(HOLD_BENCH_WORK)/release-2.7/
 	cd $(HOLD_BENCH_WORK)/release-2.7 && $(SIM) -f tb/cluster_tb.f $(HOLD_BENCH_RUN) > hold.log 2>&1; \
 	  tail -n 1 hold.log | grep -qx "BENCH FAIL" && \
-	  echo "pass release 2.7 fails: $$(grep -m 1 ': FAIL ' hold.log)"
+	  grep -q ': FAIL hold command: .*, fab_clk stopped after e2, .*: standby applied twice$$' hold.log && \
+	  grep -q ': FAIL hold command: .*, fab_clk stopped after e2, .*: bit 3 reads 1 20 apb_clk cycles after the restart$$' hold.log && \
+	  grep -q ': FAIL hold command: .*, fab_clk stopped after e2, .*: CMD write of wake refused$$' hold.log && \
+	  echo "pass release 2.7 fails: $$(grep -m 1 ': FAIL hold command' hold.log)"
 
 # the status crossing watched from inside, as in release 2.6's run crossing
 bench-hold-monitor: $(GRADE_SRC)/patched
