@@ -79,6 +79,22 @@ cluster_handshake,setup_slack_ns,0.089336
 cluster_handshake,synth_cells,6471
 cluster_handshake,timed_endpoints,19035
 cluster_handshake,wire_length_um,85613.6
+cluster_hold,bench_cycles,3813
+cluster_hold,bench_reload_cycles,1536
+cluster_hold,bench_tile_bits_per_cycle,256
+cluster_hold,cell_area_um2,1438.08
+cluster_hold,core_area_um2,59395.4
+cluster_hold,die_area_um2,60000
+cluster_hold,excepted_endpoints,698
+cluster_hold,exceptions,30
+cluster_hold,hold_slack_ns,0.003877
+cluster_hold,max_delays_ns,0.833
+cluster_hold,period_ns,0.833
+cluster_hold,power_mw,34.1695
+cluster_hold,setup_slack_ns,0.090897
+cluster_hold,synth_cells,6469
+cluster_hold,timed_endpoints,19047
+cluster_hold,wire_length_um,86038.8
 cluster_metal,bench_cycles,3813
 cluster_metal,bench_reload_cycles,1536
 cluster_metal,bench_tile_bits_per_cycle,256
