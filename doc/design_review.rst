@@ -350,9 +350,13 @@ part of it. The fixes below were made to the patch and the Interface before the 
      - None in release 1.1's RTL; the Interface's row for a write after an apb_clk reset named the
        fab_clk condition. Fixed in release 2.2 by a metal-only change: the acknowledge synchronizer
        loses its reset, so a stale acknowledge keeps ``pending`` at 1 and the write is refused, not
-       lost (see S-1 and the release 2.2 review).
+       lost (see S-1 and the release 2.2 review). The same stop one fab_clk edge earlier, with the
+       request in the fab_clk side's synchronizer and no acknowledge yet, let releases 2.2 to 2.7 apply
+       the new command twice; release 2.8 holds both requests after an apb_clk reset until the fab_clk
+       side has been seen not ready (Specification, section Release 2.8).
      - Release 2.2's bench case for R11-5 (run ``apb_held``), which fails on release 2.1's RTL and
-       netlist and passes on release 2.2's, on the RTL and on the routed netlist.
+       netlist and passes on release 2.2's, on the RTL and on the routed netlist. Release 2.8: run
+       ``hold``, which fails on release 2.7's RTL.
    * - R11-6
      - The acknowledge has passed back and the reset is seen on the same edge, and bit 10 was set
        although the command had been applied and acknowledged.

@@ -844,6 +844,29 @@ first handshake that finds both clocks running (Interface, sections APB slave an
 The test sets of releases 2.4 and 2.5 are generated for release 2.3's netlist and are not release
 2.7's, as for release 2.6.
 
+Release 2.8
+-----------
+
+Release 2.8 is release 2.7 with both crossings held after an apb_clk reset until the fab_clk side has
+been seen not ready, changed in the cluster's metal and via layers alone (Specification, section
+Release 2.8). It drops into the same chip as release 2.7, with the same outline, pins, pin order,
+placement, clock trees, bump map, port budgets, UPF and timing contract. ``ID`` reads version 0x06. The
+hand-off is written under ``build/grade_hold/handoff``, with the tile's files of release 2.1 and the
+cluster's spare table written from the changed layout.
+
+Software sees the change only after an apb_clk reset. In releases 2.2 to 2.7 a ``CMD`` write after the
+reset, with fab_clk stopped just after the fab_clk side took in a request that the reset lowered, is
+applied twice: first with the new command as soon as fab_clk runs, then again once the fab_clk side has
+seen the new request, which after a standby is only when the standby sequence ends. Bit 3 stays 1 and
+``CMD`` writes fail until then. From release 2.8 such a write is applied once, and the request from
+before the reset is either dropped or applied with its own command. After every apb_clk reset the first
+command's request, and the first status request, rise a few apb_clk cycles later than in release 2.7,
+once the fab_clk side has been seen not ready and then ready again (Interface, sections APB slave and
+Resets). With fab_clk stopped they wait until it runs.
+
+The test sets of releases 2.4 and 2.5 are generated for release 2.3's netlist and are not release
+2.8's, as for releases 2.6 and 2.7.
+
 Open items
 ----------
 

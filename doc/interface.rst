@@ -722,16 +722,17 @@ Five rules keep the two sides in step across a reset of either one:
   only after it has sampled the request low since the reset. The snapshot has no reset.
 * The fab_clk side is ready once the fab_clk sides of both crossings have each sampled their request
   low since the fab_clk domain left reset. A fab_clk register records this one edge later. It is
-  cleared by the fab_clk reset, and reads 0 while the fab_clk side reads the hold. The apb_clk side
-  reads the fab_clk side as not ready while ``STATUS`` bit 4 reads 1 or that register reads 0, through
-  two apb_clk flip-flops of its own without reset, so it changes two apb_clk edges after either input. Neither crossing raises its request while the
-  fab_clk side reads not ready.
+  cleared by the fab_clk reset, and on every fab_clk edge on which the fab_clk side reads the hold
+  (fifth rule). The apb_clk side reads the fab_clk side as not ready while ``STATUS`` bit 4 reads 1 or
+  that register reads 0, through two apb_clk flip-flops of its own without reset, so it changes two
+  apb_clk edges after either input. Neither crossing raises its request while the fab_clk side reads
+  not ready.
 * The apb_clk reset raises a hold on every apb_clk edge on which the apb_clk domain is in reset. Once
   the domain has left reset, the hold falls on the first apb_clk edge on which the apb_clk side reads
   the fab_clk side not ready. Neither crossing raises its request while the hold is up. The fab_clk
-  side reads the hold through two fab_clk flip-flops of its own without reset, and the readiness
-  register reads 0 while they read it. Unless the fab_clk side already reads not ready for another
-  reason, the hold therefore falls only once fab_clk has run after the reset.
+  side reads the hold through two fab_clk flip-flops of its own without reset. Unless the fab_clk side
+  already reads not ready for another reason, the hold therefore falls only once fab_clk has run after
+  the reset.
 
 A request that falls while fab_clk stands still, at a reset of either domain, therefore does not rise
 again before fab_clk has run and sampled it low.
@@ -904,7 +905,8 @@ A ``CMD`` write after the reset is accepted as the table below says, and its req
 until the hold has fallen and the fab_clk side reads ready (Status crossing, fifth rule). Until the
 hold falls, the command that the fab_clk side reads stays that of the last write before the reset, and
 an acknowledge that passes the apb_clk side's synchronizer ends no command, since it can only answer a
-request from before the reset. In releases 2.2 to 2.7 the request rises at once. With fab_clk stopped
+request from before the reset. In releases 2.2 to 2.7 the request rises at once, or in release 2.7 once
+the fab_clk side reads ready, which an apb_clk reset leaves unchanged. With fab_clk stopped
 just after its side took in a request that the reset lowered, the fab_clk side then applies that
 request with the new command when fab_clk runs, lowers its acknowledge after one cycle, and applies the
 new command a second time, which can be a whole power sequence later.
@@ -948,7 +950,8 @@ layers alone can serve them.
 
 At power-up both clocks must run while the resets are low (Integration notes, Reset and power-up). With fab_clk
 stopped from power-up, the fab_clk side's acknowledge is unknown until its first fab_clk edge in reset,
-and so is bit 3.
+and so is bit 3. From release 2.7 the readiness register is unknown until then too, and from release
+2.8 the hold's two fab_clk flip-flops until fab_clk has run two edges after the hold is set.
 
 1.2 GHz grade
 ~~~~~~~~~~~~~

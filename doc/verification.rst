@@ -754,6 +754,69 @@ reset inside ``handshake``; a command stored while the view reads not ready and 
 fab_clk reset is in the model but not run; the glitch of the view's input when a fab_clk reset asserts
 on the edge on which ``fab_ready`` rises is argued, not simulated.
 
+Release 2.8
+-----------
+
+Release 2.8's bench is release 2.7's with one more patch (``hold/tb.patch``). The reference model
+follows the Interface's hold (section APB slave, Status crossing, fifth rule, and section Resets): an
+apb_clk register set in the apb_clk reset and cleared once the view reads not ready, two fab_clk
+flip-flops that bring it to the fab_clk side and clear the readiness register, neither request raised
+while it is up, the command that the fab_clk side reads frozen until it falls, and no command ended by
+an acknowledge while it is up. ``ID`` reads version 0x06. The regulator model can answer after a set
+number of fab_clk cycles. The run ``hold`` (seed 8) meets a command in flight with an apb_clk reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Checks
+   * - the cluster on, a wake written (edge A), ``apb_rst_n`` falling 0.10 to 0.70 ns after the first
+       fab_clk edge after A and low for 4 to 8 ns, fab_clk stopped right after the second edge (10
+       cases) or the first (3 cases), a standby written in the first access cycle after the reset,
+       fab_clk restarted 1 to 4 apb_clk cycles later at several phases; the regulator answers after
+       300 fab_clk cycles
+     - the standby write is accepted; the power state stays on until the standby is applied; exactly
+       one standby sequence runs, in order; bit 3 reads 0 on the read that ends on the 20th apb_clk edge
+       after the restart; a wake written then is accepted, applied when the sequence ends in off, and
+       reaches on; ``STATUS`` bits 2:0 and ``LOAD_WORDS`` read 0 after the reset until a fresh copy,
+       which comes by the 20th edge; every read against the model
+   * - the same with fab_clk running throughout (3 cases)
+     - the same
+
+``make VARIANT=hold bench-hold`` runs it on release 2.8's RTL, where it passes, and
+``bench-hold-before`` runs the same bench on release 2.7's RTL, where the cases with fab_clk stopped
+after the second edge must fail with the standby applied twice, bit 3 still 1 after 20 apb_clk cycles
+and the wake refused:
+
+.. code-block:: text
+
+    release 2.8: run hold seed 8: 13545 cycles, 567 directed checks, 0 failures, 0 mismatches
+    release 2.7: FAIL hold command: apb_rst_n 0.10 ns after e1 for 4.00 ns, fab_clk stopped after e2,
+      restart 1 apb_clk cycle later at 0.30 ns: bit 3 reads 1 20 apb_clk cycles after the restart
+    release 2.7: run hold seed 8: 17025 cycles, 775 directed checks, 41 failures, 1399 mismatches
+
+Release 2.7 fails 8 of the 10 cases with fab_clk stopped after the second edge in all three ways (standby
+applied twice, bit 3, wake refused). In the other two the fab_clk side's one-cycle acknowledge of the
+request from before the reset passes back and ends the new command, so the standby is applied once but
+with the old request; that and the three cases with fab_clk stopped after the first edge fail the check
+that the standby is taken with the request from before the reset. The three cases with fab_clk running
+fail on release 2.7 because, without the hold, its first status copy after the reset comes early enough
+that the first reads after the reset are not 0. The runs of release 2.7's bench pass on release 2.8 with the model's hold, and the run
+``crossing`` with its monitor (``bench-hold-monitor``) passes too.
+
+The change is checked as release 2.7's was, with release 2.6's and 2.7's maps read as changes that the
+start carries: ``hold-spare-check`` (with the same six planted faults in ``tests/cases``),
+``hold-connect-fault``, ``hold-gds-compare`` against release 2.7's GDS, and release 2.3's checks of the
+top's layout on the changed top.
+
+Not covered: one seed, zero-delay RTL with no metastability; the wake written before the reset has no
+effect in on, so the run cannot tell whether it was applied or dropped; an apb_clk reset while fab_clk
+is stopped with an acknowledge left high, and a second apb_clk reset inside the hold, are not run; the
+Interface fixes no apb_clk edge for the first status request after the hold, and the model's term for
+it (three edges after the hold falls) was taken from the ports; the model's hold register is set and
+cleared one apb_clk edge ahead of the Interface's wording, which is not seen at the ports.
+
 Figures
 -------
 

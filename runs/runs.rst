@@ -748,3 +748,23 @@ sign-off deck, and area the cell area without taps and fill in um2.
      -
      -
      - clean clone of 3cba1a3, .ci/run with an empty home: 20 steps passed in 21 min 55 s (ci-handshake 114 s)
+   * - hold-layout
+     - cluster_hold
+     - sign-off
+     - +90.9
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - release 2.7's routed top changed by the third map (working tree before b3fd8a5, before the bench's model), 25 checks run with --only: crossings fails on the readiness view's entry, which lacks the hold among its gates, equiv and rtl on ``u_command_crossing.unanswered``, whose next state the map changed, and power, ir and goals on the old model's ID; the same 13 logic, layout and timing checks then passed on the working map (runs/hold.rst)
+   * - hold-record
+     - cluster_hold
+     - sign-off
+     - +90.9
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - layout of 886a05b, bench of cf94269, signoff/cluster_hold.toml with --record (4bb6c2a), SIGNOFF PASS, 30 checks, frozen 11 of 11, crossings 17 of 17, goals 10 of 10, 30 nets routed again (runs/hold.rst)
