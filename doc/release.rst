@@ -1137,3 +1137,98 @@ longer loses a command or freezes the status copy, and these:
   domain leaves reset in three status cases only, and the contract still asks for the 8 cycles.
 * The readiness view's input can glitch when a fab_clk reset asserts on the fab_clk edge on which
   ``fab_ready`` rises; that this is harmless is argued in the Specification, not simulated.
+
+Release 2.8
+-----------
+
+Release 2.8 is release 2.7 with both crossings held after an apb_clk reset until the fab_clk side has
+been seen not ready (Interface, section APB slave, Status crossing, and section Resets; Specification,
+section Release 2.8). A ``CMD`` write after an apb_clk reset that meets a request in the fab_clk side's
+synchronizer with fab_clk stopped is applied once, and a request from before the reset is applied, if at
+all, with its own command. ``ID`` reads version 0x06. The change is made on release 2.7's routed
+database in the metal and via layers alone, with 16 more spares, as the level ``cluster_hold``, with
+every cell, place, fill cell, pin and supply mesh shape kept. The tile is release 2.1's, with its
+layout, views and sign-off run. The release is commit 4bb6c2a, built by ``make release-2.8``; its
+figures come from the record run ``hold-record`` (runs/hold.rst) and the release run ``release-2.8``
+(runs/release.rst, section Release 2.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - the RTL change, ``ID``, the bench's model and the run ``hold``
+     - ``hold/rtl.patch``, ``hold/id.patch``, ``hold/tb.patch``
+   * - the change's map; the stages are release 2.2's
+     - ``hold/hold.map``, ``flow/metal/``
+   * - sign-off configuration, with the frozen keep list, the goals and the new crossing entries
+     - ``signoff/cluster_hold.toml``
+   * - the release's own checks
+     - ``flow/hold/*.mk``
+   * - run record
+     - ``runs/hold.rst``
+
+``make release-2.8`` brings release 2.3's, 2.6's and 2.7's clusters up to date, makes the change with
+``VARIANT=hold`` under ``build/cluster_hold``, signs off the tile (``tile_spares``) and the changed
+cluster with the release bars, writes the hand-off views under ``build/grade_hold/handoff`` with the
+spare tables, builds release 1.0's and release 2.3's hand-offs for the abstract checks, and runs the
+grade's own checks and release 2.8's (Verification, section Release 2.8) on the changed cluster.
+
+The views are release 2.7's kinds. The cluster's LEF equals release 2.3's in outline, pins and pin
+order, its GDS differs from release 2.7's in M1 to M6 and V1 to V5 alone, and its netlist, Liberty and
+SPEF follow the change. The cluster's spare table marks the 46 used spares and lists release 2.6's six
+freed gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.7
+     - Release 2.8
+     - Run or check
+   * - verdict with the release bars, cluster
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks, ``frozen``, ``crossings`` and ``goals`` among them
+     - release-2.7, release-2.8
+   * - setup slack at SS, hold slack at FF, cluster
+     - +89.3 ps, +3.9 ps
+     - +90.9 ps, +3.9 ps
+     - hold-record
+   * - cells added, removed, resized or moved; nets routed again (at most 30)
+     - 0, 0, 0, 0; 18
+     - 0, 0, 0, 0; 30
+     - hold-record (``goals``)
+   * - cell area at the top, workload power at TT (at most 1,465 um2 and 34.27 mW)
+     - 1,438.1 um2, 34.17 mW
+     - 1,438.1 um2, 34.17 mW
+     - hold-record (``goals``)
+   * - wire length, cluster
+     - 85,614 um
+     - 86,039 um
+     - hold-record
+   * - masks that differ from the release before
+     - M1 to M5 and V1 to V4 (against release 2.6)
+     - M1 to M6 and V1 to V5 (against release 2.7)
+     - ``hold-gds-compare``
+   * - ``ID``
+     - 0x5254, version 0x05
+     - 0x5254, version 0x06
+     - ``bench-hold``
+
+.. image:: images/cluster_hold_after.png
+   :alt: release 2.8's change between the apb group's spares and the crossings
+
+Release 2.8's change between the ``apb`` group's spares (left) and the crossings (right), drawn from the
+final DEF by ``make VARIANT=hold hold-pictures`` (``images/cluster_hold_before.png`` holds release 2.7
+over the same window). The whole cluster looks as release 2.3's.
+
+Release 2.8's limitations are release 2.7's, except that an apb_clk reset no longer lets a command be
+applied twice or a request rise again before the fab_clk side has sampled it low, and these:
+
+* The stuck-at and at-speed sets of releases 2.4 and 2.5 are release 2.3's. Release 2.8 has no test
+  set of its own.
+* The run ``hold`` has one seed at zero delay. An apb_clk reset with fab_clk stopped and an acknowledge
+  left high, and a second apb_clk reset inside the hold, are not run.
+* After every apb_clk reset the first command's request and the first status request rise a few
+  apb_clk cycles later than in release 2.7, and with fab_clk stopped they wait until it runs. The
+  Interface gives no bound for the first status copy after an apb_clk reset.

@@ -110,7 +110,7 @@ Sign-off
      - 86,039 um
    * - lines and branches covered, mutants killed (control)
      - 99.5%, 99.4%, 29 of 30 (20 of 20)
-     - 99.5%, 99.5%, 29 of 30 (20 of 20)
+     - 99.5%, 99.4%, 29 of 30 (20 of 20)
    * - bench runs (``bench`` items)
      - 8 runs
      - 9 runs, ``hold`` added

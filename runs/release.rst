@@ -710,3 +710,34 @@ checks and the release's 22 own checks pass, in 39 min 1 s. The final DEFs are i
 run's and the record runs': release 2.1's tile (d565e29e), release 2.3's cluster (2d1d20cc), release
 2.6's (2679408d), release 2.7's (9a760739), and release 1.0's tile and cluster (c330140d, ba655a36),
 built for the abstract checks.
+
+Release 2.8
+-----------
+
+``make release-2.8`` was run on a clean checkout of 4bb6c2a under the project's folder, with an empty
+home folder (run ``release-2.8``). Release 2.1's tile and release 2.3's cluster were laid out from
+synthesis, release 2.6's, 2.7's and 2.8's changes made on the cluster, both levels signed off with the
+release bars, and the hand-offs of release 2.8, release 2.3 and release 1.0 written.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster_hold: 31 passed; not applicable: antenna, rebuilt, faults
+    18 passed, 0 failed
+    PASS bench-hold (6 s)
+    PASS bench-hold-before (6 s)
+    PASS bench-hold-monitor (29 s)
+    PASS hold-spare-check (16 s)
+    PASS hold-spare-check-faults (27 s)
+    PASS hold-gds-compare (22 s)
+    22 passed, 0 failed
+    real	48m14.722s
+    rc=0
+
+Nothing is open: both levels are signed off with the release bars, the ``record`` check finds the
+figures within 2% of runs/signoff.csv, and the grade's 18 own and hand-off checks and the release's 22
+own checks pass, in 48 min 15 s beside a CI run. The GDS differs from release 2.7's in M1 to M6 and V1
+to V5 (11 layers). The final DEFs are identical to the record runs' and release 2.7's release run's:
+release 2.1's tile (d565e29e), release 2.3's cluster (2d1d20cc), release 2.6's (2679408d), release
+2.7's (9a760739), release 2.8's (70167d16), and release 1.0's tile and cluster (c330140d, ba655a36),
+built for the abstract checks.

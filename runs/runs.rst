@@ -768,3 +768,23 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 1,438.1
      - layout of 886a05b, bench of cf94269, signoff/cluster_hold.toml with --record (4bb6c2a), SIGNOFF PASS, 30 checks, frozen 11 of 11, crossings 17 of 17, goals 10 of 10, 30 nets routed again (runs/hold.rst)
+   * - ci-2.8-pre
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery, cluster_crossing, cluster_handshake, cluster_hold
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of 4e25f37, .ci/run: 21 steps passed in 30 min 3 s beside the release run (ci-hold 137 s)
+   * - release-2.8
+     - tile_spares, cluster_hold
+     - release
+     - +90.9
+     - 0
+     - +3.9
+     -
+     - 0
+     - 1,438.1
+     - clean clone of 4bb6c2a, make release-2.8 with an empty home: SIGNOFF PASS tile_spares 28 and cluster_hold 31 checks, 18 grade and 22 own checks passed, final DEFs identical to the record runs', rc 0 in 48 min 15 s (runs/release.rst, Release 2.8)

@@ -8,7 +8,7 @@ standby, and the top on the always-on rail VDD_AON. Each tile drives 32 tracks o
 multiplexers with 12 contexts each, four in-flight slots and a keep bit, so one wire carries 12 user nets
 per user cycle. Releases 1.0 and 1.1 run fab_clk at 1.1 GHz, and releases 2.0 onwards at 1.2 GHz.
 
-![Routed cluster of release 2.3, 300 x 200 um, whose cells, places and clock trees releases 2.6 and 2.7 keep](doc/images/cluster_recovery.png)
+![Routed cluster of release 2.3, 300 x 200 um, whose cells, places and clock trees releases 2.6 to 2.8 keep](doc/images/cluster_recovery.png)
 
 ## Targets and results
 
@@ -19,18 +19,19 @@ section Release 2.3); its tile is release 2.1's. Release 2.4's test figures come
 on a clean checkout of 6a21b62, whose timed pattern runs were repeated on 498fe17 in the same checkout
 (runs/release.rst, section Release 2.4, and runs/test.rst). Release 2.5's at-speed figures come from
 working runs on release 2.4's views with the code of 67363be (runs/test.rst, section Release 2.5); no
-release run of release 2.5 has been made yet. Release 2.7's come from its sign-off record run
-(runs/handshake.rst) and from `make release-2.7` on a clean checkout of 0aa4cc9 (runs/release.rst, section
-Release 2.7); its tile is release 2.1's, and its cluster release 2.6's changed in the metal and via
-layers alone, which is release 2.3's changed the same way. Release 2.6's figures are in doc/release.rst. Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, hold at SS and
+release run of release 2.5 has been made yet. Release 2.8's come from its sign-off record run
+(runs/hold.rst) and from `make release-2.8` on a clean checkout of 4bb6c2a (runs/release.rst, section
+Release 2.8); its tile is release 2.1's, and its cluster release 2.7's changed in the metal and via
+layers alone, which is release 2.3's changed the same way twice before. Release 2.6's and 2.7's figures
+are in doc/release.rst. Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, hold at SS and
 FF with 10 ps, all with extracted parasitics.
 
-| Target | Release 1.1 (1.1 GHz) | Release 2.3 (1.2 GHz) | Release 2.7 (1.2 GHz) |
+| Target | Release 1.1 (1.1 GHz) | Release 2.3 (1.2 GHz) | Release 2.8 (1.2 GHz) |
 |---|---|---|---|
 | sign-off verdict with the release bars, SIGNOFF PASS | PASS, tile 28 checks, cluster 31 checks | PASS, tile 28 checks, cluster 30 checks | PASS, tile 28 checks, cluster 31 checks |
 | fab_clk at 0.909 ns or 0.833 ns, tile setup and hold slack | +36.2 ps, +13.4 ps | +32.8 ps, +11.2 ps | +32.8 ps, +11.2 ps (release 2.1's tile) |
-| fab_clk, cluster setup and hold slack | +63.2 ps, +9.6 ps | +88.9 ps, +3.9 ps | +89.3 ps, +3.9 ps |
-| flat timing of every hop class positive, worst hold on an input (FF) | +9.9 ps | +4.4 ps | +3.2 ps (`trk_n_in[196]`) |
+| fab_clk, cluster setup and hold slack | +63.2 ps, +9.6 ps | +88.9 ps, +3.9 ps | +90.9 ps, +3.9 ps |
+| flat timing of every hop class positive, worst hold on an input (FF) | +9.9 ps | +4.4 ps | +3.2 ps |
 | two-cluster boundary at 160 ps (SS) and 65 ps (FF) of skew, worst hold | +55.1 ps, +31.4 ps (45 and 25 ps kept for the views) | +11.5 ps, +9.1 ps (views that bound the sign-off, nothing kept) | +11.5 ps, +9.1 ps (nothing kept) |
 | scan shift of ten chains at 100 MHz, tile chain | met, 4,705 flip-flops, 47.05 us a load | met, 4,737 flip-flops, 47.37 us a load | met, 4,737 flip-flops, 47.37 us a load |
 | outline, tile at most 5,081 um2, cluster at most 60,000 um2 | 71.28 um square, 300 x 200 um | 71.28 um square, 300 x 200 um | 71.28 um square, 300 x 200 um |
@@ -39,7 +40,7 @@ FF with 10 ps, all with extracted parasitics.
 | coverage of the cluster at least 90%, lines and branches | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% |
 | mutants of the cluster at least 26 of 30, control 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | peak power (workload run, TT), tile / cluster (release 2.3's goal: cluster at most 34.27 mW) | 3.22 / 31.0 mW | 3.54 / 34.17 mW | 3.54 / 34.17 mW |
-| cells, tile / top | 12,193 / 11,133 | 12,521 / 9,828 | 12,521 / 9,828 (30 spares used, none added) |
+| cells, tile / top | 12,193 / 11,133 | 12,521 / 9,828 | 12,521 / 9,828 (46 spares used, none added) |
 | cell area, top (release 2.3's goal: at most 1,465 um2) | 1,514.7 um2 | 1,438.1 um2 | 1,438.1 um2 |
 | hold buffers, tile / top (release 2.3's bound: top at most 300) | 199 / 1,463 | 211 / 87 | 211 / 87 |
 | stuck-at test coverage (release 2.4), cluster / tiles / top, at least 98% / 98% / 97% | no ATPG | 99.80% / 100.00% / 95.08% (missed at the top) | not generated |
@@ -65,6 +66,7 @@ FF with 10 ps, all with extracted parasitics.
 | 2.5 | not released | `make release-2.5` | runs/test.rst, section Release 2.5 | release 2.4 with launch-on-capture transition patterns at 0.833 ns, the capture mode's timing and the capture power; its release run is still to be made |
 | 2.6 | 4cd5c8a | `make release-2.6` | runs/release.rst, section Release 2.6, and runs/crossing.rst | release 2.3 with the status crossing mended across a reset of either domain in the cluster's metal and via layers alone, `ID` version 0x04, and a UPF that names every tile scan output |
 | 2.7 | 0aa4cc9 | `make release-2.7` | runs/release.rst, section Release 2.7, and runs/handshake.rst | release 2.6 with both crossings waiting for the fab_clk side's readiness after a fab_clk reset, so that a fab_clk stop there loses no command and freezes no status copy, in the cluster's metal and via layers alone, `ID` version 0x05 |
+| 2.8 | 4bb6c2a | `make release-2.8` | runs/release.rst, section Release 2.8, and runs/hold.rst | release 2.7 with both crossings held after an apb_clk reset until the fab_clk side has been seen not ready, so that a command written after the reset is applied once whatever the fab_clk stop, in the cluster's metal and via layers alone, `ID` version 0x06 |
 
 On a clean checkout of 4365e32, releases 1.0 to 2.2 were rebuilt with the final DEFs of their release
 runs, and their hand-off views equal those built on release 2.2's commit, GDS files compared layer by
@@ -83,11 +85,19 @@ views and their checks, figures, pictures and limitations.
   sampled the request low, stays pending until the next reset, and in release 2.6 the status copy can
   freeze likewise. Release 2.7 mends both; its run `handshake` stops fab_clk before the 8th cycle in
   three status cases only, and in no command case.
-- Pulses of `apb_rst_n` shorter than 4 ns are outside the contract of releases 2.2 to 2.7 and not
+- Pulses of `apb_rst_n` shorter than 4 ns are outside the contract of releases 2.2 to 2.8 and not
   simulated.
-- Releases 2.6 and 2.7 have no test set of their own: the stuck-at and at-speed sets of releases 2.4 and
-  2.5 are release 2.3's, and release 2.7's netlist differs from release 2.3's in the 30 spares and the
-  cells that the two metal changes connect anew (runs/crossing.rst, runs/handshake.rst).
+- In releases 2.2 to 2.7 a `CMD` write after an apb_clk reset, with fab_clk stopped just after the
+  fab_clk side took in the request that the reset lowered, is applied twice. Release 2.8 holds both
+  requests after an apb_clk reset until the fab_clk side has been seen not ready. Its run `hold` has one
+  seed at zero delay; an apb_clk reset with an acknowledge left high and fab_clk stopped, and a second
+  apb_clk reset inside the hold, are not run; whether the wake from before the reset was applied cannot
+  be seen at the ports in its cases. The Interface fixes no edge for the first status request after the
+  hold, and the model's term for it (three apb_clk edges) was taken from the design's ports, not from
+  the Interface (doc/verification.rst, section Release 2.8).
+- Releases 2.6 to 2.8 have no test set of their own: the stuck-at and at-speed sets of releases 2.4 and
+  2.5 are release 2.3's, and release 2.8's netlist differs from release 2.3's in the 46 spares and the
+  cells that the three metal changes connect anew (runs/crossing.rst, runs/handshake.rst, runs/hold.rst).
 - Release 2.6's status copy is steady while it can be copied only if fab_clk, after any stop, runs three
   cycles before stopping again; the crossing's cases run at zero delay with one seed, and the monitor
   that checks the snapshot's steadiness runs in `make VARIANT=crossing bench-crossing` alone, not in the
@@ -126,7 +136,7 @@ unchecked.
 | doc/integration.rst | what chip integration must provide and may expect |
 | doc/design_review.rst | review findings, fixes and the runs that cover them |
 | doc/verification.rst | the testbench, its runs and the project's own checks |
-| doc/release.rst | releases 1.0 to 2.7 with their views, checks, figures, pictures and limitations |
+| doc/release.rst | releases 1.0 to 2.8 with their views, checks, figures, pictures and limitations |
 | runs/ | a record of each run that decided something, and runs/runs.rst with one row a run |
 | tools/README.rst | the tools, their versions and the step each one runs |
 
@@ -152,7 +162,7 @@ release 2.3's runs): a run that finds the disk full fails.
 | `make bench-apb-held` | the bench run of release 1.0's listed miss, which fails |
 | `make eco`, `make eco-release` | release 1.1 under build/eco, without and with the release bars |
 | `make bench-eco`, `make bench-eco-faults` | release 1.1's bench on the patched sources, and its run `apb_held` on planted faults and on release 1.0's RTL, which must fail |
-| `make release-2.0`, `make release-2.1`, `make release-2.2`, `make release-2.3`, `make release-2.6`, `make release-2.7` | each release from synthesis (release 2.2 from release 2.1's cluster, release 2.6 from release 2.3's, release 2.7 from release 2.6's), signed off with the release bars, with its hand-off and own checks |
+| `make release-2.0`, `make release-2.1`, `make release-2.2`, `make release-2.3`, `make release-2.6`, `make release-2.7`, `make release-2.8` | each release from synthesis (release 2.2 from release 2.1's cluster, release 2.6 from release 2.3's, release 2.7 from release 2.6's, release 2.8 from release 2.7's), signed off with the release bars, with its hand-off and own checks |
 | `make release-2.4` | release 2.3 as above, then `make dft-release`: the test models, patterns and coverage, their simulations and checks, and the test views in release 2.3's hand-off |
 | `make release-2.5` | release 2.3 as above, then `make dft-release-2.5`: release 2.4's test steps with its STIL files compared, the at-speed sets and their checks, the capture mode's timing, the capture power, and the test views |
 | `make GRADE=1200 TARGET` | any layout target for release 2.0, with the grade's own `grade`, `grade-checks`, `grade-handoff`, `grade-pictures`, `bench-grade` and `bench-grade-faults` |
@@ -162,3 +172,4 @@ release 2.3's runs): a run that finds the disk full fails.
 | `make VARIANT=recovery TARGET` | any layout, view or check target for release 2.3, with its own `recovery-checks` (listed in doc/verification.rst), `recovery-cause` and `recovery-pictures` |
 | `make VARIANT=crossing TARGET` | the change's stages (`metal-connect`, `metal-route`, `metal-final`) and any view or check target for release 2.6, with its own `crossing-checks` (listed in doc/verification.rst), `bench-crossing`, `bench-crossing-before`, `upf-clamp-check` and `crossing-pictures` |
 | `make VARIANT=handshake TARGET` | the change's stages (`metal-connect`, `metal-route`, `metal-final`) and any view or check target for release 2.7, with its own `handshake-checks` (listed in doc/verification.rst), `bench-handshake`, `bench-handshake-before`, `bench-crossing-monitor` and `handshake-pictures` |
+| `make VARIANT=hold TARGET` | the change's stages (`metal-connect`, `metal-route`, `metal-final`) and any view or check target for release 2.8, with its own `hold-checks` (listed in doc/verification.rst), `bench-hold`, `bench-hold-before`, `bench-hold-monitor` and `hold-pictures` |
