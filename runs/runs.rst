@@ -788,3 +788,13 @@ sign-off deck, and area the cell area without taps and fill in um2.
      - 0
      - 1,438.1
      - clean clone of 4bb6c2a, make release-2.8 with an empty home: SIGNOFF PASS tile_spares 28 and cluster_hold 31 checks, 18 grade and 22 own checks passed, final DEFs identical to the record runs', rc 0 in 48 min 15 s (runs/release.rst, Release 2.8)
+   * - ci-2.8
+     - tile, cluster, tile_1200, cluster_1200, tile_spares, cluster_metal, cluster_recovery, cluster_crossing, cluster_handshake, cluster_hold
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     - clean clone of 9d30c37, .ci/run: 21 steps passed in 24 min 9 s (ci-hold 126 s)
